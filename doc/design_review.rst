@@ -117,8 +117,9 @@ that covers the finding.
      - An in-flight entry is kept until every read issued before its write
        landed has been compared.
      - bench run ``hazard``, which varies track spacing but cannot set the
-       spacing at a bank from the pads; the spacings 1, 2, 4 and 5 were
-       checked only in the bank's development harness, which is not kept
+       spacing at a bank from the pads; the bank testbench
+       ``tb/vtx_hist_bank_tb.sv`` drives same-word spacings 1 to 5 and
+       compares every bin with its own count (CI)
    * - R14
      - Six-bit time stamps wrap during a beam pause, so stored clusters and
        tracks pair with new ones of equal stamp.

@@ -288,12 +288,12 @@ starts at most one pair in each ``LANE_INTERVAL`` cycles, so
      - 3 lanes
    * - ``IN_FLIGHT``
      - ``LANES x ceil(CREDIT_WINDOW / 4)``
-     - 18
-     - 27
-   * - ``SPILL_DEPTH``
-     - ``IN_FLIGHT + LANES``
      - 20
      - 30
+   * - ``SPILL_DEPTH``
+     - ``IN_FLIGHT + LANES``
+     - 22
+     - 33
    * - ``room``
      - spill queue holds at most ``SPILL_DEPTH - IN_FLIGHT`` updates
      - 2
@@ -372,6 +372,13 @@ Assertions
    * - ``vtx_hist_bank``
      - ``no_update_while_clearing``
      - no update or sweep during the clear
+   * - ``vtx_hist_bank``
+     - ``entry_read_ahead``
+     - the tag compare and increment sums registered with the input word
+       agree with the merge table entry that the word meets
+   * - ``vtx_hist_bank``
+     - ``spill_flags_follow_count``
+     - the registered empty and full flags agree with the spill queue count
    * - ``vtx_tx``
      - ``pads_change_as_tx_clk_falls``
      - pad registers change only where ``tx_clk`` falls

@@ -319,4 +319,5 @@ Known limitations
   13,984), against the estimate of about 32,000. The outline is sized from the
   measured area.
 * The histogram bank's same-word spacings of 1 to 5 cycles cannot be set from
-  the pads, so the chip testbench covers them only statistically.
+  the pads, so the chip testbench covers them only statistically. The bank's
+  own testbench sets them directly.

@@ -54,13 +54,22 @@ module vtx_hist_bank #(
     logic [INC_WIDTH-1:0] table_hi [32];
     logic [4:0]           slot;
     logic                 occupied;
-    logic [INC_WIDTH:0]   sum_lo;
-    logic [INC_WIDTH:0]   sum_hi;
     logic                 merge_ok;
     logic                 table_write;
     logic [INC_WIDTH-1:0] write_lo;
     logic [INC_WIDTH-1:0] write_hi;
     logic                 spill_push;
+
+    // table entry met by the input word, read one cycle ahead
+    logic                 in_entry_valid;
+    logic                 in_tag_match;
+    logic [INC_WIDTH:0]   in_sum_lo;
+    logic [INC_WIDTH:0]   in_sum_hi;
+    logic [4:0]           next_slot;
+    logic                 next_entry_valid;
+    logic                 next_tag_match;
+    logic [INC_WIDTH:0]   next_sum_lo;
+    logic [INC_WIDTH:0]   next_sum_hi;
 
     // service pick
     logic                 pick_valid;
@@ -68,10 +77,7 @@ module vtx_hist_bank #(
     logic [4:0]           scan_ptr;
     logic [31:0]          avail;
     logic [31:0]          ahead;
-    logic                 first_ahead_found;
-    logic [4:0]           first_ahead;
-    logic                 first_any_found;
-    logic [4:0]           first_any;
+    logic [4:0]           first;
 
     // spill queue
     logic [12:0]           spill_mem [SPILL_DEPTH];
@@ -79,6 +85,7 @@ module vtx_hist_bank #(
     logic [SPILL_BITS-1:0] spill_wr;
     logic [SPILL_BITS-1:0] spill_count;
     logic [12:0]           spill_head;
+    logic                  spill_any;
     logic                  spill_full;
     logic                  spill_write;
 
@@ -119,8 +126,12 @@ module vtx_hist_bank #(
     logic                 s3_valid;
     logic [31:0]          s4_data;
     logic [31:0]          base;
-    logic [16:0]          add_lo;
-    logic [16:0]          add_hi;
+    logic [INC_WIDTH:0]   low_lo;
+    logic [INC_WIDTH:0]   low_hi;
+    logic [15-INC_WIDTH:0] upper_lo;
+    logic [15-INC_WIDTH:0] upper_hi;
+    logic                 clip_lo;
+    logic                 clip_hi;
     logic [31:0]          result;
     logic                 clipped;
 
@@ -149,9 +160,11 @@ module vtx_hist_bank #(
         if (!rst_n) begin
             pending <= '0;
             in_valid <= 1'b0;
+            in_entry_valid <= 1'b0;
         end else begin
             pending <= waiting & ~take;
             in_valid <= next_valid;
+            in_entry_valid <= next_entry_valid;
         end
     end
 
@@ -159,18 +172,40 @@ module vtx_hist_bank #(
         in_word <= next_word;
         in_inc_lo <= next_inc_lo;
         in_inc_hi <= next_inc_hi;
+        in_tag_match <= next_tag_match;
+        in_sum_lo <= next_sum_lo;
+        in_sum_hi <= next_sum_hi;
     end
 
     // merge into the table, or spill on a tag conflict or a full increment
     assign slot = in_word[4:0];
-    assign occupied = table_valid[slot] && !(issue_table && pick == slot);
-    assign sum_lo = table_lo[slot] + (INC_WIDTH + 1)'(in_inc_lo);
-    assign sum_hi = table_hi[slot] + (INC_WIDTH + 1)'(in_inc_hi);
-    assign merge_ok = table_tag[slot] == in_word[8:5] && !sum_lo[INC_WIDTH] && !sum_hi[INC_WIDTH];
+    assign occupied = in_entry_valid && !(issue_table && pick == slot);
+    assign merge_ok = in_tag_match && !in_sum_lo[INC_WIDTH] && !in_sum_hi[INC_WIDTH];
     assign table_write = in_valid && (!occupied || merge_ok);
     assign spill_push = in_valid && occupied && !merge_ok;
-    assign write_lo = occupied ? sum_lo[INC_WIDTH-1:0] : INC_WIDTH'(in_inc_lo);
-    assign write_hi = occupied ? sum_hi[INC_WIDTH-1:0] : INC_WIDTH'(in_inc_hi);
+    assign write_lo = occupied ? in_sum_lo[INC_WIDTH-1:0] : INC_WIDTH'(in_inc_lo);
+    assign write_hi = occupied ? in_sum_hi[INC_WIDTH-1:0] : INC_WIDTH'(in_inc_hi);
+
+    // The tag compare and the increment sums are formed from next_word one
+    // cycle before the merge decision, to keep the table read off the spill
+    // and table write paths. They see the entry as it will be after this
+    // cycle: a write to it from in_word is forwarded, and an entry served now
+    // without such a write reads as free.
+    assign next_slot = next_word[4:0];
+
+    always_comb begin
+        if (table_write && slot == next_slot) begin
+            next_entry_valid = 1'b1;
+            next_tag_match = in_word[8:5] == next_word[8:5];
+            next_sum_lo = (INC_WIDTH + 1)'(write_lo) + (INC_WIDTH + 1)'(next_inc_lo);
+            next_sum_hi = (INC_WIDTH + 1)'(write_hi) + (INC_WIDTH + 1)'(next_inc_hi);
+        end else begin
+            next_entry_valid = table_valid[next_slot] && !(issue_table && pick == next_slot);
+            next_tag_match = table_tag[next_slot] == next_word[8:5];
+            next_sum_lo = (INC_WIDTH + 1)'(table_lo[next_slot]) + (INC_WIDTH + 1)'(next_inc_lo);
+            next_sum_hi = (INC_WIDTH + 1)'(table_hi[next_slot]) + (INC_WIDTH + 1)'(next_inc_hi);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -194,6 +229,28 @@ module vtx_hist_bank #(
         end
     end
 
+    // lowest entry of ahead, else of avail, else 0, by a balanced tree over
+    // both vectors
+    function automatic logic [4:0] first_entry(input logic [31:0] ahead_entries, input logic [31:0] avail_entries);
+        logic [63:0] found;
+        logic [5:0]  index [64];
+        found = {avail_entries, ahead_entries};
+        for (int i = 0; i < 64; i++) begin
+            index[i] = 6'd0;
+        end
+        for (int level = 0; level < 6; level++) begin
+            for (int i = 0; i < (64 >> (level + 1)); i++) begin
+                if (!found[2 * i] && found[2 * i + 1]) begin
+                    index[i] = index[2 * i + 1] | 6'(1 << level);
+                end else begin
+                    index[i] = index[2 * i];
+                end
+                found[i] = found[2 * i] || found[2 * i + 1];
+            end
+        end
+        return index[0][4:0];
+    endfunction
+
     // next table entry to serve, round robin from scan_ptr; the entry taken
     // this cycle is masked because its valid bit clears only at the edge
     always_comb begin
@@ -204,20 +261,7 @@ module vtx_hist_bank #(
         for (int i = 0; i < 32; i++) begin
             ahead[i] = avail[i] && 5'(i) >= scan_ptr;
         end
-        first_ahead_found = 1'b0;
-        first_ahead = 5'd0;
-        first_any_found = 1'b0;
-        first_any = 5'd0;
-        for (int i = 31; i >= 0; i--) begin
-            if (ahead[i]) begin
-                first_ahead_found = 1'b1;
-                first_ahead = 5'(i);
-            end
-            if (avail[i]) begin
-                first_any_found = 1'b1;
-                first_any = 5'(i);
-            end
-        end
+        first = first_entry(ahead, avail);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -226,8 +270,8 @@ module vtx_hist_bank #(
             pick <= 5'd0;
             scan_ptr <= 5'd0;
         end else begin
-            pick_valid <= first_any_found;
-            pick <= first_ahead_found ? first_ahead : first_any;
+            pick_valid <= |avail;
+            pick <= first;
             if (issue_table) begin
                 scan_ptr <= pick + 5'd1;
             end
@@ -236,15 +280,21 @@ module vtx_hist_bank #(
 
     // spill queue
     assign spill_head = spill_mem[spill_rd];
-    assign spill_full = spill_count == SPILL_BITS'(SPILL_DEPTH);
     assign spill_write = spill_push && (!spill_full || issue_spill);
 
+    // Empty and full are registered flags, so that the count stays off the
+    // issue and push decisions.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             spill_rd <= '0;
             spill_wr <= '0;
             spill_count <= '0;
+            spill_any <= 1'b0;
+            spill_full <= 1'b0;
         end else begin
+            spill_any <= spill_write || spill_count > SPILL_BITS'(1) || (spill_any && !issue_spill);
+            spill_full <= (spill_full && (spill_write || !issue_spill))
+                || (spill_count == SPILL_BITS'(SPILL_DEPTH - 1) && spill_write && !issue_spill);
             if (spill_write) begin
                 spill_wr <= spill_wr == SPILL_BITS'(SPILL_DEPTH - 1) ? '0 : spill_wr + 1'b1;
             end
@@ -281,8 +331,8 @@ module vtx_hist_bank #(
     assign port_busy = s2_valid;
     assign issue_sweep = sweep_wait[2];
     assign can_issue = !clear_busy && !port_busy && !sweep_req && !issue_sweep;
-    assign issue_spill = can_issue && spill_count != '0 && (prefer_spill || !pick_valid);
-    assign issue_table = can_issue && pick_valid && !(spill_count != '0 && prefer_spill);
+    assign issue_spill = can_issue && spill_any && (prefer_spill || !pick_valid);
+    assign issue_table = can_issue && pick_valid && !(spill_any && prefer_spill);
     assign issue = issue_sweep || issue_spill || issue_table;
 
     always_comb begin
@@ -389,11 +439,21 @@ module vtx_hist_bank #(
         end else begin
             base = rd_data;
         end
-        add_lo = {1'b0, base[15:0]} + 17'(s2_lo);
-        add_hi = {1'b0, base[31:16]} + 17'(s2_hi);
-        clipped = s2_valid && !s2_sweep && (add_lo[16] || add_hi[16]);
-        result[15:0] = add_lo[16] ? 16'hFFFF : add_lo[15:0];
-        result[31:16] = add_hi[16] ? 16'hFFFF : add_hi[15:0];
+
+        // The increment is added to the low INC_WIDTH bits, and its carry
+        // selects the incremented upper bits. A half clips exactly when that
+        // carry meets upper bits of all ones, which keeps the clip and the
+        // saturation off the full carry chain.
+        low_lo = (INC_WIDTH + 1)'(base[INC_WIDTH-1:0]) + (INC_WIDTH + 1)'(s2_lo);
+        low_hi = (INC_WIDTH + 1)'(base[16 +: INC_WIDTH]) + (INC_WIDTH + 1)'(s2_hi);
+        upper_lo = low_lo[INC_WIDTH] ? base[15:INC_WIDTH] + (16 - INC_WIDTH)'(1) : base[15:INC_WIDTH];
+        upper_hi = low_hi[INC_WIDTH] ? base[31:16+INC_WIDTH] + (16 - INC_WIDTH)'(1) : base[31:16+INC_WIDTH];
+        clip_lo = &base[15:INC_WIDTH] && low_lo[INC_WIDTH];
+        clip_hi = &base[31:16+INC_WIDTH] && low_hi[INC_WIDTH];
+        clipped = s2_valid && !s2_sweep && (clip_lo || clip_hi);
+
+        result[15:0] = clip_lo ? 16'hFFFF : {upper_lo, low_lo[INC_WIDTH-1:0]};
+        result[31:16] = clip_hi ? 16'hFFFF : {upper_hi, low_hi[INC_WIDTH-1:0]};
         if (s2_sweep) begin
             result = 32'd0;
         end
@@ -446,6 +506,19 @@ module vtx_hist_bank #(
     no_update_while_clearing: assert property (
         @(posedge clk) disable iff (!rst_n || !reset_seen)
         clear_busy |-> !(|upd_valid) && !sweep_req
+    );
+
+    entry_read_ahead: assert property (
+        @(posedge clk) disable iff (!rst_n || !reset_seen)
+        in_valid |-> in_entry_valid == table_valid[slot] && (!in_entry_valid
+            || (in_tag_match == (table_tag[slot] == in_word[8:5])
+                && in_sum_lo == (INC_WIDTH + 1)'(table_lo[slot]) + (INC_WIDTH + 1)'(in_inc_lo)
+                && in_sum_hi == (INC_WIDTH + 1)'(table_hi[slot]) + (INC_WIDTH + 1)'(in_inc_hi)))
+    );
+
+    spill_flags_follow_count: assert property (
+        @(posedge clk) disable iff (!rst_n || !reset_seen)
+        spill_any == (spill_count != '0) && spill_full == (spill_count == SPILL_BITS'(SPILL_DEPTH))
     );
 `endif
 
