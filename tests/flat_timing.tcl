@@ -1,0 +1,90 @@
+# The lane instances are linked from the lane's own netlist, not its timing
+# view, so paths through them are timed on their cells and wires. One mode and
+# one corner per session, run by tests/flat_timing.py from the repository root.
+
+set corner $::env(FLAT_CORNER)
+set chip_netlist $::env(FLAT_CHIP_NETLIST)
+set chip_spef $::env(FLAT_CHIP_SPEF)
+set lane_netlist $::env(FLAT_LANE_NETLIST)
+set lane_spef $::env(FLAT_LANE_SPEF)
+set lanes [split [string trim $::env(FLAT_LANES)] "\n"]
+set result $::env(FLAT_RESULT)
+sta::set_thread_count $::env(FLAT_THREADS)
+
+# libraries, without the lane's view
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set kit_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+if {$corner eq "slow"} {
+    read_liberty $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $kit_lib/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+    set sram_corner slow_1p08V_125C
+} elseif {$corner eq "fast"} {
+    read_liberty $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty $kit_lib/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+    # the SRAM views are characterized at -55 C, the nearest to -40 C in the kit
+    set sram_corner fast_1p32V_m55C
+} else {
+    error "unknown corner $corner"
+}
+foreach sram $srams {
+    read_liberty $kit_lib/sg13g2_sram/lib/${sram}_${sram_corner}.lib
+}
+
+# both levels, linked flat
+read_verilog $lane_netlist
+read_verilog $chip_netlist
+link_design -no_black_boxes vtx_chip
+
+set lane_cells 0
+foreach lane $lanes {
+    set inside [get_cells -quiet [string map {[ \\[ ] \\]} $lane]/*]
+    if {[llength $inside] == 0} {
+        error "lane instance $lane holds no cells"
+    }
+    incr lane_cells [llength $inside]
+}
+puts "flat: [llength $lanes] lane instances, $lane_cells cells inside them"
+
+# constraints before parasitics, so that the board load is timed with them
+read_sdc $::env(FLAT_SDC)
+
+# parasitics
+foreach lane $lanes {
+    read_spef -path $lane $lane_spef
+}
+if {$chip_spef ne ""} {
+    read_spef $chip_spef
+    set_propagated_clock [all_clocks]
+    report_parasitic_annotation -report_unannotated
+} else {
+    # The synthesized top has no clock tree, so every clock stays ideal.
+    report_parasitic_annotation
+}
+
+# worst slack and failing endpoints of each path group
+set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]
+puts "path groups: $groups"
+set handle [open $result w]
+foreach side {max min} check {setup hold} {
+    foreach group $groups {
+        set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $worst] == 0} {
+            puts $handle [join [list none $check $group] "\t"]
+            continue
+        }
+
+        # each search frees the paths of the one before
+        set path [lindex $worst 0]
+        set fields [list $check $group [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        set failing [find_timing_paths -path_group [list $group] -path_delay $side -slack_max 0 \
+            -group_path_count 1000000 -endpoint_path_count 1]
+        puts $handle [join [list path {*}$fields [llength $failing]] "\t"]
+    }
+}
+puts $handle "end"
+close $handle
+
+report_checks -path_delay max -format full_clock_expanded -digits 3
+report_checks -path_delay min -format full_clock_expanded -digits 3
