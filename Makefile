@@ -40,10 +40,16 @@ LANE_VIEWS_ID := $(call digest,$(LANE_VIEW_STAGE) $(if $(filter place,$(LANE_VIE
 
 CHIP_SYNTH_ID := $(call digest,$(PERIOD_PS) $(CHIP_FILES) $(CHIP_MACROS),$(CHIP_FILES) flow/synth.tcl design.json)
 CHIP_FLOORPLAN_ID := $(call digest,$(CHIP_SYNTH_ID) $(LANE_VIEWS_ID),flow/vtx_chip/floorplan.tcl \
-    flow/vtx_chip/libs.tcl flow/vtx_chip/pads.tcl flow/vtx_chip/macros.tcl doc/pads.rst)
+    flow/vtx_chip/libs.tcl flow/vtx_chip/pads.tcl flow/vtx_chip/macros.tcl)
 CHIP_PDN_ID := $(call digest,$(CHIP_FLOORPLAN_ID),flow/vtx_chip/pdn.tcl)
 CHIP_PLACE_ID := $(call digest,$(CHIP_PDN_ID),flow/vtx_chip/place.tcl flow/vtx_chip/libs.tcl \
     flow/lib/scan_stitch.tcl constraints/func.sdc)
+CHIP_ROUTE_SETUP := flow/vtx_chip/corners.tcl constraints/func.sdc
+CHIP_CTS_ID := $(call digest,$(CHIP_PLACE_ID),flow/vtx_chip/cts.tcl $(CHIP_ROUTE_SETUP))
+CHIP_ROUTE_ID := $(call digest,$(CHIP_CTS_ID),flow/vtx_chip/route.tcl $(CHIP_ROUTE_SETUP))
+CHIP_ECO_ID := $(call digest,$(CHIP_ROUTE_ID),flow/vtx_chip/extract.tcl flow/vtx_chip/eco.tcl $(CHIP_ROUTE_SETUP))
+CHIP_FINAL_ID := $(call digest,$(CHIP_ECO_ID),flow/vtx_chip/finish.tcl $(CHIP_ROUTE_SETUP))
+CHIP_GDS_ID := $(call digest,$(CHIP_FINAL_ID) $(LANE_FINAL_ID),flow/lib/stream_chip_gds.py flow/lib/seal_fill.py)
 
 $(call forget,$(LANE),$(LANE)/synth.v,synth)
 $(call forget,$(LANE),$(LANE)/floorplan.odb,floorplan)
@@ -57,6 +63,11 @@ $(call forget,$(CHIP),$(CHIP)/synth.v,synth)
 $(call forget,$(CHIP),$(CHIP)/floorplan.odb,floorplan)
 $(call forget,$(CHIP),$(CHIP)/pdn.odb,pdn)
 $(call forget,$(CHIP),$(CHIP)/place.odb,place)
+$(call forget,$(CHIP),$(CHIP)/cts.odb,cts)
+$(call forget,$(CHIP),$(CHIP)/route.odb,route)
+$(call forget,$(CHIP),$(CHIP)/eco.odb,eco)
+$(call forget,$(CHIP),$(CHIP)/final.odb,final)
+$(call forget,$(CHIP),$(CHIP)/final.gds,gds)
 
 LANE_SYNTH := $(call stamp,$(LANE),synth,$(LANE_SYNTH_ID))
 LANE_FLOORPLAN := $(call stamp,$(LANE),floorplan,$(LANE_FLOORPLAN_ID))
@@ -70,8 +81,13 @@ CHIP_SYNTH := $(call stamp,$(CHIP),synth,$(CHIP_SYNTH_ID))
 CHIP_FLOORPLAN := $(call stamp,$(CHIP),floorplan,$(CHIP_FLOORPLAN_ID))
 CHIP_PDN := $(call stamp,$(CHIP),pdn,$(CHIP_PDN_ID))
 CHIP_PLACE := $(call stamp,$(CHIP),place,$(CHIP_PLACE_ID))
+CHIP_CTS := $(call stamp,$(CHIP),cts,$(CHIP_CTS_ID))
+CHIP_ROUTE := $(call stamp,$(CHIP),route,$(CHIP_ROUTE_ID))
+CHIP_ECO := $(call stamp,$(CHIP),eco,$(CHIP_ECO_ID))
+CHIP_FINAL := $(call stamp,$(CHIP),final,$(CHIP_FINAL_ID))
+CHIP_GDS := $(call stamp,$(CHIP),gds,$(CHIP_GDS_ID))
 
-.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip check-floorplan ci-flow early early-lane early-chip signoff clean
+.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff own-checks clean
 
 synth-lane: $(LANE_SYNTH)
 place-lane: $(LANE_PLACE)
@@ -82,6 +98,11 @@ views-lane: $(LANE_VIEWS)
 synth-chip: $(CHIP_SYNTH)
 floorplan-chip: $(CHIP_FLOORPLAN)
 place-chip: $(CHIP_PLACE)
+cts-chip: $(CHIP_CTS)
+route-chip: $(CHIP_ROUTE)
+eco-chip: $(CHIP_ECO)
+final-chip: $(CHIP_FINAL)
+gds-chip: $(CHIP_GDS)
 
 # a finished stage drops its older stamps and writes its own
 define finish
@@ -148,6 +169,32 @@ $(CHIP_PLACE): | $(CHIP_PDN)
 	$(OPENROAD) flow/vtx_chip/place.tcl > $(CHIP)/logs/place.log
 	$(finish)
 
+$(CHIP_CTS): | $(CHIP_PLACE)
+	$(OPENROAD) flow/vtx_chip/cts.tcl > $(CHIP)/logs/cts.log
+	$(finish)
+
+$(CHIP_ROUTE): | $(CHIP_CTS)
+	$(OPENROAD) flow/vtx_chip/route.tcl > $(CHIP)/logs/route.log
+	$(finish)
+
+$(CHIP_ECO): | $(CHIP_ROUTE)
+	$(OPENROAD) flow/vtx_chip/extract.tcl > $(CHIP)/logs/extract.log
+	$(OPENROAD) flow/vtx_chip/eco.tcl > $(CHIP)/logs/eco.log
+	$(finish)
+
+$(CHIP_FINAL): | $(CHIP_ECO)
+	$(OPENROAD) flow/vtx_chip/finish.tcl > $(CHIP)/logs/finish.log
+	$(finish)
+
+# The seal ring and fill need the kit's KLayout set-up.
+$(CHIP_GDS): | $(CHIP_FINAL) $(LANE_FINAL)
+	klayout -b -r flow/lib/stream_chip_gds.py -rd in_def=$(CHIP)/final.def -rd top=vtx_chip \
+	    -rd out=$(CHIP)/streamed.gds -rd lane_build=$(LANE) > $(CHIP)/logs/gds.log
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	    -r flow/lib/seal_fill.py -rd input=$(CHIP)/streamed.gds -rd top=vtx_chip \
+	    -rd output=$(CHIP)/final.gds > $(CHIP)/logs/seal_fill.log
+	$(finish)
+
 # CI: the lane through placement, then its database checks. read_sdc only
 # warns of a name that matches nothing, so its log is searched for that.
 ci-flow: $(LANE_PLACE)
@@ -168,9 +215,57 @@ early-lane: $(LANE_PLACE)
 early-chip: $(CHIP_SYNTH)
 	$(SIGNOFF) run signoff/vtx_chip.toml --early $(CHIP)/synth.v --out build/signoff/vtx_chip.early
 
-signoff: $(LANE_VIEWS) $(CHIP_PLACE)
-	$(SIGNOFF) run -j $(THREADS) signoff/vtx_lane.toml --out build/signoff/vtx_lane
-	$(SIGNOFF) run -j $(THREADS) signoff/vtx_chip.toml --out build/signoff/vtx_chip
+# The command judges both levels, and the project's own checks follow, each
+# run even where an earlier one fails. The last line counts the failures.
+OWN_CHECKS := four-state-rtl four-state-gates bist-sim scan-shift-lane scan-shift-chip flat-timing \
+    port-skew-lane port-skew-chip sram-path-levels pad-ring
+
+signoff: $(LANE_VIEWS) $(CHIP_GDS)
+	failed=0; \
+	$(SIGNOFF) run -j $(THREADS) signoff/vtx_lane.toml --out build/signoff/vtx_lane || failed=$$((failed + 1)); \
+	$(SIGNOFF) run -j $(THREADS) signoff/vtx_chip.toml --out build/signoff/vtx_chip || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 3 parts failed"; \
+	[ $$failed -eq 0 ]
+
+own-checks:
+	failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory own-$$check || { echo "--- $$check: FAILED"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	[ $$failed -eq 0 ]
+
+own-four-state-rtl:
+	python3 tests/four_state.py --out build/own/four_state_rtl
+
+own-four-state-gates: $(CHIP_FINAL) $(LANE_FINAL)
+	python3 tests/four_state.py --netlist $(CHIP)/final.v --lane-netlist $(LANE)/final.v --out build/own/four_state_gates
+
+own-bist-sim:
+	python3 tests/bist_sim.py --out build/own/bist_sim
+
+own-scan-shift-lane: $(LANE_FINAL)
+	python3 tests/scan_shift.py --level lane --out build/own/scan_shift_lane
+
+own-scan-shift-chip: $(CHIP_FINAL) $(LANE_FINAL)
+	python3 tests/scan_shift.py --level chip --out build/own/scan_shift_chip
+
+own-flat-timing: $(CHIP_FINAL) $(LANE_FINAL)
+	python3 tests/flat_timing.py --chip $(CHIP) --lane $(LANE) --out build/own/flat_timing
+
+own-port-skew-lane: $(LANE_FINAL)
+	python3 tests/port_skew.py --design vtx_lane --out build/own/port_skew_lane
+
+own-port-skew-chip: $(CHIP_FINAL)
+	python3 tests/port_skew.py --design vtx_chip --out build/own/port_skew_chip
+
+own-sram-path-levels: $(CHIP_FINAL)
+	python3 tests/sram_path_levels.py --after $(CHIP)/final.v --out build/own/sram_path_levels
+
+own-pad-ring: $(CHIP_FINAL)
+	python3 tests/check_floorplan.py $(CHIP)/final.def
 
 clean:
 	rm -rf $(LANE) $(CHIP) build/ci build/signoff

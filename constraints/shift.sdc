@@ -22,5 +22,7 @@ set tester_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]
 set tester_inputs [lsearch -all -inline -not -exact $tester_inputs [get_ports test_mode]]
 set_input_delay -clock clk -max 10.0 $tester_inputs
 set_input_delay -clock clk -min 5.0 $tester_inputs
-set_output_delay -clock clk -max 10.0 [all_outputs]
+# Outputs are strobed 5 ns before the next edge, since spi_miso leaves a
+# falling-edge register.
+set_output_delay -clock clk -max 5.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]

@@ -351,7 +351,8 @@ The budgets of the specification enter unchanged: ``rx_data`` and
 ``spi_sclk`` (15 ns, 85 ns), ``spi_miso`` against the next rising edge (0 ns,
 20 ns) and ``frame_ready`` against ``clk`` (0 ns, 4.0 ns). In shift a tester is
 assumed that drives every input 5 to 10 ns after the rising ``clk`` edge and
-strobes every output 10 ns before the next one.
+strobes every output 5 ns before the next one. The strobe is that late because
+``spi_miso`` leaves a falling-edge register, half a period after the others.
 
 Memory BIST runs on the functional clocks, and its enables are held by the
 controller's registers rather than by any pad, so ``bist.sdc`` reads the

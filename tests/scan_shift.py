@@ -733,6 +733,7 @@ module scan_shift_tb;
     integer checked [0:CHAINS-1];
     integer mismatches [0:CHAINS-1];
     integer unknown [0:CHAINS-1];
+    integer start_unknown [0:CHAINS-1];
     integer first_error [0:CHAINS-1];
     reg [CHAINS-1:0] chain_in;
     wire [CHAINS-1:0] chain_out;
@@ -754,6 +755,7 @@ module scan_shift_tb;
             checked[chain] = 0;
             mismatches[chain] = 0;
             unknown[chain] = 0;
+            start_unknown[chain] = 0;
             first_error[chain] = -1;
         end
         chain_in = 0;
@@ -775,7 +777,11 @@ module scan_shift_tb;
                 chain_in[chain] = cycle < length[chain] + {extra} ? pattern[chain][cycle] : 1'b0;
             #(PERIOD - {input_delay} - {output_delay});
             for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-                if (chain_out[chain] !== 1'b0 && chain_out[chain] !== 1'b1) begin
+                // ahead of the pattern the chain shows its state from before shift mode, where flops
+                // without reset and registers behind a macro not yet read hold X, so these bits fail nothing
+                if (cycle < latency[chain] && chain_out[chain] !== 1'b0 && chain_out[chain] !== 1'b1) begin
+                    start_unknown[chain] = start_unknown[chain] + 1;
+                end else if (chain_out[chain] !== 1'b0 && chain_out[chain] !== 1'b1) begin
                     unknown[chain] = unknown[chain] + 1;
                     if (first_error[chain] < 0)
                         first_error[chain] = cycle;
@@ -794,8 +800,8 @@ module scan_shift_tb;
         end
 
         for (chain = 0; chain < CHAINS; chain = chain + 1)
-            $display("result chain %0d checked %0d mismatches %0d unknown %0d first_error %0d",
-                chain, checked[chain], mismatches[chain], unknown[chain], first_error[chain]);
+            $display("result chain %0d checked %0d mismatches %0d unknown %0d start_unknown %0d first_error %0d",
+                chain, checked[chain], mismatches[chain], unknown[chain], start_unknown[chain], first_error[chain]);
         $display("result done");
         $finish;
     end
@@ -900,9 +906,10 @@ def simulate(folder, sources, timeout):
     if run.returncode != 0 or "result done" not in text:
         raise NetlistError(f"simulation did not finish (exit {run.returncode}), log in {log}")
     results = {}
-    for chain, checked, mismatches, unknown, first in re.findall(
-            r"^result chain (\d+) checked (\d+) mismatches (\d+) unknown (\d+) first_error (-?\d+)", text, re.M):
-        results[int(chain)] = (int(checked), int(mismatches), int(unknown), int(first))
+    for chain, checked, mismatches, unknown, start_unknown, first in re.findall(
+            r"^result chain (\d+) checked (\d+) mismatches (\d+) unknown (\d+) start_unknown (\d+) first_error (-?\d+)",
+            text, re.M):
+        results[int(chain)] = (int(checked), int(mismatches), int(unknown), int(start_unknown), int(first))
     return results, text
 
 
@@ -994,13 +1001,15 @@ def main():
                 f"{chain['falling']} on the falling edge, shift latency {chain['latency']} cycles, "
                 f"{'inverting' if chain['inversion'] else 'non-inverting'}")
         if chain["index"] in results:
-            checked, mismatches, unknown, first = results[chain["index"]]
+            checked, mismatches, unknown, start_unknown, first = results[chain["index"]]
             ok = mismatches == 0 and unknown == 0 and checked == len(chain["flops"]) + EXTRA_BITS
-            line += f", flush {checked} bits checked, {mismatches} mismatches, {unknown} unknown: {'PASS' if ok else 'FAIL'}"
+            line += (f", flush {checked} bits checked, {mismatches} mismatches, {unknown} unknown "
+                     f"({start_unknown} unknown start-up bits ahead of the pattern): {'PASS' if ok else 'FAIL'}")
             if not ok:
                 failures.append(f"chain {chain['index']} flush")
         elif not args.trace_only:
             line += ", flush not simulated: FAIL"
+            failures.append(f"chain {chain['index']} flush")
         print(line)
 
     total = sum(len(chain["flops"]) for chain in chains)
@@ -1009,7 +1018,7 @@ def main():
     verdict = "FAIL" if failures else "PASS"
     print(f"scan shift {args.level}: {total} of {flop_count} scan flops on {len(chains)} chains, "
           f"spread {100 * spread:.2f}% (limit {100 * SPREAD:.0f}%), "
-          f"{'structure only' if args.trace_only else 'flush simulated'}, "
+          f"{'structure only' if args.trace_only else 'flush simulated' if results else 'flush not simulated'}, "
           f"{time.time() - started:.0f} s: {verdict}")
     return 1 if failures else 0
 

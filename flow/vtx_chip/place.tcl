@@ -156,12 +156,13 @@ foreach index {0 1 2 3} tail $scan_tails {
 }
 
 # slew, capacitance and fanout repair on the placed wires
-# The scan enable is freed for this, because repair skips a net held constant by
-# case analysis, and unbuffered it reaches every scan flop.
+# The scan enable and test mode are freed for this, because repair skips a net
+# held constant by case analysis, and unbuffered they reach every scan flop and
+# every test mux.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 

@@ -1,0 +1,111 @@
+source [file dirname [info script]]/corners.tcl
+read_db $chip_build/place.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# Liberty's fanout limit of 8 holds on the clock nets too, so leaf clusters
+# take at most 8 flops and the trunk is buffered every 200 um. The lanes' clock
+# pins are placed ahead by the insertion delay that their views give.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
+    -macro_clustering_size 4 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+    -repair_clock_nets -dont_use_dummy_load
+report_cts
+global_connect
+detailed_placement
+
+read_routed_constraints
+estimate_parasitics -placement
+
+# register clock arrival at the slow corner
+proc mean_register_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# SRAM clocks ahead of their registers
+# The macros' input hold reaches 0.9 ns at the slow corner. Each SRAM clock pin
+# moves up its tree to the first net that arrives at least 0.5 ns before the
+# register mean, which leaves the read path that much more time as well.
+set macro_lead 0.5
+set register_arrival [mean_register_arrival]
+puts [format "register clock arrival, mean: %.3f ns" $register_arrival]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name ni {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} continue
+        set net [$iterm getNet]
+        set target $net
+        while {1} {
+            set driver [$target getFirstOutput]
+            if {$driver eq "NULL"} break
+            set driver_inst [$driver getInst]
+            if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
+            set arrival [get_property [get_pins [$driver_inst getName]/X] arrival_max_rise]
+            if {$arrival <= $register_arrival - $macro_lead} break
+            set upstream [[$driver_inst findITerm A] getNet]
+            if {$upstream eq "NULL"} break
+            set target $upstream
+        }
+        if {$target ne $net} {
+            $iterm disconnect
+            $iterm connect $target
+            incr moved
+        }
+    }
+}
+puts "SRAM clock pins moved up their trees: $moved"
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach pin_name {A_CLK B_CLK} {
+        set pins [get_pins -quiet [$inst getName]/$pin_name]
+        if {![llength $pins]} continue
+        puts [format "  %-40s %s %.3f ns" [$inst getName] $pin_name [get_property $pins arrival_max_rise]]
+    }
+}
+
+puts "after the tree:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# setup, then hold at the fast corner
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp
+repair_timing -hold -hold_margin 0.05
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+    -digits 3 > $reports/cts_hold.rpt
+report_clock_skew -digits 3
+foreach corner {slow fast} {
+    puts "corner $corner:"
+    report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
+}
+report_tns -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $chip_build/cts.odb

@@ -1,0 +1,125 @@
+source [file dirname [info script]]/corners.tcl
+read_db $chip_build/route.odb
+read_routed_constraints
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# extracted timing of the routed chip
+foreach corner {slow fast} {
+    read_spef -corner $corner $chip_build/route_$corner.spef
+}
+puts "before the ECO:"
+foreach corner {slow fast} {
+    report_checks -path_delay min_max -scenes $corner -format slack_only -digits 3
+}
+report_tns -digits 3
+
+# repairs on the extracted parasitics
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+
+# Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
+# leaves the root of a few small trees driving 16. Their loads are split into
+# groups of 8, each behind a buffer of its own, so every branch keeps its delay.
+set split_nets {}
+set split_count 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach pin [get_pins -of_objects [sta::find_net [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend loads $pin
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    lappend split_nets [$net getName]
+    lassign [$inst getLocation] x y
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        incr split_count
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lrange $loads $first [expr {$first + 7}]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
+    }
+}
+puts "clock nets split for fanout: [llength $split_nets]"
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.03
+
+# Shift mode puts the spi_sclk and rx_clk registers on clk behind the test
+# muxes, whose tree arrives apart from the core's, so its scan paths get hold
+# repair of their own. scan_en is freed, which the functional constraints hold.
+read_sdc constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+puts "shift mode, before hold repair:"
+report_checks -path_delay min -scenes fast -format slack_only -digits 3
+repair_timing -hold -hold_margin 0.05
+read_routed_constraints
+
+# Only new and resized cells move: the rest are locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The wires of every net on a new, moved or resized cell are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach name $split_nets {
+    dict set touched $name [$block findNet $name]
+}
+puts "ECO: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas -iterations 5
+    filler_placement $fillers
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+if {![design_is_routed]} {
+    error "unrouted nets remain"
+}
+write_db $chip_build/eco.odb
