@@ -186,11 +186,13 @@ $(CHIP_FINAL): | $(CHIP_ECO)
 	$(OPENROAD) flow/vtx_chip/finish.tcl > $(CHIP)/logs/finish.log
 	$(finish)
 
-# The seal ring and fill need the kit's KLayout set-up.
+# The bond pads, the seal ring and fill need the kit's KLayout set-up.
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
 $(CHIP_GDS): | $(CHIP_FINAL) $(LANE_FINAL)
-	klayout -b -r flow/lib/stream_chip_gds.py -rd in_def=$(CHIP)/final.def -rd top=vtx_chip \
+	$(KIT_KLAYOUT) -r flow/lib/stream_chip_gds.py -rd in_def=$(CHIP)/final.def -rd top=vtx_chip \
 	    -rd out=$(CHIP)/streamed.gds -rd lane_build=$(LANE) > $(CHIP)/logs/gds.log
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	$(KIT_KLAYOUT) \
 	    -r flow/lib/seal_fill.py -rd input=$(CHIP)/streamed.gds -rd top=vtx_chip \
 	    -rd output=$(CHIP)/final.gds > $(CHIP)/logs/seal_fill.log
 	$(finish)

@@ -115,3 +115,10 @@ reason = "the read value is registered about 40 ns after the 8th rising sclk edg
 scheme = "other"
 from = ["u_core.u_reset.u_core_sync.stage2"]
 reason = "the core reset also clears the SPI registers, and is released while spi_sclk is stopped, because the first frame may start only 2 us after rst_n rises"
+
+# The track former registers the lowest set bit and the any-set flag of its
+# partner candidates beside their running OR, whose bits 0 and 3 are the same
+# values, and synthesis merges each pair.
+[[retimed]]
+registers = ["u_core.u_track.upd_sel[0]", "u_core.u_track.upd_found"]
+reason = "synthesis merges them with u_core.u_track.upd_above[0] and upd_above[3], which load the same values under the same enable and reset"

@@ -26,7 +26,7 @@ remove_fillers
 # Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
 # leaves the root of a few small trees driving 16. Their loads are split into
 # groups of 8, each behind a buffer of its own, so every branch keeps its delay.
-set split_nets {}
+set clock_nets {}
 set split_count 0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
         }
     }
     if {[llength $loads] <= 8} continue
-    lappend split_nets [$net getName]
+    lappend clock_nets [$net getName]
     lassign [$inst getLocation] x y
     for {set first 0} {$first < [llength $loads]} {incr first 8} {
         incr split_count
@@ -48,7 +48,47 @@ foreach inst [$block getInsts] {
             -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
     }
 }
-puts "clock nets split for fanout: [llength $split_nets]"
+puts "clock nets split for fanout: [llength $clock_nets]"
+
+# Falling-edge registers are clocked through an inverter that the tree builder
+# hangs below a leaf, and the input pads' fall is slower than their rise, so the
+# link's falling-edge capture registers arrive up to 1.3 ns after the rising
+# ones. Each clock inverter moves up to the root of its tree.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set root $net
+    while {1} {
+        set driver [$root getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+    $input disconnect
+    $input connect $root
+    lappend clock_nets [$root getName]
+    puts "clock inverter [$inst getName] moved from [$net getName] to [$root getName]"
+
+    # a leaf buffer left without loads goes too
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        set leaf [[$net getFirstOutput] getInst]
+        set upstream [[$leaf findITerm A] getNet]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        lappend clock_nets [$upstream getName]
+    } else {
+        lappend clock_nets [$net getName]
+    }
+}
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
@@ -93,7 +133,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach name $split_nets {
+foreach name $clock_nets {
     dict set touched $name [$block findNet $name]
 }
 puts "ECO: [dict size $touched] nets to route again"

@@ -14,12 +14,16 @@ write_def $chip_build/final.def
 write_verilog $chip_build/final.v
 write_sdc -no_timestamp $chip_build/final.sdc
 
-# extracted timing at both corners, each reading the one SPEF
+# extracted timing at both corners, with the capacitance times 1.12 and 0.88
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $chip_build/final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $chip_build/final_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $chip_build/final_fast.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $chip_build/final.spef
+    read_spef -corner $corner $chip_build/final_$corner.spef
 }
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $reports/final_setup.rpt
