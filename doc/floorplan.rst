@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The chip is a 4,008 x 2,042 um die with a 3,288 x 1,315.44 um core inside a
+The chip is a 4,020 x 2,045 um die with a 3,300 x 1,319.22 um core inside a
 53-pad wire-bond ring. The seven SRAMs stand in two strips with their pin rows
 facing down into the logic, the two geometry lanes sit in the lowest band over
 the I/O row, and the logic fills the bands between them. Everything is placed
@@ -18,30 +18,33 @@ starting utilization of 52% and an aspect ratio of 2.5:1, long side
 horizontal. The width is rounded up to 12 um (25 sites, so that the die stays
 on whole microns) and the height to whole rows of 3.78 um.
 
-.. list-table:: Outline from the trial synthesis (LANES = 2)
+.. list-table:: Outline at RTL freeze (LANES = 2)
    :header-rows: 1
 
    * - Item
      - Area or size
    * - Standard cells, synthesis buffers included
-     - 804,665 um2
+     - 823,669 um2
    * - SRAMs, 2 x 702.83 x 136.97 + 784.48 x 118.78 + 4 x 416.64 x 191.34
      - 604,593 um2
    * - Lanes, 2 x 905.04 x 461.16 (the lane's abstract)
      - 834,737 um2
    * - Core at 52%
-     - 4,315,374 um2
-   * - Core width, sqrt(2.5 x area) = 3,284.6, rounded up
-     - 3,288.00 um
-   * - Core height, area / width = 1,312.5, rounded up to 348 rows
-     - 1,315.44 um
+     - 4,351,921 um2
+   * - Core width, sqrt(2.5 x area) = 3,298.5, rounded up
+     - 3,300.00 um
+   * - Core height, area / width = 1,318.8, rounded up to 349 rows
+     - 1,319.22 um
+   * - Die
+     - 4,020 x 2,045 um
    * - Utilization of the core as built
-     - 51.9%
+     - 52.0%
 
-The lanes count at their full abstract size, so a smaller lane layout shrinks
-the core. The outline is recomputed on every run until RTL freeze, and is then
-fixed. The width may never fall below 2,440 um, where the bottom pad row would
-be too short for 28 pads at 90 um.
+The outline was recomputed on every run until RTL freeze and is now fixed at
+these figures, which the frozen RTL reproduces. The pad table holds every pad
+centre, so the CI floorplan check fails if the outline moves. The width may
+never fall below 2,440 um, where the bottom pad row would be too short for 28
+pads at 90 um.
 
 The die adds 360 um on the left and right and 362.88 um (96 rows) at the
 bottom, and the top margin is rounded so that the die height is a whole

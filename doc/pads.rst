@@ -16,7 +16,7 @@ whole microns, one pad centred in each. Every gap between pads is filled with
 I/O filler cells, because some supply pads break the kit's spacing rules where
 they abut another pad.
 
-.. list-table:: Edge pitches for the 4,008 x 2,042 um die
+.. list-table:: Edge pitches for the 4,020 x 2,045 um die
    :header-rows: 1
 
    * - Edge
@@ -26,22 +26,22 @@ they abut another pad.
      - Order
    * - Bottom
      - 28
-     - 3,368
+     - 3,380
      - 120
      - left to right
    * - Left
      - 9
-     - 1,402
-     - 155
+     - 1,405
+     - 156
      - bottom to top
    * - Top
      - 9
-     - 3,368
-     - 374
+     - 3,380
+     - 375
      - left to right
    * - Right
      - 7
-     - 1,402
+     - 1,405
      - 200
      - bottom to top
 
@@ -57,8 +57,9 @@ Pads
 Inputs use ``sg13g2_IOPadIn`` (core pin ``p2c``) and outputs
 ``sg13g2_IOPadOut16mA`` (core pin ``c2p``). The centre is the pad cell's centre
 along its edge, measured from the die's lower left corner, and is also the
-centre of its bond pad. The CI floorplan check reads this table and holds the
-placed pads to it.
+centre of its bond pad. The centres and the edge pitches above are written by
+``tests/pad_table.py`` from the chip's DEF, and the CI floorplan check holds
+the placed pads to them.
 
 .. list-table::
    :header-rows: 1
@@ -74,181 +75,181 @@ placed pads to it.
      - ``u_pad_iovss_b0``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
-     - 384
+     - 390
    * - Bottom
      - 2
      - ``u_pad_iovdd_b0``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
-     - 504
+     - 510
    * - Bottom
      - 3
      - ``u_pad_rx_clk``
      - ``sg13g2_IOPadIn``
      - ``rx_clk``
-     - 624
+     - 630
    * - Bottom
      - 4
      - ``u_pad_rx_valid``
      - ``sg13g2_IOPadIn``
      - ``rx_valid``
-     - 744
+     - 750
    * - Bottom
      - 5
      - ``u_pad_rx_data_0``
      - ``sg13g2_IOPadIn``
      - ``rx_data[0]``
-     - 864
+     - 870
    * - Bottom
      - 6
      - ``u_pad_rx_data_1``
      - ``sg13g2_IOPadIn``
      - ``rx_data[1]``
-     - 984
+     - 990
    * - Bottom
      - 7
      - ``u_pad_rx_data_2``
      - ``sg13g2_IOPadIn``
      - ``rx_data[2]``
-     - 1104
+     - 1110
    * - Bottom
      - 8
      - ``u_pad_rx_data_3``
      - ``sg13g2_IOPadIn``
      - ``rx_data[3]``
-     - 1224
+     - 1230
    * - Bottom
      - 9
      - ``u_pad_rx_data_4``
      - ``sg13g2_IOPadIn``
      - ``rx_data[4]``
-     - 1344
+     - 1350
    * - Bottom
      - 10
      - ``u_pad_rx_data_5``
      - ``sg13g2_IOPadIn``
      - ``rx_data[5]``
-     - 1464
+     - 1470
    * - Bottom
      - 11
      - ``u_pad_rx_data_6``
      - ``sg13g2_IOPadIn``
      - ``rx_data[6]``
-     - 1584
+     - 1590
    * - Bottom
      - 12
      - ``u_pad_rx_data_7``
      - ``sg13g2_IOPadIn``
      - ``rx_data[7]``
-     - 1704
+     - 1710
    * - Bottom
      - 13
      - ``u_pad_rx_data_8``
      - ``sg13g2_IOPadIn``
      - ``rx_data[8]``
-     - 1824
+     - 1830
    * - Bottom
      - 14
      - ``u_pad_rx_data_9``
      - ``sg13g2_IOPadIn``
      - ``rx_data[9]``
-     - 1944
+     - 1950
    * - Bottom
      - 15
      - ``u_pad_rx_data_10``
      - ``sg13g2_IOPadIn``
      - ``rx_data[10]``
-     - 2064
+     - 2070
    * - Bottom
      - 16
      - ``u_pad_rx_data_11``
      - ``sg13g2_IOPadIn``
      - ``rx_data[11]``
-     - 2184
+     - 2190
    * - Bottom
      - 17
      - ``u_pad_iovdd_b1``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
-     - 2304
+     - 2310
    * - Bottom
      - 18
      - ``u_pad_iovss_b1``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
-     - 2424
+     - 2430
    * - Bottom
      - 19
      - ``u_pad_tx_data_0``
      - ``sg13g2_IOPadOut16mA``
      - ``tx_data[0]``
-     - 2544
+     - 2550
    * - Bottom
      - 20
      - ``u_pad_tx_data_1``
      - ``sg13g2_IOPadOut16mA``
      - ``tx_data[1]``
-     - 2664
+     - 2670
    * - Bottom
      - 21
      - ``u_pad_tx_data_2``
      - ``sg13g2_IOPadOut16mA``
      - ``tx_data[2]``
-     - 2784
+     - 2790
    * - Bottom
      - 22
      - ``u_pad_tx_data_3``
      - ``sg13g2_IOPadOut16mA``
      - ``tx_data[3]``
-     - 2904
+     - 2910
    * - Bottom
      - 23
      - ``u_pad_tx_data_4``
      - ``sg13g2_IOPadOut16mA``
      - ``tx_data[4]``
-     - 3024
+     - 3030
    * - Bottom
      - 24
      - ``u_pad_tx_data_5``
      - ``sg13g2_IOPadOut16mA``
      - ``tx_data[5]``
-     - 3144
+     - 3150
    * - Bottom
      - 25
      - ``u_pad_tx_data_6``
      - ``sg13g2_IOPadOut16mA``
      - ``tx_data[6]``
-     - 3264
+     - 3270
    * - Bottom
      - 26
      - ``u_pad_tx_data_7``
      - ``sg13g2_IOPadOut16mA``
      - ``tx_data[7]``
-     - 3384
+     - 3390
    * - Bottom
      - 27
      - ``u_pad_tx_valid``
      - ``sg13g2_IOPadOut16mA``
      - ``tx_valid``
-     - 3504
+     - 3510
    * - Bottom
      - 28
      - ``u_pad_tx_clk``
      - ``sg13g2_IOPadOut16mA``
      - ``tx_clk``
-     - 3624
+     - 3630
    * - Left
      - 1
      - ``u_pad_vss_l0``
      - ``sg13g2_IOPadVss``
      - VSS (core)
-     - 400
+     - 398
    * - Left
      - 2
      - ``u_pad_vdd_l0``
      - ``sg13g2_IOPadVdd``
      - VDD (core)
-     - 555
+     - 554
    * - Left
      - 3
      - ``u_pad_spi_sclk``
@@ -260,130 +261,130 @@ placed pads to it.
      - ``u_pad_spi_cs_n``
      - ``sg13g2_IOPadIn``
      - ``spi_cs_n``
-     - 865
+     - 866
    * - Left
      - 5
      - ``u_pad_spi_mosi``
      - ``sg13g2_IOPadIn``
      - ``spi_mosi``
-     - 1020
+     - 1022
    * - Left
      - 6
      - ``u_pad_spi_miso``
      - ``sg13g2_IOPadOut16mA``
      - ``spi_miso``
-     - 1175
+     - 1178
    * - Left
      - 7
      - ``u_pad_frame_ready``
      - ``sg13g2_IOPadOut16mA``
      - ``frame_ready``
-     - 1330
+     - 1334
    * - Left
      - 8
      - ``u_pad_vdd_l1``
      - ``sg13g2_IOPadVdd``
      - VDD (core)
-     - 1485
+     - 1490
    * - Left
      - 9
      - ``u_pad_vss_l1``
      - ``sg13g2_IOPadVss``
      - VSS (core)
-     - 1640
+     - 1646
    * - Top
      - 1
      - ``u_pad_iovss_t0``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
-     - 508
+     - 509
    * - Top
      - 2
      - ``u_pad_iovdd_t0``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
-     - 882
+     - 884
    * - Top
      - 3
      - ``u_pad_vss_t0``
      - ``sg13g2_IOPadVss``
      - VSS (core)
-     - 1256
+     - 1259
    * - Top
      - 4
      - ``u_pad_vdd_t0``
      - ``sg13g2_IOPadVdd``
      - VDD (core)
-     - 1630
+     - 1634
    * - Top
      - 5
      - ``u_pad_clk``
      - ``sg13g2_IOPadIn``
      - ``clk``
-     - 2004
+     - 2009
    * - Top
      - 6
      - ``u_pad_vdd_t1``
      - ``sg13g2_IOPadVdd``
      - VDD (core)
-     - 2378
+     - 2384
    * - Top
      - 7
      - ``u_pad_vss_t1``
      - ``sg13g2_IOPadVss``
      - VSS (core)
-     - 2752
+     - 2759
    * - Top
      - 8
      - ``u_pad_iovdd_t1``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
-     - 3126
+     - 3134
    * - Top
      - 9
      - ``u_pad_iovss_t1``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
-     - 3500
+     - 3509
    * - Right
      - 1
      - ``u_pad_vss_r0``
      - ``sg13g2_IOPadVss``
      - VSS (core)
-     - 421
+     - 422
    * - Right
      - 2
      - ``u_pad_vdd_r0``
      - ``sg13g2_IOPadVdd``
      - VDD (core)
-     - 621
+     - 622
    * - Right
      - 3
      - ``u_pad_vdd_r1``
      - ``sg13g2_IOPadVdd``
      - VDD (core)
-     - 821
+     - 822
    * - Right
      - 4
      - ``u_pad_vss_r1``
      - ``sg13g2_IOPadVss``
      - VSS (core)
-     - 1021
+     - 1022
    * - Right
      - 5
      - ``u_pad_rst_n``
      - ``sg13g2_IOPadIn``
      - ``rst_n``
-     - 1221
+     - 1222
    * - Right
      - 6
      - ``u_pad_test_mode``
      - ``sg13g2_IOPadIn``
      - ``test_mode``
-     - 1421
+     - 1422
    * - Right
      - 7
      - ``u_pad_scan_en``
      - ``sg13g2_IOPadIn``
      - ``scan_en``
-     - 1621
+     - 1622

@@ -305,6 +305,16 @@ Metal1 rails. Metal5 straps cross each SRAM strip to join the macros' Metal4
 supply pins. The lanes bring their supplies to TopMetal1 pins, which the
 top's TopMetal2 straps join. Signals are routed on Metal1 to Metal5.
 
+RTL freeze
+----------
+
+The RTL is frozen. A later change to it needs a reason from a report, a
+review finding or a failing test, and is recorded with that reason. The
+outline is fixed with it: a 3,300 x 1,319.22 um core in a 4,020 x 2,045 um
+die, which 52% utilization at 2.5:1 gives from the measured area of the frozen
+netlist (823,669 um2 of cells with the synthesis buffers, 1,439,330 um2 of
+SRAMs and lanes). The floorplan document derives it.
+
 Known limitations
 -----------------
 

@@ -74,6 +74,34 @@ def annotation(log_text):
     return {kind: int(count) for count, kind in found}
 
 
+def unexplained(log_text):
+    """Drivers without parasitics that are not expected to have any.
+
+    Ports and bond pads join their pads by abutment and carry no wire, an SRAM
+    output that nothing reads has no net, and a chip net that enters a lane is
+    annotated by the chip's SPEF up to the lane's pin and by the lane's beyond
+    it, so the timer finds the part beyond the lane's pin unannotated, in
+    either direction. Such a boundary net is timed on whichever SPEF was read
+    last for it, which is a known inexactness of this check.
+    """
+    left = []
+    section = re.search(r"Found \d+ unannotated drivers\.\n(.*?)(?=^Found |\Z)", log_text, re.S | re.M)
+    for line in section.group(1).splitlines() if section else []:
+        name = line.strip()
+        if not name or "/" not in name or name.startswith(("IO_BOND_", "u_pad_")) or re.match(r"u_core\.u_\w+\.u_mem/[AB]_DOUT", name):
+            continue
+        left.append(name)
+    section = re.search(r"Found \d+ partially unannotated drivers\.\n(.*?)(?=^Found |^\S|\Z)", log_text, re.S | re.M)
+    driver = None
+    for line in section.group(1).splitlines() if section else []:
+        boundary = driver and (driver.startswith("u_core.g_lane\\[") or line.strip().startswith("u_core.g_lane\\["))
+        if line.startswith("  ") and driver and not boundary:
+            left.append(f"{driver} to {line.strip()}")
+        elif line.startswith(" ") and not line.startswith("  "):
+            driver = line.strip()
+    return left
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chip", default="build/vtx_chip", help="chip build folder")
@@ -127,6 +155,22 @@ def main():
         return 1
     print(f"lane instances: {', '.join(lanes)}")
 
+    # Pad-ring fillers, corners and bond pads have no timing view, so empty
+    # cells stand in for them.
+    physical = {}
+    for master, pins in re.findall(r"^\s*((?:bondpad_|sg13g2_Corner|sg13g2_Filler)\w*)\s+\S+\s*\((.*?)\);",
+                                   chip_netlist.read_text(), re.M | re.S):
+        physical[master] = sorted(set(re.findall(r"\.(\w+)\(", pins)))
+    stubs = out / "physical_cells.lib"
+    with open(stubs, "w") as handle:
+        handle.write("library (vtx_physical) {\n")
+        for master, pins in sorted(physical.items()):
+            handle.write(f"  cell ({master}) {{\n")
+            for pin in pins:
+                handle.write(f"    pin ({pin}) {{\n      direction : inout ;\n    }}\n")
+            handle.write("  }\n")
+        handle.write("}\n")
+
     failures = []
     table = []
     for mode, sdc_files in modes.items():
@@ -146,6 +190,7 @@ def main():
                 "FLAT_LANES": "\n".join(lanes),
                 "FLAT_RESULT": str(result),
                 "FLAT_THREADS": str(args.threads),
+                "FLAT_STUBS": str(stubs),
             })
             command = ["sta", "-no_splash", "-no_init", "-exit", str(SESSION)]
             with open(log, "w") as handle:
@@ -172,8 +217,9 @@ def main():
             counts = annotation(text)
             if len(counts) != 2:
                 failures.append(f"{mode}/{corner}: no parasitic annotation report in {log}")
-            elif not args.synthesized_top and any(counts.values()):
-                failures.append(f"{mode}/{corner}: {counts} drivers without parasitics")
+            elif not args.synthesized_top and unexplained(text):
+                left = unexplained(text)
+                failures.append(f"{mode}/{corner}: {len(left)} drivers without parasitics, such as {', '.join(left[:3])}")
             checks = {row["check"] for row in rows if row["slack"] is not None}
             if checks != {"setup", "hold"}:
                 failures.append(f"{mode}/{corner}: no {' or '.join({'setup', 'hold'} - checks)} paths")

@@ -32,6 +32,8 @@ foreach sram $srams {
 }
 
 # both levels, linked flat
+read_liberty $::env(FLAT_STUBS)
+
 read_verilog $lane_netlist
 read_verilog $chip_netlist
 link_design -no_black_boxes vtx_chip

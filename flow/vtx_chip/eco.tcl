@@ -22,33 +22,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
-
-# Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
-# leaves the root of a few small trees driving 16. Their loads are split into
-# groups of 8, each behind a buffer of its own, so every branch keeps its delay.
 set clock_nets {}
-set split_count 0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    set loads {}
-    foreach pin [get_pins -of_objects [sta::find_net [$net getName]]] {
-        if {[get_property $pin direction] eq "input"} {
-            lappend loads $pin
-        }
-    }
-    if {[llength $loads] <= 8} continue
-    lappend clock_nets [$net getName]
-    lassign [$inst getLocation] x y
-    for {set first 0} {$first < [llength $loads]} {incr first 8} {
-        incr split_count
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lrange $loads $first [expr {$first + 7}]] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
-    }
-}
-puts "clock nets split for fanout: [llength $clock_nets]"
 
 # Falling-edge registers are clocked through an inverter that the tree builder
 # hangs below a leaf, and the input pads' fall is slower than their rise, so the
@@ -89,9 +63,43 @@ foreach inst [$block getInsts] {
         lappend clock_nets [$net getName]
     }
 }
+
+# Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
+# leaves the root of a few small trees driving 16. Their loads are split into
+# groups of 8, each behind a buffer of its own, so every branch keeps its delay.
+set split_count 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach pin [get_pins -of_objects [sta::find_net [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend loads $pin
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    lappend clock_nets [$net getName]
+    lassign [$inst getLocation] x y
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        incr split_count
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lrange $loads $first [expr {$first + 7}]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name clock_split_$split_count -net_name clock_split_net_$split_count
+    }
+}
+puts "clock nets moved or split: [llength $clock_nets]"
+
+# A buffer added here has no parasitics until the nets are routed again, so
+# repair would take the weakest one: the two smallest buffers and the delay
+# cells are barred until hold repair. (A buf_1 that split a fanout of 9 took a
+# -0.42 ns path to -0.91 once routed, and a delay cell in its place to -1.02.)
+set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+set_dont_use $weak_cells
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 30 -cap_margin 35
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+unset_dont_use $weak_cells
 repair_timing -hold -hold_margin 0.03
 
 # Shift mode puts the spi_sclk and rx_clk registers on clk behind the test
