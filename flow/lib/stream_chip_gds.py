@@ -57,7 +57,7 @@ bond_options = pya.SaveLayoutOptions()
 bond_options.write_context_info = False
 bond_layout.write(bond_gds, bond_options)
 
-# The standard cells come first, so that the lane can share them by name.
+# kit libraries first, then the SRAMs and the lane
 stdcell_gds = os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")
 gds_files = [
     stdcell_gds,
@@ -105,16 +105,14 @@ def shape_counts(source, cell):
 
 
 # library cells in place of the abstracts
-# A cell that an earlier library already brought in is shared when it is a kit
-# standard cell with the same content, and renamed otherwise, because the SRAM
-# files carry cells of one name with different layouts.
-stdcell_names = set()
+# A cell that an earlier library already brought in is renamed, because the
+# SRAM files carry cells of one name with different layouts. The lane's own
+# standard cells are renamed too: a shared, cleared copy would be copied over
+# empty by the full cell mapping below.
 errors = 0
 for path in gds_files:
     library = pya.Layout()
     library.read(path)
-    if path == stdcell_gds:
-        stdcell_names = {cell.name for cell in library.each_cell()}
     if abs(library.dbu - layout.dbu) > 1e-9:
         print(f"error: {path} has a database unit of {library.dbu}, the DEF {layout.dbu}")
         errors += 1
@@ -132,12 +130,8 @@ for path in gds_files:
         existing = layout.cell(cell.name)
         if cell.name in target_names or existing is None:
             continue
-        if cell.name in stdcell_names and shape_counts(library, cell) == shape_counts(layout, existing):
-            cell.clear()
-            expected.pop(cell.name, None)
-        else:
-            expected[f"{cell.name}_{suffix}"] = expected.pop(cell.name, None)
-            cell.name = f"{cell.name}_{suffix}"
+        expected[f"{cell.name}_{suffix}"] = expected.pop(cell.name, None)
+        cell.name = f"{cell.name}_{suffix}"
 
     # one mapping for all targets, so that their common subcells are copied once
     if targets:
