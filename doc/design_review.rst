@@ -107,7 +107,9 @@ that covers the finding.
      - Macro input hold times up to 0.9 ns at the slow corner.
      - note
      - Macro clocks planned about 0.5 ns ahead of their registers.
-     - hold at every corner in the sign-off runs, not yet run on the chip
+     - run C6: after the tree the SRAM clocks arrive 0.9 to 1.2 ns ahead of
+       the registers' mean, so no pin had to move, and sign-off finds hold met
+       in every mode at every corner
    * - R13
      - A bank read issued three cycles after an earlier update of the same
        word returns the old word in the cycle in which the earlier write
@@ -140,7 +142,8 @@ that covers the finding.
      - medium
      - The shift constraints leave ``scan_en`` free, so functional paths on
        the common clock are timed and repaired.
-     - sign-off timing in shift mode, not yet run on a routed chip
+     - run C6: sign-off timing in shift mode at every corner, after the ECO's
+       hold repair in shift mode (49 buffers)
    * - R17
      - A pipeline reset alone lets the link fill the crossing, and stale
        clusters enter the stations after release.

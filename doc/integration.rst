@@ -42,6 +42,22 @@ Building
    * - ``floorplan-chip``, ``place-chip``
      - ``flow/vtx_chip/floorplan.tcl``, ``pdn.tcl``, ``place.tcl``
      - ``build/vtx_chip/floorplan.odb``, ``pdn.odb``, ``place.odb``, ``place.def``
+   * - ``cts-chip``, ``route-chip``
+     - ``flow/vtx_chip/cts.tcl``, then ``route.tcl``
+     - ``cts.odb``, ``grt.odb``, ``route.odb``
+   * - ``eco-chip``
+     - ``flow/vtx_chip/extract.tcl`` and ``eco.tcl`` on ``route.odb``
+     - ``route_slow.spef``, ``route_fast.spef``, ``eco.odb``
+   * - ``final-chip``
+     - ``flow/vtx_chip/finish.tcl``
+     - ``final.odb``, ``.def``, ``.v``, ``.sdc`` and SPEF at three scalings
+   * - ``gds-chip``
+     - ``flow/lib/stream_chip_gds.py``, then ``flow/lib/seal_fill.py``, both in
+       KLayout with the kit's set-up
+     - ``streamed.gds``, ``final.gds``
+   * - ``own-checks``
+     - the project's own checks (``own-four-state-rtl`` and the rest)
+     - ``build/own/``
    * - ``check-floorplan``
      - ``tests/check_floorplan.py`` on the placed chip, after ``place-chip``
      - its verdict on the console
@@ -52,8 +68,8 @@ Building
      - ``signoff run --early`` on the placed lane and the synthesized chip
      - ``build/signoff/vtx_lane.early``, ``build/signoff/vtx_chip.early``
    * - ``signoff``
-     - ``signoff run`` on both levels
-     - ``build/signoff/vtx_lane``, ``build/signoff/vtx_chip``
+     - both levels to GDS, ``signoff run`` on each, then ``own-checks``
+     - ``build/signoff/vtx_lane``, ``build/signoff/vtx_chip``, ``build/own/``
    * - ``clean``
      - removes both levels' build folders
      -
@@ -357,6 +373,36 @@ strobes every output 5 ns before the next one. The strobe is that late because
 Memory BIST runs on the functional clocks, and its enables are held by the
 controller's registers rather than by any pad, so ``bist.sdc`` reads the
 functional constraints unchanged.
+
+Chip back end
+-------------
+
+Every stage after placement loads the slow and the fast libraries of the
+cells, pads, SRAMs and lane views in one session (``corners.tcl``), repairs
+setup at the slow corner and hold at the fast one, and propagates the clocks
+once the tree exists. The stream outputs are left out of repair there,
+because with both corners loaded the generated ``tx_clk`` takes the fast
+corner's latency against slow data. Sign-off times them one corner at a time.
+
+The tree is built with leaf clusters of 8 and trunk buffers every 200 um. The
+lanes' clock pins are placed ahead by the insertion delay in their views, and
+the SRAM clocks end up ahead of the registers without help. Routing uses
+Metal2 to Metal5, with a diode beside every lane pin because the lane's
+abstract carries no antenna values, and repairs antennas until
+``check_antennas`` is clean.
+
+The ECO is a script on the routed database. It reads SPEF with the
+capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts, moves
+each clock inverter to the root of its tree, splits clock nets over a fanout
+of 8, repairs slew, capacitance and setup with the weakest buffers and the
+delay cells barred, repairs hold in ``func`` and then in ``shift`` with
+``scan_en`` free, legalizes only new and resized cells, and routes again the
+nets whose pins moved. Extraction runs in a session of its own, because it
+changes the routed wires of the session's database.
+
+The GDS takes the kit's square bond pad, 66 um deep in the 70 um footprint
+with a 4 um exit strip on Metal3 to TopMetal2, the kit's seal ring and the
+project's own fill of Activ, GatPoly and every metal.
 
 CI checks
 ---------

@@ -138,3 +138,53 @@ The ECO took three rounds, each from the same routed database:
      - none
 
 Each round also repairs hold in shift mode (-0.059 ns before, 49 buffers).
+
+Sign-off of C6
+--------------
+
+``signoff run signoff/vtx_chip.toml`` on C6 passed every timing check: setup
++0.0084 ns (``func`` and ``bist``, slow corner, the stream's phase logic from
+``tx_clk_out`` to ``u_tx.word_rest[0]``) and hold +0.0617 ns (``shift``, fast
+corner), with electrical, sdc, constraints, exceptions, crossings,
+equivalence, RTL, structure, placement, grid, antenna, power, IR drop,
+gate-level simulation, coverage and mutants passing as well. The project's
+flat timing of both levels read the same figures (+0.008 and +0.062 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C5 (earlier RTL)
+     - C6
+   * - setup, worst mode and corner (ns)
+     - -0.606
+     - +0.008
+   * - hold, worst mode and corner (ns)
+     - -0.134
+     - +0.062
+   * - electrical misses
+     - 18 items
+     - 0
+   * - port skew, ``rx_clk``, slow (ns, at most 0.6)
+     - 1.334
+     - 0.803
+   * - crossings, equivalence, RTL
+     - not listed
+     - pass
+
+What failed:
+
+* ``clocks``: the port skew of ``rx_clk`` (0.803 ns). The rising and falling
+  capture registers of the link see the input pad's rise and fall, 0.67 ns
+  apart at the slow corner.
+* ``lvs``: ``macro/bondpad_70x70: 1 faults at the macro's edge: the LEF pin pad
+  has no Metal2 under it``. The first run on C6 also found the lane differing
+  from its own GDS, because the merge had left the lane's standard cells
+  empty; the stream was corrected and the second run did not report it.
+* ``routing``: ``33 nets above Metal5``, each a signal port on its bond pad.
+* ``drc``: the kit deck's main, front-end, back-end, well and density tables
+  found nothing; its extra rule sets found 231 ``M2.d``, 121 ``M3.d`` and 13
+  ``M4.d`` (minimum metal area) markers, all inside the two lanes, where the
+  chip's metal fill meets the lanes' own wires, and 2 ``Slt.c.TM2`` markers
+  on the TopMetal2 grid above the SRAM strip at y = 1,700 um. The fill is to
+  stay out of the lanes, as it does out of the SRAMs.

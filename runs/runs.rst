@@ -110,3 +110,33 @@ router's checker where the run reached routing.
      - 0 (DRC deck), LVS clean
      - 224,363 um2 of cells
      - lane sign-off
+   * - L5
+     - ``vtx_lane``
+     - sign-off again on a fresh build, after the frozen RTL
+     - +0.037 (all modes and corners)
+     - 0.000
+     - +0.147
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 224,363 um2 of cells
+     - lane sign-off
+   * - C5
+     - ``vtx_chip``
+     - routed, ECO, sealed and filled; sign-off without DRC and LVS
+     - -0.606 (sign-off, ``func`` slow)
+     - -5.136 (sign-off)
+     - -0.134 (sign-off, ``shift``)
+     - 0
+     - 0 (router)
+     - 960,549 um2 of cells, 55.5%
+     - chip routing
+   * - C6
+     - ``vtx_chip``
+     - frozen RTL, routed, four ECO rounds, sealed and filled; full sign-off
+     - +0.008 (sign-off, every mode and corner)
+     - 0.000
+     - +0.062 (sign-off, ``shift``, fast)
+     - 0
+     - 0 (router); kit deck: main, front, back, wells and density clean, 367 markers in the extra rules
+     - 975,666 um2 of cells, 55.5%
+     - chip routing

@@ -11,10 +11,12 @@ wire-bond ring whose bottom edge keeps the bond-finger order of the previous
 part.
 
 The design is **not signed off**. The geometry lane (`vtx_lane`) passes
-sign-off on its own (SIGNOFF PASS, runs/lane_signoff.rst). The chip is
-synthesized and placed at 120 MHz but not yet routed.
+sign-off on its own (SIGNOFF PASS, run L5). The chip is routed, sealed and
+filled (run C6): setup and hold pass in every mode at every corner, and the
+misses that remain are listed in `signoff/pending` and below. The RTL is
+frozen, with a 3,300 x 1,319.22 um core in a 4,020 x 2,045 um die.
 
-![vtx_chip after placement](runs/vtx_chip_place.png)
+![vtx_chip after routing](runs/vtx_chip_route.png)
 
 ## Targets and results
 
@@ -22,21 +24,24 @@ synthesized and placed at 120 MHz but not yet routed.
 |---|---|---|---|
 | Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy | bench run `workload` |
 | Lanes | 2 or 3 | 2 | trial synthesis |
-| Cells | about 32,000 (estimate) | 67,658 after synthesis: top 40,690, lane 13,984 each | trial synthesis |
-| Core clock, slow corner, func | 8.333 ns, WNS 0 | lane +0.037 ns at sign-off (all modes and corners); chip -0.301 ns at placement | lane sign-off, run C4 |
-| Hold, fast corner | met | lane +0.147 ns at sign-off; chip not measured | lane sign-off |
-| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | +3.971 ns setup, +4.815 ns hold on `tx_data[0]` with propagated clocks before the tree; -1.400 ns with ideal clocks | run C4 |
-| Starting utilization | 52% | 52% at the floorplan, 54% after placement | run C4 |
-| Core aspect | about 2.5:1 | 3,288 x 1,315 um core, 2.50:1, die 4,008 x 2,042 um | run C4 |
-| Scan | four chains within 5% | four chains of 2,814 or 2,815 flops, lane segments included | chip placement C3 |
-| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch, checked by `tests/check_floorplan.py` | run C4 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants`, seeds 1 and 2 |
-| Static IR drop | 3% per rail (2.5% top, 0.5% lane) | lane 0.07% at sign-off; chip not measured | lane sign-off |
-| Setup and hold at every mode and corner | met | not run on the chip | |
-| DRC, LVS, seal ring and fill | clean | lane DRC and LVS clean; chip not run | lane sign-off |
+| Cells | about 32,000 (estimate) | 71,224 after synthesis without buffers: top 43,256, lane 13,984 each | C6 |
+| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.008 ns, lane +0.037 ns, worst over every mode and corner | C6 sign-off, L5 |
+| Hold, every corner | met | chip +0.062 ns (`shift`, fast), lane +0.147 ns | C6 sign-off, L5 |
+| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | met in sign-off's slack check (one corner a session) | C6 sign-off |
+| Starting utilization | 52% | 52.0% at the floorplan, 55.5% routed | C6 |
+| Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1 | C6 |
+| Scan | four chains within 5% | 2,824 to 2,828 flops, lane segments included, 0.14% apart; flushed at gate level | `make own-scan-shift-chip` on C6 |
+| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch | `make own-pad-ring` on C6 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | C6 sign-off |
+| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C6 sign-off |
+| Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.73% (VDD) and 0.39% (VSS) with the supply pads as sources, lane 0.07% | C6 sign-off, L5 |
+| Port register skew | within the period's share | `rx_clk` 0.803 ns against 0.6 at the slow corner (sign-off); every other clock and mode met | C6 sign-off |
+| DRC, LVS, seal ring and fill | clean | seal ring and fill in; the kit deck's main, front-end, back-end, well and density tables clean; 367 markers of its extra rules; LVS matches but for the bond pad's LEF | C6 sign-off |
 
-Figures from placement rest on ideal clocks and placement parasitics. Figures
-that involve SRAM timing use the kit's Liberty models of the macros.
+Figures that involve SRAM timing use the kit's Liberty models of the macros.
+The lane's timing at the chip level comes from its own views, and flat
+timing of both levels (`make own-flat-timing`) gives +0.008 ns setup and
++0.062 ns hold over every mode at the slow and fast corners.
 
 ## Layout of the repository
 
@@ -60,22 +65,45 @@ not contain.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: bench and mutants, the lane through placement with its checks, early sign-off of both levels, the floorplan check |
-| `make place-lane`, `make route-lane` | the lane through placement or routing |
-| `make place-chip` | the chip through placement |
-| `make signoff` | `signoff run` on both levels |
+| `bash .ci/run` | the test command: bank testbench, chip bench with mutants and coverage, the lane through placement with its checks, early sign-off of both levels, the floorplan check |
+| `make route-lane`, `make views-lane` | the lane through routing, or to its GDS and timing views |
+| `make place-chip`, `make final-chip`, `make gds-chip` | the chip through placement, through ECO and extraction, or to its sealed and filled GDS |
+| `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI, scan shift through every chain, flat timing, port register skew, SRAM path depth, pad ring |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks |
 
 `build/` holds every output and is never committed. A stage reruns only when
-the content of its inputs changes.
+the content of its inputs changes. The runs in `runs/` used `THREADS=8`.
 
 ## Status
 
-Closed: the specification and interface, the reference model, every unit at
-full size, the testbench with the throughput figure, mutants, the trial
-synthesis and the lane count, both levels placed, the lane routed to GDS.
+The RTL is frozen. A later change needs a reason from a report, a review
+finding or a failing test.
 
-Open (listed in `signoff/pending`): routing, clock tree, ECO and finishing of
-the chip; the full sign-off of both levels in every mode and corner; the
-project's own checks of flat timing, scan shift, BIST simulation, the
-four-state simulation and the SRAM path depth; coverage, which starts at RTL
-freeze; RTL freeze itself.
+Open, each listed in `signoff/pending` with its figure:
+
+- `rx_clk` port register skew, 0.803 ns against 0.6 at the slow corner. The
+  input pad's fall is 0.67 ns slower than its rise, and the link's
+  falling-edge capture registers see it. Their clock inverter already sits at
+  the root of the tree.
+- Bond pad LVS: the platform's LEF of `bondpad_70x70` declares Metal2, which
+  the kit's pad drawn in its place does not have. The fix is a LEF of its own
+  in the floorplan.
+- DRC, extra rules: 365 minimum-area markers on Metal2 to Metal4, all
+  inside the lanes where the chip's metal fill meets the lanes' wires, and 2
+  TopMetal2 slit markers on the grid above the SRAM strip. The fill is to stay
+  out of the lanes.
+- The top-layer rule counts the 33 signal ports, which are the bond pads' pins
+  on TopMetal2. No signal wire runs above Metal5. This row is the command's
+  (`tool:`).
+
+Listed weaknesses: two mutants of the histogram bank survive the chip
+testbench (an early tag compare stuck at 0, and the spill queue's full flag
+held) and are caught only by the bank's own testbench, which sign-off's
+mutant run does not use. The stream outputs are left out of repair in the
+flow, because two corners in one session mix the generated clock's latency,
+and rest on sign-off alone.
+
+The project's own checks all pass on the routed chip (C6). The port register
+skew script measures insertion delay from the registers that a port reaches
+through at most two cells, and passes where sign-off's own measure of
+`rx_clk` does not; sign-off's verdict stands.
