@@ -187,4 +187,7 @@ What failed:
   ``M4.d`` (minimum metal area) markers, all inside the two lanes, where the
   chip's metal fill meets the lanes' own wires, and 2 ``Slt.c.TM2`` markers
   on the TopMetal2 grid above the SRAM strip at y = 1,700 um. The fill is to
-  stay out of the lanes, as it does out of the SRAMs.
+  stay out of the lanes, as it does out of the SRAMs. The first of the six
+  extra rule sets was still running after more than 70 minutes, single
+  threaded, when the run had to stop, so the DRC check and the run's verdict
+  and recorded figures are missing; ``runs/signoff.csv`` has no chip row yet.

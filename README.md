@@ -91,7 +91,9 @@ Open, each listed in `signoff/pending` with its figure:
 - DRC, extra rules: 365 minimum-area markers on Metal2 to Metal4, all
   inside the lanes where the chip's metal fill meets the lanes' wires, and 2
   TopMetal2 slit markers on the grid above the SRAM strip. The fill is to stay
-  out of the lanes.
+  out of the lanes. One of the six extra rule sets had not finished after more
+  than 70 minutes, so the chip's DRC is not concluded and the full run gave no
+  verdict line; every other check of that run is reported here.
 - The top-layer rule counts the 33 signal ports, which are the bond pads' pins
   on TopMetal2. No signal wire runs above Metal5. This row is the command's
   (`tool:`).
