@@ -40,7 +40,7 @@ LANE_VIEWS_ID := $(call digest,$(LANE_VIEW_STAGE) $(if $(filter place,$(LANE_VIE
 
 CHIP_SYNTH_ID := $(call digest,$(PERIOD_PS) $(CHIP_FILES) $(CHIP_MACROS),$(CHIP_FILES) flow/synth.tcl design.json)
 CHIP_FLOORPLAN_ID := $(call digest,$(CHIP_SYNTH_ID) $(LANE_VIEWS_ID),flow/vtx_chip/floorplan.tcl \
-    flow/vtx_chip/libs.tcl flow/vtx_chip/pads.tcl flow/vtx_chip/macros.tcl)
+    flow/vtx_chip/libs.tcl flow/vtx_chip/pads.tcl flow/vtx_chip/macros.tcl flow/lib/bondpad_70x70.lef)
 CHIP_PDN_ID := $(call digest,$(CHIP_FLOORPLAN_ID),flow/vtx_chip/pdn.tcl)
 CHIP_PLACE_ID := $(call digest,$(CHIP_PDN_ID),flow/vtx_chip/place.tcl flow/vtx_chip/libs.tcl \
     flow/lib/scan_stitch.tcl constraints/func.sdc)
@@ -49,7 +49,8 @@ CHIP_CTS_ID := $(call digest,$(CHIP_PLACE_ID),flow/vtx_chip/cts.tcl $(CHIP_ROUTE
 CHIP_ROUTE_ID := $(call digest,$(CHIP_CTS_ID),flow/vtx_chip/route.tcl $(CHIP_ROUTE_SETUP))
 CHIP_ECO_ID := $(call digest,$(CHIP_ROUTE_ID),flow/vtx_chip/extract.tcl flow/vtx_chip/eco.tcl $(CHIP_ROUTE_SETUP))
 CHIP_FINAL_ID := $(call digest,$(CHIP_ECO_ID),flow/vtx_chip/finish.tcl $(CHIP_ROUTE_SETUP))
-CHIP_GDS_ID := $(call digest,$(CHIP_FINAL_ID) $(LANE_FINAL_ID),flow/lib/stream_chip_gds.py flow/lib/seal_fill.py)
+CHIP_GDS_ID := $(call digest,$(CHIP_FINAL_ID) $(LANE_FINAL_ID),flow/lib/stream_chip_gds.py flow/lib/seal_fill.py \
+    flow/lib/bondpad_70x70.lef)
 
 $(call forget,$(LANE),$(LANE)/synth.v,synth)
 $(call forget,$(LANE),$(LANE)/floorplan.odb,floorplan)
@@ -177,9 +178,20 @@ $(CHIP_ROUTE): | $(CHIP_CTS)
 	$(OPENROAD) flow/vtx_chip/route.tcl > $(CHIP)/logs/route.log
 	$(finish)
 
+# ECO rounds: the first on the routed database, and up to two more, each on the
+# last round's, while its extracted setup or hold slack is below zero.
+ECO_ROUNDS := 3
 $(CHIP_ECO): | $(CHIP_ROUTE)
-	$(OPENROAD) flow/vtx_chip/extract.tcl > $(CHIP)/logs/extract.log
-	$(OPENROAD) flow/vtx_chip/eco.tcl > $(CHIP)/logs/eco.log
+	ECO_FROM=route $(OPENROAD) flow/vtx_chip/extract.tcl > $(CHIP)/logs/extract.log
+	ECO_FROM=route $(OPENROAD) flow/vtx_chip/eco.tcl > $(CHIP)/logs/eco.log
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	    rm -f $(CHIP)/reports/eco_slack.txt; \
+	    ECO_FROM=eco $(OPENROAD) flow/vtx_chip/extract.tcl > $(CHIP)/logs/extract_$$round.log; \
+	    late=0; awk '$$2 < 0 { late = 1 } END { exit NR != 2 ? 2 : late }' $(CHIP)/reports/eco_slack.txt || late=$$?; \
+	    if [ $$late -eq 0 ]; then break; fi; \
+	    if [ $$late -ne 1 ]; then echo "no slack figures in $(CHIP)/reports/eco_slack.txt"; exit 1; fi; \
+	    ECO_FROM=eco $(OPENROAD) flow/vtx_chip/eco.tcl > $(CHIP)/logs/eco_$$round.log; \
+	done
 	$(finish)
 
 $(CHIP_FINAL): | $(CHIP_ECO)
@@ -220,7 +232,7 @@ early-chip: $(CHIP_SYNTH)
 # The command judges both levels, and the project's own checks follow, each
 # run even where an earlier one fails. The last line counts the failures.
 OWN_CHECKS := four-state-rtl four-state-gates bist-sim scan-shift-lane scan-shift-chip flat-timing \
-    port-skew-lane port-skew-chip sram-path-levels pad-ring
+    port-skew-lane port-skew-chip sram-path-levels pad-ring min-area
 
 signoff: $(LANE_VIEWS) $(CHIP_GDS)
 	failed=0; \
@@ -268,6 +280,11 @@ own-sram-path-levels: $(CHIP_FINAL)
 
 own-pad-ring: $(CHIP_FINAL)
 	python3 tests/check_floorplan.py $(CHIP)/final.def
+
+# a Python with the klayout module
+PYTHON_EXE ?= python3
+own-min-area: $(CHIP_GDS)
+	$(PYTHON_EXE) tests/min_area.py $(CHIP)/final.gds --out build/own/min_area
 
 clean:
 	rm -rf $(LANE) $(CHIP) build/ci build/signoff

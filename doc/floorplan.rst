@@ -201,8 +201,8 @@ signals stay on Metal1 to Metal5 (routing on Metal2 to Metal5).
      - Made by the grid generator, which joins the ring to the bus wherever it can
    * - Ring to pads, top edge
      - TopMetal1 (VSS), TopMetal2 (VDD)
-     - 6.0 (VSS), 40 (VDD)
-     - Every TopMetal1 VSS strap of the core runs on over both rings into the VSS bus. A TopMetal2 strap joins the VDD ring to the TopMetal2 plate of each top VDD pad
+     - 6.0 (VSS), 28 (VDD)
+     - Every TopMetal1 VSS strap of the core runs on over both rings into the VSS bus. A TopMetal2 strap joins the VDD ring to the TopMetal2 plate of each top VDD pad; it stays under the 30 um above which TopMetal2 needs slits (Slt.c.TM2)
    * - Cell rails
      - Metal1
      - 0.44, every row

@@ -46,8 +46,10 @@ Building
      - ``flow/vtx_chip/cts.tcl``, then ``route.tcl``
      - ``cts.odb``, ``grt.odb``, ``route.odb``
    * - ``eco-chip``
-     - ``flow/vtx_chip/extract.tcl`` and ``eco.tcl`` on ``route.odb``
-     - ``route_slow.spef``, ``route_fast.spef``, ``eco.odb``
+     - ``flow/vtx_chip/extract.tcl`` and ``eco.tcl`` on ``route.odb``, then
+       on ``eco.odb`` for up to two more rounds
+     - ``route_slow.spef``, ``route_fast.spef``, ``eco.odb``, ``eco_slow.spef``,
+       ``eco_fast.spef``
    * - ``final-chip``
      - ``flow/vtx_chip/finish.tcl``
      - ``final.odb``, ``.def``, ``.v``, ``.sdc`` and SPEF at three scalings
@@ -393,16 +395,22 @@ abstract carries no antenna values, and repairs antennas until
 
 The ECO is a script on the routed database. It reads SPEF with the
 capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts, moves
-each clock inverter to the root of its tree, splits clock nets over a fanout
-of 8, repairs slew, capacitance and setup with the weakest buffers and the
-delay cells barred, repairs hold in ``func`` and then in ``shift`` with
+each clock inverter to the root of its tree, gives it size 8 and lets it
+drive the loads of the single buffer below it, splits clock nets over a
+fanout of 8, repairs slew, capacitance and setup with the weakest buffers and
+the delay cells barred, repairs hold in ``func`` and then in ``shift`` with
 ``scan_en`` free, legalizes only new and resized cells, and routes again the
 nets whose pins moved. Extraction runs in a session of its own, because it
-changes the routed wires of the session's database.
+changes the routed wires of the session's database. Up to two further rounds
+follow, each on the last round's database and its own extraction, while the
+extracted setup or hold slack of ``func`` is below zero
+(``reports/eco_slack.txt``).
 
-The GDS takes the kit's square bond pad, 66 um deep in the 70 um footprint
-with a 4 um exit strip on Metal3 to TopMetal2, the kit's seal ring and the
-project's own fill of Activ, GatPoly and every metal.
+The floorplan reads the bond pad's abstract from ``flow/lib/bondpad_70x70.lef``:
+its pin is the TopMetal2 plate and the exit strip, and it has no Metal1 or
+Metal2. The GDS takes the kit's square bond pad, 66 um deep in the 70 um
+footprint with a 4 um exit strip on Metal3 to TopMetal2, the kit's seal ring
+and the project's own fill of Activ, GatPoly and every metal.
 
 CI checks
 ---------

@@ -197,8 +197,9 @@ def main():
         path = def_from_odb(path)
 
     masters = {}
-    for lef in ("sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef"):
+    for lef in ("sg13g2_stdcell.lef", "sg13g2_io.lef"):
         read_lef(os.path.join(PLATFORM, "lef", lef), masters)
+    read_lef(os.path.join(ROOT, "flow", "lib", "bondpad_70x70.lef"), masters)
     for sram in SRAMS:
         read_lef(os.path.join(SRAM_LEF, sram + ".lef"), masters)
     lane_lef = os.path.join(ROOT, "build", "vtx_lane", "vtx_lane.lef")

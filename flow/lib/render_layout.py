@@ -16,7 +16,8 @@ width = int(settings.get("width", "1600"))
 extra_lefs = settings.get("lefs", "").split()
 shown = settings.get("layers", "OUTLINE PLACEMENT_BLK Metal5 TopMetal1 TopMetal2").split()
 lef_files = [os.path.join(platform, name) for name in
-        ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
+        ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef")]
+lef_files.append(os.path.join(os.path.dirname(os.path.abspath(__file__)), "bondpad_70x70.lef"))
 lef_files += [os.path.join(sram, name + ".lef") for name in srams]
 lef_files += [os.path.abspath(name) for name in extra_lefs]
 lane_lef = os.path.join("build", "vtx_lane", "vtx_lane.lef")

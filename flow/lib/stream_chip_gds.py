@@ -20,14 +20,15 @@ lef_files = [
     os.path.join(platform, "lef", "sg13g2_tech.lef"),
     os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
     os.path.join(platform, "lef", "sg13g2_io.lef"),
-    os.path.join(platform, "lef", "bondpad_70x70.lef"),
+    os.path.join(os.path.dirname(os.path.abspath(__file__)), "bondpad_70x70.lef"),
 ]
 lef_files += [os.path.join(kit, "sg13g2_sram", "lef", f"{sram}.lef") for sram in srams]
 lef_files.append(os.path.abspath(os.path.join(lane_build, "vtx_lane.lef")))
 
 # bond pad from the kit's PCell
 # The platform's bond pad is not used because it has TopVia2 under its opening
-# (Pad.kR). The kit's square pad is drawn 66 um deep in the 70 um abstract and
+# (Pad.kR). Its abstract, flow/lib/bondpad_70x70.lef, is the one that the
+# floorplan reads. The kit's square pad is drawn 66 um deep in the 70 um abstract and
 # the last 4 um are bridged on Metal3 to TopMetal2, because a full pad butted
 # against the pad cell leaves 8.1 um from its opening to the pad cell's Activ
 # (Pad.d1R asks 11.2 um). The bridge and the pad cell's 3 um pin then give the

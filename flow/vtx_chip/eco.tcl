@@ -1,5 +1,8 @@
 source [file dirname [info script]]/corners.tcl
-read_db $chip_build/route.odb
+# The first round starts from the routed database, a further round from the
+# last round's (ECO_FROM=eco), each with the SPEF that extract.tcl wrote of it.
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+read_db $chip_build/$from.odb
 read_routed_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -8,7 +11,7 @@ set block [ord::get_db_block]
 
 # extracted timing of the routed chip
 foreach corner {slow fast} {
-    read_spef -corner $corner $chip_build/route_$corner.spef
+    read_spef -corner $corner $chip_build/${from}_$corner.spef
 }
 puts "before the ECO:"
 foreach corner {slow fast} {
@@ -28,13 +31,18 @@ set clock_nets {}
 # hangs below a leaf, and the input pads' fall is slower than their rise, so the
 # link's falling-edge capture registers arrive up to 1.3 ns after the rising
 # ones. Each clock inverter moves up to the root of its tree.
+set clock_inverters {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
-    set input [$inst findITerm A]
-    set net [$input getNet]
+    set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    lappend clock_inverters $inst
+}
+foreach inst $clock_inverters {
+    set input [$inst findITerm A]
+    set net [$input getNet]
     set root $net
     while {1} {
         set driver [$root getFirstOutput]
@@ -62,6 +70,40 @@ foreach inst [$block getInsts] {
     } else {
         lappend clock_nets [$net getName]
     }
+
+    # At the root, the inverter of size 1 and the single buffer that the tree
+    # builder put below it cost the falling-edge branch 0.65 ns at the slow
+    # corner (run C6: link registers 0.8 ns after the clock's mean, against 0.6
+    # allowed). The inverter takes size 8 and drives that buffer's loads itself,
+    # where they are 8 at most.
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_inv_8]
+    set output [[$inst findITerm Y] getNet]
+    set below {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend below $iterm
+        }
+    }
+    if {[llength $below] == 1 && [string match clkbuf_* [[[lindex $below 0] getInst] getName]]} {
+        set buffer [[lindex $below 0] getInst]
+        set buffered [[$buffer findITerm X] getNet]
+        set leaves {}
+        foreach iterm [$buffered getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend leaves $iterm
+            }
+        }
+        if {[llength $leaves] <= 8} {
+            foreach iterm $leaves {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            puts "clock buffer [$buffer getName] below [$inst getName] removed, [llength $leaves] loads"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffered
+        }
+    }
+    lappend clock_nets [$output getName]
 }
 
 # Liberty's fanout limit of 8 holds on clock nets too, and the tree builder

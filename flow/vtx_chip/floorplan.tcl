@@ -4,7 +4,7 @@ source [file dirname [info script]]/libs.tcl
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/bondpad_70x70.lef
+read_lef [file dirname [info script]]/../lib/bondpad_70x70.lef
 foreach sram $srams {
     read_lef $sram_dir/lef/$sram.lef
 }

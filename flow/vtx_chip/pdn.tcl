@@ -43,7 +43,8 @@ pdngen
 # other net's bus. The core's TopMetal1 VSS straps are extended into the VSS bus,
 # which lies nearer the core, and a TopMetal2 strap joins the outer ring (VDD) to
 # the TopMetal2 plate of each top VDD pad. The bus lies 160 to 178 um (VSS) and
-# the plate 141.5 to 156.5 um inside the pad's outer edge.
+# the plate 141.5 to 156.5 um inside the pad's outer edge. The strap is 28 um
+# wide: TopMetal2 wider than 30 um needs slits (Slt.c.TM2, 40 um in run C6).
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -84,8 +85,8 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd" || [lindex [$inst getLocation] 1] < [$core yMax]} continue
     set box [$inst getBBox]
     set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    odb::dbSBox_create $straps $top_metal2 [expr {$middle - round(20.0 * $dbu)}] [expr {$ring_top - round(10.0 * $dbu)}] \
-        [expr {$middle + round(20.0 * $dbu)}] [expr {$pad_edge - round(150.0 * $dbu)}] STRIPE
+    odb::dbSBox_create $straps $top_metal2 [expr {$middle - round(14.0 * $dbu)}] [expr {$ring_top - round(10.0 * $dbu)}] \
+        [expr {$middle + round(14.0 * $dbu)}] [expr {$pad_edge - round(150.0 * $dbu)}] STRIPE
     puts "VDD strap to [$inst getName] from $ring_top"
 }
 check_power_grid -net VDD

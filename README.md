@@ -68,7 +68,7 @@ not contain.
 | `bash .ci/run` | the test command: bank testbench, chip bench with mutants and coverage, the lane through placement with its checks, early sign-off of both levels, the floorplan check |
 | `make route-lane`, `make views-lane` | the lane through routing, or to its GDS and timing views |
 | `make place-chip`, `make final-chip`, `make gds-chip` | the chip through placement, through ECO and extraction, or to its sealed and filled GDS |
-| `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI, scan shift through every chain, flat timing, port register skew, SRAM path depth, pad ring |
+| `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI, scan shift through every chain, flat timing, port register skew, SRAM path depth, pad ring, minimum metal area of the whole GDS |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks |
 
 `build/` holds every output and is never committed. A stage reruns only when
