@@ -191,3 +191,130 @@ What failed:
   extra rule sets was still running after more than 70 minutes, single
   threaded, when the run had to stop, so the DRC check and the run's verdict
   and recorded figures are missing; ``runs/signoff.csv`` has no chip row yet.
+
+Reading the C6 markers again, for C7, changed two of these findings. The
+minimum-area polygons are not where fill meets the lanes: they are wires of
+the lanes' top cell, which sign-off's DRC view (``drc/checked.gds``) holds
+without the lanes' via cells, so a wire that ends in a via loses the via's
+landing metal. At the first marker, a Metal2 wire of 0.2 x 0.57 um (0.114
+um2) meets the Metal2 of a Via1 and a Via2 cell; together they measure 0.146
+um2, over the 0.144 of M2.d. ``tests/min_area.py`` found the same 231, 121 and
+13 polygons in that view and none in the GDS itself. The two slit markers
+are the 40 um TopMetal2 straps from the VDD ring to the two top VDD pads, not
+the grid above the SRAMs. The first extra rule set, run alone on the same
+view afterwards, ended after 85 minutes with no marker.
+
+Bond pad abstract, straps and clock inverters (C7)
+--------------------------------------------------
+
+C7 is the frozen RTL again, from the floorplan on, with three changes that
+C6's sign-off called for:
+
+* the floorplan reads the bond pad's own abstract
+  (``flow/lib/bondpad_70x70.lef``), whose pin is the TopMetal2 plate and the
+  exit strip, with no Metal1 or Metal2;
+* the TopMetal2 straps from the VDD ring to the top VDD pads are 28 um wide,
+  under the 30 um above which TopMetal2 needs slits;
+* the ECO gives the clock inverter at the root of each falling-edge branch
+  size 8 and lets it drive the loads of the single buffer that the tree
+  builder put below it, and runs up to two more rounds while the extracted
+  ``func`` setup or hold slack is below zero.
+
+The link's falling-edge path showed where the 0.8 ns came from (C6, slow
+corner, extracted, one corner in the session)::
+
+    0.914   u_pad_rx_clk/p2c (sg13g2_IOPadIn)   fall; its rise takes 0.209
+    0.469   u_core.u_rx_clock_mux.u_mux/X
+    0.383   _58517_/Y (sg13g2_inv_1)            the clock inverter
+    0.271   clkbuf_0__00172_/X (sg13g2_buf_8)   a single buffer below it
+    0.169   clkbuf_1_0__f__00172_/X             to 7 of the 13 registers
+
+Placement, the tree and routing came out as in C6: 537 diodes beside the
+lanes' pins, no overflow, 0 router violations and 0 antenna violations, and
+-0.424 ns setup and +0.063 ns hold extracted before the ECO. The ECO rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Extracted ``func`` setup, slow (ns)
+     - Extracted ``func`` hold, fast (ns)
+   * - before
+     - none
+     - -0.4236
+     - +0.0625
+   * - 1
+     - clock inverters to the root at size 8, their single buffers removed,
+       fanout split, repair
+     - -0.0164
+     - +0.0742
+   * - 2
+     - repair on round 1's extraction: 9 buffers, 1 cell resized, 6 hold
+       buffers in ``shift``
+     - +0.1731
+     - +0.0736
+
+Round 1's repair read +0.153 ns before its nets were routed again; the
+rerouted nets cost the stream's phase logic 0.17 ns, which round 2, reading
+them extracted, won back. The same two rounds on C6's routed database (4
+threads, as a trial) ended at -0.0295 and +0.1052 ns.
+
+Sign-off of C7
+--------------
+
+``signoff run signoff/vtx_chip.toml --record`` (signoff 1.6d, 8 jobs, about
+103 minutes, 97 of them in the DRC) ended ``SIGNOFF OPEN
+vtx_chip (not signed off): 29 passed; open: routing``. Its figures went into
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C6
+     - C7
+   * - setup, worst mode and corner (ns)
+     - +0.008
+     - +0.173 (``func`` and ``bist``, slow, ``tx_clk_out`` to
+       ``u_tx.word_rest[0]``)
+   * - hold, worst mode and corner (ns)
+     - +0.062
+     - +0.053 (``shift``, fast)
+   * - port skew, ``rx_clk``, slow (ns, at most 0.6)
+     - 0.803
+     - 0.355 (``u_link_rx.fall_data[11]`` at 1.923, mean 1.568)
+   * - LVS
+     - bond pad LEF on Metal2
+     - 27 of 27 items
+   * - DRC
+     - not concluded
+     - pass; 0 counted
+   * - ``Slt.c.TM2``
+     - 2
+     - 0
+   * - IR drop, VDD and VSS
+     - 0.73%, 0.39%
+     - 0.73%, 0.39%
+   * - power on the workload (typical)
+     - not recorded
+     - 111.8 mW
+   * - cells, utilization
+     - 975,666 um2, 55.5%
+     - 977,769 um2, 55.5%
+
+The DRC check treats the lanes as black boxes that passed in their own run,
+and counts nothing inside them. The deck's report still holds 230 ``M2.d``,
+121 ``M3.d`` and 13 ``M4.d`` markers there, the wires of the lane's top cell
+without its via cells, as described under C6; ``make own-min-area`` finds none
+in the GDS itself. The one open check is ``routing``: ``33 nets above
+Metal5``, each a signal port on its bond pad's TopMetal2, which stays listed
+as the command's (``tool:``).
+
+The project's own checks, ``make own-checks`` on C7, passed 11 of 11: flat
+timing of both levels +0.158 ns setup (reset recovery at a register inside
+lane 1) and +0.053 ns hold, scan shift through four chains of 2,824 to 2,828
+flops, the memory BIST from SPI, four-state simulation of RTL and netlists,
+port register skew (``rx_clk`` registers 0.390 ns apart and at most 0.195 ns
+from the mean, against 0.6),
+SRAM path depth, the pad ring and minimum metal area.

@@ -140,3 +140,13 @@ router's checker where the run reached routing.
      - 0 (router); kit deck: main, front, back, wells and density clean, 367 markers in the extra rules
      - 975,666 um2 of cells, 55.5%
      - chip routing
+   * - C7
+     - ``vtx_chip``
+     - frozen RTL from the floorplan: own bond pad abstract, 28 um top VDD straps, clock inverters at size 8, two ECO rounds; sealed and filled; full sign-off
+     - +0.173 (sign-off, every mode and corner)
+     - 0.000
+     - +0.053 (sign-off, ``shift``, fast)
+     - 0
+     - 0 (router); kit deck: 0 counted, 364 minimum-area markers inside the lanes not counted; LVS clean
+     - 977,769 um2 of cells, 55.5%
+     - chip routing

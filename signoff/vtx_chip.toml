@@ -1,6 +1,6 @@
 include = "signoff/vtx_chip.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/vtx_chip/synth.v"

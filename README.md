@@ -12,9 +12,12 @@ part.
 
 The design is **not signed off**. The geometry lane (`vtx_lane`) passes
 sign-off on its own (SIGNOFF PASS, run L5). The chip is routed, sealed and
-filled (run C6): setup and hold pass in every mode at every corner, and the
-misses that remain are listed in `signoff/pending` and below. The RTL is
-frozen, with a 3,300 x 1,319.22 um core in a 4,020 x 2,045 um die.
+filled (run C7): every check of `signoff run` passes (setup and hold in
+every mode at every corner, DRC, LVS, IR drop and the rest) but one, the
+top-layer rule, which counts the bond pads' TopMetal2 pins and is listed as
+the command's own (`tool:` row in `signoff/pending`, below). The verdict is
+SIGNOFF OPEN. The RTL is frozen, with a
+3,300 x 1,319.22 um core in a 4,020 x 2,045 um die.
 
 ![vtx_chip after routing](runs/vtx_chip_route.png)
 
@@ -24,24 +27,26 @@ frozen, with a 3,300 x 1,319.22 um core in a 4,020 x 2,045 um die.
 |---|---|---|---|
 | Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy | bench run `workload` |
 | Lanes | 2 or 3 | 2 | trial synthesis |
-| Cells | about 32,000 (estimate) | 71,224 after synthesis without buffers: top 43,256, lane 13,984 each | C6 |
-| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.008 ns, lane +0.037 ns, worst over every mode and corner | C6 sign-off, L5 |
-| Hold, every corner | met | chip +0.062 ns (`shift`, fast), lane +0.147 ns | C6 sign-off, L5 |
-| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | met in sign-off's slack check (one corner a session) | C6 sign-off |
+| Cells | about 32,000 (estimate) | 71,224 after synthesis without buffers: top 43,256, lane 13,984 each | C6, C7 |
+| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.173 ns, lane +0.037 ns, worst over every mode and corner | C7 sign-off, L5 |
+| Hold, every corner | met | chip +0.053 ns (`shift`, fast), lane +0.147 ns | C7 sign-off, L5 |
+| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | met in sign-off's slack check (one corner a session) | C7 sign-off |
 | Starting utilization | 52% | 52.0% at the floorplan, 55.5% routed | C6 |
-| Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1 | C6 |
-| Scan | four chains within 5% | 2,824 to 2,828 flops, lane segments included, 0.14% apart; flushed at gate level | `make own-scan-shift-chip` on C6 |
-| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch | `make own-pad-ring` on C6 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | C6 sign-off |
-| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C6 sign-off |
-| Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.73% (VDD) and 0.39% (VSS) with the supply pads as sources, lane 0.07% | C6 sign-off, L5 |
-| Port register skew | within the period's share | `rx_clk` 0.803 ns against 0.6 at the slow corner (sign-off); every other clock and mode met | C6 sign-off |
-| DRC, LVS, seal ring and fill | clean | seal ring and fill in; the kit deck's main, front-end, back-end, well and density tables clean; 367 markers of its extra rules; LVS matches but for the bond pad's LEF | C6 sign-off |
+| Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1 | C6, C7 |
+| Scan | four chains within 5% | 2,824 to 2,828 flops, lane segments included, 0.14% apart; flushed at gate level | `make own-scan-shift-chip` on C7 |
+| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch | `make own-pad-ring` on C7 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | C7 sign-off |
+| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C7 sign-off |
+| Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.73% (VDD) and 0.39% (VSS) with the supply pads as sources, lane 0.07% | C7 sign-off, L5 |
+| Port register skew | within the period's share | `rx_clk` 0.355 ns against 0.6 at the slow corner; every clock and mode met | C7 sign-off |
+| DRC, LVS, seal ring and fill | clean | seal ring and fill in; the kit deck (main, extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run; LVS matches | C7 sign-off |
 
 Figures that involve SRAM timing use the kit's Liberty models of the macros.
 The lane's timing at the chip level comes from its own views, and flat
-timing of both levels (`make own-flat-timing`) gives +0.008 ns setup and
-+0.062 ns hold over every mode at the slow and fast corners.
+timing of both levels (`make own-flat-timing` on C7) gives +0.158 ns setup
+(reset recovery at a register inside lane 1, which sign-off times through the
+lane's views) and +0.053 ns hold over every mode at the slow and fast
+corners.
 
 ## Layout of the repository
 
@@ -79,24 +84,22 @@ the content of its inputs changes. The runs in `runs/` used `THREADS=8`.
 The RTL is frozen. A later change needs a reason from a report, a review
 finding or a failing test.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, listed in `signoff/pending` with its figure, as a row of the sign-off
+command itself (`tool:`):
 
-- `rx_clk` port register skew, 0.803 ns against 0.6 at the slow corner. The
-  input pad's fall is 0.67 ns slower than its rise, and the link's
-  falling-edge capture registers see it. Their clock inverter already sits at
-  the root of the tree.
-- Bond pad LVS: the platform's LEF of `bondpad_70x70` declares Metal2, which
-  the kit's pad drawn in its place does not have. The fix is a LEF of its own
-  in the floorplan.
-- DRC, extra rules: 365 minimum-area markers on Metal2 to Metal4, all
-  inside the lanes where the chip's metal fill meets the lanes' wires, and 2
-  TopMetal2 slit markers on the grid above the SRAM strip. The fill is to stay
-  out of the lanes. One of the six extra rule sets had not finished after more
-  than 70 minutes, so the chip's DRC is not concluded and the full run gave no
-  verdict line; every other check of that run is reported here.
-- The top-layer rule counts the 33 signal ports, which are the bond pads' pins
-  on TopMetal2. No signal wire runs above Metal5. This row is the command's
-  (`tool:`).
+- The top-layer rule counts the 33 signal ports, which are the bond pads'
+  pins on TopMetal2, as a wire-bond pad's must be. Stand-in: the floorplan
+  check (`make own-pad-ring`) finds no signal wire above Metal5, and sign-off
+  measures no wire on TopMetal1 or TopMetal2.
+
+The DRC check passes, with the lanes taken as checked in their own run. The
+kit deck's extra rules still mark 230 `M2.d`, 121 `M3.d` and 13 `M4.d`
+(minimum metal area) polygons inside the lanes in sign-off's view of the chip
+(C7), which holds the wires of the lane's top cell without the lane's via
+cells, so that a wire that ends in a via loses the via's landing metal. `make
+own-min-area` (`tests/min_area.py`) applies the kit's `M1.d` to `M5.d` to the
+whole GDS, merged through the hierarchy, and finds nothing below the minimum;
+on sign-off's view it finds the same 230, 121 and 13 polygons.
 
 Listed weaknesses: two mutants of the histogram bank survive the chip
 testbench (an early tag compare stuck at 0, and the spill queue's full flag
@@ -105,7 +108,5 @@ mutant run does not use. The stream outputs are left out of repair in the
 flow, because two corners in one session mix the generated clock's latency,
 and rest on sign-off alone.
 
-The project's own checks all pass on the routed chip (C6). The port register
-skew script measures insertion delay from the registers that a port reaches
-through at most two cells, and passes where sign-off's own measure of
-`rx_clk` does not; sign-off's verdict stands.
+The project's own checks all pass on the routed chip (C7, `make
+own-checks`: 0 of 11 failed).
