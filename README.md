@@ -16,8 +16,8 @@ filled (run C7): every check of `signoff run` passes (setup and hold in
 every mode at every corner, DRC, LVS, IR drop and the rest) but one, the
 top-layer rule, which counts the bond pads' TopMetal2 pins and is listed as
 the command's own (`tool:` row in `signoff/pending`, below). The verdict is
-SIGNOFF OPEN. The RTL is frozen, with a
-3,300 x 1,319.22 um core in a 4,020 x 2,045 um die.
+SIGNOFF OPEN. The RTL is frozen, with a 3,300 x 1,319.22 um core in a
+4,020 x 2,045 um die.
 
 ![vtx_chip after routing](runs/vtx_chip_route.png)
 
@@ -39,7 +39,7 @@ SIGNOFF OPEN. The RTL is frozen, with a
 | Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C7 sign-off |
 | Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.73% (VDD) and 0.39% (VSS) with the supply pads as sources, lane 0.07% | C7 sign-off, L5 |
 | Port register skew | within the period's share | `rx_clk` 0.355 ns against 0.6 at the slow corner; every clock and mode met | C7 sign-off |
-| DRC, LVS, seal ring and fill | clean | seal ring and fill in; the kit deck (main, extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run; LVS matches | C7 sign-off |
+| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run | C7 sign-off |
 
 Figures that involve SRAM timing use the kit's Liberty models of the macros.
 The lane's timing at the chip level comes from its own views, and flat
