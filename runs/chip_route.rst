@@ -311,6 +311,10 @@ in the GDS itself. The one open check is ``routing``: ``33 nets above
 Metal5``, each a signal port on its bond pad's TopMetal2, which stays listed
 as the command's (``tool:``).
 
+The sign-off step of ``make signoff`` then ran both levels again on the same
+databases, with the final ``signoff/pending``: the lane gave SIGNOFF PASS, and
+the chip SIGNOFF OPEN with the same figures and only ``routing`` open.
+
 The project's own checks, ``make own-checks`` on C7, passed 11 of 11: flat
 timing of both levels +0.158 ns setup (reset recovery at a register inside
 lane 1) and +0.053 ns hold, scan shift through four chains of 2,824 to 2,828
