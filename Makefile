@@ -2,7 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS := 4
+# Pinned: a stage's result depends on its thread count.
+THREADS := 8
+LANE_SIGNOFF_THREADS := 4
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 YOSYS := yosys
 SIGNOFF := signoff
@@ -88,7 +90,7 @@ CHIP_ECO := $(call stamp,$(CHIP),eco,$(CHIP_ECO_ID))
 CHIP_FINAL := $(call stamp,$(CHIP),final,$(CHIP_FINAL_ID))
 CHIP_GDS := $(call stamp,$(CHIP),gds,$(CHIP_GDS_ID))
 
-.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff own-checks clean
+.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip own-checks clean
 
 synth-lane: $(LANE_SYNTH)
 place-lane: $(LANE_PLACE)
@@ -105,46 +107,59 @@ eco-chip: $(CHIP_ECO)
 final-chip: $(CHIP_FINAL)
 gds-chip: $(CHIP_GDS)
 
-# a finished stage drops its older stamps and writes its own
+# a finished stage drops its older stamps and writes its own; each stage's
+# start and end go to stage_times.txt of its level
+define begin
+echo "$(basename $(notdir $@)) start $$(date -u +%FT%TZ)" >> $(dir $@)../stage_times.txt
+endef
 define finish
 rm -f $(dir $@)$(basename $(notdir $@)).*
 touch $@
+echo "$(basename $(notdir $@)) end $$(date -u +%FT%TZ)" >> $(dir $@)../stage_times.txt
 endef
 
 # lane
 $(LANE_SYNTH):
 	mkdir -p $(LANE)/stamps $(LANE)/logs
+	$(begin)
 	SYNTH_TOP=vtx_lane SYNTH_OUT=$(LANE) SYNTH_PERIOD_PS=$(PERIOD_PS) SYNTH_FILES="$(LANE_FILES)" \
 	    $(YOSYS) -c flow/synth.tcl > $(LANE)/logs/synth.log
 	$(finish)
 
 $(LANE_FLOORPLAN): | $(LANE_SYNTH)
+	$(begin)
 	$(OPENROAD) flow/vtx_lane/floorplan.tcl > $(LANE)/logs/floorplan.log
 	$(finish)
 
 $(LANE_PDN): | $(LANE_FLOORPLAN)
+	$(begin)
 	$(OPENROAD) flow/vtx_lane/pdn.tcl > $(LANE)/logs/pdn.log
 	$(finish)
 
 $(LANE_PLACE): | $(LANE_PDN)
+	$(begin)
 	$(OPENROAD) flow/vtx_lane/place.tcl > $(LANE)/logs/place.log
 	$(finish)
 
 $(LANE_CTS): | $(LANE_PLACE)
+	$(begin)
 	$(OPENROAD) flow/vtx_lane/cts.tcl > $(LANE)/logs/cts.log
 	$(finish)
 
 $(LANE_ROUTE): | $(LANE_CTS)
+	$(begin)
 	$(OPENROAD) flow/vtx_lane/route.tcl > $(LANE)/logs/route.log
 	$(finish)
 
 $(LANE_FINAL): | $(LANE_ROUTE)
+	$(begin)
 	$(OPENROAD) flow/vtx_lane/finish.tcl > $(LANE)/logs/finish.log
 	klayout -b -r flow/lib/stream_gds.py -rd in_def=$(LANE)/final.def -rd top=vtx_lane \
 	    -rd out=$(LANE)/final.gds > $(LANE)/logs/gds.log
 	$(finish)
 
 $(LANE_VIEWS): | $(if $(filter place,$(LANE_VIEW_STAGE)),$(LANE_PLACE),$(LANE_FINAL))
+	$(begin)
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) FLOW_CORNER=$$corner $(OPENROAD) flow/vtx_lane/views.tcl > $(LANE)/logs/views_$$corner.log; \
 	done
@@ -153,28 +168,34 @@ $(LANE_VIEWS): | $(if $(filter place,$(LANE_VIEW_STAGE)),$(LANE_PLACE),$(LANE_FI
 # chip
 $(CHIP_SYNTH):
 	mkdir -p $(CHIP)/stamps $(CHIP)/logs
+	$(begin)
 	SYNTH_TOP=vtx_chip SYNTH_OUT=$(CHIP) SYNTH_PERIOD_PS=$(PERIOD_PS) SYNTH_FILES="$(CHIP_FILES)" \
 	    SYNTH_MACROS="$(CHIP_MACROS)" SYNTH_BLACKBOXES=vtx_lane \
 	    $(YOSYS) -c flow/synth.tcl > $(CHIP)/logs/synth.log
 	$(finish)
 
 $(CHIP_FLOORPLAN): | $(CHIP_SYNTH) $(LANE_VIEWS)
+	$(begin)
 	$(OPENROAD) flow/vtx_chip/floorplan.tcl > $(CHIP)/logs/floorplan.log
 	$(finish)
 
 $(CHIP_PDN): | $(CHIP_FLOORPLAN)
+	$(begin)
 	$(OPENROAD) flow/vtx_chip/pdn.tcl > $(CHIP)/logs/pdn.log
 	$(finish)
 
 $(CHIP_PLACE): | $(CHIP_PDN)
+	$(begin)
 	$(OPENROAD) flow/vtx_chip/place.tcl > $(CHIP)/logs/place.log
 	$(finish)
 
 $(CHIP_CTS): | $(CHIP_PLACE)
+	$(begin)
 	$(OPENROAD) flow/vtx_chip/cts.tcl > $(CHIP)/logs/cts.log
 	$(finish)
 
 $(CHIP_ROUTE): | $(CHIP_CTS)
+	$(begin)
 	$(OPENROAD) flow/vtx_chip/route.tcl > $(CHIP)/logs/route.log
 	$(finish)
 
@@ -182,6 +203,7 @@ $(CHIP_ROUTE): | $(CHIP_CTS)
 # last round's, while its extracted setup or hold slack is below zero.
 ECO_ROUNDS := 3
 $(CHIP_ECO): | $(CHIP_ROUTE)
+	$(begin)
 	ECO_FROM=route $(OPENROAD) flow/vtx_chip/extract.tcl > $(CHIP)/logs/extract.log
 	ECO_FROM=route $(OPENROAD) flow/vtx_chip/eco.tcl > $(CHIP)/logs/eco.log
 	for round in $$(seq 2 $(ECO_ROUNDS)); do \
@@ -195,6 +217,7 @@ $(CHIP_ECO): | $(CHIP_ROUTE)
 	$(finish)
 
 $(CHIP_FINAL): | $(CHIP_ECO)
+	$(begin)
 	$(OPENROAD) flow/vtx_chip/finish.tcl > $(CHIP)/logs/finish.log
 	$(finish)
 
@@ -202,6 +225,7 @@ $(CHIP_FINAL): | $(CHIP_ECO)
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
 $(CHIP_GDS): | $(CHIP_FINAL) $(LANE_FINAL)
+	$(begin)
 	$(KIT_KLAYOUT) -r flow/lib/stream_chip_gds.py -rd in_def=$(CHIP)/final.def -rd top=vtx_chip \
 	    -rd out=$(CHIP)/streamed.gds -rd lane_build=$(LANE) > $(CHIP)/logs/gds.log
 	$(KIT_KLAYOUT) \
@@ -234,10 +258,24 @@ early-chip: $(CHIP_SYNTH)
 OWN_CHECKS := four-state-rtl four-state-gates bist-sim scan-shift-lane scan-shift-chip flat-timing \
     port-skew-lane port-skew-chip sram-path-levels pad-ring min-area
 
-signoff: $(LANE_VIEWS) $(CHIP_GDS)
+# Each level's run writes its exit status, so that make -j2 signoff judges
+# the lane while the chip is still in its flow, and every part runs even where
+# an earlier one fails.
+signoff-lane: $(LANE_VIEWS)
+	mkdir -p build/signoff
+	rc=0; $(SIGNOFF) run -j $(LANE_SIGNOFF_THREADS) signoff/vtx_lane.toml --out build/signoff/vtx_lane || rc=$$?; \
+	echo $$rc > build/signoff/vtx_lane.status
+
+signoff-chip: $(CHIP_GDS)
+	mkdir -p build/signoff
+	rc=0; $(SIGNOFF) run -j $(THREADS) signoff/vtx_chip.toml --out build/signoff/vtx_chip || rc=$$?; \
+	echo $$rc > build/signoff/vtx_chip.status
+
+signoff: signoff-lane signoff-chip
 	failed=0; \
-	$(SIGNOFF) run -j $(THREADS) signoff/vtx_lane.toml --out build/signoff/vtx_lane || failed=$$((failed + 1)); \
-	$(SIGNOFF) run -j $(THREADS) signoff/vtx_chip.toml --out build/signoff/vtx_chip || failed=$$((failed + 1)); \
+	for level in vtx_lane vtx_chip; do \
+	    [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || { echo "signoff run of $$level: not passed"; failed=$$((failed + 1)); }; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 3 parts failed"; \
 	[ $$failed -eq 0 ]

@@ -122,3 +122,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_tracks_per_us"
 min = 7.5
+
+# outline fixed at RTL freeze: 4,020 x 2,045 um die, 3,300 x 1,319.22 um core
+[[goal]]
+figure = "die_area_um2"
+max = 8221000
