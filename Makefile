@@ -90,7 +90,7 @@ CHIP_ECO := $(call stamp,$(CHIP),eco,$(CHIP_ECO_ID))
 CHIP_FINAL := $(call stamp,$(CHIP),final,$(CHIP_FINAL_ID))
 CHIP_GDS := $(call stamp,$(CHIP),gds,$(CHIP_GDS_ID))
 
-.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip own-checks clean
+.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip stream-chip own-checks clean
 
 synth-lane: $(LANE_SYNTH)
 place-lane: $(LANE_PLACE)
@@ -220,6 +220,16 @@ $(CHIP_FINAL): | $(CHIP_ECO)
 	$(begin)
 	$(OPENROAD) flow/vtx_chip/finish.tcl > $(CHIP)/logs/finish.log
 	$(finish)
+
+# stream outputs at each corner in a session of its own, which fails on a
+# negative slack
+stream-chip: $(CHIP_FINAL)
+	for corner in slow fast; do \
+	    FLOW_CORNER=$$corner $(OPENROAD) flow/vtx_chip/stream_report.tcl > $(CHIP)/logs/stream_$$corner.log; \
+	done
+	awk '$$4 !~ /^[-+]?[0-9.]+$$/ { print "unread line: " $$0; bad = 1 } $$4 < 0 { print "late: " $$0; bad = 1 } \
+	    END { if (NR != 36) print "read " NR " slack lines, not 36"; exit bad || NR != 36 }' $(CHIP)/reports/stream_slow.txt $(CHIP)/reports/stream_fast.txt
+	sort -k4 -n $(CHIP)/reports/stream_slow.txt $(CHIP)/reports/stream_fast.txt | awk '{ worst[$$1 " " $$2] = worst[$$1 " " $$2] ? worst[$$1 " " $$2] : $$0 } END { for (key in worst) print worst[key] }' | sort
 
 # The bond pads, the seal ring and fill need the kit's KLayout set-up.
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
