@@ -265,7 +265,7 @@ early-chip: $(CHIP_SYNTH)
 
 # The command judges both levels, and the project's own checks follow, each
 # run even where an earlier one fails. The last line counts the failures.
-OWN_CHECKS := four-state-rtl four-state-gates bist-sim scan-shift-lane scan-shift-chip flat-timing \
+OWN_CHECKS := four-state-rtl four-state-gates bist-sim bist-sim-gates scan-shift-lane scan-shift-chip flat-timing \
     port-skew-lane port-skew-chip sram-path-levels pad-ring min-area
 
 # Each level's run writes its exit status, so that make -j2 signoff judges
@@ -307,6 +307,9 @@ own-four-state-gates: $(CHIP_FINAL) $(LANE_FINAL)
 
 own-bist-sim:
 	python3 tests/bist_sim.py --out build/own/bist_sim
+
+own-bist-sim-gates: $(CHIP_FINAL) $(LANE_FINAL)
+	python3 tests/bist_sim.py --netlist $(CHIP)/final.v --lane-netlist $(LANE)/final.v --out build/own/bist_sim_gates
 
 own-scan-shift-lane: $(LANE_FINAL)
 	python3 tests/scan_shift.py --level lane --out build/own/scan_shift_lane

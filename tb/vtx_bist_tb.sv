@@ -1,5 +1,25 @@
 `timescale 1ns/1ps
 
+// A layout netlist keeps the flattened hierarchy in escaped names, so every
+// use of these paths leaves a space before the following dot.
+`ifdef GATE_LEVEL
+`define MEM_WIN0 dut.\u_core.u_win0.u_mem
+`define MEM_WIN1 dut.\u_core.u_win1.u_mem
+`define MEM_TRK dut.\u_core.u_trk.u_mem
+`define MEM_BANK0 dut.\u_core.u_bank0.u_mem
+`define MEM_BANK1 dut.\u_core.u_bank1.u_mem
+`define MEM_BANK2 dut.\u_core.u_bank2.u_mem
+`define MEM_BANK3 dut.\u_core.u_bank3.u_mem
+`else
+`define MEM_WIN0 dut.u_core.u_win0.u_mem
+`define MEM_WIN1 dut.u_core.u_win1.u_mem
+`define MEM_TRK dut.u_core.u_trk.u_mem
+`define MEM_BANK0 dut.u_core.u_bank0.u_mem
+`define MEM_BANK1 dut.u_core.u_bank1.u_mem
+`define MEM_BANK2 dut.u_core.u_bank2.u_mem
+`define MEM_BANK3 dut.u_core.u_bank3.u_mem
+`endif
+
 module vtx_bist_tb;
 
     localparam real PERIOD_NS = 8.333;
@@ -155,13 +175,13 @@ module vtx_bist_tb;
 
     always @(negedge clk) begin
         case (stuck_macro)
-            0: dut.u_core.u_win0.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[stuck_address][stuck_bit] = stuck_value;
-            1: dut.u_core.u_win1.u_mem.i_SRAM_2P_behavioral_bm_bist.mem_arr[stuck_address][stuck_bit] = stuck_value;
-            2: dut.u_core.u_trk.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
-            3: dut.u_core.u_bank0.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
-            4: dut.u_core.u_bank1.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
-            5: dut.u_core.u_bank2.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
-            6: dut.u_core.u_bank3.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+            0: `MEM_WIN0 .i_SRAM_2P_behavioral_bm_bist.mem_arr[stuck_address][stuck_bit] = stuck_value;
+            1: `MEM_WIN1 .i_SRAM_2P_behavioral_bm_bist.mem_arr[stuck_address][stuck_bit] = stuck_value;
+            2: `MEM_TRK .i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+            3: `MEM_BANK0 .i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+            4: `MEM_BANK1 .i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+            5: `MEM_BANK2 .i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+            6: `MEM_BANK3 .i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
             default: ;
         endcase
     end
@@ -174,15 +194,12 @@ module vtx_bist_tb;
     int test_cycles [MACROS];
     int accesses [MACROS];
 
-    assign bist_enable = {dut.u_core.u_bank3.u_mem.A_BIST_EN, dut.u_core.u_bank2.u_mem.A_BIST_EN,
-                          dut.u_core.u_bank1.u_mem.A_BIST_EN, dut.u_core.u_bank0.u_mem.A_BIST_EN,
-                          dut.u_core.u_trk.u_mem.A_BIST_EN, dut.u_core.u_win1.u_mem.A_BIST_EN,
-                          dut.u_core.u_win0.u_mem.A_BIST_EN};
-    assign bist_access = {dut.u_core.u_bank3.u_mem.A_BIST_MEN, dut.u_core.u_bank2.u_mem.A_BIST_MEN,
-                          dut.u_core.u_bank1.u_mem.A_BIST_MEN, dut.u_core.u_bank0.u_mem.A_BIST_MEN,
-                          dut.u_core.u_trk.u_mem.A_BIST_MEN,
-                          dut.u_core.u_win1.u_mem.A_BIST_MEN | dut.u_core.u_win1.u_mem.B_BIST_MEN,
-                          dut.u_core.u_win0.u_mem.A_BIST_MEN | dut.u_core.u_win0.u_mem.B_BIST_MEN};
+    assign bist_enable = {`MEM_BANK3 .A_BIST_EN, `MEM_BANK2 .A_BIST_EN, `MEM_BANK1 .A_BIST_EN,
+                          `MEM_BANK0 .A_BIST_EN, `MEM_TRK .A_BIST_EN, `MEM_WIN1 .A_BIST_EN, `MEM_WIN0 .A_BIST_EN};
+    assign bist_access = {`MEM_BANK3 .A_BIST_MEN, `MEM_BANK2 .A_BIST_MEN, `MEM_BANK1 .A_BIST_MEN,
+                          `MEM_BANK0 .A_BIST_MEN, `MEM_TRK .A_BIST_MEN,
+                          `MEM_WIN1 .A_BIST_MEN | `MEM_WIN1 .B_BIST_MEN,
+                          `MEM_WIN0 .A_BIST_MEN | `MEM_WIN0 .B_BIST_MEN};
 
     initial begin
         for (int i = 0; i < MACROS; i++) begin
@@ -229,6 +246,9 @@ module vtx_bist_tb;
             $display("stuck-at-%0d: %s word %0d bit %0d", stuck_value, text, stuck_address, stuck_bit);
         end
         expected = stuck_macro < 0 ? 7'd0 : 7'd1 << stuck_macro;
+
+        // a fault forced from outside the bench names its own result
+        void'($value$plusargs("expected_result=%h", expected));
 
         #(400.0);
         rst_n = 1'b0;
