@@ -1,271 +1,343 @@
 Integration notes
 =================
 
-Inquill-VTX is built at two levels. ``vtx_lane`` is synthesized, placed and
-characterized on its own, and ``vtx_chip`` reads its abstract LEF and one
-Liberty view per corner, with the lanes as fixed blocks. Both levels run the
-same Yosys script and their own OpenROAD scripts, one per stage, each stage
-writing a database that the next one reads. Everything is driven by the
-Makefile from the root of the checkout, and all output lands in ``build/``.
+Inquill-VTX is the vertex processor of a proton-therapy range telescope, one
+chip per tracker telescope on the existing silicon-strip readout hybrid. It
+takes clusters over a 12-bit double-data-rate link, forms space points and
+tracks, finds the closest approach of track pairs in two geometry lanes and
+streams a 4,096-bin vertex histogram out once a frame. The core runs at
+120 MHz in IHP SG13G2 with seven SRAM macros and two instances of the
+separately hardened lane ``vtx_lane``. The die is 4,020 x 2,045 um with a
+3,300 x 1,319.22 um core, inside a ring of 53 wire-bond pads whose bottom edge
+keeps the bond-finger order of the previous part.
 
-Building
---------
+The figures below come from the sign-off run C7 of the routed, sealed and
+filled chip and from run L5 of the lane. Setup is met with +0.173 ns at the
+slow corner (``func`` and ``bist``) and hold with +0.053 ns at the fast corner
+(``shift``). The chip is not signed off, because one check of the sign-off
+command remains open (see Open sign-off item). What the pads and registers do
+is specified in the interface document, the plan in the specification, and
+the stages of the build in the implementation flow document.
 
-.. list-table::
-   :header-rows: 1
+Hand-off views
+--------------
 
-   * - Target
-     - Runs
-     - Leaves
-   * - ``synth-lane``
-     - ``flow/synth.tcl`` on the files of ``designs/vtx_lane.json``
-     - ``build/vtx_lane/synth.v`` and its statistics
-   * - ``place-lane``
-     - ``flow/vtx_lane/floorplan.tcl``, ``pdn.tcl`` and ``place.tcl``
-     - ``floorplan.odb``, ``pdn.odb``, ``place.odb`` and ``reports/``
-   * - ``cts-lane``
-     - ``flow/vtx_lane/cts.tcl`` after ``place-lane``
-     - ``cts.odb``
-   * - ``route-lane``
-     - ``flow/vtx_lane/route.tcl``
-     - ``grt.odb``, ``route.guide``, ``route.odb``
-   * - ``gds-lane``
-     - ``flow/vtx_lane/finish.tcl``, then ``flow/lib/stream_gds.py`` in KLayout
-     - ``final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef`` and ``.gds``
-   * - ``views-lane``
-     - ``flow/vtx_lane/views.tcl`` once for each corner, on ``final.odb``
-       (``LANE_VIEW_STAGE=place`` takes ``place.odb``)
-     - ``vtx_lane.lef`` and ``vtx_lane_slow.lib``, ``_typ.lib``, ``_fast.lib``
-   * - ``synth-chip``
-     - ``flow/synth.tcl`` on the files of ``design.json``, the lane a black box
-     - ``build/vtx_chip/synth.v`` and its statistics
-   * - ``floorplan-chip``, ``place-chip``
-     - ``flow/vtx_chip/floorplan.tcl``, ``pdn.tcl``, ``place.tcl``
-     - ``build/vtx_chip/floorplan.odb``, ``pdn.odb``, ``place.odb``, ``place.def``
-   * - ``cts-chip``, ``route-chip``
-     - ``flow/vtx_chip/cts.tcl``, then ``route.tcl``
-     - ``cts.odb``, ``grt.odb``, ``route.odb``
-   * - ``eco-chip``
-     - ``flow/vtx_chip/extract.tcl`` and ``eco.tcl`` on ``route.odb``, then
-       on ``eco.odb`` for up to two more rounds
-     - ``route_slow.spef``, ``route_fast.spef``, ``eco.odb``, ``eco_slow.spef``,
-       ``eco_fast.spef``
-   * - ``final-chip``
-     - ``flow/vtx_chip/finish.tcl``
-     - ``final.odb``, ``.def``, ``.v``, ``.sdc`` and SPEF at three scalings
-   * - ``gds-chip``
-     - ``flow/lib/stream_chip_gds.py``, then ``flow/lib/seal_fill.py``, both in
-       KLayout with the kit's set-up
-     - ``streamed.gds``, ``final.gds``
-   * - ``own-checks``
-     - the project's own checks (``own-four-state-rtl`` and the rest)
-     - ``build/own/``
-   * - ``check-floorplan``
-     - ``tests/check_floorplan.py`` on the placed chip, after ``place-chip``
-     - its verdict on the console
-   * - ``ci-flow``
-     - the lane through placement, then ``flow/lib/ci_checks.tcl``
-     - ``build/ci/``
-   * - ``early``
-     - ``signoff run --early`` on the placed lane and the synthesized chip
-     - ``build/signoff/vtx_lane.early``, ``build/signoff/vtx_chip.early``
-   * - ``signoff``
-     - both levels to GDS, ``signoff run`` on each, then ``own-checks``
-     - ``build/signoff/vtx_lane``, ``build/signoff/vtx_chip``, ``build/own/``
-   * - ``clean``
-     - removes both levels' build folders
-     -
-
-A stage reruns when the content of its inputs changes, never because of a
-file date. Each stage leaves a stamp in ``build/LEVEL/stamps/`` named after a
-hash of its scripts, its constraints and the stamp of the stage before it, so
-a fresh checkout of the same sources over an existing build folder reruns
-nothing. A stamp is dropped when the database it stands for is missing. A chip stage's hash covers
-its own script, the scripts that it sources (``libs.tcl``, ``pads.tcl``,
-``macros.tcl``, ``flow/lib/scan_stitch.tcl``), the constraints that it reads and
-the pad table. Logs are in ``build/LEVEL/logs/``. The chip's stages run
-OpenROAD with ``THREADS`` threads (``make THREADS=8 place-chip``, four by
-default), the lane's with four, and every ``signoff run`` writes to its own
-folder.
-
-Synthesis
----------
-
-The RTL is read by ``read_slang`` and flattened. Liberty of the slow corner
-(``sg13g2_stdcell_slow_1p08V_125C``) maps the logic, and the pads and SRAM
-macros enter as black boxes from their own Liberty files. Kit cells that the
-RTL instantiates (clock gates, clock muxes) are kept as written. Registers are
-renamed after the nets they drive before flip-flop mapping, so every flip-flop
-keeps its RTL name for equivalence and for the timing reports.
-
-ABC runs a delay-oriented script (``strash``, ``dch``, ``map -B 0.9``, then
-buffering and sizing) against the 8.333 ns period, with ``sg13g2_buf_4`` as the
-driver. Pads, clock gates and delay cells are kept out of mapping, because
-ABC would otherwise use input pads as buffers. The buffers that ABC inserts are removed
-at the floorplan, so cell count and area are reported both with and without
-them (``synth_stat_cells.txt`` and ``synth_stat_no_buffers.txt``).
-
-At the top, the lane is blackboxed and its instances lose the local
-parameters that the front end attaches to them, because the back end's netlist
-reader accepts no parameters on a cell.
-
-Lane footprint and pins
------------------------
-
-The core outline is computed at the floorplan from the cell area after buffer
-removal and scan replacement, at the starting utilization of 52% and twice as
-wide as it is high, on the 0.48 um site and the 3.78 um row. A margin of
-two rows surrounds the core. The outline can be fixed at RTL freeze by setting
-``LANE_CORE`` to the core's width and height.
-
-The lane sits in band 1, under the crossbar row, and the pairs come down the
-free column to the right of strip B. Both lie above the lane, so every signal
-pin is on the north edge, on Metal4, at least two tracks apart.
+``make handoff`` writes the views of both levels into ``build/handoff``, the
+chip's at the top and the lane's in ``build/handoff/vtx_lane``, from the final
+databases and GDS of both levels (``build/vtx_chip`` and ``build/vtx_lane``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - North edge, from the west
-     - Faces
-   * - ``out_valid``, ``out_reason``, ``out_bin``, ``scan_*``
-     - 0 to 30% of the width
-     - the crossbar and the bank pipelines
-   * - ``cfg_*``, ``clk``, ``rst_n``
-     - 30 to 45%
-     - the register file, through the crossbar row
-   * - ``in_valid``, ``in_track_a``, ``in_track_b``
-     - 45 to 100%
-     - the pair scheduler, down the free column
+   * - View
+     - Chip file
+     - Content
+   * - GDS
+     - ``vtx_chip.gds``
+     - The sealed and filled layout, with the kit's bond pads and seal ring and
+       the lanes' own layout.
+   * - LEF
+     - ``vtx_chip.lef``
+     - An abstract with the outline, the pad pins on TopMetal2 and the
+       occupied layers blocked.
+   * - Liberty
+     - ``vtx_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - A timing model of ``func`` on the extracted wires, one per corner,
+       each written in a session that holds only its own corner.
+   * - netlist
+     - ``vtx_chip.v``
+     - The routed netlist without supply pins and without the cells that have
+       no signal pin (fill, bond pads, supply pads), for simulation and
+       timing.
+   * - netlist with supplies
+     - ``vtx_chip.pg.v``
+     - The same netlist with supply pins and the supply pads, for LVS and
+       power-aware simulation.
+   * - SPEF
+     - ``vtx_chip_slow.spef``, ``vtx_chip_fast.spef``
+     - Parasitics extracted with the kit's rules, the capacitance scaled by
+       1.12 (slow) and 0.88 (fast) as sign-off scales it.
+   * - SDC
+     - ``vtx_chip_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - One file per mode, flattened and resolved as sign-off reads it, every
+       exception preceded by its written reason.
 
-The supplies are TopMetal1 straps, 2.2 um wide at a 50.4 um pitch, joined to
-the Metal1 rails by via stacks. They extend to the block edge and are the
-lane's ``VDD`` and ``VSS`` pins, which the top's TopMetal2 straps cross. The
-lane has no ring. Signals use Metal2 to Metal5, so TopMetal1 over the lane
-carries power only.
+The lane's views stand beside them under the same names (``vtx_lane.gds``,
+``vtx_lane.lef`` and so on, with SDC for ``func`` and ``shift``), because the
+chip's netlist instantiates ``vtx_lane`` as a block. ``tests/handoff_check.py``
+reads every view back: OpenROAD reads the LEF abstracts, OpenSTA reads each
+Liberty view and times each level's netlist, SPEF and SDC in every mode at the
+slow and the fast corner. A missing view, a tool error, an unconstrained
+endpoint or a missing parasitic fails it.
 
-Scan flops replace every flip-flop at the floorplan, before the power grid is
-built, because ``scan_replace`` crashes on this kit once a grid exists. After
-global placement ``flow/lib/scan_stitch.tcl`` joins them into four chains that
-run row by row, alternating in direction, from ``scan_in[i]`` to
-``scan_out[i]``, with lengths equal to within one flop. The lane has no
-synchronizer, so no chain can end on one.
+Pads
+----
 
-Placement
----------
+The pads are the kit's 3.3 V I/O cells, ``sg13g2_IOPadIn`` for inputs and
+``sg13g2_IOPadOut16mA`` for outputs, each behind a 70 x 70 um bond pad. Every
+output is timed into 10 pF. The six core supply pairs (``VDD``, ``VSS``) stand
+two on each of the left, top and right edges and feed the core ring on
+TopMetal1 and TopMetal2. The bottom edge carries no core supply pad, as the
+inherited order requires, and holds two of the four I/O supply pairs
+(``IOVDD``, ``IOVSS``). The other two are on the top edge. In test mode the
+scan chains enter on ``rx_data[3:0]`` and leave on ``tx_data[3:0]``. The pad
+table document derives the edge pitches, and its bottom pitch of 120 um is the
+one to which the hybrid's bond fingers are matched.
 
-Placement buffers the ports, places for timing, stitches the chains, repairs
-slew, capacitance and fanout, and then repairs setup at the slow corner before
-legalizing. Timing is reported at the slow corner with 5% derates, 0.25 ns of
-setup uncertainty and an ideal clock, in ``reports/place_setup.rpt`` and
-``reports/place_hold.rpt``.
+.. include:: pad_table.inc
 
-Lane back end
--------------
+``python3 tests/pad_table.py build/vtx_chip/final.def`` writes the table
+above and the centres of the pad table document. It exits with status 1 and
+names each fault, writing nothing, when a pad is missing or the bottom edge
+leaves the inherited order, for example
+``bottom edge differs from the previous part's bond-finger order (28 pads, 28
+inherited) at position 5: rx_data[1] where rx_data[0] belongs``. With
+``--check`` it only checks.
 
-The clock tree, routing and finishing stages load the slow and the fast
-Liberty in one session (``flow/vtx_lane/corners.tcl``), so that setup is
-repaired at the slow corner and hold at the fast one. Each stage reads the
-lane's constraints once the tree exists with ``clock_tree_built`` set, and the
-port delays then count from the mean clock arrival at the lane's registers.
-
-Each scan input first gets an ``sg13g2_buf_2`` at its pin, because the chains
-are stitched after placement has buffered the ports. The clock tree is built
-from ``clk`` alone, since the lane has no clock gate. Liberty's fanout limit of
-8 applies to clock nets as well, so leaf clusters hold at most 8 flops within
-60 um and the trunk is buffered every 100 um. The tree builder adds no dummy
-loads. After the tree, the constraints are read again, setup is repaired with
-0.1 ns of margin and hold with 0.05 ns, and the new cells are legalized.
-
-Signals are routed on Metal2 to Metal5 over the 0.48 um and 0.42 um tracks that
-the floorplan makes. Global routing keeps 65% of Metal2, 50% of Metal3 and 15%
-of Metal4 and Metal5 in reserve, which leaves the detailed router little to
-fix. Slew, capacitance and timing are repaired on the global route's
-estimates. These read the reset tree about 0.2 ns faster and long nets' slew
-lower than extraction at maximum RC does, so repair keeps a 40% margin on slew
-and capacitance and 0.4 ns on setup. Antennas are then repaired with jumpers and
-``sg13g2_antennanp`` diodes. The lane is judged at this point, before the
-detailed router starts.
-
-Plain fill cells (``sg13g2_fill_8`` to ``sg13g2_fill_1``) are placed before
-detailed routing, which then routes around them. Decap cells are left out,
-because they break Metal1 spacing on this kit. Nets that still break an
-antenna rule after detailed routing get diodes, with the fill taken out and put
-back, and are routed again, up to three times.
-
-``finish.tcl`` writes the database, DEF, netlist and constraints before any
-extraction, because extraction drops the router's patches. It then extracts
-with the platform's OpenRCX rules, writes the SPEF and reports both corners.
-``flow/lib/stream_gds.py`` streams the DEF in KLayout with the kit's cell
-layouts from the PDK and the platform's layer map, which puts pins on
-datatype 2 and their labels on datatype 25. The LEF files are given by full
-path, because a relative path would count from the DEF's folder and the vias
-would be lost with only a warning. The lane is a block, so it gets neither a
-seal ring nor metal fill.
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Tree
-     - Global route
-     - Extracted
-   * - setup WNS, slow corner, registers (ns)
-     - +0.199
-     - +0.456
-     - +0.499
-   * - recovery WNS from ``rst_n``, slow corner (ns)
-     - +0.133
-     - +0.400
-     - +0.221
-   * - hold WNS, fast corner (ns)
-     - +0.149
-     - +0.150
-     - +0.147
-   * - setup TNS (ns)
+   * - Clock
+     - Pad
+     - Frequency
+     - Source
+   * - ``clk``
+     - input, top edge
+     - 120 MHz in ``func`` and ``bist``, 25 MHz in ``shift``
+     - the board, or the tester in ``shift``
+   * - ``rx_clk``
+     - input, bottom edge
+     - 50 MHz
+     - forwarded by the link's transmitter with ``rx_data`` and ``rx_valid``,
+       which are sampled on both edges
+   * - ``spi_sclk``
+     - input, left edge
+     - 10 MHz at most, low between frames
+     - the SPI master
+   * - ``tx_clk``
+     - output, bottom edge
+     - 60 MHz
+     - generated in the chip as ``clk`` / 2 by a divider register and
+       forwarded with ``tx_data`` and ``tx_valid``
+
+``clk``, ``rx_clk`` and ``spi_sclk`` are asynchronous to each other. The
+stream outputs change only on the ``clk`` edge on which ``tx_clk`` falls, so
+the board receives each byte with a full core period of setup and of hold
+around the rising edge of ``tx_clk``. ``tx_clk`` runs from just after
+``rst_n`` rises, through the soft resets and BIST. ``STATUS.ready`` needs
+``rx_clk`` running, because it reports that the receiver, on ``rx_clk``, has
+left reset. In test mode the ``rx_clk`` and ``spi_sclk`` registers are put on
+``clk``.
+
+Reset sequence
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n`` low
+     - every register, then the histogram
+     - 100 ns, with ``clk`` running or not
+   * - ``CONTROL.link_reset``
+     - link receiver and both sides of its clock crossing
+     - one core cycle
+   * - ``CONTROL.pipe_reset``
+     - everything from the link receiver to the output stream, the frame
+       number and the counters, then the histogram
+     - one core cycle
+   * - BIST run
+     - as ``CONTROL.pipe_reset``
+     - the run, about 10,800 core cycles
+
+A reset takes hold without a clock. After power-up, ``rst_n`` is held low for
+at least 100 ns and released with ``clk`` running. The core leaves reset on
+the second ``clk`` edge, the histogram banks are then cleared in about 520
+core cycles, and the link leaves reset once ``rx_clk`` has given two rising
+edges. The first SPI frame may start 2 us after ``rst_n`` rises, and no frame
+may be in progress while ``rst_n`` rises. ``STATUS.ready`` rises within 10 us
+(4.36 us in simulation), and clusters sent after it reads 1 are taken. The
+soft resets are set and cleared by two writes to ``CONTROL``, so they last at
+least one SPI frame. Configuration registers, ``frame_ready`` and
+``BIST_RESULT`` keep their values through them.
+
+SPI programming
+---------------
+
+The port is an SPI slave in mode 0 with 16-bit registers. A write frame is a
+command byte (bit 7 low, then the 7-bit address) and 16 data bits, 24 clocks
+in all. A read frame is a command byte with bit 7 high, 8 turnaround clocks
+and 16 clocks of data on ``spi_miso``, 32 clocks in all. ``spi_cs_n`` stays
+high for at least 200 ns between frames. A normal session is:
+
+#. Wait 2 us after ``rst_n`` rises and read ``ID`` (0x00), which returns
+   0x5658.
+#. Write ``CONTROL`` (0x01) with 0x0002 to hold the pipeline, write the
+   configuration registers (0x10 to 0x1D) and ``FRAME_LEN`` (0x04), and read
+   them back.
+#. Write ``CONTROL`` with 0x0000 and read ``STATUS`` (0x02) until bit 0
+   (``ready``) is 1. The link may then send clusters.
+#. At each rise of the ``frame_ready`` pad (``STATUS`` bit 1), read the
+   counters (0x20 to 0x2F) as needed and write ``FRAME_CLEAR`` (0x03) with
+   0x0001, or with 0x0003 to clear the counters as well.
+#. To test the memories, write ``BIST_CTRL`` (0x08) with 0x0001, read
+   ``STATUS`` until bit 3 (``bist_done``) is 1, and read ``BIST_RESULT``
+   (0x09), which is 0 when all seven macros pass. The link resumes when
+   ``STATUS.ready`` is 1 again.
+
+Configuration written while clusters flow applies to data that reach a unit
+after the write, which is why step 2 holds the pipeline. The interface
+document gives every register, counter and the outcome where requests meet.
+
+Modes and constraints
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Constraints
+   * - ``func``
      - 0
      - 0
+     - ``clk`` 8.333 ns, ``rx_clk`` 20 ns, ``spi_sclk`` 100 ns, ``tx_clk``
+       generated
+     - ``constraints/func.sdc``
+   * - ``shift``
+     - 1
+     - free
+     - ``clk`` 40 ns only
+     - ``constraints/shift.sdc``
+   * - ``bist``
      - 0
-   * - utilization
-     - 56%
-     - 57%
-     - 57%
+     - 0
+     - as ``func``
+     - ``constraints/bist.sdc``, which reads ``func.sdc``
 
-The tree has 261 ``sg13g2_buf_8`` in 7 or 8 levels, and its latency at the slow
-corner runs from 0.92 to 1.20 ns. Global routing ends without overflow at 41%
-of the routing resources and 1,159 mm of estimated wire. The detailed route
-has 903 mm of wire and 114,690 vias and ends with no violation. Antenna repair
-added one jumper and 110 diodes after global routing and 5 diodes after the
-first detailed route, and the final check finds no antenna violation. The
-back end takes about 15 minutes on four threads, 13 of them in routing.
+Every pad is timed at its pin against the ideal edge of its clock, with
+0.25 ns setup and 0.05 ns hold uncertainty and 5% derates. The port budgets
+are the specification's: ``rx_data`` and ``rx_valid`` 3.0 to 7.0 ns on both
+edges of ``rx_clk``, ``tx_data`` and ``tx_valid`` -1.5 to 3.5 ns against
+``tx_clk`` at its pin, ``spi_mosi`` and ``spi_cs_n`` 15 to 85 ns against the
+rising ``spi_sclk``, ``spi_miso`` 0 to 20 ns against the next rising edge and
+``frame_ready`` 0 to 4.0 ns against ``clk``. Every input is driven by
+``sg13g2_buf_4`` and every output drives 10 pF. ``bist`` uses the functional
+constraints unchanged, because the macros' BIST enables are held by the
+controller's registers and no pad sets them.
 
-Sign-off of the routed lane passes timing in both modes at every corner, with
-0.037 ns of setup slack at the slow corner and maximum RC (the recovery of
-``rst_n``) and 0.147 ns of hold at the fast corner. Clock skew is 0.20 ns and
-the clock slew 61 ps. Routing, antennas, DRC, LVS, the grid and the static drop
-(0.07% at 16.4 mW) pass as well. What remains open stands in
-``signoff/pending``.
+.. list-table:: Exceptions in the constraints
+   :header-rows: 1
 
-Views
------
+   * - Exception
+     - Modes
+     - Reason
+   * - ``test_mode`` 0 and ``scan_en`` 0 by case analysis
+     - func, bist
+     - The test clock muxes select the pad clocks, and only the functional
+       flop inputs are live.
+   * - ``test_mode`` 1, ``scan_en`` free
+     - shift
+     - Every register runs on ``clk`` and the reset synchronizers are
+       bypassed. Scan and capture paths are both timed between the former
+       clock domains.
+   * - inputs 5 to 10 ns and outputs strobed 5 ns before the next edge, all
+       against ``clk``
+     - shift
+     - The tester drives every pin after the rising edge. The strobe is late
+       because ``spi_miso`` leaves a falling-edge register.
+   * - hold multicycle 1 from ``clk`` to ``tx_data``, ``tx_valid``
+     - func, bist
+     - The stream registers load only on the ``clk`` edge on which ``tx_clk``
+       falls, which the testbench asserts, so hold is checked against the
+       ``tx_clk`` rise one ``clk`` period earlier.
+   * - setup multicycle 2, hold 1 from the fall of ``spi_cs_n`` to
+       ``spi_sclk``
+     - func, bist
+     - ``spi_cs_n`` releases the shift logic at least 15 ns before the first
+       rising edge, so the falling-edge ``spi_miso`` register sees the release
+       one period later. The testbench asserts that no falling edge comes
+       between.
+   * - setup multicycle 2, hold 1 to ``frame_ready``
+     - func, bist
+     - A level that software polls and clears, given two core cycles by the
+       board.
+   * - maximum delay 8.333 ns and no hold from ``rst_n``
+     - func, bist
+     - Asserted asynchronously and released through the reset synchronizers.
+   * - maximum delay 8.333 ns and no hold between ``clk`` and ``rx_clk``
+     - func, bist
+     - The Gray pointers and the link reset cross through ``vtx_sync``.
+   * - maximum delay 8.333 ns and no hold between ``clk`` and ``spi_sclk``
+     - func, bist
+     - The SPI holding register, its acknowledge, the read value and the core
+       reset cross through ``vtx_sync`` or are static while sampled.
 
-Each view is written in an OpenROAD session that holds only its own corner,
-because with several corners loaded every view gets the slow corner's
-clock-to-output and hides hold at the top. The constraints are read without a
-driving cell on ``clk``, which the timing model would otherwise add to every
-arc. The abstract LEF is written once, from the slow session. The views are
-taken from the routed database with propagated clocks and extracted
-parasitics. ``LANE_VIEW_STAGE=place`` writes them from the placed database
-instead, for early work at the top, and those views carry no clock tree
-latency and must be taken as estimates.
+The sign-off configuration (``signoff/vtx_chip.toml``) adds the following
+entries, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Covers
+     - Reason
+   * - ``[[timing.port]]`` ``*`` in ``shift``
+     - inputs 5 to 10 ns, outputs 0 to 5 ns
+     - the tester's timing at 25 MHz, as in ``shift.sdc``
+   * - ``[[timing.macro_pin]]``
+     - the ``pad`` pins of the twelve output pads
+     - The board's 10 pF is inside the pads' delay tables but above their
+       own Liberty limits (2.1 pF, 1.2 ns).
+   * - ``[[inserted]]``
+     - scan logic, compared for equivalence with ``scan_en``, ``test_mode``
+       and the lanes' ``scan_in`` at 0
+     - The chains are stitched by location after global placement, so the
+       synthesized netlist lacks them. They run through the lanes' scan
+       inputs, which read nothing while ``scan_en`` is low, and leave through
+       the ``tx_data`` test muxes.
+   * - ``[[crossing]]`` synchroniser
+     - the link FIFO's Gray pointers, the SPI request and acknowledge toggles
+     - each through a two-stage ``vtx_sync``
+   * - ``[[crossing]]`` reset
+     - ``rst_n`` into the core synchronizer, the link reset into ``rx_clk``
+       and back
+     - asserted asynchronously, released through a synchronizer of the
+       receiving domain
+   * - ``[[crossing]]`` qualified
+     - the SPI holding register, the link FIFO's words
+     - loaded only while no request is pending, and read only behind the
+       synchronized pointer
+   * - ``[[crossing]]`` other
+     - the read value into ``spi_miso``
+     - registered about 40 ns after the 8th rising edge and sampled about
+       800 ns later
+   * - ``[[crossing]]`` other
+     - the core reset into the SPI registers
+     - released while ``spi_sclk`` is stopped, since the first frame starts
+       2 us after ``rst_n``
+   * - ``[[crossing]]`` other, ``shift``
+     - ``rst_n``
+     - Test mode bypasses the reset synchronizers, and the tester holds
+       ``rst_n`` high through shift and capture.
+   * - ``[[retimed]]``
+     - two track former registers
+     - Synthesis merges them with registers that load the same values.
 
 Lane constraints
-----------------
+~~~~~~~~~~~~~~~~
 
 The lane's inputs and outputs are registered on both sides of its boundary,
 so each boundary path is one register-to-register path of one core period,
 8.333 ns less 0.25 ns of setup uncertainty. It is split so that the lane and
-the top each keep margin.
+the top each keep margin (``constraints/vtx_lane.sdc``).
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +351,9 @@ the top each keep margin.
    * - inputs, min
      - 0.2 ns
      -
+   * - ``scan_en``, max
+     - 2.0 ns
+     - 6.08 ns for its fanout to every flop
    * - outputs, max
      - 4.5 ns
      - 3.58 ns from register to pin
@@ -287,191 +362,475 @@ the top each keep margin.
      -
 
 On the top's side, 4.5 ns covers the clock-to-output of the scheduler's
-register (about 0.45 ns at the slow corner), up to 800 um of buffered route from
-the free column or to the crossbar (about 1.2 ns) and up to 0.3 ns of skew
-between the two clock trees, with about 2.5 ns to spare. The minimum input
-delay of 0.2 ns is the fastest clock-to-output of a top register at the fast
-corner less the skew, and the minimum output delay of 0 ns leaves the crossbar
-register's hold to the lane's own clock-to-output.
-
-The delays count from the mean clock arrival at the lane's registers
-(``at_mean_arrival``). Inputs other than the clock are driven by
+register (about 0.45 ns at the slow corner), up to 800 um of buffered route
+from the free column or to the crossbar (about 1.2 ns) and up to 0.3 ns of
+skew between the two clock trees, with about 2.5 ns to spare. The minimum
+input delay of 0.2 ns is the fastest clock-to-output of a top register at the
+fast corner less the skew, and the minimum output delay of 0 ns leaves the
+crossbar register's hold to the lane's own clock-to-output. The delays count
+from the mean clock arrival at the lane's registers. Inputs are driven by
 ``sg13g2_buf_4`` and outputs drive 50 fF, about 250 um of Metal3 or Metal4
-and a gate. In scan shift the same file gives ``clk`` a 40 ns period.
+and a gate. In ``shift`` the same file gives ``clk`` a 40 ns period.
 
-Chip constraints
-----------------
+Power and IR drop
+-----------------
 
-``constraints/func.sdc``, ``shift.sdc`` and ``bist.sdc`` hold the three modes
-of the specification. Every pad is timed at its pin against the ideal edge of
-its clock, as the specification's budgets are written, so the chip's port
-delays carry no reference pin. Every input is driven by ``sg13g2_buf_4``, every
-output drives 10 pF, and all clocks have 0.25 ns of setup and 0.05 ns of hold
-uncertainty under 5% derates on cells and nets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - func, bist
-     - shift
-   * - ``clk``
-     - 8.333 ns on the ``clk`` pad
-     - 40 ns, the only clock
-   * - ``rx_clk``
-     - 20 ns on its pad
-     -
-   * - ``spi_sclk``
-     - 100 ns on its pad
-     -
-   * - ``tx_clk``
-     - ``clk`` divided by two, on the ``tx_clk`` pad
-     -
-
-The exceptions, each with its reason:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Exception
-     - Modes
-     - Reason
-   * - ``test_mode`` 0, ``scan_en`` 0
-     - func, bist
-     - the test clock muxes select the pad clocks and only functional flop
-       inputs are live
-   * - ``test_mode`` 1
-     - shift
-     - every register runs on ``clk`` and the reset synchronizers are
-       bypassed. ``scan_en`` stays free, so scan and capture paths are both
-       timed between the former clock domains, with no clock-group exception
-   * - hold multicycle 1 from ``clk`` to ``tx_data``, ``tx_valid``
-     - func, bist
-     - the stream registers load only on the ``clk`` edge where ``tx_clk``
-       falls (asserted in the testbench), so hold is checked against the
-       ``tx_clk`` rise one ``clk`` period earlier
-   * - setup multicycle 2 to ``frame_ready``
-     - func, bist
-     - a level polled and cleared by software, given two core cycles by the
-       board
-   * - maximum delay 8.333 ns and no hold from ``rst_n``
-     - func, bist
-     - asserted asynchronously and released through the synchronizers
-   * - maximum delay 8.333 ns and no hold between ``clk`` and ``rx_clk``, and
-       between ``clk`` and ``spi_sclk``
-     - func, bist
-     - Gray pointers, synchronized controls and held words of the crossings
-
-The budgets of the specification enter unchanged: ``rx_data`` and
-``rx_valid`` on both edges of ``rx_clk`` (3.0 ns minimum, 7.0 ns maximum),
-``tx_data`` and ``tx_valid`` against the generated ``tx_clk`` at its pin
-(-1.5 ns, 3.5 ns), ``spi_mosi`` and ``spi_cs_n`` against the rising
-``spi_sclk`` (15 ns, 85 ns), ``spi_miso`` against the next rising edge (0 ns,
-20 ns) and ``frame_ready`` against ``clk`` (0 ns, 4.0 ns). In shift a tester is
-assumed that drives every input 5 to 10 ns after the rising ``clk`` edge and
-strobes every output 5 ns before the next one. The strobe is that late because
-``spi_miso`` leaves a falling-edge register, half a period after the others.
-
-Memory BIST runs on the functional clocks, and its enables are held by the
-controller's registers rather than by any pad, so ``bist.sdc`` reads the
-functional constraints unchanged.
-
-Chip back end
--------------
-
-Every stage after placement loads the slow and the fast libraries of the
-cells, pads, SRAMs and lane views in one session (``corners.tcl``), repairs
-setup at the slow corner and hold at the fast one, and propagates the clocks
-once the tree exists. The stream outputs are left out of repair there,
-because with both corners loaded the generated ``tx_clk`` takes the fast
-corner's latency against slow data. Sign-off times them one corner at a time.
-
-The tree is built with leaf clusters of 8 and trunk buffers every 200 um. The
-lanes' clock pins are placed ahead by the insertion delay in their views, and
-the SRAM clocks end up ahead of the registers without help. Routing uses
-Metal2 to Metal5, with a diode beside every lane pin because the lane's
-abstract carries no antenna values, and repairs antennas until
-``check_antennas`` is clean.
-
-The ECO is a script on the routed database. It reads SPEF with the
-capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts, moves
-each clock inverter to the root of its tree, gives it size 8 and lets it
-drive the loads of the single buffer below it, splits clock nets over a
-fanout of 8, repairs slew, capacitance and setup with the weakest buffers and
-the delay cells barred, repairs hold in ``func`` and then in ``shift`` with
-``scan_en`` free, legalizes only new and resized cells, and routes again the
-nets whose pins moved. Extraction runs in a session of its own, because it
-changes the routed wires of the session's database. Up to two further rounds
-follow, each on the last round's database and its own extraction, while the
-extracted setup or hold slack of ``func`` is below zero
-(``reports/eco_slack.txt``).
-
-The floorplan reads the bond pad's abstract from ``flow/lib/bondpad_70x70.lef``:
-its pin is the TopMetal2 plate and the exit strip, and it has no Metal1 or
-Metal2. The GDS takes the kit's square bond pad, 66 um deep in the 70 um
-footprint with a 4 um exit strip on Metal3 to TopMetal2, the kit's seal ring
-and the project's own fill of Activ, GatPoly and every metal.
-
-CI checks
----------
-
-``make ci-flow`` places the lane and runs ``flow/lib/ci_checks.tcl`` on the
-placed database. It fails when ``check_setup`` reports an unconstrained
-endpoint, a port without a delay, an unclocked register, a loop or a generated
-clock without its master, when a constraint names an object that does not
-exist (the session's log is searched for the timer's warning), when a macro is
-not fixed, lies outside the core or is rotated, when ``check_placement``
-finds an illegal cell, and when an instance has a supply pin without a net or a
-grid is broken.
-
-Results
--------
-
-Figures from the first full run of the lane (``make views-lane ci-flow
-early-lane``) and of the chip synthesis, at the slow corner.
+Figures of the sign-off run C7 (``build/signoff/vtx_chip/report.json``) and,
+for the lane, of run L5.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Lane
-     - Chip without lanes
-   * - cells after synthesis
-     - 16,784
-     - 53,734
-   * - cells without ABC buffers
-     - 15,667
-     - 40,690
-   * - cell area after synthesis
-     - 205,965 um2
-     - 791,756 um2
-   * - cell area without ABC buffers
-     - 193,718 um2
-     - 686,535 um2
-   * - flip-flops
-     - 1,329
+     - Measured
+     - Limit
+   * - static IR drop, ``VDD``, top level
+     - 0.727% (8.72 mV), worst at lane 1
+     - 2.5%
+   * - static IR drop, ``VSS``, top level
+     - 0.388% (4.66 mV), in histogram bank 2
+     - 2.5%
+   * - static IR drop inside a lane, ``VDD`` and ``VSS``
+     - 0.067% and 0.058%
+     - 0.5%
+   * - power, ``func`` workload at the typical corner
+     - 111.8 mW
      -
-   * - core outline
-     - 902.88 x 453.60 um
-     -
-   * - utilization after placement
-     - 55%
-     -
-   * - setup WNS and TNS before setup repair
-     - -3.611 ns, -450.4 ns
-     -
-   * - setup WNS and TNS after placement
-     - -0.174 ns, -1.812 ns
-     -
-   * - hold WNS after placement
-     - 0.426 ns
+   * - of which SRAM macros, pads and clock network
+     - 38.6 mW, 7.7 mW and 24.5 mW
      -
 
-The lane is about 2.6 times the planned 6,000 cells and its outline 1.5
-times as wide as the planned 590 um, so the chip floorplan must be revisited
-with these figures. The worst paths start at the stage-valid registers
-``valid[4]`` and ``valid[16]``, which select the operands of the shared
-multipliers in the same cycle as the multiplication. About 1.3 ns of the
-period goes into the select's fanout tree before some 25 levels of
-multiplier and adder logic reach ``km1``, ``denominator``, ``numerator_s`` and
-``product_xt``.
+The drops of the two levels add, so the requirement of 3% per rail is shared
+as 2.5% for the top and 0.5% for the lane, and the sum is at most 0.80%. The
+drop is static, with ideal supplies at the six pads of each rail, and leaves
+out the pads' own current. ``IOVDD`` and ``IOVSS`` feed no logic and are not
+analysed. The power is that of the sustained workload at the full link rate
+(679.7 us), with each lane counted at the 16.36 mW of its own run and the
+activity of a simulation without cell delays, so glitch power is left out.
+
+Memory BIST
+-----------
+
+The memory BIST is started and read back through the SPI port, in the
+functional pad state (``test_mode`` and ``scan_en`` at 0) with ``clk`` at
+120 MHz. ``vtx_mbist`` holds the link and the pipeline in reset for the whole
+run, tests each of the seven macros through its own BIST ports, and loads one
+fail flag per macro into ``BIST_RESULT`` at the end. No other pad takes part,
+and the run needs no data on the link.
+
+.. list-table:: Registers of a BIST run
+   :header-rows: 1
+
+   * - Addr
+     - Register
+     - Command byte
+     - Use
+   * - 0x00
+     - ``ID``
+     - 0x80 (read)
+     - reads 0x5658, a check of the SPI connection
+   * - 0x08
+     - ``BIST_CTRL``
+     - 0x08 (write)
+     - data 0x0001 starts a run
+   * - 0x02
+     - ``STATUS``
+     - 0x82 (read)
+     - bit 2 ``bist_busy``, bit 3 ``bist_done``, bit 0 ``ready``
+   * - 0x09
+     - ``BIST_RESULT``
+     - 0x89 (read)
+     - bits 6 to 0, one fail flag per macro, 0 after reset
+
+A run is driven as follows:
+
+#. Release ``rst_n`` and wait at least 2 us before the first frame.
+#. Write 0x0001 to ``BIST_CTRL`` (24 clocks, the command byte 0x08 and then 0x0001).
+#. Read ``STATUS`` until ``bist_busy`` is 0. ``bist_done`` must then be 1.
+#. Read ``BIST_RESULT``. A macro passes when its bit is 0.
+#. Wait for ``STATUS.ready`` before sending clusters. It rises within 10 us of
+   the end of the run, after the histogram clear.
+
+.. list-table:: ``BIST_RESULT`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Wrapper
+     - Macro
+     - Words x bits
+     - BIST accesses per run
+   * - 0
+     - ``u_win0``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 256 x 32
+     - 5,120
+   * - 1
+     - ``u_win1``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 256 x 32
+     - 5,120
+   * - 2
+     - ``u_trk``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 256 x 64
+     - 5,120
+   * - 3 to 6
+     - ``u_bank0`` to ``u_bank3``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 512 x 32
+     - 10,240 each
+
+The march runs over 512 addresses with 10 operations per address and two
+backgrounds (solid, then odd bits inverted), which gives 10,240 cycles. The
+256-word macros skip the upper half and see 5,120 accesses. ``BIST_EN`` is
+high at every macro for 10,248 cycles, the march plus four idle commands
+before and four after it.
+
+``bist_busy`` is high for 10,792 core cycles, which is 89.9 us at 120 MHz.
+
+.. list-table:: Length of a run (RTL simulation)
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - hold, until every collar is idle
+     - 16
+   * - ``BIST_EN`` set, march, ``BIST_EN`` held
+     - 4 + 10,240 + 4
+   * - drain and result load
+     - 12
+   * - histogram clear after the pipeline reset ends
+     - about 515
+   * - ``bist_busy`` in all
+     - 10,792 (89.9 us)
+
+Polled over SPI at 10 MHz, one ``STATUS`` read takes about 3.45 us with the
+gap between frames, so software sees ``bist_done`` up to one read later. The
+testbench reads it at most 11,177 cycles (93.1 us) after the start frame. The
+specification's limit is 50,000 core cycles.
+
+BIST simulation
+~~~~~~~~~~~~~~~
+
+``make own-bist-sim`` runs ``tests/bist_sim.py`` on the RTL in Icarus, with
+the testbench ``tb/vtx_bist_tb.sv``. The testbench drives the sequence above
+from its SPI master and takes the verdict from the SPI reads alone. It
+counts the accesses at the BIST pins of each macro only to confirm a full
+march. A run fails when a register reads unknown, when the run takes 50,000
+cycles or more, when a macro sees other than 20 accesses per word, when
+``BIST_RESULT`` differs from the expected value, or when ``STATUS.ready`` is
+not back within 10 us. The script runs one fault-free simulation and then
+seven with a stuck-at cell, one in each macro, which the testbench restores
+to its stuck value on every falling ``clk`` edge.
+
+``make own-bist-sim-gates`` runs the same testbench on the layout netlists of
+run C7 (``build/vtx_chip/final.v`` with ``build/vtx_lane/final.v``). The
+define ``GATE_LEVEL`` gives the testbench the netlist's escaped instance names
+(``\u_core.u_bank2.u_mem``). The kit's cell models get a 0.1 ns delay on every
+flop and latch output, because with zero-delay models a register behind a
+deeper branch of the clock tree takes its neighbour's new value in the same
+edge. The SRAM macros use the kit's functional models. Two simulations run at
+once, each on one thread. One is fault free. In the other a second top module,
+written by the script (``read_fault.v``), forces bit 17 of ``u_bank2``'s
+``A_DOUT`` to 1 for the whole run, and the run passes only if
+``BIST_RESULT`` names ``u_bank2`` alone. ``--read-fault MACRO:BIT:VALUE``
+selects another bit (``B_DOUT`` for ``u_win0`` and ``u_win1``).
+
+.. list-table:: BIST simulations on run C7
+   :header-rows: 1
+
+   * - View
+     - Fault
+     - ``BIST_RESULT``
+     - Failing macros
+   * - RTL
+     - none
+     - 0x0000
+     - none
+   * - RTL
+     - ``u_win0`` word 37 bit 5 stuck at 0
+     - 0x0001
+     - ``u_win0``
+   * - RTL
+     - ``u_win1`` word 98 bit 14 stuck at 1
+     - 0x0002
+     - ``u_win1``
+   * - RTL
+     - ``u_trk`` word 159 bit 23 stuck at 0
+     - 0x0004
+     - ``u_trk``
+   * - RTL
+     - ``u_bank0`` word 220 bit 0 stuck at 1
+     - 0x0008
+     - ``u_bank0``
+   * - RTL
+     - ``u_bank1`` word 281 bit 9 stuck at 0
+     - 0x0010
+     - ``u_bank1``
+   * - RTL
+     - ``u_bank2`` word 342 bit 18 stuck at 1
+     - 0x0020
+     - ``u_bank2``
+   * - RTL
+     - ``u_bank3`` word 403 bit 27 stuck at 0
+     - 0x0040
+     - ``u_bank3``
+   * - netlist
+     - none
+     - 0x0000
+     - none
+   * - netlist
+     - ``u_bank2`` ``A_DOUT[17]`` forced to 1
+     - 0x0020
+     - ``u_bank2``
+   * - netlist
+     - ``u_win1`` ``B_DOUT[13]`` forced to 0 (``--read-fault u_win1:13:0``)
+     - 0x0002
+     - ``u_win1``
+
+Every run passes. The netlist runs show the same access counts and the same
+11,177-cycle poll as the RTL. ``make own-bist-sim`` takes 53 s for all eight
+simulations. ``make own-bist-sim-gates`` takes 177 s, of which about 45 s is
+compilation and the rest the two simulations side by side, each about
+420 MB. The run with ``--read-fault u_win1:13:0`` took 250 s. Run with the force but with the expected result left at 0x0000, the
+netlist simulation reports ``BIST_RESULT reads 0x0020, expected 0x0000`` and
+fails, so a wrong result read back over SPI fails the check.
+
+Scan test
+---------
+
+Every register of the chip is a scan flop, and every clock gate has its test
+enable on ``scan_en``. Placement stitches four chains from the ``rx_data[3:0]``
+pads to the ``tx_data[3:0]`` pads. Each chain passes through one chain of
+each lane, entering on the lane's ``scan_in[i]`` and leaving on its
+``scan_out[i]``. The lengths below are traced on the final netlists of run C7.
+
+.. list-table:: Scan chains of run C7
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - In the lanes
+     - Falling-edge flops
+     - Shift latency (cycles)
+   * - 0
+     - ``rx_data[0]``
+     - ``tx_data[0]``
+     - 2,824
+     - 2 x 367
+     - 29
+     - 2,823
+   * - 1
+     - ``rx_data[1]``
+     - ``tx_data[1]``
+     - 2,827
+     - 2 x 367
+     - 0
+     - 2,827
+   * - 2
+     - ``rx_data[2]``
+     - ``tx_data[2]``
+     - 2,828
+     - 2 x 367
+     - 0
+     - 2,828
+   * - 3
+     - ``rx_data[3]``
+     - ``tx_data[3]``
+     - 2,827
+     - 2 x 367
+     - 0
+     - 2,827
+
+The 11,306 scan flops differ in chain length by 0.14%, within the
+specification's 5%. The falling-edge flops (the link's falling half and the
+SPI output register) lead chain 0, so that chain is one cycle shorter in
+latency than in length. Every chain is non-inverting. On its own, the lane
+has four chains of 367 flops from ``scan_in[3:0]`` to ``scan_out[3:0]``,
+1,468 flops in all, and ``scan_en`` is its only test control.
+
+.. list-table:: Test pins of the chip
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture
+     - Operation and BIST
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``clk``
+     - 25 MHz
+     - 25 MHz
+     - 120 MHz
+   * - ``rst_n``
+     - 1
+     - 1
+     - chip reset
+   * - ``rx_clk``, ``spi_sclk``
+     - low
+     - low
+     - running
+
+With ``test_mode`` at 1 the ``rx_clk`` and SPI registers run on ``clk``,
+every internal reset follows ``rst_n`` without its synchronizer, and
+``tx_data[3:0]`` show the chain outputs. ``test_mode`` selects the clock of
+those registers through a ``sg13g2_mux2_2`` in ``vtx_clock_mux``, so it must
+change only while ``clk`` is low, with ``rx_clk`` and ``spi_sclk`` held low,
+to avoid an edge on the muxed clocks. The simulation resets the chip with
+``test_mode`` and ``scan_en`` at 0 (``rst_n`` low for 100 ns), runs four
+``clk`` cycles, raises ``test_mode`` and ``scan_en`` together 1 ns after a
+falling ``clk`` edge, and starts shifting two cycles later. For capture,
+``scan_en`` falls while ``test_mode`` stays at 1. ``rst_n`` is held high
+through shift and capture.
+
+The shift mode is timed with ``constraints/shift.sdc`` and the sign-off
+configuration's ``[[timing.port]]`` entry for it.
+
+.. list-table:: Tester timing in shift
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``clk`` period
+     - 40 ns (25 MHz), the only clock
+   * - Inputs, other than ``clk`` and ``test_mode``
+     - driven 5 to 10 ns after the rising ``clk`` edge
+   * - Outputs
+     - strobed 5 ns before the next rising edge (output delay 0 to 5 ns)
+   * - Board
+     - inputs driven by ``sg13g2_buf_4``, outputs loaded with 10 pF
+   * - Clock uncertainty
+     - 0.25 ns setup, 0.05 ns hold, 5% derate on cells and nets
+   * - ``test_mode``
+     - constant 1
+   * - ``scan_en``
+     - left free, so scan and capture paths are both timed
+
+The strobe is that late because ``spi_miso`` leaves a falling-edge register,
+half a period after the other outputs. The lane is timed in shift with its own
+constraints at the same 40 ns period, ``scan_en`` with 0.2 to 2.0 ns of input
+delay and its other ports with 0.2 to 4.5 ns.
+
+Scan-shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make own-scan-shift-chip`` and ``make own-scan-shift-lane`` run
+``tests/scan_shift.py`` on the final netlists. The script first traces every
+chain through the netlist and fails when a register is not a scan flop, when
+a scan flop is not clocked from ``clk`` or takes its scan enable from
+anything but ``scan_en`` in shift mode, when a chain breaks, forks or loops,
+passes from a rising-edge to a falling-edge flop or ends on the first stage
+of a synchronizer, or when the lengths differ by more than 5%. It then
+simulates in Icarus a flush of random bits, each chain's length plus 64,
+through every chain at 40 ns. Inputs change 10 ns after the rising ``clk``
+edge and outputs are sampled 10 ns before the next one. The kit's cell models
+get the same 0.1 ns on every flop and latch output as in the BIST
+simulation. A bit that is unknown or wrong once the pattern arrives fails the
+chain. Unknown bits ahead of the pattern are the state from before shift
+mode (flops without reset and registers behind a macro not yet read) and are
+counted only.
+
+.. list-table:: Scan-shift simulations on run C7
+   :header-rows: 1
+
+   * - Level
+     - Shift cycles
+     - Bits checked per chain
+     - Mismatches, unknown
+     - Unknown start-up bits
+     - Wall time
+   * - ``vtx_lane``
+     - 798
+     - 431 on each chain
+     - 0, 0
+     - 0
+     - 12 s
+   * - ``vtx_chip``
+     - 5,720
+     - 2,888, 2,891, 2,892, 2,891
+     - 0, 0
+     - 1,400, 952, 482, 96
+     - 447 s
+
+Both levels pass.
+
+Known limitations
+-----------------
+
+* The track former computes and stores the self product of every track, as
+  the track record requires, but the lane forms its denominator from
+  cross-product identities and never reads it.
+* Tracks follow the order in which the two stations form their points, which
+  can differ from link order while one station's input queue holds a backlog.
+* ``FIFO_DROP`` counts overflow events of the clock crossing, not lost
+  clusters.
+* The synthesized design has 71,224 cells without synthesis buffers (top
+  43,256, lane 13,984 each), against the requirements' estimate of about
+  32,000. The outline is sized from the measured area.
+* The histogram bank's same-word spacings of 1 to 5 cycles cannot be set from
+  the pads, so the chip testbench covers them only statistically. The bank's
+  own testbench sets them directly.
+* Two mutants of the histogram bank survive the chip testbench and are caught
+  only by the bank's own testbench.
+
+Open sign-off item
+------------------
+
+One row stands in ``signoff/pending``, a fault of the sign-off command itself
+(``tool:``), so the verdict of C7 is SIGNOFF OPEN:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Stand-in
+   * - ``vtx_chip:routing``, top-layer rule
+     - 33 nets above Metal5, which are the 33 signal ports, each its bond
+       pad's pin on TopMetal2 as a wire-bond pad's must be
+     - No signal wire is routed above Metal5. Sign-off measures 0 um of wire
+       on TopMetal1 and TopMetal2 in C6 and C7, and ``make own-pad-ring``
+       finds none.
+
+Every other check of the sign-off command passes on C7, and the project's own
+checks pass (``make own-checks``, 0 of 11 failed). DRC takes the lanes as
+checked in their own run. The kit deck's minimum-area rules still mark 230
+``M2.d``, 121 ``M3.d`` and 13 ``M4.d`` polygons inside the lanes in sign-off's
+view of the chip, which lacks the lane's via cells. ``make own-min-area``
+applies the rules to the whole merged GDS and finds none.
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Does
+   * - ``make views-lane``
+     - the lane to its GDS, LEF and Liberty views
+   * - ``make gds-chip``
+     - the chip to its sealed and filled GDS, the lane's views first
+   * - ``make handoff``
+     - the hand-off views of both levels in ``build/handoff``
+   * - ``python3 tests/handoff_check.py``
+     - reads the hand-off views back and times them
+   * - ``python3 tests/pad_table.py build/vtx_chip/final.def``
+     - the pad table above, checked against the inherited bottom edge
+   * - ``make signoff``
+     - both levels from a clean checkout, ``signoff run`` on each, then
+       ``make own-checks``
+   * - ``make own-checks``
+     - the project's own checks on the routed chip and lane
+
+A stage reruns only when the content of its inputs changes, every stage runs
+OpenROAD with 8 threads, and every output lands in ``build/``. The stages and
+their scripts are described in the implementation flow document.

@@ -43,7 +43,7 @@ and outputs ``sg13g2_IOPadOut16mA``. Every output drives at most 10 pF.
    * - ``tx_clk``
      - out
      - ``clk`` / 2
-     - Forwarded output clock, 60 MHz
+     - Forwarded output clock, 60 MHz, low while the core is in reset
    * - ``tx_valid``
      - out
      - ``tx_clk``
@@ -51,7 +51,8 @@ and outputs ``sg13g2_IOPadOut16mA``. Every output drives at most 10 pF.
    * - ``tx_data[7:0]``
      - out
      - ``tx_clk``
-     - Output byte. In test mode bits 3 to 0 are scan outputs
+     - Output byte, 0 while ``tx_valid`` is low. In test mode bits 3 to 0
+       are scan outputs
    * - ``spi_sclk``
      - in
      - own
@@ -81,7 +82,8 @@ and outputs ``sg13g2_IOPadOut16mA``. Every output drives at most 10 pF.
      - static
      - Scan shift enable, used only while ``test_mode`` is 1
 
-The pad order and supply pads are in the pad table of the specification.
+The pad order, the supply pads and the pad centres are in the pad table
+document.
 
 Cluster link
 ------------
@@ -119,9 +121,18 @@ has no back-pressure.
 
 Clusters are ignored while the link is held in reset, which is the case while
 ``rst_n`` is low, while ``CONTROL.link_reset`` or ``CONTROL.pipe_reset`` is
-set, while a memory BIST run is in progress, and until ``STATUS.ready`` is 1
-after any of these ends. Ignored clusters are not counted. ``STATUS.ready``
-rises within 10 us of the end of the reset.
+set, while a memory BIST run is in progress, and until the link leaves reset
+after any of these ends. Ignored clusters are not counted. The receiver leaves
+reset on the second rising edge of ``rx_clk`` after its release, and
+``STATUS.ready`` follows two to three core cycles later, so a cluster sent
+while ``STATUS.ready`` is 0 can be ignored or taken, and every cluster sent
+after it reads 1 is taken. ``STATUS.ready`` stays 0 while ``rx_clk`` is
+stopped. The delays after each reset are given under Resets.
+
+A link period with ``rx_valid`` on one edge only is counted in ``LINK_ERR``
+when it leaves the clock crossing. One that arrives while the crossing is full
+is lost as a cluster would be, and counts only as part of a ``FIFO_DROP``
+run.
 
 Processing
 ----------
@@ -134,6 +145,10 @@ magnitude.
 
 Space points
 ~~~~~~~~~~~~
+
+Each station takes the clusters of its three views through an input queue of
+eight. A cluster that arrives while the queue holds eight is lost and counted
+in ``QUEUE_DROP``.
 
 Each station keeps its own window of received clusters in arrival order. A
 cluster of view x, u or v is written into the window and then searched
@@ -174,11 +189,11 @@ such a point, the new point is stored, and when four are already stored the
 oldest is discarded and counted in ``UNMATCHED``. Expired points are discarded
 and counted in ``UNMATCHED`` too.
 
-Points reach the track former in the order in which the stations form them.
-A station's point can overtake an earlier point of the other station while
-that station's input queue holds a backlog, so the track order follows the
-link order only where the two stations' clusters of successive tracks do not
-overlap in time. The reference model uses link order, and testbenches that
+Points reach the track former in the order in which the stations form them. A
+station's point can overtake an earlier point of the other station while that
+station's input queue holds a backlog, so the track order follows the link
+order only where the two stations' clusters of successive tracks do not overlap
+in time. The reference model uses link order, and testbenches that
 check bins exactly keep tracks apart by at least 12 link periods.
 
 With station 0 point ``(x0, y0, t0)`` and station 1 point ``(x1, y1, t1)``,
@@ -225,41 +240,50 @@ Pairs
 
 The pair scheduler takes tracks from an input queue of four. A track offered
 while the queue is full is shed: it is counted in ``SHED`` and never becomes a
-partner. A track taken from the queue is accepted, counted in ``ACCEPTED``,
-and compared with the eight tracks accepted before it. Each of those that is
-not expired (``16 EXPIRY`` core cycles after its acceptance) and has
-``|dt| <= PAIR_WIN`` becomes its partner, newest first. An older track is
-never a partner, even when fewer than eight of the eight qualify. It then becomes a partner for later
-tracks. Each pair goes to a geometry lane with the new track as line 1 and the
-partner as line 2, and is counted in ``PAIRS``.
+partner. A track taken from the queue is accepted, counted in ``ACCEPTED``, and
+compared with the eight tracks accepted before it. Each of those that is not
+expired (``16 EXPIRY`` core cycles after its acceptance) and has ``|dt| <=
+PAIR_WIN`` becomes its partner, newest first. A track accepted before those
+eight is never a partner, even when fewer than eight of them qualify. The new
+track then becomes a partner candidate for later tracks. Each pair goes to a
+geometry lane with the new track as line 1 and the partner as line 2, and is
+counted in ``PAIRS``.
 
 Closest approach
 ~~~~~~~~~~~~~~~~
 
 Each pair gives one of four outcomes, counted in ``HITS``, ``PARALLEL``,
-``DISTANCE`` and ``OUTSIDE``. Only a hit adds one count to a histogram bin.
-The fixed-point arithmetic, its rounding and the order of the tests are given
-in the lane section of the specification, and the reference model follows it
-bit for bit.
+``DISTANCE`` and ``OUTSIDE``. Only a hit adds one count to a histogram bin. The
+fixed-point arithmetic, its rounding and the order of the tests are given in
+the lane section of the specification, and the reference model follows it bit
+for bit.
 
 Histogram
 ~~~~~~~~~
 
 A hit's bin index is ``{depth[5:0], bx[2:0], by[2:0]}``. Bins are 16 bits
-and saturate at 0xFFFF. The histogram is cleared after reset, after
-``CONTROL.pipe_reset`` and after a BIST run, before any cluster is accepted.
+and saturate at 0xFFFF. Every hit adds exactly one count, also where hits to
+one bin follow each other closely. A count that would take a bin past 0xFFFF is
+lost and flagged in the frame header. The histogram is cleared after ``rst_n``,
+after ``CONTROL.pipe_reset`` and after a BIST run, before any cluster is
+accepted.
 
 Frames and the output stream
 ----------------------------
 
 A frame lasts ``16 FRAME_LEN`` core cycles, counted from the end of the clear
-that follows a reset. At the end of a frame the histogram is read out and
-cleared bin by bin, in bin order, while hits continue to arrive. A hit that
-reaches a bin before the readout has read it counts in the frame that is
-ending. A hit that arrives after belongs to the next frame. The choice is free
-for a hit that meets the readout at one bin, and the count is never lost or
-doubled. The readout of a frame is 8,196 bytes and takes 16,392 core cycles,
+that follows ``rst_n``, ``CONTROL.pipe_reset`` or a BIST run. At the end of a
+frame the histogram is read out and cleared bin by bin, in bin order, while
+hits continue to arrive. A hit that reaches a bin before the readout has read
+it counts in the frame that is ending. A hit that arrives after belongs to the
+next frame. The readout of a frame is 8,196 bytes and takes 16,392 core cycles,
 so ``FRAME_LEN`` values below 1,100 are taken as 1,100.
+
+A write to ``FRAME_LEN`` applies to the frame in progress. Once in every 16
+cycles the frame's elapsed length is compared with the register, so a frame
+that has already run for the new length or longer ends at the end of its
+current 16-cycle unit. A frame still lasts at least 1,100 units, which keeps
+every readout ahead of the next frame end.
 
 .. list-table:: Frame on ``tx_data``
    :header-rows: 1
@@ -285,42 +309,62 @@ end of the previous frame to the end of this one. A count lost to saturation
 while this frame is read out, in a bin not yet read, is flagged in the next
 frame's header. A bin that reaches exactly 0xFFFF sets no flag.
 
-The frame number starts at 0 after every reset and counts frames. ``tx_valid``
-is high for the 8,196 bytes of a frame, which are sent without a gap, and low
-otherwise. ``tx_data`` and ``tx_valid`` change only on the ``clk`` edge on
-which ``tx_clk`` falls, so each byte is stable around the next rising edge of
-``tx_clk``. ``tx_clk`` runs while ``rst_n`` is high, through every other
-reset. A reset or a BIST start during a frame ends the stream at once:
-``tx_valid`` falls and the partial frame is not completed.
+The frame number starts at 0 after ``rst_n``, ``CONTROL.pipe_reset`` and a
+BIST run, counts frames and wraps from 0xFFFF to 0. ``CONTROL.link_reset``
+leaves the frame timer, the frame number and the stream running.
+
+``tx_valid`` is high for the 8,196 bytes of a frame, which are sent without a
+gap, and low otherwise, and ``tx_data`` is 0 while ``tx_valid`` is low.
+``tx_data`` and ``tx_valid`` change only on the ``clk`` edge on which
+``tx_clk`` falls, so each byte is stable around the next rising edge of
+``tx_clk``. ``tx_clk`` is low while ``rst_n`` is low and toggles from the
+third or fourth ``clk`` edge after ``rst_n`` rises, through every other reset.
+``rst_n`` ends a frame on ``tx_data`` at once, and ``CONTROL.pipe_reset`` or
+a BIST start ends it within four core cycles of being applied, on a ``clk``
+edge on which ``tx_clk`` falls. ``tx_valid`` falls there, the partial frame is
+not completed and ``frame_ready`` does not rise for it.
 
 ``frame_ready`` rises when the last byte of a frame has left ``tx_data`` and
 stays high until ``FRAME_CLEAR`` is written with bit 0 set. A frame that ends
-while it is high leaves it high.
+while it is high leaves it high. Only ``rst_n`` and ``FRAME_CLEAR`` clear it,
+and it keeps its value through the soft resets and BIST runs.
 
 SPI register port
 -----------------
 
 The port is an SPI slave in mode 0. Data are sampled on the rising edge of
 ``spi_sclk``, ``spi_miso`` changes on the falling edge, and every field is
-sent most significant bit first. A frame starts with ``spi_cs_n`` falling and
-begins with a command byte: bit 7 is 1 for a read and 0 for a write, bits 6 to
-0 are the register address.
+sent most significant bit first. ``spi_sclk`` is low when ``spi_cs_n`` falls
+and rises first at least 15 ns later. A frame starts with ``spi_cs_n``
+falling and begins with a command byte: bit 7 is 1 for a read and 0 for a
+write, bits 6 to 0 are the register address.
 
-* A write sends 16 data bits after the command, 24 clocks in all. It takes
-  effect at the 24th rising edge, even if ``spi_cs_n`` rises from 15 ns after
-  that edge.
+* A write sends 16 data bits after the command, 24 clocks in all. It is
+  committed at the 24th rising edge, even if ``spi_cs_n`` rises from 15 ns
+  after that edge, and reaches the register 3 to 5 core cycles later.
 * A read is followed by 8 turnaround clocks and 16 clocks in which the
   register's value is shifted out on ``spi_miso``, 32 clocks in all. The value
-  is taken no earlier than the 8th rising edge.
+  is taken in one core cycle, 3 to 5 core cycles after the 8th rising edge.
+  ``spi_miso`` is low during the command and the turnaround.
 
-A frame cut short by ``spi_cs_n`` rising before its last edge has no effect.
-``spi_cs_n`` must stay high for at least 200 ns between frames. The first
-frame may start 2 us after ``rst_n`` rises. Frames sent while ``rst_n`` is low
-or within that time are ignored and ``spi_miso`` stays low. SPI access is
-allowed during soft resets and BIST runs.
+A write cut short by ``spi_cs_n`` rising before its 24th edge has no effect.
+A read has no side effect, so a read cut short only loses its data. Clocks
+after the last edge of a frame are ignored, and ``spi_miso`` is low after the
+16 data bits. ``spi_cs_n`` must stay high for at least 200 ns between frames.
+SPI access is allowed during soft resets and BIST runs.
+
+The first frame may start 2 us after ``rst_n`` rises. A frame sent wholly
+while ``rst_n`` is low is ignored. A frame that is in progress while the core
+leaves reset, two ``clk`` edges after ``rst_n`` rises, is decoded from the
+first rising edge after that point and can act as a different command, so no
+frame may overlap that time.
+
+A frame is dropped when the one before it has not yet reached the registers,
+which happens only when ``clk`` is stopped between them.
 
 Writes to an unused address, to a read-only register or to the read-only bits
-of a register have no effect. Reads of unused addresses return 0.
+of a register have no effect. Reads of unused addresses, of ``FRAME_CLEAR``
+and of ``BIST_CTRL`` return 0.
 
 Registers
 ~~~~~~~~~
@@ -346,29 +390,30 @@ Registers
    * - 0x02
      - ``STATUS``
      - R
-     - see text
+     - 0x0000
      - bit 0 ``ready``, bit 1 ``frame_ready``, bit 2 ``bist_busy``,
        bit 3 ``bist_done``
    * - 0x03
      - ``FRAME_CLEAR``
      - W
      - 
-     - bit 0 clears ``frame_ready``, bit 1 clears every counter
+     - bit 0 clears ``frame_ready``, bit 1 clears every counter, reads 0
    * - 0x04
      - ``FRAME_LEN``
      - RW
      - 4096
-     - Frame length in units of 16 core cycles
+     - Frame length in units of 16 core cycles, below 1,100 taken as 1,100
    * - 0x05
      - ``FRAME_NUM``
      - R
      - 0
-     - Number of the frame being accumulated
+     - Number of the frame being accumulated, one more than the number in
+       the header of the frame being sent
    * - 0x08
      - ``BIST_CTRL``
      - W
      - 
-     - bit 0 starts a BIST run
+     - bit 0 starts a BIST run, reads 0
    * - 0x09
      - ``BIST_RESULT``
      - R
@@ -449,18 +494,27 @@ Registers
      - see below
 
 The configuration registers 0x10 to 0x1D may be written at any time. A change
-applies to clusters, tracks or pairs that reach the unit after the write;
+applies to clusters, tracks or pairs that reach the unit after the write, and
 those already inside a unit may see either value. To avoid that, change them
 while ``CONTROL.pipe_reset`` is set.
 
-``STATUS.ready`` is 1 while the link accepts clusters. ``STATUS.bist_done``
-is set at the end of a BIST run and cleared when the next one starts.
+A write is applied to its register in the core cycle in which it reaches the
+registers. The counter clear of ``FRAME_CLEAR`` bit 1 and the start of
+``BIST_CTRL`` bit 0 act one core cycle later.
+
+``STATUS.ready`` is 1 while the link accepts clusters. ``STATUS.frame_ready``
+reads the ``frame_ready`` pad. ``STATUS.bist_busy`` is 1 from the cycle after
+a BIST run starts to its end, and ``STATUS.bist_done`` is set at the end of
+the run, in the cycle in which ``bist_busy`` falls, and cleared when the next
+run starts. Every ``STATUS`` bit is 0 after ``rst_n``.
 
 Counters
 ~~~~~~~~
 
-Counters are 16 bits, count events in the core clock domain, stop at 0xFFFF,
-and are cleared by a reset of their domain and by ``FRAME_CLEAR`` bit 1.
+Counters are 16 bits, count events in the core clock domain and stop at
+0xFFFF. The counters are cleared by ``rst_n``, ``CONTROL.pipe_reset``, a BIST
+run and ``FRAME_CLEAR`` bit 1, and keep their values through
+``CONTROL.link_reset``.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +528,8 @@ and are cleared by a reset of their domain and by ``FRAME_CLEAR`` bit 1.
    * - 0x21
      - ``FIFO_DROP``
      - overflows of the crossing into the core clock, one count for each run
-       of clusters lost while it was full
+       of clusters lost while it was full, counted when the next cluster
+       leaves the crossing
    * - 0x22
      - ``BAD_PLANE``
      - clusters with plane 6 or 7
@@ -504,7 +559,7 @@ and are cleared by a reset of their domain and by ``FRAME_CLEAR`` bit 1.
      - pairs issued to the lanes
    * - 0x2B
      - ``HITS``
-     - pairs that added a count to a bin
+     - hits, including those lost to a saturated bin
    * - 0x2C
      - ``PARALLEL``
      - pairs rejected as parallel
@@ -521,6 +576,66 @@ and are cleared by a reset of their domain and by ``FRAME_CLEAR`` bit 1.
 In every state ``TRACKS = SHED + ACCEPTED + (tracks in the queue)``, and
 ``PAIRS = HITS + PARALLEL + DISTANCE + OUTSIDE + (pairs in the lanes)``.
 
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+SPI requests reach the registers one at a time, so two SPI accesses never
+meet. Where an SPI access meets the hardware or a BIST run on one register, or
+two events meet on one bin or resource in the same core cycle, the outcome
+is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or resource
+     - Requests
+     - Outcome
+   * - any counter
+     - ``FRAME_CLEAR`` bit 1 and events
+     - The counter is 0 after the cycle in which the clear acts, one cycle
+       after the write is applied, and the events of that cycle are not
+       counted. Events before it are cleared, events after it count.
+   * - any counter
+     - SPI read and events
+     - The read returns the count before the events of that cycle.
+   * - any counter
+     - events from several sources (two stations, two lanes, four banks)
+     - All are counted, up to 0xFFFF.
+   * - ``frame_ready``, ``STATUS.frame_ready``
+     - ``FRAME_CLEAR`` bit 0 and the end of a frame
+     - The end of the frame wins, so ``frame_ready`` stays 1.
+   * - ``STATUS``, ``FRAME_NUM``, ``BIST_RESULT``
+     - SPI read and a hardware change
+     - The read returns the value before the change.
+   * - ``BIST_CTRL``
+     - a start while ``STATUS.bist_busy`` is 1
+     - Ignored. The run in progress and ``BIST_RESULT`` are not affected.
+   * - ``BIST_CTRL``, ``CONTROL``
+     - a start while ``CONTROL.pipe_reset`` is 1
+     - The run tests the macros and ends without the clear, with
+       ``bist_done`` set as soon as the march is over. The clear runs when
+       ``pipe_reset`` is cleared.
+   * - ``CONTROL``
+     - a write during a BIST run
+     - The bits are stored at once. The pipeline and the link stay in reset
+       until the run ends, and then follow the bits.
+   * - histogram bin
+     - hits from both lanes
+     - Both count, and the bin gains two.
+   * - histogram bin
+     - a hit and the readout
+     - The hit counts in exactly one of the two frames, and which one is
+       free. The count is never lost or doubled.
+   * - scheduler input queue
+     - a track offered to a full queue and the head accepted
+     - The track is taken.
+   * - station input queue
+     - a cluster arriving at a full queue and a cluster leaving
+     - The arriving cluster is lost and counted in ``QUEUE_DROP``.
+   * - track former
+     - points from both stations
+     - Station 0's point is taken first.
+
 Resets
 ------
 
@@ -529,25 +644,56 @@ Resets
 
    * - Reset
      - Clears
+     - Keeps
      - Minimum length
    * - ``rst_n`` low
-     - every register, in every clock domain
+     - every register, in every clock domain, then the histogram
+     -
      - 100 ns, with ``clk`` running or not
    * - ``CONTROL.link_reset``
-     - link receiver and both sides of the clock crossing
-     - one write to set and one to clear
+     - link receiver and both sides of the clock crossing, ``STATUS.ready``
+     - everything else, including the stations, counters, frame timer and
+       stream
+     - one core cycle
    * - ``CONTROL.pipe_reset``
      - link receiver, clock crossing, stations, track former, scheduler,
-       lanes, histogram and output stream, frame number and counters
-     - one write to set and one to clear
+       lanes, histogram, frame timer, frame number, output stream and
+       counters
+     - configuration, ``CONTROL``, ``frame_ready``, ``BIST_RESULT`` and
+       ``STATUS.bist_done``
+     - one core cycle
+   * - BIST run
+     - as ``CONTROL.pipe_reset``
+     - configuration, ``CONTROL`` and ``frame_ready``
+     - the run
 
 ``rst_n`` is applied asynchronously and released through a synchronizer in
-each clock domain. The soft resets act from the write that sets them to the
-write that clears them, so their length is at least one SPI frame. Leaving
-``pipe_reset`` or a BIST run starts a clear of the histogram, and the link
-accepts clusters only once it is done. Configuration registers keep their
-values through the soft resets. A frame being read out when a reset starts is
-abandoned.
+each clock domain. The core leaves reset on the second ``clk`` edge after
+``rst_n`` rises, the histogram is then cleared in about 520 core cycles, and
+the link follows once ``rx_clk`` has given two rising edges. No reset needs a
+running clock to take hold.
+
+The soft resets act from the write that sets them to the write that clears
+them, so they always last at least one SPI frame, more than their minimum.
+Leaving ``pipe_reset`` or a BIST run starts a clear of the histogram, and the
+link accepts clusters only once it is done. A frame being read out when
+``rst_n``, ``pipe_reset`` or a BIST run starts is abandoned.
+
+.. list-table:: Delays after a reset ends
+   :header-rows: 1
+
+   * - After
+     - Until
+     - Delay
+   * - ``rst_n`` rises
+     - the first SPI frame may start
+     - 2 us
+   * - ``rst_n`` rises, ``pipe_reset`` is cleared or a BIST run ends
+     - ``STATUS.ready`` is 1 and clusters are taken
+     - within 10 us, with ``rx_clk`` running
+   * - ``link_reset`` is cleared
+     - ``STATUS.ready`` is 1 and clusters are taken
+     - at most two ``rx_clk`` periods and four core cycles
 
 Memory BIST
 -----------
@@ -555,11 +701,14 @@ Memory BIST
 Writing ``BIST_CTRL`` bit 0 starts a march test of all seven macros. The run
 resets the link and pipeline as ``pipe_reset`` does, tests every macro through
 its own BIST ports at 120 MHz, clears the histogram, and then releases the
-resets. ``STATUS.bist_busy`` is 1 during the run, which takes less than
-50,000 core cycles. ``BIST_RESULT`` gives a fail bit per macro, valid when
-``STATUS.bist_done`` is 1, and a macro passes when its bit is 0. A start
-during a run is ignored. A soft reset bit that is set during a run applies
-when the run ends.
+resets. The test is March C- over every address, run once with a solid
+background and once with the odd bits of the word inverted.
+``STATUS.bist_busy`` is 1 during the run, which takes about 10,800 core cycles
+and always less than 50,000. ``BIST_RESULT`` gives a fail bit per macro, valid
+when ``STATUS.bist_done`` is 1, and a macro passes when its bit is 0. It is
+loaded near the end of every run, keeps the previous run's result until then,
+and is cleared only by ``rst_n``. A start or a ``CONTROL`` write that meets a
+run is covered in the table of requests that meet.
 
 Test mode
 ---------
@@ -568,4 +717,6 @@ With ``test_mode`` at 1 every register is clocked by ``clk``, the internal
 resets follow ``rst_n`` without synchronizers, and the four scan chains run
 from ``rx_data[3:0]`` to ``tx_data[3:0]``. ``scan_en`` at 1 shifts the chains
 at up to 25 MHz. ``tx_data[7:4]``, ``tx_valid``, ``tx_clk``, ``spi_miso`` and
-``frame_ready`` keep their functions.
+``frame_ready`` keep their functions. The SPI shift logic is reset by
+``rst_n`` alone in test mode, so ``spi_miso`` is not held low while
+``spi_cs_n`` is high.

@@ -1,0 +1,311 @@
+Implementation flow
+===================
+
+Inquill-VTX is built at two levels. ``vtx_lane`` is synthesized, placed and
+characterized on its own, and ``vtx_chip`` reads its abstract LEF and one
+Liberty view per corner, with the lanes as fixed blocks. Both levels run the
+same Yosys script and their own OpenROAD scripts, one per stage, each stage
+writing a database that the next one reads. Everything is driven by the
+Makefile from the root of the checkout, and all output lands in ``build/``.
+The chip's hand-off views, constraints and figures are given in the
+integration notes.
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Leaves
+   * - ``synth-lane``
+     - ``flow/synth.tcl`` on the files of ``designs/vtx_lane.json``
+     - ``build/vtx_lane/synth.v`` and its statistics
+   * - ``place-lane``
+     - ``flow/vtx_lane/floorplan.tcl``, ``pdn.tcl`` and ``place.tcl``
+     - ``floorplan.odb``, ``pdn.odb``, ``place.odb`` and ``reports/``
+   * - ``cts-lane``
+     - ``flow/vtx_lane/cts.tcl`` after ``place-lane``
+     - ``cts.odb``
+   * - ``route-lane``
+     - ``flow/vtx_lane/route.tcl``
+     - ``grt.odb``, ``route.guide``, ``route.odb``
+   * - ``gds-lane``
+     - ``flow/vtx_lane/finish.tcl``, then ``flow/lib/stream_gds.py`` in KLayout
+     - ``final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef`` and ``.gds``
+   * - ``views-lane``
+     - ``flow/vtx_lane/views.tcl`` once for each corner, on ``final.odb``
+       (``LANE_VIEW_STAGE=place`` takes ``place.odb``)
+     - ``vtx_lane.lef`` and ``vtx_lane_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - ``synth-chip``
+     - ``flow/synth.tcl`` on the files of ``design.json``, the lane a black box
+     - ``build/vtx_chip/synth.v`` and its statistics
+   * - ``floorplan-chip``, ``place-chip``
+     - ``flow/vtx_chip/floorplan.tcl``, ``pdn.tcl``, ``place.tcl``
+     - ``build/vtx_chip/floorplan.odb``, ``pdn.odb``, ``place.odb``, ``place.def``
+   * - ``cts-chip``, ``route-chip``
+     - ``flow/vtx_chip/cts.tcl``, then ``route.tcl``
+     - ``cts.odb``, ``grt.odb``, ``route.odb``
+   * - ``eco-chip``
+     - ``flow/vtx_chip/extract.tcl`` and ``eco.tcl`` on ``route.odb``, then
+       on ``eco.odb`` for up to two more rounds
+     - ``route_slow.spef``, ``route_fast.spef``, ``eco.odb``, ``eco_slow.spef``,
+       ``eco_fast.spef``
+   * - ``final-chip``
+     - ``flow/vtx_chip/finish.tcl``
+     - ``final.odb``, ``.def``, ``.v``, ``.sdc`` and SPEF at three scalings
+   * - ``gds-chip``
+     - ``flow/lib/stream_chip_gds.py``, then ``flow/lib/seal_fill.py``, both in
+       KLayout with the kit's set-up
+     - ``streamed.gds``, ``final.gds``
+   * - ``own-checks``
+     - the project's own checks (``own-four-state-rtl`` and the rest)
+     - ``build/own/``
+   * - ``check-floorplan``
+     - ``tests/check_floorplan.py`` on the placed chip, after ``place-chip``
+     - its verdict on the console
+   * - ``ci-flow``
+     - the lane through placement, then ``flow/lib/ci_checks.tcl``
+     - ``build/ci/``
+   * - ``early``
+     - ``signoff run --early`` on the placed lane and the synthesized chip
+     - ``build/signoff/vtx_lane.early``, ``build/signoff/vtx_chip.early``
+   * - ``signoff``
+     - both levels to GDS, ``signoff run`` on each, then ``own-checks``
+     - ``build/signoff/vtx_lane``, ``build/signoff/vtx_chip``, ``build/own/``
+   * - ``clean``
+     - removes both levels' build folders
+     -
+
+A stage reruns when the content of its inputs changes, never because of a
+file date. Each stage leaves a stamp in ``build/LEVEL/stamps/`` named after a
+hash of its scripts, its constraints and the stamp of the stage before it, so
+a fresh checkout of the same sources over an existing build folder reruns
+nothing. A stamp is dropped when the database it stands for is missing. A
+chip stage's hash covers its own script, the scripts that it sources
+(``libs.tcl``, ``pads.tcl``, ``macros.tcl``, ``flow/lib/scan_stitch.tcl``) and
+the constraints that it reads. Logs are in ``build/LEVEL/logs/``, and each
+stage's start and end in ``build/LEVEL/stage_times.txt``. Every stage runs
+OpenROAD with 8 threads (``THREADS``), which is pinned because a stage's result
+depends on its thread count. Sign-off of the lane runs with 4, and every
+``signoff run`` writes to its own folder.
+
+Synthesis
+---------
+
+The RTL is read by ``read_slang`` and flattened. Liberty of the slow corner
+(``sg13g2_stdcell_slow_1p08V_125C``) maps the logic, and the pads and SRAM
+macros enter as black boxes from their own Liberty files. Kit cells that the
+RTL instantiates (clock gates, clock muxes) are kept as written. Registers are
+renamed after the nets they drive before flip-flop mapping, so every flip-flop
+keeps its RTL name for equivalence and for the timing reports.
+
+ABC runs a delay-oriented script (``strash``, ``dch``, ``map -B 0.9``, then
+buffering and sizing) against the 8.333 ns period, with ``sg13g2_buf_4`` as the
+driver. Pads, clock gates and delay cells are kept out of mapping, because
+ABC would otherwise use input pads as buffers. The buffers that ABC inserts are removed
+at the floorplan, so cell count and area are reported both with and without
+them (``synth_stat_cells.txt`` and ``synth_stat_no_buffers.txt``).
+
+At the top, the lane is blackboxed and its instances lose the local
+parameters that the front end attaches to them, because the back end's netlist
+reader accepts no parameters on a cell.
+
+Lane footprint and pins
+-----------------------
+
+The core outline is computed at the floorplan from the cell area after buffer
+removal and scan replacement, at the starting utilization of 52% and twice as
+wide as it is high, on the 0.48 um site and the 3.78 um row. A margin of
+two rows surrounds the core. The outline can be fixed at RTL freeze by setting
+``LANE_CORE`` to the core's width and height.
+
+The lane sits in band 1, under the crossbar row, and the pairs come down the
+free column to the right of strip B. Both lie above the lane, so every signal
+pin is on the north edge, on Metal4, at least two tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - North edge, from the west
+     - Faces
+   * - ``out_valid``, ``out_reason``, ``out_bin``, ``scan_*``
+     - 0 to 30% of the width
+     - the crossbar and the bank pipelines
+   * - ``cfg_*``, ``clk``, ``rst_n``
+     - 30 to 45%
+     - the register file, through the crossbar row
+   * - ``in_valid``, ``in_track_a``, ``in_track_b``
+     - 45 to 100%
+     - the pair scheduler, down the free column
+
+The supplies are TopMetal1 straps, 2.2 um wide at a 50.4 um pitch, joined to
+the Metal1 rails by via stacks. They extend to the block edge and are the
+lane's ``VDD`` and ``VSS`` pins, which the top's TopMetal2 straps cross. The
+lane has no ring. Signals use Metal2 to Metal5, so TopMetal1 over the lane
+carries power only.
+
+Scan flops replace every flip-flop at the floorplan, before the power grid is
+built, because ``scan_replace`` crashes on this kit once a grid exists. After
+global placement ``flow/lib/scan_stitch.tcl`` joins them into four chains that
+run row by row, alternating in direction, from ``scan_in[i]`` to
+``scan_out[i]``, with lengths equal to within one flop. The lane has no
+synchronizer, so no chain can end on one.
+
+Placement
+---------
+
+Placement buffers the ports, places for timing, stitches the chains, repairs
+slew, capacitance and fanout, and then repairs setup at the slow corner before
+legalizing. Timing is reported at the slow corner with 5% derates, 0.25 ns of
+setup uncertainty and an ideal clock, in ``reports/place_setup.rpt`` and
+``reports/place_hold.rpt``.
+
+Lane back end
+-------------
+
+The clock tree, routing and finishing stages load the slow and the fast
+Liberty in one session (``flow/vtx_lane/corners.tcl``), so that setup is
+repaired at the slow corner and hold at the fast one. Each stage reads the
+lane's constraints once the tree exists with ``clock_tree_built`` set, and the
+port delays then count from the mean clock arrival at the lane's registers.
+
+Each scan input first gets an ``sg13g2_buf_2`` at its pin, because the chains
+are stitched after placement has buffered the ports. The clock tree is built
+from ``clk`` alone, since the lane has no clock gate. Liberty's fanout limit of
+8 applies to clock nets as well, so leaf clusters hold at most 8 flops within
+60 um and the trunk is buffered every 100 um. The tree builder adds no dummy
+loads. After the tree, the constraints are read again, setup is repaired with
+0.1 ns of margin and hold with 0.05 ns, and the new cells are legalized.
+
+Signals are routed on Metal2 to Metal5 over the 0.48 um and 0.42 um tracks that
+the floorplan makes. Global routing keeps 65% of Metal2, 50% of Metal3 and 15%
+of Metal4 and Metal5 in reserve, which leaves the detailed router little to
+fix. Slew, capacitance and timing are repaired on the global route's
+estimates. These read the reset tree about 0.2 ns faster and long nets' slew
+lower than extraction at maximum RC does, so repair keeps a 40% margin on slew
+and capacitance and 0.4 ns on setup. Antennas are then repaired with jumpers and
+``sg13g2_antennanp`` diodes. The lane is judged at this point, before the
+detailed router starts.
+
+Plain fill cells (``sg13g2_fill_8`` to ``sg13g2_fill_1``) are placed before
+detailed routing, which then routes around them. Decap cells are left out,
+because they break Metal1 spacing on this kit. Nets that still break an
+antenna rule after detailed routing get diodes, with the fill taken out and put
+back, and are routed again, up to three times.
+
+``finish.tcl`` writes the database, DEF, netlist and constraints before any
+extraction, because extraction drops the router's patches. It then extracts
+with the platform's OpenRCX rules, writes the SPEF and reports both corners.
+``flow/lib/stream_gds.py`` streams the DEF in KLayout with the kit's cell
+layouts from the PDK and the platform's layer map, which puts pins on
+datatype 2 and their labels on datatype 25. The LEF files are given by full
+path, because a relative path would count from the DEF's folder and the vias
+would be lost with only a warning. The lane is a block, so it gets neither a
+seal ring nor metal fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree
+     - Global route
+     - Extracted
+   * - setup WNS, slow corner, registers (ns)
+     - +0.199
+     - +0.456
+     - +0.499
+   * - recovery WNS from ``rst_n``, slow corner (ns)
+     - +0.133
+     - +0.400
+     - +0.221
+   * - hold WNS, fast corner (ns)
+     - +0.149
+     - +0.150
+     - +0.147
+   * - setup TNS (ns)
+     - 0
+     - 0
+     - 0
+   * - utilization
+     - 56%
+     - 57%
+     - 57%
+
+The tree has 261 ``sg13g2_buf_8`` in 7 or 8 levels, and its latency at the slow
+corner runs from 0.92 to 1.20 ns. Global routing ends without overflow at 41%
+of the routing resources and 1,159 mm of estimated wire. The detailed route
+has 903 mm of wire and 114,690 vias and ends with no violation. Antenna repair
+added one jumper and 110 diodes after global routing and 5 diodes after the
+first detailed route, and the final check finds no antenna violation. The
+back end takes about 15 minutes on four threads, 13 of them in routing.
+
+Sign-off of the routed lane passes timing in both modes at every corner, with
+0.037 ns of setup slack at the slow corner and maximum RC (the recovery of
+``rst_n``) and 0.147 ns of hold at the fast corner. Clock skew is 0.20 ns and
+the clock slew 61 ps. Routing, antennas, DRC, LVS, the grid and the static drop
+(0.07% at 16.4 mW) pass as well. What remains open stands in
+``signoff/pending``.
+
+Views
+-----
+
+Each view is written in an OpenROAD session that holds only its own corner,
+because with several corners loaded every view gets the slow corner's
+clock-to-output and hides hold at the top. The constraints are read without a
+driving cell on ``clk``, which the timing model would otherwise add to every
+arc. The abstract LEF is written once, from the slow session. The views are
+taken from the routed database with propagated clocks and extracted
+parasitics. ``LANE_VIEW_STAGE=place`` writes them from the placed database
+instead, for early work at the top, and those views carry no clock tree
+latency and must be taken as estimates.
+
+Chip back end
+-------------
+
+Every stage after placement loads the slow and the fast libraries of the
+cells, pads, SRAMs and lane views in one session (``corners.tcl``), repairs
+setup at the slow corner and hold at the fast one, and propagates the clocks
+once the tree exists. The stream outputs are left out of repair there,
+because with both corners loaded the generated ``tx_clk`` takes the fast
+corner's latency against slow data. Sign-off times them one corner at a time.
+
+The tree is built with leaf clusters of 8 and trunk buffers every 200 um. The
+lanes' clock pins are placed ahead by the insertion delay in their views, and
+the SRAM clocks end up ahead of the registers without help. Routing uses
+Metal2 to Metal5, with a diode beside every lane pin because the lane's
+abstract carries no antenna values, and repairs antennas until
+``check_antennas`` is clean.
+
+The ECO is a script on the routed database. It reads SPEF with the
+capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts, moves
+each clock inverter to the root of its tree, gives it size 8 and lets it
+drive the loads of the single buffer below it, splits clock nets over a
+fanout of 8, repairs slew, capacitance and setup with the weakest buffers and
+the delay cells barred, repairs hold in ``func`` and then in ``shift`` with
+``scan_en`` free, legalizes only new and resized cells, and routes again the
+nets whose pins moved. Extraction runs in a session of its own, because it
+changes the routed wires of the session's database. Up to two further rounds
+follow, each on the last round's database and its own extraction, while the
+extracted setup or hold slack of ``func`` is below zero
+(``reports/eco_slack.txt``).
+
+The floorplan reads the bond pad's abstract from ``flow/lib/bondpad_70x70.lef``:
+its pin is the TopMetal2 plate and the exit strip, and it has no Metal1 or
+Metal2. The GDS takes the kit's square bond pad, 66 um deep in the 70 um
+footprint with a 4 um exit strip on Metal3 to TopMetal2, the kit's seal ring
+and the project's own fill of Activ, GatPoly and every metal.
+
+CI checks
+---------
+
+``make ci-flow`` places the lane and runs ``flow/lib/ci_checks.tcl`` on the
+placed database. It fails when ``check_setup`` reports an unconstrained
+endpoint, a port without a delay, an unclocked register, a loop or a generated
+clock without its master, when a constraint names an object that does not
+exist (the session's log is searched for the timer's warning), when a macro is
+not fixed, lies outside the core or is rotated, when ``check_placement``
+finds an illegal cell, and when an instance has a supply pin without a net or a
+grid is broken.
