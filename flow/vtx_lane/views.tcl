@@ -15,8 +15,15 @@ source $platform/setRC.tcl
 if {$stage eq "place"} {
     estimate_parasitics -placement
 } else {
+    # The extracted values reach the timer only through a SPEF. The kit's rules
+    # are nominal, and the slow and fast views take their capacitance times
+    # 1.12 and 0.88, as sign-off does.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $role]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
+    write_spef $build/views_$role.spef
+    read_spef $build/views_$role.spef
 }
 
 write_timing_model -library_name vtx_lane_$role -cell_name vtx_lane $build/vtx_lane_$role.lib
