@@ -90,7 +90,7 @@ CHIP_ECO := $(call stamp,$(CHIP),eco,$(CHIP_ECO_ID))
 CHIP_FINAL := $(call stamp,$(CHIP),final,$(CHIP_FINAL_ID))
 CHIP_GDS := $(call stamp,$(CHIP),gds,$(CHIP_GDS_ID))
 
-.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip stream-chip own-checks clean
+.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip stream-chip handoff handoff-check own-checks clean
 
 synth-lane: $(LANE_SYNTH)
 place-lane: $(LANE_PLACE)
@@ -242,6 +242,51 @@ $(CHIP_GDS): | $(CHIP_FINAL) $(LANE_FINAL)
 	    -r flow/lib/seal_fill.py -rd input=$(CHIP)/streamed.gds -rd top=vtx_chip \
 	    -rd output=$(CHIP)/final.gds > $(CHIP)/logs/seal_fill.log
 	$(finish)
+
+# hand-off views of both levels, from their final databases
+HANDOFF_OUT ?= build/handoff
+HANDOFF_OPENROAD := openroad -no_splash -threads 4 -exit
+toml_modes = $(shell python3 -c 'import tomllib; print(" ".join(mode["name"] for mode in tomllib.load(open("$(1)", "rb"))["mode"]))')
+
+# $(call handoff_views,LEVEL,BUILD,CORNERS): netlists and SPEF, and the chip's
+# LEF and Liberty
+define handoff_views
+HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_OUT=$(HANDOFF_OUT) \
+    $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl > $(HANDOFF_OUT)/logs/$(1)_abstract.log
+for corner in $(3); do \
+    HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_CORNER=$$corner \
+        $(HANDOFF_OPENROAD) flow/handoff/corner.tcl > $(HANDOFF_OUT)/logs/$(1)_$$corner.log; \
+done
+endef
+
+# $(call handoff_sdc,LEVEL,BUILD,FOLDER): one SDC for each sign-off mode
+define handoff_sdc
+for mode in $(call toml_modes,signoff/$(1).toml); do \
+    python3 flow/handoff/sdc_reasons.py flatten --config signoff/$(1).toml --mode $$mode \
+        --output $(HANDOFF_OUT)/work/$(1)_$$mode.tagged.sdc --reasons $(HANDOFF_OUT)/work/$(1)_$$mode.json; \
+    HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODE=$$mode \
+        $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl > $(HANDOFF_OUT)/logs/$(1)_$${mode}_sdc.log; \
+    python3 flow/handoff/sdc_reasons.py annotate --config signoff/$(1).toml --mode $$mode \
+        --raw $(HANDOFF_OUT)/work/$(1)_$$mode.raw.sdc --reasons $(HANDOFF_OUT)/work/$(1)_$$mode.json \
+        --output $(3)/$(1)_$$mode.sdc; \
+done
+endef
+
+# The lane's LEF and Liberty are the ones the chip was built and signed off
+# with. The lane's SDC needs its SPEF, and the chip's Liberty its func SDC.
+handoff: $(CHIP_GDS) $(LANE_VIEWS)
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)/vtx_lane $(HANDOFF_OUT)/work $(HANDOFF_OUT)/logs
+	cp $(CHIP)/final.gds $(HANDOFF_OUT)/vtx_chip.gds
+	cp $(LANE)/final.gds $(HANDOFF_OUT)/vtx_lane/vtx_lane.gds
+	cp $(LANE)/vtx_lane.lef $(LANE)/vtx_lane_slow.lib $(LANE)/vtx_lane_typ.lib $(LANE)/vtx_lane_fast.lib $(HANDOFF_OUT)/vtx_lane/
+	$(call handoff_views,vtx_lane,$(LANE),slow_1p08V_125C fast_1p32V_m40C)
+	$(call handoff_sdc,vtx_lane,$(LANE),$(HANDOFF_OUT)/vtx_lane)
+	$(call handoff_sdc,vtx_chip,$(CHIP),$(HANDOFF_OUT))
+	$(call handoff_views,vtx_chip,$(CHIP),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
+
+handoff-check:
+	python3 tests/handoff_check.py --views $(HANDOFF_OUT) --out build/handoff_check
 
 # CI: the lane through placement, then its database checks. read_sdc only
 # warns of a name that matches nothing, so its log is searched for that.

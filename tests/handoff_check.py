@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+"""Reads the hand-off views of both levels back and times every mode at the slow and the fast corner.
+
+--fault spoils a copy of one view first, which the check must then reject.
+"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SESSION = ROOT / "tests" / "handoff_check.tcl"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+SRAMS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
+
+# the kit's fast SRAM views are characterized at -55 C, the nearest to -40 C
+CORNERS = {
+    "slow": {"cells": "slow_1p08V_125C", "pads": "slow_1p08V_3p0V_125C", "srams": "slow_1p08V_125C"},
+    "fast": {"cells": "fast_1p32V_m40C", "pads": "fast_1p32V_3p6V_m40C", "srams": "fast_1p32V_m55C"},
+}
+
+# Warnings that the views cause by design. The bond pads are metal alone and
+# have no timing view, so OpenSTA links them as black boxes.
+EXPECTED = [re.compile(r"module bondpad_70x70 not found\. Creating black box")]
+
+
+def views_of(views, level):
+    folder = views if level == "vtx_chip" else views / level
+    with open(ROOT / "signoff" / f"{level}.toml", "rb") as handle:
+        modes = [entry["name"] for entry in tomllib.load(handle)["mode"]]
+    found = {
+        "gds": folder / f"{level}.gds",
+        "lef": folder / f"{level}.lef",
+        "netlist": folder / f"{level}.v",
+        "supply netlist": folder / f"{level}.pg.v",
+    }
+    for role in ("slow", "typ", "fast"):
+        found[f"{role} liberty"] = folder / f"{level}_{role}.lib"
+    for role in CORNERS:
+        found[f"{role} spef"] = folder / f"{level}_{role}.spef"
+    for mode in modes:
+        found[f"{mode} sdc"] = folder / f"{level}_{mode}.sdc"
+    return modes, found
+
+
+def run(command, log, environment=None):
+    started = time.monotonic()
+    with open(log, "w") as handle:
+        status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT,
+                                env={**os.environ, **(environment or {})}).returncode
+    return status, log.read_text(), time.monotonic() - started
+
+
+def complaints(text):
+    lines = []
+    for line in text.splitlines():
+        if re.match(r"(\[)?(Error|ERROR)", line) or (re.match(r"(\[)?(Warning|WARNING)", line)
+                                                     and not any(rule.search(line) for rule in EXPECTED)):
+            lines.append(line.strip())
+    return lines
+
+
+def tables(path):
+    """The delay and constraint tables of a Liberty file, as text."""
+    return re.findall(r"values\s*\(([^;]*)\)\s*;", path.read_text())
+
+
+def setup_findings(report, sources):
+    """check_setup's findings, less the output ports that a clock is generated on.
+
+    A forwarded clock's port has no output delay, since it is the reference
+    of the data beside it, and check_setup counts it as unconstrained.
+    """
+    if not sources:
+        return ["no clock sources"]
+    clocks = set(sources.group(1).split())
+    findings = []
+    heading = None
+    for line in report.splitlines():
+        if not line.strip():
+            continue
+        if not line.startswith(" "):
+            heading = line.strip()
+            if not re.match(r"Warning: There (is|are) \d+ unconstrained endpoints?\.$", heading):
+                findings.append("check_setup: " + heading)
+        elif heading and "unconstrained endpoint" in heading and line.strip() not in clocks:
+            findings.append("unconstrained endpoint " + line.strip())
+    return findings
+
+
+def unannotated(text):
+    """Unannotated drivers inside the design; ports and pad-ring pins have no wire."""
+    section = re.search(r"Found (\d+) unannotated drivers\.\n(.*?)^Found (\d+) partially unannotated drivers\.\n(.*?)^\S",
+                        text, re.S | re.M)
+    if not section:
+        return None
+    inside = []
+    for line in (section.group(2) + section.group(4)).splitlines():
+        name = line.strip()
+        if not name or "/" not in name or name.startswith(("IO_BOND_", "u_pad_")):
+            continue
+        # SRAM outputs that nothing reads have no net
+        if re.match(r"u_core\.u_\w+\.u_mem/[AB]_DOUT", name):
+            continue
+        inside.append(name)
+    return inside
+
+
+def spoil(kind, views, spoiled):
+    """The views again, with one of them damaged."""
+    shutil.rmtree(spoiled, ignore_errors=True)
+    for path in views.rglob("*"):
+        if path.is_file() and not {"work", "logs"} & set(path.relative_to(views).parts):
+            (spoiled / path.relative_to(views)).parent.mkdir(parents=True, exist_ok=True)
+            (spoiled / path.relative_to(views)).symlink_to(path)
+    name = "vtx_chip_func.sdc" if kind == "sdc" else "vtx_chip_slow.spef"
+    (spoiled / name).unlink()
+    if kind == "spef":
+        data = (views / name).read_bytes()
+        (spoiled / name).write_bytes(data[:len(data) // 2])
+        return f"{spoiled / name} cut to its first half"
+    if kind == "nets":
+        data = (views / name).read_bytes()
+        end = data.rfind(b"*END\n", 0, len(data) // 2) + len(b"*END\n")
+        (spoiled / name).write_bytes(data[:end])
+        return f"{spoiled / name} cut after the last whole net of its first half"
+    text = (views / name).read_text()
+    spoiled_text = re.sub(r"^create_clock -name rx_clk .*\n", "", text, flags=re.M)
+    if spoiled_text == text:
+        raise SystemExit("FAIL the func SDC has no rx_clk to remove")
+    (spoiled / name).write_text(spoiled_text)
+    return f"{spoiled / name} without its rx_clk create_clock"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--views", default="build/handoff", help="hand-off folder")
+    parser.add_argument("--out", default="build/handoff_check", help="logs of the sessions")
+    parser.add_argument("--fault", choices=["spef", "nets", "sdc"],
+                        help="time a spoiled copy: the chip's slow SPEF cut in half (spef) or after a whole net "
+                        "(nets), or its func SDC without rx_clk (sdc)")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    views = (ROOT / args.views).resolve()
+    out = (ROOT / args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    failures = []
+    if args.fault:
+        spoiled = out / f"spoiled_{args.fault}"
+        print(f"fault: {spoil(args.fault, views, spoiled)}")
+        views = spoiled
+
+    # every view present
+    levels = {}
+    for level in ("vtx_chip", "vtx_lane"):
+        modes, found = views_of(views, level)
+        levels[level] = (modes, found)
+        for kind, path in found.items():
+            if not path.is_file() or path.stat().st_size == 0:
+                failures.append(f"{level}: {kind} view {path} is missing or empty")
+    if failures:
+        for failure in failures:
+            print("FAIL " + failure)
+        print("handoff check: FAIL")
+        return 1
+
+    # each corner's Liberty has its own delays
+    for level, (modes, found) in levels.items():
+        for first, second in (("slow", "typ"), ("slow", "fast"), ("typ", "fast")):
+            if tables(found[f"{first} liberty"]) == tables(found[f"{second} liberty"]):
+                failures.append(f"{level}: the {first} and {second} Liberty views have the same tables")
+
+    # LEF abstracts by OpenROAD, Liberty views by OpenSTA, each once
+    script = out / "abstracts.tcl"
+    lines = [f"read_lef {PLATFORM / 'lef' / 'sg13g2_tech.lef'}"]
+    for level, (modes, found) in levels.items():
+        lines += [f"read_lef {found['lef']}",
+                  f"set master [[ord::get_db] findMaster {level}]",
+                  f"if {{$master eq \"NULL\"}} {{ error \"no macro {level} in {found['lef']}\" }}",
+                  f"puts \"lef {level} [$master getWidth] [$master getHeight] [llength [$master getMTerms]]\""]
+    script.write_text("\n".join(lines) + "\n")
+    status, text, seconds = run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(script)],
+                                out / "abstracts.log")
+    if status != 0 or complaints(text):
+        failures.append(f"LEF abstracts: exit {status}, {(complaints(text) or ['no message'])[0]}, see {out / 'abstracts.log'}")
+    for level, width, height, pins in re.findall(r"^lef (\S+) (\d+) (\d+) (\d+)$", text, re.M):
+        print(f"{level}.lef: {int(width) / 1000:.2f} x {int(height) / 1000:.2f} um, {pins} pins")
+
+    script = out / "liberty.tcl"
+    lines = []
+    for level, (modes, found) in levels.items():
+        for role in ("slow", "typ", "fast"):
+            lines += [f"read_liberty {found[f'{role} liberty']}",
+                      f"set cell [get_lib_cells {level}_{role}/{level}]",
+                      f"puts \"liberty {level}_{role} [llength [get_lib_pins -of_objects $cell]]\""]
+    script.write_text("\n".join(lines) + "\n")
+    status, text, seconds = run(["sta", "-no_splash", "-no_init", "-exit", str(script)], out / "liberty.log")
+    if status != 0 or complaints(text):
+        failures.append(f"Liberty views: exit {status}, {(complaints(text) or ['no message'])[0]}, see {out / 'liberty.log'}")
+    for library, pins in re.findall(r"^liberty (\S+) (\d+)$", text, re.M):
+        print(f"{library}.lib: {pins} pins")
+
+    # every mode at the slow and the fast corner
+    results = []
+    for level, (modes, found) in levels.items():
+        for mode in modes:
+            for role, names in CORNERS.items():
+                # a spoiled view is timed alone
+                if args.fault and (level, mode, role) != ("vtx_chip", "func", "slow"):
+                    continue
+                libraries = [PLATFORM / "lib" / f"sg13g2_stdcell_{names['cells']}.lib"]
+                if level == "vtx_chip":
+                    libraries.append(KIT / "sg13g2_io" / "lib" / f"sg13g2_io_{names['pads']}.lib")
+                    libraries += [KIT / "sg13g2_sram" / "lib" / f"{sram}_{names['srams']}.lib" for sram in SRAMS]
+                    libraries.append(levels["vtx_lane"][1][f"{role} liberty"])
+                environment = {
+                    "CHECK_LIBERTY": ",".join(str(path) for path in libraries),
+                    "CHECK_NETLIST": str(found["netlist"]),
+                    "CHECK_TOP": level,
+                    "CHECK_SDC": str(found[f"{mode} sdc"]),
+                    "CHECK_SPEF": str(found[f"{role} spef"]),
+                }
+                name = f"{level}_{mode}_{role}"
+                status, text, seconds = run(["sta", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit",
+                                             str(SESSION)], out / f"{name}.log", environment)
+                problems = []
+                if status != 0:
+                    problems.append(f"sta exited with {status}")
+                checked = re.search(r"^check_setup:\n(.*?)^unconstrained paths:", text, re.S | re.M)
+                problems += complaints(text.replace(checked.group(1), "") if checked else text)
+                setup = re.search(r"^worst setup (\S+)$", text, re.M)
+                hold = re.search(r"^worst hold (\S+)$", text, re.M)
+                if not setup or not hold:
+                    problems.append("no worst slack")
+                if not checked:
+                    problems.append("no check_setup report")
+                else:
+                    problems += setup_findings(checked.group(1), re.search(r"^clock sources: (.*)$", text, re.M))
+                if re.search(r"^Path Group: unconstrained|group unconstrained", text, re.M):
+                    problems.append("unconstrained paths reported")
+                inside = unannotated(text)
+                if inside is None:
+                    problems.append("no parasitic annotation report")
+                elif inside:
+                    problems.append(f"{len(inside)} drivers without parasitics, such as {', '.join(inside[:3])}")
+                results.append((level, mode, role, setup and float(setup.group(1)), hold and float(hold.group(1)), seconds))
+                for problem in problems[:5]:
+                    failures.append(f"{name}: {problem}")
+                if len(problems) > 5:
+                    failures.append(f"{name}: and {len(problems) - 5} more, see {out / (name + '.log')}")
+
+    print(f"{'level':9} {'mode':6} {'corner':6} {'setup ns':>9} {'hold ns':>8} {'seconds':>8}")
+    for level, mode, role, setup, hold, seconds in results:
+        setup_text = "-" if setup is None else f"{setup:.3f}"
+        hold_text = "-" if hold is None else f"{hold:.3f}"
+        print(f"{level:9} {mode:6} {role:6} {setup_text:>9} {hold_text:>8} {seconds:8.0f}")
+    for failure in failures:
+        print("FAIL " + failure)
+    print(f"handoff check: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
