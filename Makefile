@@ -90,7 +90,7 @@ CHIP_ECO := $(call stamp,$(CHIP),eco,$(CHIP_ECO_ID))
 CHIP_FINAL := $(call stamp,$(CHIP),final,$(CHIP_FINAL_ID))
 CHIP_GDS := $(call stamp,$(CHIP),gds,$(CHIP_GDS_ID))
 
-.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip stream-chip handoff handoff-check own-checks clean
+.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip stream-chip handoff handoff-check own-checks own-faults clean
 
 synth-lane: $(LANE_SYNTH)
 place-lane: $(LANE_PLACE)
@@ -376,6 +376,10 @@ own-sram-path-levels: $(CHIP_FINAL)
 
 own-pad-ring: $(CHIP_FINAL)
 	python3 tests/check_floorplan.py $(CHIP)/final.def
+
+# each own check against a copy of its input with one defect, which it must reject
+own-faults: $(CHIP_FINAL) $(CHIP_GDS) $(LANE_FINAL)
+	python3 tests/own_faults.py --chip $(CHIP) --lane $(LANE) --out build/own/faults --python $(PYTHON_EXE)
 
 # a Python with the klayout module
 PYTHON_EXE ?= python3

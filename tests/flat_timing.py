@@ -113,6 +113,8 @@ def main():
                         "final_CORNER.spef or final.spef in the chip folder by default")
     parser.add_argument("--lane-spef", help="lane SPEF, as for --chip-spef")
     parser.add_argument("--modes", nargs="+", help="modes of the chip's sign-off configuration, all by default")
+    parser.add_argument("--sdc", nargs=2, action="append", default=[], metavar=("MODE", "FILE"),
+                        help="SDC of a mode in place of the one in the sign-off configuration")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=["slow", "fast"])
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", default="build/h4/flat_timing")
@@ -132,6 +134,11 @@ def main():
     needed += [spef_for(args.lane_spef, corner, lane) for corner in args.corners]
     with open(CONFIGURATION, "rb") as handle:
         modes = {entry["name"]: entry["sdc"] for entry in tomllib.load(handle).get("mode", [])}
+    for mode, sdc in args.sdc:
+        if mode not in modes:
+            print(f"FAIL mode {mode} of --sdc is not in {CONFIGURATION}")
+            return 1
+        modes[mode] = [sdc]
     if args.modes:
         unknown = sorted(set(args.modes) - set(modes))
         if unknown:

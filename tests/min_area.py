@@ -5,7 +5,7 @@ The kit's rules M1.d (0.09 um2) and M2.d to M5.d (0.144 um2) on the drawn metal
 (datatype 0), merged through every level of the hierarchy, as the kit's deck
 defines them. Run with a Python that has the klayout module:
 
-    $PYTHON_EXE tests/min_area.py GDS [--top CELL] [--out DIR]
+    $PYTHON_EXE tests/min_area.py GDS [--top CELL] [--out DIR] [--threads N]
 
 Every polygon below its minimum is written to DIR/min_area.tsv; any one fails
 the check, and so does a layout with none of the layers.
@@ -36,6 +36,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--top", default="vtx_chip")
     parser.add_argument("--out", default="build/own/min_area")
+    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     if not os.path.isfile(args.gds):
@@ -49,7 +50,7 @@ def main():
         return 1
     os.makedirs(args.out, exist_ok=True)
     store = db.DeepShapeStore()
-    store.threads = 4
+    store.threads = args.threads
     failures = 0
     rows = []
     for rule, name, number, limit in RULES:

@@ -1,0 +1,150 @@
+Own checks on bad inputs
+========================
+
+Each of the eleven own checks of ``make own-checks`` was run once on a copy of
+its input with one small defect built in. ``tests/own_faults.py`` builds every
+bad input in a scratch folder from the databases of run C7 in
+``build/vtx_chip`` and ``build/vtx_lane``, runs the check on it and counts the
+check as failed for the right reason only where it exits non-zero and its
+output carries the expected words. The build and the repository files are
+only read. A bad input that cannot be built counts as a failure of the driver,
+as do a time-out, a crash, a pass or a missing word. Two checks run at a time,
+and the timers, the layout reader and the simulators run on one thread each.
+
+The run read C7 and was::
+
+    python3 tests/own_faults.py --out build/own/faults
+
+It ended with ``own faults: 11 of 11 checks failed on their bad input as
+expected, 793 s: PASS``. An earlier run of the same bad inputs into another
+folder gave the same words for every check in 865 s.
+
+Results
+-------
+
+Times include the building of the bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Words of the check
+     - Time (s)
+   * - ``four-state-rtl``
+     - reset of the ``frame_ready`` register left out (``vtx_regs`` copy)
+     - ``four_state rtl: FAIL: FOUR-STATE FAIL 0.500 us end of reset: an
+       output is unknown (tx_clk 0 tx_valid 0 tx_data 00000000 spi_miso 0
+       frame_ready x)``
+     - 30
+   * - ``four-state-gates``
+     - ``RESET_B`` of ``frame_ready_out$_DFFE_PN0P_`` tied high (chip
+       netlist copy)
+     - ``four_state gates: FAIL: FOUR-STATE FAIL 0.500 us end of reset: an
+       output is unknown (... frame_ready x)``
+     - 793
+   * - ``bist-sim``
+     - result bit of ``u_bank0`` held at pass in the BIST controller
+       (``vtx_mbist`` copy)
+     - ``bist_sim: FAIL: stuck in u_bank0: BIST FAIL 108.650 us BIST_RESULT
+       reads 0x0000, expected 0x0008``
+     - 48
+   * - ``scan-shift-lane``
+     - scan inputs of the first flops of chains 0 and 1 crossed (lane
+       netlist copy)
+     - ``FAIL chain from scan_in[0] leaves on scan_out[1], not scan_out[0]``
+     - 2
+   * - ``scan-shift-chip``
+     - scan inputs of the first flops of chains 0 and 1 crossed
+       (``u_core.u_link_rx.fall_data[0]``, ``rise_data[1]``, chip netlist copy)
+     - ``FAIL chain from rx_data[0] leaves on tx_data[1], not tx_data[0]``
+     - 8
+   * - ``flat-timing``
+     - the two ``set_multicycle_path`` lines of ``frame_ready`` left out
+       (``func.sdc`` copy)
+     - ``FAIL func/slow setup clk: -4.552 ns, 1 failing endpoints``
+     - 168
+   * - ``port-skew-lane``
+     - one ``sg13g2_dlygate4sd3_1`` on the clock pin of
+       ``out_valid$_DFF_PN0_`` (database and SPEF copies)
+     - ``FAIL func/slow clk out_valid: out_valid$_DFF_PN0_ at 1.759 ns, 0.579
+       ns from the mean 1.180 ns, allowance 0.300 ns``
+     - 28
+   * - ``port-skew-chip``
+     - two ``sg13g2_dlygate4sd3_1`` on the clock pin of
+       ``frame_ready_out$_DFFE_PN0P_`` (database and SPEF copies)
+     - ``FAIL func/slow clk frame_ready: frame_ready_out$_DFFE_PN0P_ at 4.042
+       ns, 1.089 ns from the mean 2.953 ns, allowance 0.500 ns``
+     - 127
+   * - ``sram-path-levels``
+     - ``A_ADDR[0]`` of ``u_bank0`` gated with its ``A_MEN`` by an
+       ``sg13g2_and2_1`` (chip netlist copy)
+     - ``FAIL u_core.u_bank0.u_mem/A_ADDR[0]: 0 levels before insertion, 1
+       after``
+     - 51
+   * - ``pad-ring``
+     - ``u_pad_frame_ready`` and its bond pad moved 10 um along the left edge
+       (DEF copy)
+     - ``FAIL pad positions: centres off the table: u_pad_frame_ready at
+       1344.0 (table 1334)``
+     - 14
+   * - ``min-area``
+     - isolated 0.3 x 0.3 um Metal2 square (0.09 um2) at (2676.0, 1022.5) in
+       the top cell (GDS copy)
+     - ``FAIL M2.d: 1 of 447140 Metal2 polygons below 0.144 um2``
+     - 65
+
+The gate-level four-state run takes most of the time, because the bench plays
+the whole of frame 0 even after the first unknown output. Every other check
+ran on the second slot meanwhile.
+
+Changes to the checks
+---------------------
+
+``tests/flat_timing.py`` took the SDC of each mode only from the chip's
+sign-off configuration. It now takes ``--sdc MODE FILE`` to replace one mode's
+SDC. ``tests/min_area.py`` ran its layout operations on four threads. It now
+takes ``--threads``, which is still 4 by default. Without either option both
+checks behave as before, and both were run again on C7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C7 own-check run
+     - After the change
+   * - ``flat-timing``
+     - PASS, 52 path groups met
+     - PASS, the same 52 slacks and endpoint counts
+   * - ``min-area``
+     - 0 of 5 rules failed, 447,139 Metal2 polygons
+     - 0 of 5 rules failed, the same polygon counts on every layer
+
+The ``min-area`` run after the change used ``--threads 2``, the thread budget
+of that run. The thread count does not enter the result.
+
+Notes
+-----
+
+The crossed chains are found by the chain trace, so the scan-shift check
+stops with ``not simulated, because a chain is broken`` and its flush
+simulation has not been seen to fail on a bad input.
+
+On the chip one delay cell adds about 0.55 ns at the slow corner, within
+0.05 ns of the 0.5 ns allowance, so the chip's bad input carries two cells.
+The registers' fast-corner arrivals stay within their allowance in both
+bad inputs. In the SPEF copies the wire of the clock net now ends on the
+first delay cell's input, and the new nets behind the delay cells carry no
+parasitics.
+
+The driver redirects only the inputs named in the table. The lane's Liberty
+views (``port-skew-chip``), the lane's abstract and placed database
+(``pad-ring``) and the pre-insertion synthesis (``sram-path-levels``) are
+still read or made from the build and the RTL, as in ``make own-checks``.
+
+The gate-level memory BIST (``bist-sim-gates``) joined the own checks after
+this run and is not in the driver. Its second simulation is its own bad
+input: one bit of ``u_bank2``'s read data is forced to 1, and the check
+requires a fail for that macro alone. Run once with the expected result left
+at 0, that simulation failed with ``BIST FAIL ... BIST_RESULT reads 0x0020,
+expected 0x0000``.
