@@ -1161,6 +1161,24 @@ module vtx_chip_tb;
         check_totals(1, "hot bank conflicts");
         check_counters(1, "hot bank conflicts");
         check_balance("hot bank conflicts");
+
+        // two words of one depth at full rate, the updates of a lane round often on one word
+        for (int i = 0; i < 16; i++) begin
+            baseline[i] = counters[i];
+        end
+        clear_totals();
+        play_start();
+        hold(int'(info_mem[5]));
+        measure_window(int'(info_mem[4]), "hot bank words");
+        if (tracks_per_us < 7.5) begin
+            fail($sformatf("hot bank words: %0.4f M tracks/s, below 7.5", tracks_per_us));
+        end
+        play_wait();
+        drain("hot bank words");
+        check_totals(2, "hot bank words");
+        check_counters(2, "hot bank words");
+        check_balance("hot bank words");
+        $display("hot bank words: %0.4f M tracks/s", tracks_per_us);
     endtask
 
     // the crossing while clk stops and the link keeps sending

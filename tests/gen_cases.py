@@ -718,7 +718,78 @@ def case_hotbank():
         raise CaseError("hotbank: too few hits in the conflict segment")
     hists.append(chip.histogram())
     counts.append(snapshot(chip))
-    write_case("hotbank", stream, config, hists=hists, counts=counts, info=[2500, 3000, depth])
+
+    # two words of one depth in bank 2, the two updates of a lane round often on one word
+    word_depth = 6
+    block = twin_tracks(rng, config, (word_depth, 3, 2), 102)
+    chip = make_chip(config)
+    stream.attach(chip)
+    # Three tracks in 20 link periods take 48.003 core cycles, the scheduler's 48 for three tracks
+    # of eight partners. A burst of 20 tracks at the link rate leaves about two in its queue, so
+    # the lanes stay busy in every slot and no track is shed.
+    pace = (1, 1, 0)
+    for index, track in enumerate(block):
+        stream.clusters(track_clusters(track))
+        if not 8 <= index < 28:
+            stream.idle(pace[index % 3])
+    stream.loop_start()
+    for index, track in enumerate(block):
+        stream.clusters(track_clusters(track))
+        stream.idle(pace[index % 3])
+    stream.loop_end(17)
+    stream.end_segment()
+    chip.finish()
+    check_model(chip, "hotbank")
+    if chip.counters["HITS"] != 8 * chip.counters["ACCEPTED"] - 36:
+        raise CaseError("hotbank: a pair of the word segment misses")
+    if any(value for index, value in enumerate(chip.histogram()) if index >> 6 != word_depth):
+        raise CaseError("hotbank: the word segment leaves its depth")
+    hists.append(chip.histogram())
+    counts.append(snapshot(chip))
+    write_case("hotbank", stream, config, hists=hists, counts=counts, info=[2500, 3000, depth, 1250, 4000])
+
+
+def twin_tracks(rng, config, place, count, slope=24, spread=6):
+    """Pairs of close tracks through a point 2 above or 4 below a word boundary in y, each track hitting the depth
+    with every one of the eight before it, the start of the block counted as following its end.
+
+    For the first track of a pair, every lane round takes both tracks of an earlier pair, so its two updates
+    reach the bank one cycle apart on one word. The side of that earlier pair picks the word, which therefore
+    changes from round to round. Two tracks on opposite sides meet below the boundary.
+    """
+    depth, bx, by = place
+    x = config.vol_x0 + (bx << config.shift_xy) + (1 << config.shift_xy) // 2
+    y = config.vol_y0 + (by << config.shift_xy)
+    z = config.vol_z0 + (depth << config.shift_z) + (1 << config.shift_z) // 2
+
+    def hits(new, old):
+        reason, index = lane(new, old, config)
+        return reason == HIT and index >> 6 == depth
+
+    tracks = []
+    while len(tracks) < count:
+        vertex = (x, y + rng.choice((2, -4)), z)
+        placed = None
+        for _ in range(400):
+            first = random_track(rng, vertex, 20, slope=slope)
+            second = track_through(vertex, first.tx + 2 * rng.randint(-spread, spread),
+                                   first.ty + rng.randint(-spread, spread), 20)
+            if second is None or (second.tx, second.ty) == (first.tx, first.ty):
+                continue
+            trial = tracks + [first, second]
+            new = (len(trial) - 2, len(trial) - 1)
+            if not all(hits(trial[i], trial[j]) for i in new for j in range(max(0, i - 8), i)):
+                continue
+            # the first eight tracks also pair with the last ones when the block repeats
+            if not all(hits(trial[i], trial[j]) for j in new for i in range(8) if j >= count - 8 + i):
+                continue
+            placed = [first, second]
+            break
+        if placed is None:
+            tracks = tracks[:-2]
+        else:
+            tracks += placed
+    return tracks
 
 
 def conflict_tracks(rng, config, column, depths):
