@@ -90,7 +90,7 @@ CHIP_ECO := $(call stamp,$(CHIP),eco,$(CHIP_ECO_ID))
 CHIP_FINAL := $(call stamp,$(CHIP),final,$(CHIP_FINAL_ID))
 CHIP_GDS := $(call stamp,$(CHIP),gds,$(CHIP_GDS_ID))
 
-.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip stream-chip handoff handoff-check own-checks own-faults clean
+.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip stream-chip handoff handoff-check own-checks own-faults bank-proof clean
 
 synth-lane: $(LANE_SYNTH)
 place-lane: $(LANE_PLACE)
@@ -287,6 +287,10 @@ handoff: $(CHIP_GDS) $(LANE_VIEWS)
 
 handoff-check:
 	python3 tests/handoff_check.py --views $(HANDOFF_OUT) --out build/handoff_check
+
+# the bank's spill queue under the crossbar's arrival pattern
+bank-proof:
+	sby -f tests/formal/vtx_hist_bank_credit.sby -d build/formal/vtx_hist_bank_credit
 
 # CI: the lane through placement, then its database checks. read_sdc only
 # warns of a name that matches nothing, so its log is searched for that.

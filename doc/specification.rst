@@ -325,9 +325,18 @@ Known limitations
   can differ from link order while one station's input queue holds a backlog.
   The interface document states the consequence.
 * ``FIFO_DROP`` counts overflow events of the crossing, not lost clusters.
-* The synthesized design has 67,658 cells at two lanes (top 40,690, lane
-  13,984), against the estimate of about 32,000. The outline is sized from the
-  measured area.
-* The histogram bank's same-word spacings of 1 to 5 cycles cannot be set from
-  the pads, so the chip testbench covers them only statistically. The bank's
-  own testbench sets them directly.
+* The synthesized design has 71,224 cells without synthesis buffers (top
+  43,256, lane 13,984 each), against the requirements' estimate of about
+  32,000. The outline is sized from the measured area.
+* At two lanes, same-word updates reach a histogram bank 1, 3, 4 or more
+  cycles apart and never 2, because lane 1's pairs arrive one cycle after lane
+  0's. The chip testbench reaches these spacings through the traffic it sends,
+  and the bank's own testbench sets every spacing from 1 to 5 directly.
+* The spill queue of a histogram bank never fills in the chip. Once a queue
+  holds three updates, ``hist_room`` stops the scheduler, and at most 18 more
+  pairs are then on their way, so a queue holds at most 20 of its 22 updates.
+  A k-induction proof of the bank under the crossbar's arrival pattern
+  (``tests/formal``) confirms it. The full flag, the drop of an update at a
+  full queue and ``BANK_OVERFLOW`` are therefore reached only by the bank's
+  own testbench, and a fault that holds the full flag cannot be seen from the
+  pads.
