@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work. Each
 finding below came with a failing case worked through the plan. The plan was
 fixed as shown, and the last column names the test or run of this project
-that covers the finding.
+that covers the finding. R19 to R23 come from the review of the routed chip
+before hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,48 @@ that covers the finding.
      - medium
      - A track is written into the buffer only when the scheduler accepts it.
      - bench run ``overload``
+   * - R19
+     - With both corners in one session, the generated ``tx_clk`` takes the
+       slow corner's latency at the fast corner too, so the flow's repair
+       would chase stream-output misses that do not exist, and the stream
+       outputs were left out of the flow's reports.
+     - medium
+     - ``make stream-chip`` times ``tx_data`` and ``tx_valid`` at each
+       corner in a session of its own and fails on a negative slack. They
+       stay out of the flow's repair, which they do not need.
+     - ``make stream-chip``, equal to sign-off's func reports to the
+       picosecond on C7
+   * - R20
+     - The lane's timing views were written after ``extract_parasitics``
+       without reading the SPEF back, so they carried no wire delay and the
+       chip was timed against lanes without wires.
+     - high
+     - Each view writes its corner's SPEF and reads it back before
+       ``write_timing_model``. The chip is rebuilt on the new views.
+     - read-back of the hand-off views, run C9
+   * - R21
+     - Two histogram-bank mutants survived the chip testbench (the early
+       tag compare held at 0, the spill queue's full flag held).
+     - medium
+     - A hot-bank segment that keeps the merge table busy while the
+       readout takes its slots. The held full flag cannot act from the pads,
+       which a k-induction proof of the bank shows.
+     - bench run ``hotbank``, ``make bank-proof``
+   * - R22
+     - The project's own checks had not each been seen to fail.
+     - medium
+     - One bad input per check, built in a copy, with the words the check
+       must print.
+     - ``make own-faults``
+   * - R23
+     - The core clock enters at the top edge above ``u_win1`` and the stock
+       tree leaves the pad's net unbuffered. Registers see 3.0 ns of
+       insertion delay, and the 5% derates on each side were taken to cost
+       0.3 ns on paths between distant registers.
+     - low
+     - None. Common path removal credits the shared pad and root, and the
+       worst pair costs 0.21 ns extracted. A designed trunk to eight balanced
+       regions read 0.92 ns less insertion delay and 0.11 ns more setup at
+       global route, but no gain after the tree, a 0.57 ns SRAM lead and 138
+       more clock buffers. It stays a variant of the tree stage.
+     - ``tests/clock_tree.py``, run record of the clock tree trial
