@@ -288,9 +288,11 @@ handoff: $(CHIP_GDS) $(LANE_VIEWS)
 handoff-check:
 	python3 tests/handoff_check.py --views $(HANDOFF_OUT) --out build/handoff_check
 
-# the bank's spill queue under the crossbar's arrival pattern
+# bounded proofs: the bank's spill queue under the crossbar's arrival pattern,
+# and three mutants that no pad can see
+PROOFS := vtx_hist_bank_credit vtx_mbist_pass vtx_hist_bank_read vtx_lane_parallel
 bank-proof:
-	sby -f tests/formal/vtx_hist_bank_credit.sby -d build/formal/vtx_hist_bank_credit
+	for proof in $(PROOFS); do sby -f tests/formal/$$proof.sby -d build/formal/$$proof || exit 1; done
 
 # CI: the lane through placement, then its database checks. read_sdc only
 # warns of a name that matches nothing, so its log is searched for that.

@@ -217,14 +217,19 @@ module vtx_chip_tb;
 
     real rx_high_ns = 10.000;
     real rx_low_ns = 10.001;
+    bit rx_run = 1'b1;
 
     initial begin
         #(3.217);
         forever begin
-            rx_clk = 1'b1;
-            #(rx_high_ns);
-            rx_clk = 1'b0;
-            #(rx_low_ns);
+            if (rx_run) begin
+                rx_clk = 1'b1;
+                #(rx_high_ns);
+                rx_clk = 1'b0;
+                #(rx_low_ns);
+            end else begin
+                #(rx_high_ns + rx_low_ns);
+            end
         end
     end
 
@@ -1570,7 +1575,24 @@ module vtx_chip_tb;
             end
         end
         check_frame_timing("resets");
+        test_link_clock_stop();
         test_scan_reset();
+    endtask
+
+    // the receiver leaves reset on rx_clk edges only
+    task automatic test_link_clock_stop();
+        logic [15:0] value;
+        play_stop();
+        rx_run = 1'b0;
+        reg_write(CONTROL, 16'h0001);
+        reg_write(CONTROL, 16'h0000);
+        hold(40);
+        reg_read(STATUS, value);
+        if (value[0]) begin
+            fail("rx_clk stopped: STATUS.ready rose after link_reset");
+        end
+        rx_run = 1'b1;
+        wait_ready("rx_clk restarted");
     endtask
 
     // test mode: every reset follows rst_n without a synchronizer
