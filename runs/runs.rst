@@ -150,3 +150,53 @@ router's checker where the run reached routing.
      - 0 (router); kit deck: 0 counted, 364 minimum-area markers inside the lanes not counted; LVS clean
      - 977,769 um2 of cells, 55.5%
      - chip routing
+   * - L6
+     - ``vtx_lane``
+     - clean rebuild of L5's inputs; sign-off
+     - +0.037 (all modes and corners)
+     - 0.000
+     - +0.147
+     - 0
+     - 0 (DRC deck), LVS clean; database identical to L5
+     - 224,363 um2 of cells
+     - clean rebuilds
+   * - C8
+     - ``vtx_chip``
+     - clean rebuild of C7's inputs, to the final database
+     - +0.1731 (flow, extracted, slow)
+     - 
+     - +0.0736 (flow, extracted, fast)
+     - 0
+     - 0 (router); final DEF and netlist identical to C7
+     - 55% (flow)
+     - clean rebuilds
+   * - CT1
+     - ``vtx_chip``
+     - designed clock trunk from C7's placement, to global route
+     - +0.172 (global route)
+     - 
+     - +0.038 (global route)
+     - 0
+     - not run
+     - 1,609 clock buffers
+     - clock tree trial
+   * - L7
+     - ``vtx_lane``
+     - clean rebuild, views with extracted wires; sign-off
+     - +0.037 (all modes and corners)
+     - 0.000
+     - +0.147
+     - 0
+     - 0 (DRC deck), LVS clean; database identical to L6
+     - 224,363 um2 of cells
+     - clean rebuilds
+   * - C9
+     - ``vtx_chip``
+     - clean rebuild on the lane views with wires, one ECO round, sealed and filled; full sign-off
+     - +0.181 (sign-off, every mode and corner)
+     - 0.000
+     - +0.045 (sign-off, ``shift``, slow)
+     - 0
+     - 0 (router); kit deck: 0 counted; LVS clean
+     - 979,642 um2 of cells, 55.6%
+     - clean rebuilds
