@@ -36,7 +36,7 @@ RTL is frozen, with a 3,300 x 1,319.22 um core in a 4,020 x 2,045 um die.
 | Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 within the outline goal | C9 sign-off |
 | Scan | four chains within 5% | 2,824 to 2,828 flops, lane segments included, 0.14% apart; flushed at gate level | `make own-scan-shift-chip` on C9 |
 | Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch | `make own-pad-ring`, `tests/pad_table.py` on C9 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 in C9's run; the four that no pad can see are proved (`make bank-proof`) | C9 sign-off, CI on `v1.0` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 on the final testbench; the four survivors (4, 24, 98, 110) change nothing at the pads, which `make bank-proof` proves | CI bench run on the final commit; C9's own run (earlier testbench) 26 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C9 sign-off |
 | Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.727% (VDD) and 0.388% (VSS) with the supply pads as sources, lane 0.07% | C9 sign-off, L7 |
 | Port register skew | within the period's share | `rx_clk` 0.348 ns against 0.6 at the slow corner; every clock and mode met | C9 sign-off |
@@ -109,7 +109,10 @@ merged through the hierarchy, and finds nothing below the minimum in C9.
 
 The chip's own run in `make signoff` ended SIGNOFF FAIL on the record check
 alone, since the new lane views moved the count of endpoints behind false
-paths from 1,194 to 1,178; the figures were then recorded from that build.
+paths from 1,194 to 1,178. The figures of C9 were then written to
+`runs/signoff.csv` by `signoff run --only
+size,placement,routing,slack,power,exceptions,constrained,bench,record
+--record` on the same build; a full chip run against them was not repeated.
 `signoff run --release` gave SIGNOFF PASS on the lane. On the chip it fails
 on the open `tool:` row, as a release must, and that run also failed levels,
 LVS and record because it read a build folder without the lane's own report;
