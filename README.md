@@ -16,8 +16,10 @@ no input of any build stage (the stage stamps are equal) and add tests,
 hand-off targets and documents. The design is **not signed off**. The
 geometry lane (`vtx_lane`) passes sign-off (SIGNOFF PASS, run L7). The chip
 is routed, sealed and filled, and every check of `signoff run` passes but
-one, the top-layer rule, which counts the bond pads' TopMetal2 pins and is
-listed as the command's own (`tool:` row in `signoff/pending`, below). The
+two. The top-layer rule counts the bond pads' TopMetal2 pins and is listed
+as the command's own (`tool:` row in `signoff/pending`, below). The record
+check compared C9 with C7's figures, which it had not yet replaced (Status,
+below), so that run's verdict was SIGNOFF FAIL. The
 RTL is frozen, with a 3,300 x 1,319.22 um core in a 4,020 x 2,045 um die.
 
 ![vtx_chip after routing, run C9](runs/vtx_chip_route.png)
