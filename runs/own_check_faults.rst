@@ -54,6 +54,13 @@ Times include the building of the bad input.
        netlist copy)
      - ``FAIL chain from scan_in[0] leaves on scan_out[1], not scan_out[0]``
      - 2
+   * - ``scan-shift-flush`` (the ``scan-shift-lane`` check)
+     - ``RESET_B`` of ``mul_w_carry_q[12]$_DFF_PN0_``, the first flop of
+       chain 0, tied low (lane netlist copy, C9)
+     - ``mismatch chain 0 cycle 369: expected 1, got 0`` and ``chain 0 ...
+       flush 431 bits checked, 211 mismatches ...: FAIL``, with chains 1 to 3
+       passing
+     - 10
    * - ``scan-shift-chip``
      - scan inputs of the first flops of chains 0 and 1 crossed
        (``u_core.u_link_rx.fall_data[0]``, ``rise_data[1]``, chip netlist copy)
@@ -127,8 +134,17 @@ Notes
 -----
 
 The crossed chains are found by the chain trace, so the scan-shift check
-stops with ``not simulated, because a chain is broken`` and its flush
-simulation has not been seen to fail on a bad input.
+stops with ``not simulated, because a chain is broken``. The trace follows the
+scan input, clock and scan enable of each flop but not its reset, so a flop
+held in reset passes it and only the flush can find it. That bad input
+(``scan-shift-flush``) was added to the driver after the C9 run and run alone
+on C9's lane netlist::
+
+    python3 tests/own_faults.py --chip build/vtx_chip --lane build/vtx_lane --only scan-shift-flush
+
+It ended with ``own faults: 1 of 1 checks failed on their bad input as
+expected, 10 s: PASS``. The trace passed, the flush was simulated and chain 0
+alone failed.
 
 On the chip one delay cell adds about 0.55 ns at the slow corner, within
 0.05 ns of the 0.5 ns allowance, so the chip's bad input carries two cells.

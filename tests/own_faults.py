@@ -14,12 +14,12 @@ from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CHECKS = ["four-state-rtl", "four-state-gates", "bist-sim", "scan-shift-lane", "scan-shift-chip", "flat-timing",
-          "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "min-area"]
+CHECKS = ["four-state-rtl", "four-state-gates", "bist-sim", "scan-shift-lane", "scan-shift-flush", "scan-shift-chip",
+          "flat-timing", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "min-area"]
 
 # longest first, so that two at a time end close together
 ORDER = ["four-state-gates", "flat-timing", "port-skew-chip", "min-area", "scan-shift-chip", "bist-sim",
-         "sram-path-levels", "four-state-rtl", "port-skew-lane", "scan-shift-lane", "pad-ring"]
+         "sram-path-levels", "four-state-rtl", "port-skew-lane", "scan-shift-lane", "scan-shift-flush", "pad-ring"]
 TIMEOUT = {"four-state-gates": 5400}
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);", re.S | re.M)
@@ -224,6 +224,21 @@ def scan_shift(level, folder, args):
             "command": command,
             "words": [f"chain from {scan_in.format(0)} leaves on {scan_out.format(1)}, not {scan_out.format(0)}",
                       f"scan shift {level}:"]}
+
+
+# The chain trace follows scan input, clock and scan enable only, so a flop held
+# in reset passes it and must be found by the flush.
+def scan_shift_flush(folder, args):
+    netlist = Netlist(args.lane / "final.v")
+    head = netlist.scan_head("scan_in[0]")
+    netlist.connect(head, "RESET_B", "1'b0")
+    target = folder / "vtx_lane.v"
+    netlist.write(target)
+    return {"input": f"RESET_B of the first flop of chain 0 ({plain(head)}) tied low in a copy of the lane netlist",
+            "command": ["python3", "tests/scan_shift.py", "--level", "lane", "--netlist", target,
+                        "--out", folder / "check"],
+            "words": ["mismatch chain 0 cycle", "flush simulated", "chain 1 scan_in[1] -> scan_out[1]",
+                      "scan shift lane:"]}
 
 
 def flat_timing(folder, args):
@@ -450,6 +465,7 @@ BUILDERS = {
     "four-state-gates": four_state_gates,
     "bist-sim": bist_sim,
     "scan-shift-lane": lambda folder, args: scan_shift("lane", folder, args),
+    "scan-shift-flush": scan_shift_flush,
     "scan-shift-chip": lambda folder, args: scan_shift("chip", folder, args),
     "flat-timing": flat_timing,
     "port-skew-lane": lambda folder, args: port_skew("vtx_lane", folder, args),
