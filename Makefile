@@ -289,8 +289,9 @@ handoff-check:
 	python3 tests/handoff_check.py --views $(HANDOFF_OUT) --out build/handoff_check
 
 # bounded proofs: the bank's spill queue under the crossbar's arrival pattern,
-# and three mutants that no pad can see
-PROOFS := vtx_hist_bank_credit vtx_mbist_pass vtx_hist_bank_read vtx_lane_parallel
+# and six mutants that no pad can see
+PROOFS := vtx_hist_bank_credit vtx_mbist_pass vtx_hist_bank_read vtx_lane_parallel \
+    vtx_lane_even_slope vtx_lane_distance vtx_lane_hold
 bank-proof:
 	for proof in $(PROOFS); do sby -f tests/formal/$$proof.sby -d build/formal/$$proof || exit 1; done
 

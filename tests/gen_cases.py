@@ -633,7 +633,8 @@ def hot_corner(rng, config, depth, bx, by, stamp, count):
 
 
 def case_hazard():
-    config = base_config(frame_len=1100)
+    # PAR_MIN 0 acts as 1, and the hot corners give exactly parallel pairs
+    config = base_config(frame_len=1100, par_min=0)
     places = [(3, 2, 3), (12, 1, 3), (31, 4, 2), (47, 4, 4), (60, 3, 5)]
     # the readout reaches bin n about 4 n cycles after the frame ends, and the
     # stream starts 300 to 700 cycles after the frame does
@@ -664,6 +665,8 @@ def case_hazard():
     chip.finish()
     check_model(chip, "hazard")
     check_load(chip, "hazard")
+    if chip.counters["PARALLEL"] < 8:
+        raise CaseError("hazard: too few exactly parallel pairs")
     write_case("hazard", stream, config, hists=[chip.histogram()], counts=[snapshot(chip)])
 
 
