@@ -1,10 +1,10 @@
 Clean rebuilds
 ==============
 
-Both runs started from a fresh clone with an empty ``build/`` and ran
+Each run started from a fresh clone with an empty ``build/`` and ran
 ``make -j2 signoff`` with the pinned 8 threads, so that the lane's sign-off
 ran beside the chip's flow. Each level's ``stage_times.txt`` gives the wall
-time of every stage. The machine was shared with other work during both runs.
+time of every stage. The machine was shared with other work during every run.
 
 Reproduction of C7 and L5 (runs L6 and C8)
 ------------------------------------------
@@ -66,39 +66,59 @@ views. Routing left -0.494 ns of setup (C7: -0.424 ns), and one ECO round
    * - Stage
      - L6 / C8
      - L7 / C9
+     - L8 / C10
    * - lane synthesis to placement
      - 0.8
      - 0.8
+     - 1.0
    * - lane routing
      - 16.9
      - 15.9
+     - 18.2
    * - lane final and views
      - 0.6
+     - 0.8
      - 0.8
    * - lane sign-off
      - 13
      - 13
+     - 13.2
    * - chip synthesis
      - 0.8
      - 0.7
+     - 0.8
    * - chip floorplan, grid, placement
      - 5.8
      - 5.9
+     - 6.6
    * - chip clock tree
      - 1.4
      - 1.3
+     - 1.2
    * - chip routing
      - 38.5
      - 45.2
+     - 44.5
    * - chip ECO
      - 26.1 (two rounds)
      - 15.5 (one round)
+     - 16.3 (one round)
    * - chip final
      - 1.1
+     - 0.9
      - 0.9
    * - chip GDS, seal ring and fill
      - stopped
      - 17.7
+     - 23.5
+   * - chip sign-off
+     - not run
+     - 66.1
+     - 92.6
+   * - own checks
+     - not run
+     - not timed
+     - 34.7
 
 Sign-off of L7 and C9
 ---------------------
@@ -157,13 +177,79 @@ build also gave: ``make stream-chip`` (figures above), ``make own-faults``
 and ``make handoff-check`` (PASS, the worst slack of every mode and corner
 equal to sign-off's), and ``make bank-proof`` (four proofs, 10 s).
 
+Sign-off on one commit (runs L8 and C10)
+----------------------------------------
+
+L8 and C10 ran on commit ``1f91ce7`` (tag ``v1.0``), whose stage inputs are
+those of ``b87e407``. Every stage output of both levels is byte for byte that
+of L7 and C9: the lane's final DEF, netlist and three Liberty views, and the
+chip's synthesized netlist, placed, clock-tree, routed and ECO databases,
+final DEF and netlist. The GDS files of both levels differ from L7's and C9's
+only in the time stamps of their library and structure records (22,034,615
+records of the chip's GDS compared, 609 time stamps apart, none otherwise).
+The ECO stage again ended after one round at +0.1808 ns setup and +0.0595 ns
+hold.
+
+The lane passed (SIGNOFF PASS, 28 passed). The chip's run ended SIGNOFF
+OPEN, with the top-layer rule as its only open item and nothing failed. Its
+figures equal those recorded from C9, so the record check passed all 19
+items. The lines of the chip's run::
+
+    OPEN  routing      5 of 6 items passed, 632 s
+            fail top_layer: 33 nets above Metal5: clk on TopMetal2 at 2009.000 1940.000 um, ...
+    PASS  lvs          27 of 27 items passed, 1478 s
+    PASS  drc          3 of 3 items passed, 5556 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN vtx_chip (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, faults
+
+Every other check passed as well (lock, design, size, bench, placement,
+structure, antenna, equiv, crossings, coverage, parasitics, electrical,
+slack, corners, grid, exceptions, constrained, clocks, sdc, gatesim, power,
+macros, ir, rtl, mutants). The top-layer rule, tried again with signoff
+1.6d, gave the same words as in C9. Its single-threaded first extra rule set
+made the DRC check take 93 minutes. ``make own-checks`` then passed 12 of 12
+(``own checks: 0 of 12 failed``, ``signoff: 0 of 3 parts failed``), and
+``make -j2 signoff`` exited 0 after 14,437 s. ``make stream-chip`` on
+the same build gave C9's figures (setup +3.438 ns slow and +4.154 ns fast,
+hold +5.295 ns slow and +6.010 ns fast).
+
+The kit deck's extra rules marked 364 minimum-area polygons in the DRC view
+of C9 and of C10
+(230 ``M2.d``, 121 ``M3.d``, 13 ``M4.d``). Every one lies inside one of the two
+lane instances, whose wires the view holds without the lane's via cells, and
+the counts equal C7's. The DRC check takes the lanes as checked in their own
+run, and ``make own-min-area`` finds no polygon below the minimum in the
+merged GDS.
+
+``make handoff`` then ran in the same checkout, from the build of this run
+(216 s), and ``make handoff-check`` passed (113 s) with the worst slacks of
+sign-off::
+
+    level     mode   corner  setup ns  hold ns
+    vtx_chip  func   slow       0.181    0.080
+    vtx_chip  func   fast       2.664    0.059
+    vtx_chip  shift  slow       5.664    0.045
+    vtx_chip  shift  fast       8.698    0.059
+    vtx_chip  bist   slow       0.181    0.080
+    vtx_chip  bist   fast       2.664    0.059
+    vtx_lane  func   slow       0.037    0.345
+    vtx_lane  func   fast       2.278    0.147
+    vtx_lane  shift  slow      31.704    0.345
+    vtx_lane  shift  fast      33.945    0.147
+    handoff check: PASS
+
 Release runs
 ------------
 
 ``signoff run --release`` on the lane (L7's build) gave SIGNOFF PASS. On the
-chip it gave SIGNOFF FAIL: routing, the open top-layer item that a release
-cannot carry, and three failures of that run's set-up, which read the chip
-from a build folder without the lane's own sign-off report (levels: no run
-of its own has judged the lane's GDS; LVS: nothing shows that the lane is
-clean; record: the lane's power uncounted). A chip release run beside the
-lane's report was not repeated in this session.
+chip, beside the lane's own report, it gave::
+
+    SIGNOFF FAIL vtx_chip (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, faults
+
+This run read C9's build from a checkout of ``1f91ce7`` with six cores
+(2,274 s). Routing is the open top-layer item, which a release cannot carry.
+Levels, LVS and the record check (19 of 19, with the lane's 16.36 mW counted)
+passed. The first chip release run had read a build folder without the
+lane's report and failed those three as well.
