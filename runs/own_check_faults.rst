@@ -146,6 +146,10 @@ It ended with ``own faults: 1 of 1 checks failed on their bad input as
 expected, 10 s: PASS``. The trace passed, the flush was simulated and chain 0
 alone failed.
 
+The whole driver, with this bad input, then ran on C10 (whose databases are
+C9's) and ended with ``own faults: 12 of 12 checks failed on their bad input
+as expected, 907 s: PASS``.
+
 On the chip one delay cell adds about 0.55 ns at the slow corner, within
 0.05 ns of the 0.5 ns allowance, so the chip's bad input carries two cells.
 The registers' fast-corner arrivals stay within their allowance in both
