@@ -5,8 +5,10 @@ cells = 40000
 [limits]
 ir_drop_pct = 2.5
 
+# signals on Metal1 to Metal5, ring and core grid on TopMetal1 and TopMetal2;
+# the bond pads' pins must sit on TopMetal2 and the top-layer rule counts
+# ports, so the signal rule is held as zero signal wire on the two top metals
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -127,3 +129,11 @@ min = 7.5
 [[goal]]
 figure = "die_area_um2"
 max = 8221000
+
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Holds a placed vtx_chip to its floorplan, pad table and scan targets.
 
-Usage: tests/check_floorplan.py [build/vtx_chip/place.def | build/vtx_chip/place.odb]
+Usage: tests/check_floorplan.py [build/vtx_chip/place.def | build/vtx_chip/place.odb] [--flow FOLDER]
+
+--flow names the folder of flow scripts whose routing-layer settings are read
+(the repository's flow/ when not given).
 """
 import os
 import re
@@ -19,7 +22,11 @@ UTILIZATION_START = 52.0
 UTILIZATION_MAX = 56.0
 ASPECT = (2.2, 2.8)
 PIN_KEEPOUT = 10.0
+# the specification's routing rule (Physical design, layers): signals on Metal1 to
+# Metal5, ring and core grid on TopMetal1 and TopMetal2; this is its one statement here
 SIGNAL_TOP_LAYER = "Metal5"
+# flow scripts that route or repair signal nets, each of which must set its layers
+ROUTING_SCRIPTS = {"vtx_chip": ["place.tcl", "cts.tcl", "route.tcl", "eco.tcl"], "vtx_lane": ["place.tcl", "route.tcl"]}
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SCAN_CHAINS = 4
 SCAN_SPREAD = 0.05
@@ -188,8 +195,40 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def layer_settings(flow):
+    """Top signal and clock layer of every set_routing_layers in the flow's Tcl
+    scripts, and the routing scripts that set none."""
+    settings, unset = [], []
+    for level in sorted(ROUTING_SCRIPTS):
+        folder = os.path.join(flow, level)
+        scripts = sorted(name for name in os.listdir(folder) if name.endswith(".tcl")) if os.path.isdir(folder) else []
+        for script in scripts:
+            text = open(os.path.join(folder, script)).read()
+            found = []
+            for line in re.findall(r"^\s*set_routing_layers\b.*$", text, re.M):
+                ranges = re.findall(r"-(signal|clock)\s+(\w+)-(\w+)", line)
+                if not ranges:
+                    found.append((f"{level}/{script}", "unparsed", line.strip()))
+                for kind, low, top in ranges:
+                    found.append((f"{level}/{script}", kind, top))
+            settings += found
+            if script in ROUTING_SCRIPTS[level] and not any(kind == "signal" for _, kind, _ in found):
+                unset.append(f"{level}/{script}")
+        unset += [f"{level}/{name}" for name in ROUTING_SCRIPTS[level] if name not in scripts]
+    return settings, unset
+
+
 def main():
-    path = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "vtx_chip", "place.def")
+    args = sys.argv[1:]
+    flow = os.path.join(ROOT, "flow")
+    if "--flow" in args:
+        index = args.index("--flow")
+        if index + 1 >= len(args):
+            print("FAIL input: --flow needs a folder")
+            return 1
+        flow = args[index + 1]
+        del args[index:index + 2]
+    path = args[0] if args else os.path.join(ROOT, "build", "vtx_chip", "place.def")
     if not os.path.exists(path):
         print(f"FAIL input: {path} does not exist")
         return 1
@@ -321,14 +360,14 @@ def main():
     # routing layers of the placed or routed nets and of the flow settings
     high = sorted(layer for layer in layers if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(SIGNAL_TOP_LAYER))
     result("signal layers", not high, f"signal wires above {SIGNAL_TOP_LAYER}: {' '.join(high) or 'none'}")
-    settings = []
-    for script in ("place.tcl",):
-        for low, top in re.findall(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)", open(os.path.join(ROOT, "flow", "vtx_chip", script)).read()):
-            settings.append(top)
-    limits = open(os.path.join(ROOT, "signoff", "vtx_chip.limits.toml")).read()
-    settings += re.findall(r'^top_layer\s*=\s*"(\w+)"', limits, re.M)
-    result("layer settings", bool(settings) and all(s == SIGNAL_TOP_LAYER for s in settings),
-           f"top signal layer in the flow and the limits: {' '.join(settings) or 'not set'}")
+    settings, unset = layer_settings(flow)
+    above = [f"{script} -{kind} {top}" for script, kind, top in settings
+             if top not in LAYERS or LAYERS.index(top) > LAYERS.index(SIGNAL_TOP_LAYER)]
+    tops = sorted({top for _, _, top in settings})
+    result("layer settings", bool(settings) and not above and not unset,
+           f"{len(settings)} routing-layer settings in {flow}, top layers {' '.join(tops) or 'none'} "
+           f"against {SIGNAL_TOP_LAYER}; above it or unparsed: {', '.join(above[:4]) or 'none'}; "
+           f"routing scripts without a signal setting: {' '.join(unset) or 'none'}")
 
     # scan chains through the scan flops and the lanes' own segments
     lane_segments = None

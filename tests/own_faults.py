@@ -15,11 +15,12 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECKS = ["four-state-rtl", "four-state-gates", "bist-sim", "scan-shift-lane", "scan-shift-flush", "scan-shift-chip",
-          "flat-timing", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "min-area"]
+          "flat-timing", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "layer-settings", "min-area"]
 
 # longest first, so that two at a time end close together
 ORDER = ["four-state-gates", "flat-timing", "port-skew-chip", "min-area", "scan-shift-chip", "bist-sim",
-         "sram-path-levels", "four-state-rtl", "port-skew-lane", "scan-shift-lane", "scan-shift-flush", "pad-ring"]
+         "sram-path-levels", "four-state-rtl", "port-skew-lane", "scan-shift-lane", "scan-shift-flush", "pad-ring",
+         "layer-settings"]
 TIMEOUT = {"four-state-gates": 5400}
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);", re.S | re.M)
@@ -418,6 +419,17 @@ def pad_ring(folder, args):
             "words": ["FAIL pad positions: centres off the table: u_pad_frame_ready at", "check_floorplan: FAIL"]}
 
 
+def layer_settings(folder, args):
+    flow = folder / "flow"
+    shutil.copytree(ROOT / "flow", flow)
+    script = flow / "vtx_chip" / "route.tcl"
+    script.write_text(replace_once(script.read_text(), "set_routing_layers -signal Metal2-Metal5 ",
+                                   "set_routing_layers -signal Metal2-TopMetal1 ", "flow/vtx_chip/route.tcl"))
+    return {"input": "a copy of the flow whose chip routing script lets signals reach TopMetal1",
+            "command": ["python3", "tests/check_floorplan.py", args.chip / "final.def", "--flow", flow],
+            "words": ["FAIL layer settings:", "vtx_chip/route.tcl -signal TopMetal1", "check_floorplan: FAIL"]}
+
+
 SLIVER = """\
 import sys
 import klayout.db as db
@@ -472,6 +484,7 @@ BUILDERS = {
     "port-skew-chip": lambda folder, args: port_skew("vtx_chip", folder, args),
     "sram-path-levels": sram_path_levels,
     "pad-ring": pad_ring,
+    "layer-settings": layer_settings,
     "min-area": min_area,
 }
 
