@@ -291,7 +291,8 @@ handoff-check:
 # bounded proofs: the bank's spill queue under the crossbar's arrival pattern,
 # and six mutants that no pad can see
 PROOFS := vtx_hist_bank_credit vtx_mbist_pass vtx_hist_bank_read vtx_lane_parallel \
-    vtx_lane_even_slope vtx_lane_distance vtx_lane_hold
+    vtx_lane_even_slope vtx_lane_distance vtx_lane_hold \
+    vtx_station_even_px vtx_track_former_even_slope vtx_pair_sched_even_slope vtx_mbist_pipe_reset
 bank-proof:
 	for proof in $(PROOFS); do sby -f tests/formal/$$proof.sby -d build/formal/$$proof || exit 1; done
 

@@ -68,6 +68,75 @@ and every accumulator with bit 3 clear, and failed with bit 3 free. A
 lane-level comparison over 200,000 random pairs gave 40 different outcomes
 with odd slopes allowed and none with even slopes.
 
+Even slopes from the link to the lanes
+--------------------------------------
+
+Four further proofs carry the even ``tx`` from any link input to the lanes.
+Each takes the claim of the one before it as its assumption, starts from a
+reset and leaves the reset free afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Design
+     - Assumes
+     - Asserts
+   * - ``vtx_station_even_px``
+     - ``vtx_station``
+     - nothing (clusters, configuration and window read data free)
+     - ``pt_px`` bit 0 is 0 in every cycle
+   * - ``vtx_track_former_even_slope``
+     - ``vtx_track_former``
+     - both stations' ``pt_px`` bit 0 is 0 while valid
+     - track word bit 22 is 0, and bit 0 of x in every held point
+   * - ``vtx_pair_sched_even_slope``
+     - ``vtx_pair_sched`` with a model of the track buffer
+     - track word bit 22 is 0 while valid, BIST reaches the buffer only
+       while the pipeline is in reset
+     - bit 22 of both track words to each lane with its valid set, and of
+       every buffer word that a partner read can reach
+   * - ``vtx_mbist_pipe_reset``
+     - ``vtx_reset_ctrl``, ``vtx_mbist`` and the three strip A collars
+     - ``test_mode`` at 0
+     - while ``rst_pipe_n`` is high, the track buffer collar's BIST enable,
+       memory enable and read are 0
+
+The scheduler proof models bit 22 of the track buffer as a 256-word array
+with unknown starting contents, which BIST may write at any address while
+the pipeline is in reset, and leaves the other 63 read bits free. A
+functional read returns the stored bit one cycle later and the read
+register takes it the cycle after. The invariant behind it counts the
+tracks accepted since the reset: a partner slot that is alive or pending
+names only such a track, and every word up to nine places behind the
+write address that such a track wrote has bit 22 clear. The track former
+proof needs the same claim on every point it holds (input buffer, current
+and updated point, unmatched lists, joined pair), because an unmatched
+point can wait indefinitely. Each passes by k-induction, at depth 12 (the
+BIST proof at 30), in about 1 s, and the scheduler proof also passes with
+``LANES`` at 1 and 3 on a copy of the package. Each was seen to fail on a
+bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Bad input
+     - Result
+   * - ``vtx_station_even_px``
+     - x strip's bit 0 taken from the u strip
+     - ``FAIL``, step 9
+   * - ``vtx_track_former_even_slope``
+     - station 1's assumption removed
+     - ``FAIL``, step 2
+   * - ``vtx_pair_sched_even_slope``
+     - track former's assumption removed; partner read one word too old;
+       BIST writes allowed outside reset
+     - ``FAIL``, steps 2, 10 and 7
+   * - ``vtx_mbist_pipe_reset``
+     - pipeline run ignoring the BIST reset
+     - ``FAIL``, step 24
+
 Squared distance enable
 -----------------------
 
@@ -158,7 +227,7 @@ copy made to break its claim:
      - pairs 3 cycles apart, main assertion alone, bounded to 32 steps
      - ``returned FAIL``, step 22
 
-The three proofs are part of ``make bank-proof`` (``PROOFS`` in the
+The seven proofs of this record are part of ``make bank-proof`` (``PROOFS`` in the
 Makefile), which CI runs.
 
 Sign-off
@@ -201,7 +270,7 @@ Run time
      - 69.3 s (23.8 s)
    * - ``make bank-proof``
      - 7.6 s, 7.8 s (four proofs)
-     - 11.8 s, 13.3 s (seven proofs)
+     - 11.8 s, 13.3 s (seven proofs), 18.4 s (eleven proofs)
 
 The ``hazard`` stream and its simulated cycles are unchanged, so the bench
 costs the same. The wall times follow the machine's load, and L7's check
@@ -225,7 +294,13 @@ Commands
 Not checked
 -----------
 
-The argument for even ``tx`` at the lane rests on the station, track former
-and scheduler RTL and on the bench, not on a proof across them. The proofs
-take functional mode, with ``scan_en`` at 0. The chip level's own mutant
+The chain of proofs for even ``tx`` leaves three things to reading. The
+track buffer model follows the kit's behavioural model of the macro and the
+wrapper's read register, whose clock gate has no model to prove with. How
+``vtx_core`` connects the units (the shared ``rst_pipe_n``, the track
+buffer's request and read data, the lane inputs) was read, not proved. A
+second bad input for the BIST proof, with the drain cut to 2 cycles, gave
+``UNKNOWN``, because a full March run is thousands of cycles and lies
+beyond a bounded check. Every proof takes functional mode, with
+``test_mode`` and ``scan_en`` at 0. The chip level's own mutant
 check, ``coverage`` and ``gatesim`` were not rerun.

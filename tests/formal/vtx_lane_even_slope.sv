@@ -35,7 +35,7 @@ module vtx_lane_even_slope (
         assume (!in_valid || since_pair >= 3'(LANE_INTERVAL));
     end
 
-    // every point's x is twice its x strip, so the chip's tracks have even tx
+    // even tx at the lane, as vtx_pair_sched_even_slope proves
     always_comb begin
         if (in_valid) begin
             assume (!in_track_a[22] && !in_track_b[22]);

@@ -80,7 +80,7 @@ not contain.
 | `make stream-chip` | the stream outputs' setup and hold at each corner in a session of its own |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff`, and their read-back in OpenSTA |
 | `make own-faults` | each own check against a copy of its input with one defect, which it must reject |
-| `make bank-proof` | the bounded proofs of the histogram bank, the BIST controller and the lane |
+| `make bank-proof` | the k-induction proofs of the histogram bank, the BIST controller, the lane and the even track slopes from the link to the lanes |
 
 `build/` holds every output and is never committed. A stage reruns only when
 the content of its inputs changes, and each level's `stage_times.txt` records
