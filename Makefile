@@ -334,10 +334,13 @@ signoff-chip: $(CHIP_GDS)
 	rc=0; $(SIGNOFF) run -j $(THREADS) signoff/vtx_chip.toml --out build/signoff/vtx_chip || rc=$$?; \
 	echo $$rc > build/signoff/vtx_chip.status
 
+# SIGNOFF OPEN exits 0 as well, so each level's verdict is read from its report
 signoff: signoff-lane signoff-chip
 	failed=0; \
 	for level in vtx_lane vtx_chip; do \
-	    [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || { echo "signoff run of $$level: not passed"; failed=$$((failed + 1)); }; \
+	    verdict=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$level/report.json 2>/dev/null); \
+	    echo "signoff run of $$level: exit $$(cat build/signoff/$$level.status 2>/dev/null || echo none), SIGNOFF $${verdict:-missing}"; \
+	    [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] && [ "$$verdict" = PASS ] || { echo "signoff run of $$level: not passed"; failed=$$((failed + 1)); }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
 	echo "signoff: $$failed of 3 parts failed"; \
