@@ -11,13 +11,12 @@ separately hardened lane ``vtx_lane``. The die is 4,020 x 2,045 um with a
 3,300 x 1,319.22 um core, inside a ring of 53 wire-bond pads whose bottom edge
 keeps the bond-finger order of the previous part.
 
-The figures below come from the sign-off run C10 of the routed, sealed and
-filled chip (release 1.0, rebuilt from a clean checkout) and from run L8 of
+The figures below come from the sign-off run C11 of the routed, sealed and
+filled chip (release 1.1, rebuilt from a clean checkout) and from run L9 of
 the lane. Their databases are those of the earlier runs C9 and L7. Setup is
 met with +0.181 ns at the slow corner (``func`` and ``bist``) and hold with
-+0.045 ns at the slow corner (``shift``). The chip is not signed off,
-because one check of the sign-off command remains open (see Open sign-off
-item). What the pads and registers do
++0.045 ns at the slow corner (``shift``). Both levels are signed off (see
+Sign-off). What the pads and registers do
 is specified in the interface document, the plan in the specification, and
 the stages of the build in the implementation flow document.
 
@@ -377,8 +376,8 @@ and a gate. In ``shift`` the same file gives ``clk`` a 40 ns period.
 Power and IR drop
 -----------------
 
-Figures of the sign-off run C10 (``build/signoff/vtx_chip/report.json``) and,
-for the lane, of run L8.
+Figures of the sign-off run C11 (``build/signoff/vtx_chip/report.json``) and,
+for the lane, of run L9.
 
 .. list-table::
    :header-rows: 1
@@ -790,33 +789,24 @@ Known limitations
   own testbench, and a fault that holds the full flag cannot be seen from the
   pads.
 
-Open sign-off item
-------------------
+Sign-off
+--------
 
-One row stands in ``signoff/pending``, a fault of the sign-off command itself
-(``tool:``), so the chip's verdict is SIGNOFF OPEN, or FAIL where the record check
-still compares with an earlier run:
+In run C11, ``make -j2 signoff`` from a clean checkout of release 1.1 gave
+SIGNOFF PASS at both levels, and ``make own-checks`` passed every check
+(0 of 12 failed). ``signoff/pending`` is empty. The release runs (``signoff run
+--release``) of both levels passed as well (lane 28 passed, chip 31 passed).
 
-.. list-table::
-   :header-rows: 1
+The specification's layer rule is held as zero signal wire on TopMetal1 and
+TopMetal2, which sign-off measures at 0 um. Each bond pad's pin lies on
+TopMetal2, as a wire-bond pad's must, and every routing-layer setting of both
+levels' flow scripts ends at Metal5 (``make own-pad-ring``).
 
-   * - Check
-     - Figure
-     - Stand-in
-   * - ``vtx_chip:routing``, top-layer rule
-     - 33 nets above Metal5, which are the 33 signal ports, each its bond
-       pad's pin on TopMetal2 as a wire-bond pad's must be
-     - No signal wire is routed above Metal5. Sign-off measures 0 um of wire
-       on TopMetal1 and TopMetal2 in C6, C7, C9 and C10, and ``make own-pad-ring``
-       finds none.
-
-Every other check of the sign-off command passes on C10, whose verdict is
-SIGNOFF OPEN, and the project's own checks pass (``make own-checks``,
-0 of 12 failed in C10). DRC takes the lanes as checked in their own run. The kit deck's
+DRC takes the lanes as checked in their own run. The kit deck's
 minimum-area rules mark 230 ``M2.d``, 121 ``M3.d`` and 13 ``M4.d`` polygons,
 all inside the lanes, in sign-off's view of the chip, which lacks the lane's
-via cells. ``make own-min-area``
-applies the rules to the whole merged GDS and finds none.
+via cells. ``make own-min-area`` applies the rules to the whole merged GDS
+and finds none.
 
 Building
 --------

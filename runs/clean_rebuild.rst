@@ -67,58 +67,72 @@ views. Routing left -0.494 ns of setup (C7: -0.424 ns), and one ECO round
      - L6 / C8
      - L7 / C9
      - L8 / C10
+     - L9 / C11
    * - lane synthesis to placement
      - 0.8
      - 0.8
      - 1.0
+     - 0.7
    * - lane routing
      - 16.9
      - 15.9
      - 18.2
+     - 17.4
    * - lane final and views
      - 0.6
+     - 0.8
      - 0.8
      - 0.8
    * - lane sign-off
      - 13
      - 13
      - 13.2
+     - 11.3
    * - chip synthesis
      - 0.8
      - 0.7
      - 0.8
+     - 0.6
    * - chip floorplan, grid, placement
      - 5.8
      - 5.9
      - 6.6
+     - 5.8
    * - chip clock tree
      - 1.4
      - 1.3
      - 1.2
+     - 1.0
    * - chip routing
      - 38.5
      - 45.2
      - 44.5
+     - 42.4
    * - chip ECO
      - 26.1 (two rounds)
      - 15.5 (one round)
      - 16.3 (one round)
+     - 14.5 (one round)
    * - chip final
      - 1.1
      - 0.9
      - 0.9
+     - 1.0
    * - chip GDS, seal ring and fill
      - stopped
      - 17.7
      - 23.5
+     - 19.8
    * - chip sign-off
      - not run
      - 66.1
      - 92.6
+     - 85.4
    * - own checks
      - not run
      - not timed
      - 34.7
+     - 36.0
 
 Sign-off of L7 and C9
 ---------------------
@@ -180,7 +194,7 @@ equal to sign-off's), and ``make bank-proof`` (four proofs, 10 s).
 Sign-off on one commit (runs L8 and C10)
 ----------------------------------------
 
-L8 and C10 ran on commit ``1f91ce7`` (tag ``v1.0``), whose stage inputs are
+L8 and C10 ran on commit ``1f91ce7`` (release 1.0), whose stage inputs are
 those of ``b87e407``. Every stage output of both levels is byte for byte that
 of L7 and C9: the lane's final DEF, netlist and three Liberty views, and the
 chip's synthesized netlist, placed, clock-tree, routed and ECO databases,
@@ -253,3 +267,72 @@ This run read C9's build from a checkout of ``1f91ce7`` with six cores
 Levels, LVS and the record check (19 of 19, with the lane's 16.36 mW counted)
 passed. The first chip release run had read a build folder without the
 lane's report and failed those three as well.
+
+Sign-off on one commit (runs L9 and C11)
+----------------------------------------
+
+L9 and C11 ran on commit ``a699ba4`` (release 1.1) in a fresh clone with an
+empty ``build/``, on the chip's new limits, which state the layer rule as
+zero signal wire on TopMetal1 and TopMetal2. Its stage inputs are those of
+release 1.0. Every stage output of both levels is byte for byte that of L8
+and C10: the lane's final DEF, netlist, LEF and three Liberty views, and the
+chip's synthesized netlist, placed, clock-tree, routed and ECO databases,
+final DEF and netlist. The SPEF files differ only in their date line. The
+chip's GDS differs from C10's only in the time stamps of its library and
+structure records (22,034,615 records compared, 609 time stamps apart, none
+otherwise), and the lane's likewise (1,903,969 records, 53 time stamps).
+The intermediate database written after global routing (``grt.odb``)
+differs from C10's in one internal table and is 24 bytes shorter, as C10's
+differs from C9's. Its timing reports, the route log and every later output
+are the same. The ECO stage again ended after one round.
+
+Both levels passed. The lane's run::
+
+    PASS  mutants      2 of 2 items passed, 676 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vtx_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The chip's run::
+
+    PASS  routing      5 of 5 items passed, 634 s
+    PASS  lvs          27 of 27 items passed, 1385 s
+    PASS  drc          3 of 3 items passed, 5120 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vtx_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The routing check's five items (inside, opens, rules, shorts and the supply
+layer) and the four goals passed, with 0 um of signal wire on TopMetal1 and
+on TopMetal2 and a die of 8,220,900 um2. Every one of the chip report's 110
+figures equals C10's except the bench's simulation time, so the figures of
+``runs/signoff.csv``, recorded from C9, are C11's as well.
+
+``make own-checks`` then passed 12 of 12 (``own checks: 0 of 12 failed``,
+``signoff: 0 of 3 parts failed``). The floorplan check, which now reads the
+flow's routing-layer settings, gave ``PASS layer settings: 12 routing-layer
+settings ... top layers Metal5 against Metal5``. ``make -j2 signoff`` exited
+0 after 13,487 s (3.7 hours, against 14,437 s for C10). The lane's release
+run ran beside the chip's DRC and the chip's release run beside the own
+checks, so the machine was shared during those stages.
+
+``make handoff`` then ran in the same checkout (166 s) and ``make
+handoff-check`` passed (105 s) with the worst slacks of sign-off, the same
+table as C10's. ``make stream-chip`` gave C10's figures (setup +3.438 ns slow
+and +4.154 ns fast, hold +5.295 ns slow and +6.010 ns fast).
+
+Release runs of 1.1
+-------------------
+
+``signoff run --release`` ran on both levels in the checkout of ``a699ba4``,
+on the build of L9 and C11, the chip beside the lane's own report::
+
+    SIGNOFF PASS vtx_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS vtx_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's took 434 s with ``-j 4`` and the chip's 1,721 s with ``-j 6``.
+Before C11 had finished, the same two release runs had read a copy of C10's
+build from another checkout of ``a699ba4``, to learn the new limits' verdict
+early. They gave the same verdicts (lane 557 s, chip 2,203 s, both with
+``-j 4``).
+

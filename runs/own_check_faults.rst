@@ -95,6 +95,11 @@ Times include the building of the bad input.
      - ``FAIL pad positions: centres off the table: u_pad_frame_ready at
        1344.0 (table 1334)``
      - 14
+   * - ``layer-settings``
+     - chip routing script allows signals up to TopMetal1 (flow copy)
+     - ``FAIL layer settings: ... above it or unparsed:
+       vtx_chip/route.tcl -signal TopMetal1``
+     - 8
    * - ``min-area``
      - isolated 0.3 x 0.3 um Metal2 square (0.09 um2) at (2676.0, 1022.5) in
        the top cell (GDS copy)
@@ -149,6 +154,16 @@ alone failed.
 The whole driver, with this bad input, then ran on C10 (whose databases are
 C9's) and ended with ``own faults: 12 of 12 checks failed on their bad input
 as expected, 907 s: PASS``.
+
+The floorplan check's layer-settings line (part of ``pad-ring`` in ``make
+own-checks``) no longer reads the chip's limits. It takes Metal5 from the
+specification's layer rule, reads every ``set_routing_layers`` in both levels'
+flow scripts and fails where a routing script sets none. Its bad input,
+``layer-settings``, is a copy of ``flow/`` whose chip routing script lets
+signals reach TopMetal1, passed to the check with ``--flow``. The time in the
+table comes from the whole driver's run on C10's databases, which ended with
+``own faults: 13 of 13 checks failed on their bad input as expected, 791 s:
+PASS``.
 
 On the chip one delay cell adds about 0.55 ns at the slow corner, within
 0.05 ns of the 0.5 ns allowance, so the chip's bad input carries two cells.

@@ -220,3 +220,23 @@ router's checker where the run reached routing.
      - 0 (router); kit deck: 0 counted, 364 minimum-area markers inside the lanes; LVS clean; database identical to C9
      - 979,642 um2 of cells, 55.6%
      - clean rebuilds
+   * - L9
+     - ``vtx_lane``
+     - clean rebuild of release 1.1 (``a699ba4``); sign-off
+     - +0.037 (all modes and corners)
+     - 0.000
+     - +0.147
+     - 0
+     - 0 (DRC deck), LVS clean; database identical to L8
+     - 224,363 um2 of cells
+     - clean rebuilds
+   * - C11
+     - ``vtx_chip``
+     - clean rebuild of release 1.1 (``a699ba4``), sealed and filled; full sign-off (SIGNOFF PASS), hand-off views
+     - +0.181 (sign-off, every mode and corner)
+     - 0.000
+     - +0.045 (sign-off, ``shift``, slow)
+     - 0
+     - 0 (router); kit deck: 0 counted, 364 minimum-area markers inside the lanes; LVS clean; database identical to C10
+     - 979,642 um2 of cells, 55.6%
+     - clean rebuilds

@@ -10,19 +10,17 @@ frame. The core runs at 120 MHz with seven SRAM macros, inside a 53-pad
 wire-bond ring whose bottom edge keeps the bond-finger order of the previous
 part.
 
-Release 1.0 is tag `v1.0` (commit `1f91ce7`). Runs L8 and C10 built it with
-`make -j2 signoff` from a clean checkout. Every database, netlist and view
-equals that of the earlier runs L7 and C9 byte for byte, and the GDS files
-differ only in their time stamps. The later commits add tests and
-documents and change no input of any build stage. The design is **not
-signed off**. The geometry lane (`vtx_lane`) passes sign-off (SIGNOFF PASS,
-run L8). The chip is routed, sealed and filled, and its sign-off run ended
-SIGNOFF OPEN, every check passing except one that is open as the command's
-own (`tool:` row in `signoff/pending`): the top-layer rule counts the bond
-pads' TopMetal2 pins. The RTL is frozen, with a 3,300 x 1,319.22 um core in
-a 4,020 x 2,045 um die.
+Release 1.1 is commit `a699ba4`. Runs L9 and C11 built it with
+`make -j2 signoff` from a clean checkout with an empty build folder. The
+design is **signed off**: in that one run the geometry lane (`vtx_lane`) and
+the chip (`vtx_chip`) both gave SIGNOFF PASS, and every own check passed
+(`make own-checks`, 0 of 12 failed). The RTL is frozen, with a
+3,300 x 1,319.22 um core in a 4,020 x 2,045 um die. Every database, netlist
+and view of the run equals that of release 1.0 (runs L8 and C10) byte for
+byte, except the intermediate global-route database, and the GDS files
+differ only in their time stamps.
 
-![vtx_chip after routing, run C9 (C10 is the same layout)](runs/vtx_chip_route.png)
+![vtx_chip after routing, run C9 (C10 and C11 are the same layout)](runs/vtx_chip_route.png)
 
 ## Targets and results
 
@@ -30,24 +28,25 @@ a 4,020 x 2,045 um die.
 |---|---|---|---|
 | Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy | bench run `workload` |
 | Lanes | 2 or 3 | 2 | trial synthesis |
-| Cells | about 32,000 (estimate) | 71,224 after synthesis without buffers: top 43,256, lane 13,984 each | C10, L8 |
-| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.181 ns, lane +0.037 ns, worst over every mode and corner | C10 sign-off, L8 |
-| Hold, every corner | met | chip +0.045 ns (`shift`, slow), lane +0.147 ns | C10 sign-off, L8 |
-| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.438 ns (slow), hold +5.295 ns (slow), one corner a session | `make stream-chip` and sign-off on C10 |
-| Starting utilization | 52% | 52.0% at the floorplan, 55.6% routed | C10 |
-| Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 within the outline goal | C10 sign-off |
-| Scan | four chains within 5% | 2,824 to 2,828 flops, lane segments included, 0.14% apart; flushed at gate level | `make own-scan-shift-chip` in C10 |
-| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch | `make own-pad-ring` in C10, `tests/pad_table.py` on C9 (the same DEF) |
-| Mutants | 26 of 30, 14 of 20 | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20. The seven survivors (chip 4, 24, 98, 110; lane 21, 108, 109) change nothing at the pads, which `make bank-proof` proves | CI bench run on the final commit, lane run in `runs/lane_mutants.rst`; C10's own run (release testbench) chip 28 of 30, 18 of 20, lane 28 of 30, 18 of 20 |
-| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C10 sign-off |
-| Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.727% (VDD) and 0.388% (VSS) with the supply pads as sources, lane 0.07% | C10 sign-off, L8 |
-| Port register skew | within the period's share | `rx_clk` 0.348 ns against 0.6 at the slow corner; every clock and mode met | C10 sign-off |
-| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run | C10 sign-off |
+| Cells | about 32,000 (estimate) | 71,224 after synthesis without buffers: top 43,256, lane 13,984 each | C11, L9 |
+| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.181 ns, lane +0.037 ns, worst over every mode and corner | C11 sign-off, L9 |
+| Hold, every corner | met | chip +0.045 ns (`shift`, slow), lane +0.147 ns | C11 sign-off, L9 |
+| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.438 ns (slow), hold +5.295 ns (slow), one corner a session | `make stream-chip` and sign-off on C11 |
+| Starting utilization | 52% | 52.0% at the floorplan, 55.6% routed | C11 |
+| Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 within the outline goal | C11 sign-off |
+| Scan | four chains within 5% | 2,824 to 2,828 flops, lane segments included, 0.14% apart; flushed at gate level | `make own-scan-shift-chip` in C11 |
+| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch | `make own-pad-ring` in C11, `tests/pad_table.py` on C9 (the same DEF) |
+| Mutants | 26 of 30, 14 of 20 | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20. The seven survivors (chip 4, 24, 98, 110; lane 21, 108, 109) change nothing at the pads, which `make bank-proof` proves | CI bench run on the final commit, lane run in `runs/lane_mutants.rst`; C11's own run (release testbench) chip 28 of 30, 18 of 20, lane 29 of 30, 18 of 20 |
+| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C11 sign-off |
+| Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.727% (VDD) and 0.388% (VSS) with the supply pads as sources, lane 0.07% | C11 sign-off, L9 |
+| Port register skew | within the period's share | `rx_clk` 0.348 ns against 0.6 at the slow corner; every clock and mode met | C11 sign-off |
+| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 | C11 sign-off (goals), `make own-pad-ring` in C11 |
+| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run | C11 sign-off |
 
 Figures that involve SRAM timing use the kit's Liberty models of the macros.
 The lane's timing at the chip level comes from its own views, which carry
 the lane's extracted wires from C9 on. Flat timing of both levels (`make
-own-flat-timing` in C10) gives +0.181 ns setup and +0.045 ns hold over every
+own-flat-timing` in C11) gives +0.181 ns setup and +0.045 ns hold over every
 mode at the slow and fast corners, equal to sign-off's.
 
 ## Layout of the repository
@@ -76,7 +75,7 @@ not contain.
 | `make route-lane`, `make views-lane` | the lane through routing, or to its GDS and timing views |
 | `make place-chip`, `make final-chip`, `make gds-chip` | the chip through placement, through ECO and extraction, or to its sealed and filled GDS |
 | `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI on RTL and on the layout netlists, scan shift through every chain, flat timing, port register skew, SRAM path depth, pad ring, minimum metal area of the whole GDS |
-| `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the lane's beside the chip's flow), then the own checks |
+| `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the lane's beside the chip's flow), then the own checks; it exits 0 only on SIGNOFF PASS at both levels with every own check passing |
 | `make stream-chip` | the stream outputs' setup and hold at each corner in a session of its own |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff`, and their read-back in OpenSTA |
 | `make own-faults` | each own check against a copy of its input with one defect, which it must reject |
@@ -91,50 +90,77 @@ result depends on it; at 8 threads the same commit gives the same database
 ## Status
 
 The RTL is frozen. A later change needs a reason from a report, a review
-finding or a failing test.
+finding or a failing test. `signoff/pending` is empty.
 
-Open, listed in `signoff/pending` with its figure, as a row of the sign-off
-command itself (`tool:`):
+Sign-off runs of release 1.1 (`runs/clean_rebuild.rst`):
 
-- The top-layer rule counts the 33 signal ports, which are the bond pads'
-  pins on TopMetal2, as a wire-bond pad's must be. Stand-in: the floorplan
-  check (`make own-pad-ring`) finds no signal wire above Metal5, and sign-off
-  measures no wire on TopMetal1 or TopMetal2.
+| Run | Command | Verdict |
+|---|---|---|
+| L9 | `signoff run signoff/vtx_lane.toml` in `make -j2 signoff` | SIGNOFF PASS, 28 passed |
+| C11 | `signoff run signoff/vtx_chip.toml` in `make -j2 signoff` | SIGNOFF PASS, 31 passed |
+| L9, C11 | `make own-checks` in `make -j2 signoff` | 0 of 12 failed; `make -j2 signoff` exits 0 after 13,487 s |
+| L9 | `signoff run --release` on the lane | SIGNOFF PASS, 28 passed (434 s, `-j 4`) |
+| C11 | `signoff run --release` on the chip, beside the lane's report | SIGNOFF PASS, 31 passed (1,721 s, `-j 6`) |
+| L9, C11 | `make handoff`, `make handoff-check` from the clean checkout | PASS (166 s and 105 s), every mode's and corner's worst slack equal to sign-off's |
+
+The chip's limits state the specification's layer rule (signals on Metal1
+to Metal5, ring and core grid on TopMetal1 and TopMetal2) as zero signal wire
+on the two top metals, which the routing check measures. The bond pads' pins
+lie on TopMetal2, as a wire-bond pad's must. `make own-pad-ring` also holds
+every routing-layer setting of both levels' flow scripts to Metal5, and
+`make own-faults` shows it failing on a flow copy that routes the chip up
+to TopMetal1.
 
 The DRC check passes, with the lanes taken as checked in their own run. The
 kit deck's extra rules mark 364 minimum-area polygons (230 `M2.d`, 121
 `M3.d`, 13 `M4.d`) in sign-off's view of the chip, all inside the two lanes,
 because that view holds the wires of the lane's top cell without the lane's
-via cells (counted in C9 and C10, as in C7). `make own-min-area`
+via cells (counted in C9, C10 and C11, as in C7). `make own-min-area`
 (`tests/min_area.py`) applies the kit's `M1.d` to `M5.d` to the whole GDS,
 merged through the hierarchy, and finds nothing below the minimum.
 
-Sign-off runs of release 1.0 (`runs/clean_rebuild.rst`):
+Listed weaknesses:
 
-| Run | Command | Verdict |
-|---|---|---|
-| L8 | `signoff run signoff/vtx_lane.toml` in `make -j2 signoff` | SIGNOFF PASS, 28 passed |
-| C10 | `signoff run signoff/vtx_chip.toml` in `make -j2 signoff` | SIGNOFF OPEN, 30 passed, open: routing (`tool:` row) |
-| L7 | `signoff run --release` on the lane | SIGNOFF PASS |
-| C9 | `signoff run --release` on the chip, beside the lane's report | SIGNOFF FAIL, 30 passed, failed: routing (the `tool:` row, which a release cannot carry) |
-| L8, C10 | `make own-checks` in `make -j2 signoff` | 0 of 12 failed; `make -j2 signoff` exits 0 |
-| C10 | `make handoff`, `make handoff-check` from the clean checkout | PASS, every mode's and corner's worst slack equal to sign-off's |
+- Seven mutants survive the bench and are answered by proofs in
+  `make bank-proof`, not by tests: chip 4, 24, 98 and 110, lane 21, 108 and
+  109 (`runs/lane_mutants.rst`, `runs/other_mutants.rst`).
+- The proof for lane mutant 21 assumes even track slopes at the lane. A chain
+  of four further proofs carries that from any link input through the
+  station, the track former and the pair scheduler to the lanes, in
+  functional mode. It rests on a model of the track buffer that follows the
+  kit's behavioural model of the macro, and on reading how `vtx_core`
+  connects the units.
+- The designed clock trunk (`flow/vtx_chip/cts_trunk.tcl`) was judged at
+  global route only and is not used.
 
-Listed weaknesses: the designed clock trunk (`flow/vtx_chip/cts_trunk.tcl`)
-was judged at global route only and is not used. Three lane mutants (21,
-108, 109) and four chip mutants survive the bench and are answered by
-proofs, not tests; the proof for mutant 21 assumes the even track slopes
-that the front end forms, which rests on reading the RTL and on the bench
-(`runs/lane_mutants.rst`). The scan-shift flush is seen to fail on a flop
-held in reset (`make own-faults`, `runs/own_check_faults.rst`).
+## Release 1.1
+
+Release 1.1 is commit `a699ba4`. It changes no design input since release
+1.0: the RTL, the constraints, the flow and the outline are those of 1.0, and
+every stage of both levels rebuilt the same databases. What changed:
+
+- The chip's limits hold the layer rule as zero signal wire on TopMetal1 and
+  TopMetal2 in place of a top-layer rule that counted the bond pads' pins,
+  which left release 1.0 SIGNOFF OPEN. The `tool:` row for it has left
+  `signoff/pending`.
+- The floorplan check's layer-settings line reads the flow's own settings
+  against the specification's Metal5, and `make own-faults` holds 13 bad
+  inputs, all rejected on C10's databases (`runs/own_check_faults.rst`).
+- The commits after `a699ba4` add four proofs of even track slopes, make
+  `make signoff` read each level's verdict from its report (SIGNOFF OPEN
+  also exits 0), and update the documents. None of them touches a stage
+  input.
+
+Rebuild it from a clean checkout of `a699ba4`, or of any later commit, with
+`make -j2 signoff` (3.7 hours on 15 cores in run C11), followed by
+`make handoff handoff-check` for the views. Still listed: the seven mutants
+answered by proofs, the track buffer model and core wiring behind the even
+slope proofs, and the clock trunk judged at global route only.
 
 ## Release 1.0
 
-Version 1.0 (tag `v1.0`) holds the frozen RTL, the testbenches and proofs,
-both levels' flow, the sign-off configurations, and the documents for chip
-integration (`doc/integration.rst`). It is rebuilt from a clean checkout of
-the tag with `make -j2 signoff` (4 hours on 15 cores in run C10),
-followed by `make handoff handoff-check` for the views. Open: the chip's
-top-layer `tool:` row, so the chip is not signed off and its release run
-fails on that row alone. The commits after the tag add tests, proofs and
-documents and change no build stage's input.
+Release 1.0 is commit `1f91ce7`, rebuilt from a clean checkout in runs L8
+and C10. The lane passed (SIGNOFF PASS). The chip ended SIGNOFF OPEN on the
+top-layer rule alone, and its release run gave SIGNOFF FAIL on that rule, so
+1.0 was not signed off. Its sign-off runs are recorded in
+`runs/clean_rebuild.rst`.
