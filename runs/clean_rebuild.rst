@@ -321,6 +321,10 @@ handoff-check`` passed (105 s) with the worst slacks of sign-off, the same
 table as C10's. ``make stream-chip`` gave C10's figures (setup +3.438 ns slow
 and +4.154 ns fast, hold +5.295 ns slow and +6.010 ns fast).
 
+At commit ``fbdab33``, which adds proofs, the verdict reading of ``make
+signoff`` and documents, ``make -q`` reports every stage of this build up to
+date, and each stage's content digest equals C10's.
+
 Release runs of 1.1
 -------------------
 
