@@ -30,9 +30,9 @@ LANE_SETUP := flow/lib/setup.tcl constraints/vtx_lane.sdc
 LANE_SYNTH_ID := $(call digest,$(PERIOD_PS) $(LANE_FILES),$(LANE_FILES) flow/synth.tcl designs/vtx_lane.json)
 LANE_FLOORPLAN_ID := $(call digest,$(LANE_SYNTH_ID),flow/vtx_lane/floorplan.tcl $(LANE_SETUP))
 LANE_PDN_ID := $(call digest,$(LANE_FLOORPLAN_ID),flow/vtx_lane/pdn.tcl $(LANE_SETUP))
-LANE_PLACE_ID := $(call digest,$(LANE_PDN_ID),flow/vtx_lane/place.tcl flow/lib/scan_stitch.tcl $(LANE_SETUP))
+LANE_PLACE_ID := $(call digest,$(LANE_PDN_ID),flow/vtx_lane/place.tcl flow/lib/scan_stitch.tcl flow/lib/gate_clusters.tcl $(LANE_SETUP))
 LANE_ROUTE_SETUP := flow/vtx_lane/corners.tcl constraints/vtx_lane.sdc
-LANE_CTS_ID := $(call digest,$(LANE_PLACE_ID),flow/vtx_lane/cts.tcl $(LANE_ROUTE_SETUP))
+LANE_CTS_ID := $(call digest,$(LANE_PLACE_ID),flow/vtx_lane/cts.tcl flow/lib/gated_tree.tcl $(LANE_ROUTE_SETUP))
 LANE_ROUTE_ID := $(call digest,$(LANE_CTS_ID),flow/vtx_lane/route.tcl $(LANE_ROUTE_SETUP))
 LANE_FINAL_ID := $(call digest,$(LANE_ROUTE_ID),flow/vtx_lane/finish.tcl flow/lib/stream_gds.py $(LANE_ROUTE_SETUP))
 
@@ -45,9 +45,9 @@ CHIP_FLOORPLAN_ID := $(call digest,$(CHIP_SYNTH_ID) $(LANE_VIEWS_ID),flow/vtx_ch
     flow/vtx_chip/libs.tcl flow/vtx_chip/pads.tcl flow/vtx_chip/macros.tcl flow/lib/bondpad_70x70.lef)
 CHIP_PDN_ID := $(call digest,$(CHIP_FLOORPLAN_ID),flow/vtx_chip/pdn.tcl)
 CHIP_PLACE_ID := $(call digest,$(CHIP_PDN_ID),flow/vtx_chip/place.tcl flow/vtx_chip/libs.tcl \
-    flow/lib/scan_stitch.tcl constraints/func.sdc)
+    flow/lib/scan_stitch.tcl flow/lib/gate_clusters.tcl constraints/func.sdc)
 CHIP_ROUTE_SETUP := flow/vtx_chip/corners.tcl constraints/func.sdc
-CHIP_CTS_ID := $(call digest,$(CHIP_PLACE_ID),flow/vtx_chip/cts.tcl $(CHIP_ROUTE_SETUP))
+CHIP_CTS_ID := $(call digest,$(CHIP_PLACE_ID),flow/vtx_chip/cts.tcl flow/lib/gated_tree.tcl $(CHIP_ROUTE_SETUP))
 CHIP_ROUTE_ID := $(call digest,$(CHIP_CTS_ID),flow/vtx_chip/route.tcl $(CHIP_ROUTE_SETUP))
 CHIP_ECO_ID := $(call digest,$(CHIP_ROUTE_ID),flow/vtx_chip/extract.tcl flow/vtx_chip/eco.tcl $(CHIP_ROUTE_SETUP))
 CHIP_FINAL_ID := $(call digest,$(CHIP_ECO_ID),flow/vtx_chip/finish.tcl $(CHIP_ROUTE_SETUP))
@@ -319,7 +319,7 @@ early-chip: $(CHIP_SYNTH)
 # The command judges both levels, and the project's own checks follow, each
 # run even where an earlier one fails. The last line counts the failures.
 OWN_CHECKS := four-state-rtl four-state-gates bist-sim bist-sim-gates scan-shift-lane scan-shift-chip flat-timing \
-    port-skew-lane port-skew-chip sram-path-levels pad-ring min-area
+    port-skew-lane port-skew-chip sram-path-levels pad-ring min-area clock-tree
 
 # Each level's run writes its exit status, so that make -j2 signoff judges
 # the lane while the chip is still in its flow, and every part runs even where
@@ -384,6 +384,10 @@ own-port-skew-chip: $(CHIP_FINAL)
 
 own-sram-path-levels: $(CHIP_FINAL)
 	python3 tests/sram_path_levels.py --after $(CHIP)/final.v --out build/own/sram_path_levels
+
+own-clock-tree: $(CHIP_FINAL) $(LANE_VIEWS)
+	python3 tests/clock_tree.py --db $(CHIP)/final.odb --spef $(CHIP)/final_slow.spef --lane-build $(LANE) \
+	    --out build/own/clock_tree
 
 own-pad-ring: $(CHIP_FINAL)
 	python3 tests/check_floorplan.py $(CHIP)/final.def

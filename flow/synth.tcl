@@ -55,6 +55,18 @@ synth -top $top -flatten -booth -noabc -run :fine
 synth -top $top -flatten -booth -noabc -run fine:check
 opt -purge
 
+# clock gates: each set of at least CLOCK_GATE_MIN flip-flops that share a
+# clock and a load enable gets an integrated clock gate in place of its
+# feedback multiplexers. The gate's test input is tied low here; the scan
+# stitching connects it to the scan enable.
+# The SPI registers stay ungated. They draw 0.03 mW in all, and in shift mode
+# their clock comes through the SPI clock mux about 1 ns after the core
+# registers that lead into them along the chains.
+set gate_min [expr {[info exists ::env(SYNTH_CLOCK_GATE_MIN)] ? $::env(SYNTH_CLOCK_GATE_MIN) : 4}]
+dffunmap -ce-only {w:u_core.u_spi.*} %ci1 {t:$_*DFF*_} %i
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $gate_min
+opt_clean
+
 # flip-flops keep their register names
 splitnets
 yosys rename -wire t:*DFF*

@@ -122,3 +122,8 @@ reason = "the core reset also clears the SPI registers, and is released while sp
 [[retimed]]
 registers = ["u_core.u_track.upd_sel[0]", "u_core.u_track.upd_found"]
 reason = "synthesis merges them with u_core.u_track.upd_above[0] and upd_above[3], which load the same values under the same enable and reset"
+
+# power on the sustained workload at the typical corner, 10% below release 1.1
+[[goal]]
+figure = "power_mw"
+max = 100.0

@@ -172,3 +172,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         puts "scan chain $chain: $flop_count flops"
     }
 }
+
+# Clock gates that synthesis inferred have their test input tied low. It takes
+# the scan enable, so that every gated flop shifts with the chain.
+set test_enabled 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set sce [$inst findITerm SCE]
+    set net [$sce getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                set tied 1
+            }
+        }
+    }
+    if {!$tied} continue
+    $sce disconnect
+    $sce connect $scan_enable
+    incr test_enabled
+}
+puts "clock gates test-enabled from the scan enable: $test_enabled"

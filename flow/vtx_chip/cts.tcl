@@ -11,10 +11,17 @@ set block [ord::get_db_block]
 # pins are placed ahead by the insertion delay that their views give.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
-    -macro_clustering_size 4 \
+    -macro_clustering_size 4 -sink_clustering_buffer sg13g2_buf_4 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
     -repair_clock_nets -dont_use_dummy_load
 report_cts
+
+# gated leaves and register trees
+source [file dirname [info script]]/../lib/gated_tree.tcl
+rebuild_gated_leaves sg13g2_buf_4
+resize_leaf_buffers sg13g2_buf_4
+read_routed_constraints
+balance_register_trees sg13g2_buf_4 0.12 0.06
 global_connect
 detailed_placement
 

@@ -30,7 +30,8 @@ set clock_nets {}
 # Falling-edge registers are clocked through an inverter that the tree builder
 # hangs below a leaf, and the input pads' fall is slower than their rise, so the
 # link's falling-edge capture registers arrive up to 1.3 ns after the rising
-# ones. Each clock inverter moves up to the root of its tree.
+# ones. Each clock inverter moves up to the root of its tree, below the delay
+# buffers that level the register tree with the gated flops.
 set clock_inverters {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
@@ -47,6 +48,7 @@ foreach inst $clock_inverters {
     while {1} {
         set driver [$root getFirstOutput]
         if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+        if {[string match *_delay_* [[$driver getInst] getName]]} break
         set root [[[$driver getInst] findITerm A] getNet]
     }
     $input disconnect

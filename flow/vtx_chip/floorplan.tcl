@@ -64,6 +64,10 @@ set core_width [expr {ceil(sqrt($core_area * $aspect) / 12.0) * 12.0}]
 # (70 um bond pads 20 um apart).
 set core_width [expr {max($core_width, ceil((28 * 90.0 - 80.0) / 12.0) * 12.0)}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# The outline is frozen at the one that these rules gave the chip without clock
+# gates (823,669 um2 of cells), since the pad ring and the bond plan follow it.
+set core_width 3300.00
+set core_height 1319.22
 
 # die: seal ring 70, bond pad 70, pad cell 180, then 40 for the core ring and the pad wiring
 # The bottom margin is 96 rows so that the rows sit on the Metal1 track grid.

@@ -58,6 +58,7 @@ set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 # row, they would cross the whole core about 350 times.
 set scan_band [expr {10 * 3.78}]
 source flow/lib/scan_stitch.tcl
+source flow/lib/gate_clusters.tcl
 
 # In functional mode the scan input of a chain's first flop is still timed from
 # its rx_data pad, and a core flop there misses the link's crossing bound. The

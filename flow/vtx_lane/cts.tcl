@@ -31,16 +31,24 @@ foreach bterm [$block getBTerms] {
 # take at most 8 flops and the trunk is buffered every 100 um.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
     -repair_clock_nets -dont_use_dummy_load
 report_cts
-global_connect
-detailed_placement
 
 # The port delays count from the mean arrival at the registers, which exists
 # only once the tree is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/vtx_lane.sdc
+
+# gated leaves and register tree
+set_propagated_clock [all_clocks]
+source flow/lib/gated_tree.tcl
+rebuild_gated_leaves sg13g2_buf_4
+resize_leaf_buffers sg13g2_buf_4
+balance_register_trees sg13g2_buf_4 0.12 0.06
+global_connect
+detailed_placement
 estimate_parasitics -placement
 puts "after the tree:"
 report_worst_slack -max -digits 3

@@ -28,6 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_area [expr {$cell_area / $utilization}]
 set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# The outline is frozen at the one that these rules gave the lane without clock
+# gates (206,341 um2 of cells), since the chip's floorplan and pad ring follow it.
+set core_width 889.92
+set core_height 446.04
 if {[info exists ::env(LANE_CORE)]} {
     lassign $::env(LANE_CORE) core_width core_height
 }

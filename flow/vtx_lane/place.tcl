@@ -25,6 +25,7 @@ if {[catch {global_placement -timing_driven -density 0.65 -skip_io} message]} {
 
 # scan chains, stitched by location
 source flow/lib/scan_stitch.tcl
+source flow/lib/gate_clusters.tcl
 
 # electrical and setup repair at the slow corner
 estimate_parasitics -placement

@@ -24,14 +24,15 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Repair works on the global route's estimates, which read the reset tree
-# about 0.2 ns faster and long nets' slew up to a third lower than extraction at
-# maximum RC does, so it keeps margins on both.
+# about 0.4 ns faster and long nets' slew up to a third lower than extraction at
+# maximum RC does, so it keeps margins on both. Gated flops clock up to 0.16 ns
+# ahead of the mean, which the reset's recovery margin covers too.
 repair_design -slew_margin 40 -cap_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.4 -skip_last_gasp
+repair_timing -setup -setup_margin 0.6 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
