@@ -7,7 +7,9 @@ or after routing (an extracted SPEF). The report gives the late arrival of
 every sink by region of the core, the SRAM and lane clock pins, the trunk from
 the pad to the first branching points, the cells from the pad to each sink,
 and the pessimism that 5% OCV leaves on a path between two regions after
-common path removal.
+common path removal. Registers behind clock gates are set against the free
+registers of their region, and every clock gate must take its test enable
+from the scan enable.
 """
 
 import argparse
@@ -33,7 +35,8 @@ FATAL = [
 
 
 def parse_result(path):
-    tree = {"boxes": {}, "nodes": {}, "sinks": [], "clock": None, "blocked": None}
+    tree = {"boxes": {}, "nodes": {}, "sinks": [], "clock": None, "blocked": None, "gates": {},
+            "enables": [], "scan_enable": None}
     ended = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -58,12 +61,23 @@ def parse_result(path):
                                       "late": float(late), "early": float(early)})
             elif fields[0] == "blocked" and len(fields) == 2:
                 tree["blocked"] = int(fields[1])
+            elif fields[0] == "gate" and len(fields) == 8:
+                name, master, x, y, parent, late, early = fields[1:]
+                tree["gates"][name] = {"name": name, "master": master, "x": float(x), "y": float(y),
+                                       "parent": parent, "late": float(late), "early": float(early)}
+            elif fields[0] == "scan_enable" and len(fields) == 3:
+                tree["scan_enable"] = (fields[1], fields[2])
+            elif fields[0] == "enable" and len(fields) == 6:
+                name, master, verdict, buffers, detail = fields[1:]
+                tree["enables"].append({"name": name, "master": master, "verdict": verdict,
+                                        "buffers": int(buffers), "detail": detail})
             else:
                 raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
     if not ended:
         raise ValueError(f"{path}: result ends early")
-    if set(tree["boxes"]) != {"die", "core"} or tree["clock"] is None or tree["blocked"] is None:
-        raise ValueError(f"{path}: box, clock or blocked line missing")
+    if (set(tree["boxes"]) != {"die", "core"} or tree["clock"] is None or tree["blocked"] is None
+            or tree["scan_enable"] is None):
+        raise ValueError(f"{path}: box, clock, blocked or scan_enable line missing")
     for node in tree["nodes"].values():
         if node["parent"] is not None:
             if node["parent"] not in tree["nodes"]:
@@ -72,6 +86,9 @@ def parse_result(path):
     for sink in tree["sinks"]:
         if sink["parent"] not in tree["nodes"]:
             raise ValueError(f"{path}: driver {sink['parent']} of {sink['pin']} not in the tree")
+    for gate in tree["gates"].values():
+        if gate["name"] not in tree["nodes"] or gate["parent"] not in tree["nodes"]:
+            raise ValueError(f"{path}: clock gate {gate['name']} or its driver not in the tree")
     return tree
 
 
@@ -111,6 +128,24 @@ def statistics_of(sinks):
             "skew": max(late) - min(late), "spread": statistics.fmean(spread)}
 
 
+def nearest_gate(tree, name, known):
+    """Closest clock gate at or above the cell, None on a free branch."""
+    passed = []
+    found = None
+    while name is not None:
+        if name in known:
+            found = known[name]
+            break
+        if "gcp" in tree["nodes"][name]["master"]:
+            found = name
+            break
+        passed.append(name)
+        name = tree["nodes"][name]["parent"]
+    for cell in passed + ([name] if name is not None else []):
+        known[cell] = found
+    return found
+
+
 def trunk(tree, start):
     """Cells from start down to the first cell that drives more than one load."""
     chain = [start]
@@ -142,6 +177,13 @@ def main():
     parser.add_argument("--lane-build", default="build/vtx_lane")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--out", default="build/clock_tree")
+    parser.add_argument("--scan-enable-net",
+                        help="net that every clock gate's test enable must come from (default: output of u_pad_scan_en)")
+    parser.add_argument("--max-gated-offset", type=float, default=0.15,
+                        help="bound on |gated mean - free mean| of the registers of any region, ns")
+    parser.add_argument("--max-gated-pessimism", type=float, default=0.25,
+                        help="bound on the OCV pessimism between a clock gate's registers and the free ones of their region, ns")
+    parser.add_argument("--worst-gates", type=int, default=5, help="clock gates listed by name, largest lead first")
     args = parser.parse_args()
 
     os.chdir(ROOT)
@@ -173,6 +215,7 @@ def main():
         "TREE_BLOCK_LIBS": str(lane_view),
         "TREE_RESULT": str(result),
         "TREE_THREADS": str(args.threads),
+        "TREE_SCAN_ENABLE_NET": args.scan_enable_net or "",
     })
     command = ["openroad", "-no_splash", "-no_init", "-exit", str(SESSION)]
     with open(log, "w") as handle:
@@ -192,10 +235,14 @@ def main():
     failures = []
     core = tree["boxes"]["core"]
     registers = [sink for sink in tree["sinks"] if sink["kind"] == "register"]
-    gated = [sink for sink in registers
-             if any("gcp" in tree["nodes"][name]["master"] for name in ancestors(tree, sink["parent"]))]
-    gated_pins = {sink["pin"] for sink in gated}
-    free = [sink for sink in registers if sink["pin"] not in gated_pins]
+    behind = {}
+    gate_of = {}
+    for sink in registers:
+        gate = nearest_gate(tree, sink["parent"], behind)
+        if gate is not None:
+            gate_of[sink["pin"]] = gate
+    gated = [sink for sink in registers if sink["pin"] in gate_of]
+    free = [sink for sink in registers if sink["pin"] not in gate_of]
     srams = [sink for sink in tree["sinks"] if sink["kind"] == "sram"]
     blocks = [sink for sink in tree["sinks"] if sink["kind"] == "block"]
     if not registers:
@@ -311,12 +358,167 @@ def main():
     print_table("OCV pessimism between groups: half spread of each, less the spread at the last common cell",
                 ["from", "to", "last common cell", "its late out", "pessimism"], ocv_rows, lines)
 
+    # gated registers against the free ones of their region
+    gated_groups = {}
+    pieces = {}
+    for sink in gated:
+        region = region_of(sink, core)
+        gated_groups.setdefault(region, []).append(sink)
+        pieces.setdefault((region, gate_of[sink["pin"]]), []).append(sink)
+    offsets = {}
+    offset_rows = []
+    for row in ROWS[::-1]:
+        for column in COLUMNS:
+            region = f"{row} {column}"
+            if region not in groups and region not in gated_groups:
+                continue
+            cells = [region]
+            for members in (groups.get(region, []), gated_groups.get(region, [])):
+                if members:
+                    figures = statistics_of(members)
+                    cells += [figures["sinks"], f"{figures['mean']:.3f}", f"{figures['skew']:.3f}",
+                              f"{figures['spread']:.3f}"]
+                else:
+                    cells += [0, "-", "-", "-"]
+            if region in groups and region in gated_groups:
+                offsets[region] = (statistics.fmean(sink["late"] for sink in gated_groups[region])
+                                   - statistics.fmean(sink["late"] for sink in groups[region]))
+                cells.append(f"{offsets[region]:+.3f}")
+            else:
+                cells.append("-")
+                if region in gated_groups:
+                    failures.append(f"{region}: {len(gated_groups[region])} gated registers and no free one "
+                                    f"to compare them with")
+            offset_rows.append(cells)
+    print_table(f"gated registers against free ones by region, offset is gated mean less free mean "
+                f"(bound {args.max_gated_offset:.3f})",
+                ["region", "free", "mean", "skew", "spread", "gated", "mean", "skew", "spread", "offset"],
+                offset_rows, lines)
+    for region, offset in offsets.items():
+        if abs(offset) > args.max_gated_offset:
+            free_mean = statistics.fmean(sink["late"] for sink in groups[region])
+            shifts = {gate: statistics.fmean(sink["late"] for sink in members) - free_mean
+                      for (place, gate), members in pieces.items() if place == region}
+            farthest = max(shifts, key=lambda gate: shifts[gate] if offset > 0 else -shifts[gate])
+            failures.append(f"gated registers of {region} are {offset:+.3f} ns from the free ones, "
+                            f"over the bound of {args.max_gated_offset:.3f} ns (farthest clock gate {farthest}, "
+                            f"{shifts[farthest]:+.3f} ns)")
+
+    # clock gates: arrival at CLK and lead on their own registers
+    members_of = {}
+    for sink in gated:
+        members_of.setdefault(gate_of[sink["pin"]], []).append(sink)
+    unknown = sorted(set(members_of) - set(tree["gates"]))
+    if unknown:
+        failures.append(f"clock gate {unknown[0]} has registers but no CLK arrival")
+    gate_table = []
+    for gate_name, gate in sorted(tree["gates"].items()):
+        members = members_of.get(gate_name, [])
+        mean = statistics.fmean(sink["late"] for sink in members) if members else None
+        gate_table.append({"gate": gate_name, "master": gate["master"], "x": gate["x"], "y": gate["y"],
+                           "region": region_of(gate, core), "registers": len(members),
+                           "clk_late": gate["late"], "clk_early": gate["early"], "register_mean": mean,
+                           "lead": None if mean is None else mean - gate["late"]})
+    led = [entry for entry in gate_table if entry["lead"] is not None]
+    if gate_table:
+        spread_rows = []
+        for label, values in (("CLK arrival", [entry["clk_late"] for entry in gate_table]),
+                              ("lead", [entry["lead"] for entry in led])):
+            if values:
+                spread_rows.append([label, len(values), f"{min(values):.3f}", f"{statistics.fmean(values):.3f}",
+                                    f"{max(values):.3f}"])
+        print_table("clock gates on the tree, late arrival at CLK and lead (mean of the gate's registers less its CLK)",
+                    ["figure", "gates", "min", "mean", "max"], spread_rows, lines)
+        worst_rows = []
+        for entry in sorted(led, key=lambda item: -item["lead"])[:args.worst_gates]:
+            worst_rows.append([entry["gate"], f"{entry['x']:.0f}, {entry['y']:.0f}", entry["region"],
+                               entry["registers"], f"{entry['clk_late']:.3f}", f"{entry['register_mean']:.3f}",
+                               f"{entry['lead']:.3f}"])
+        print_table(f"clock gates with the largest lead ({len(worst_rows)} of {len(led)})",
+                    ["gate", "x, y (um)", "region", "registers", "CLK", "registers' mean", "lead"],
+                    worst_rows, lines)
+        idle = [entry["gate"] for entry in gate_table if entry["lead"] is None]
+        if idle:
+            lines.append(f"clock gates with no register of their own ({len(idle)}): " + ", ".join(idle[:10])
+                         + (", ..." if len(idle) > 10 else ""))
+            lines.append("")
+    else:
+        lines.append("no clock gate on the tree")
+        lines.append("")
+
+    # pessimism between a gate's registers and the free registers of their region
+    free_tops = {region: common_node(tree, {sink["parent"] for sink in members}) for region, members in groups.items()}
+    free_half = {region: statistics.fmean(sink["late"] - sink["early"] for sink in members) / 2
+                 for region, members in groups.items()}
+    worst_gated = {}
+    over = {}
+    for (region, gate), members in pieces.items():
+        if region not in groups:
+            continue
+        common = common_node(tree, [gate, free_tops[region]])
+        credit = tree["nodes"][common]["late"] - tree["nodes"][common]["early"]
+        cost = statistics.fmean(sink["late"] - sink["early"] for sink in members) / 2 + free_half[region] - credit
+        if cost > args.max_gated_pessimism:
+            over[region] = over.get(region, 0) + 1
+        if region not in worst_gated or cost > worst_gated[region]["cost"]:
+            worst_gated[region] = {"cost": cost, "gate": gate, "registers": len(members), "common": common}
+    pessimism_rows = []
+    for row in ROWS[::-1]:
+        for column in COLUMNS:
+            region = f"{row} {column}"
+            if region not in worst_gated:
+                continue
+            entry = worst_gated[region]
+            gates = len({gate for (place, gate) in pieces if place == region})
+            pessimism_rows.append([region, gates, entry["gate"], entry["registers"], entry["common"],
+                                   f"{tree['nodes'][entry['common']]['late']:.3f}", f"{entry['cost']:.3f}"])
+            if entry["cost"] > args.max_gated_pessimism:
+                failures.append(f"gated-to-free pessimism in {region} is {entry['cost']:.3f} ns at clock gate "
+                                f"{entry['gate']} ({over[region]} of {gates} gates of the region over the bound "
+                                f"of {args.max_gated_pessimism:.3f} ns)")
+    if pessimism_rows:
+        print_table(f"OCV pessimism between a clock gate's registers and the free registers of their region, "
+                    f"worst gate (bound {args.max_gated_pessimism:.3f})",
+                    ["region", "gates", "worst gate", "its registers", "last common cell", "its late out",
+                     "pessimism"], pessimism_rows, lines)
+    worst_pessimism = max((entry["cost"] for entry in worst_gated.values()), default=None)
+
+    # test enable of every clock gate in the design
+    source, found_as = tree["scan_enable"]
+    enable_rows = []
+    for master in sorted({entry["master"] for entry in tree["enables"]}):
+        entries = [entry for entry in tree["enables"] if entry["master"] == master]
+        enabled = [entry for entry in entries if entry["verdict"] == "enabled"]
+        depths = [entry["buffers"] for entry in enabled]
+        enable_rows.append([master, len(entries), sum(entry["name"] in tree["gates"] for entry in entries),
+                            len(enabled), f"{min(depths)} to {max(depths)}" if depths else "-"])
+    enable_rows.append(["total", len(tree["enables"]), sum(entry["name"] in tree["gates"] for entry in tree["enables"]),
+                        sum(entry["verdict"] == "enabled" for entry in tree["enables"]), ""])
+    print_table(f"clock gates in the design, test enable SCE driven through buffers from {source} ({found_as})",
+                ["master", "gates", f"on {tree['clock'][0]}", "test-enabled", "buffers"], enable_rows, lines)
+    disabled = [entry for entry in tree["enables"] if entry["verdict"] != "enabled"]
+    for entry in disabled[:10]:
+        where = "" if entry["detail"] == "-" else f" ({entry['detail']})"
+        failures.append(f"clock gate {entry['name']} ({entry['master']}) is not test-enabled: "
+                        f"{entry['verdict']}{where}")
+    if len(disabled) > 10:
+        failures.append(f"{len(disabled) - 10} more clock gates are not test-enabled")
+
     mean_register = statistics.fmean(sink["late"] for sink in registers)
     summary = (f"summary: registers {len(registers)}, insertion delay mean {mean_register:.3f} ns, "
                f"skew {max(s['late'] for s in registers) - min(s['late'] for s in registers):.3f} ns")
     if srams:
         summary += f", SRAM pins lead the register mean by {mean_register - statistics.fmean(s['late'] for s in srams):.3f} ns"
     summary += f", clock buffers and inverters {buffer_count}, worst OCV pessimism between groups {worst:.3f} ns"
+    summary += (f", clock gates {len(tree['enables'])} ({len(tree['enables']) - len(disabled)} test-enabled), "
+                f"gated registers {len(gated)}")
+    if offsets:
+        largest = max(offsets, key=lambda region: abs(offsets[region]))
+        summary += f", largest gated offset {offsets[largest]:+.3f} ns ({largest})"
+    if led:
+        summary += f", largest gate lead {max(entry['lead'] for entry in led):.3f} ns"
+    if worst_pessimism is not None:
+        summary += f", worst gated-to-free pessimism {worst_pessimism:.3f} ns"
     lines.append(summary)
 
     with open(out / f"{stem}.csv", "w", newline="") as handle:
@@ -324,6 +526,13 @@ def main():
         writer.writeheader()
         for row in csv_rows:
             writer.writerow({key: f"{value:.4f}" if isinstance(value, float) else value for key, value in row.items()})
+    with open(out / f"{stem}_gates.csv", "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=["gate", "master", "x", "y", "region", "registers", "clk_late",
+                                                    "clk_early", "register_mean", "lead"])
+        writer.writeheader()
+        for entry in gate_table:
+            writer.writerow({key: "" if value is None else f"{value:.4f}" if isinstance(value, float) else value
+                             for key, value in entry.items()})
     (out / f"{stem}.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     for failure in failures:

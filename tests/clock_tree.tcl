@@ -217,6 +217,18 @@ while {[llength $queue]} {
             }
             if {[dict exists $seen $name]} continue
             dict set seen $name 1
+            if {$kind eq "gate"} {
+                set offset [expr {$inversions % 2 ? $period / 2.0 : 0.0}]
+                set gate_times [arrival $pin rise]
+                if {$gate_times eq {}} {
+                    error "no arrival at clock gate pin [get_full_name $pin]"
+                }
+                lassign $gate_times late early
+                lassign [centre $load] gate_x gate_y
+                puts $handle [join [list gate $name [$load_master getName] [format %.2f $gate_x] \
+                    [format %.2f $gate_y] [$inst getName] [format %.4f [expr {$late - $offset}]] \
+                    [format %.4f [expr {$early - $offset}]]] "\t"]
+            }
             set step [expr {[regexp {^sg13g2_inv} [$load_master getName]] ? 1 : 0}]
             lappend queue [list $load $inst [expr {$inversions + $step}]]
             continue
@@ -227,11 +239,11 @@ while {[llength $queue]} {
         }
         set sink_edge [expr {$inversions % 2 ? "fall" : "rise"}]
         set offset [expr {$inversions % 2 ? $period / 2.0 : 0.0}]
-        set times [arrival $pin rise]
-        if {$times eq {}} {
+        set sink_times [arrival $pin rise]
+        if {$sink_times eq {}} {
             error "no arrival at sink [get_full_name $pin]"
         }
-        lassign $times late early
+        lassign $sink_times late early
         lassign [centre $load] sink_x sink_y
         if {$kind in {sram block}} {
             # the pin itself, not the macro's centre
@@ -251,6 +263,76 @@ while {[llength $queue]} {
         [format %.4f $early] [$net getName] $loads [format %.1f $length] $source] "\t"]
 }
 puts $handle [join [list blocked $blocked] "\t"]
+
+# scan enable source, the pad's output unless a net is named
+if {$::env(TREE_SCAN_ENABLE_NET) ne ""} {
+    set enable_net [$block findNet $::env(TREE_SCAN_ENABLE_NET)]
+    if {$enable_net eq "NULL"} {
+        error "scan enable net $::env(TREE_SCAN_ENABLE_NET) not found"
+    }
+    set enable_from "named net"
+} else {
+    set enable_pad [$block findInst u_pad_scan_en]
+    if {$enable_pad eq "NULL"} {
+        error "scan enable pad u_pad_scan_en not found"
+    }
+    set enable_net [[$enable_pad findITerm p2c] getNet]
+    if {$enable_net eq "NULL"} {
+        error "scan enable pad u_pad_scan_en drives no net"
+    }
+    set enable_from "u_pad_scan_en/p2c"
+}
+puts $handle [join [list scan_enable [$enable_net getName] $enable_from] "\t"]
+
+# Every clock gate in the design, on this clock or not, is followed back from
+# its test enable through buffers and delay cells to the scan enable net.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_s?lgcp_} $master]} continue
+    set buffers 0
+    set verdict enabled
+    set detail -
+    set test_pin [$inst findITerm SCE]
+    if {$test_pin eq "NULL"} {
+        set verdict "no test input"
+        set net NULL
+    } else {
+        set net [$test_pin getNet]
+    }
+    while {$verdict eq "enabled"} {
+        if {$net eq "NULL"} {
+            set verdict unconnected
+            break
+        }
+        if {[$net getId] == [$enable_net getId]} break
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                lappend drivers $iterm
+            }
+        }
+        if {[llength [$net getBTerms]] || [llength $drivers] != 1} {
+            set verdict "driven by [llength $drivers] cells and [llength [$net getBTerms]] ports"
+            set detail [$net getName]
+            break
+        }
+        set driver [[lindex $drivers 0] getInst]
+        set driver_master [[$driver getMaster] getName]
+        if {![regexp {^sg13g2_(buf|dlygate)} $driver_master]} {
+            set verdict "driven by $driver_master"
+            set detail [$driver getName]
+            break
+        }
+        incr buffers
+        if {$buffers > 64} {
+            set verdict "more than 64 buffers deep"
+            set detail [$net getName]
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    puts $handle [join [list enable [$inst getName] $master $verdict $buffers $detail] "\t"]
+}
 puts $handle "end"
 close $handle
 puts "clock tree of $clock_name: [expr {[dict size $seen] + 1}] cells written to $result"

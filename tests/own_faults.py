@@ -15,12 +15,13 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECKS = ["four-state-rtl", "four-state-gates", "bist-sim", "scan-shift-lane", "scan-shift-flush", "scan-shift-chip",
-          "flat-timing", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "layer-settings", "min-area"]
+          "flat-timing", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "layer-settings", "min-area",
+          "clock-tree"]
 
 # longest first, so that two at a time end close together
 ORDER = ["four-state-gates", "flat-timing", "port-skew-chip", "min-area", "scan-shift-chip", "bist-sim",
          "sram-path-levels", "four-state-rtl", "port-skew-lane", "scan-shift-lane", "scan-shift-flush", "pad-ring",
-         "layer-settings"]
+         "layer-settings", "clock-tree"]
 TIMEOUT = {"four-state-gates": 5400}
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);", re.S | re.M)
@@ -430,6 +431,48 @@ def layer_settings(folder, args):
             "words": ["FAIL layer settings:", "vtx_chip/route.tcl -signal TopMetal1", "check_floorplan: FAIL"]}
 
 
+SCE_TIE_LOW = """\
+read_db $::env(FAULT_DB)
+set block [ord::get_db_block]
+set gate NULL
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && ![string match *u_icg [$inst getName]]} {
+        set gate $inst
+        break
+    }
+}
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] fault_sce_tie]
+lassign [$gate getLocation] x y
+$tie setLocation $x $y
+$tie setPlacementStatus PLACED
+set low [odb::dbNet_create $block fault_sce_low]
+[$tie findITerm L_LO] connect $low
+set sce [$gate findITerm SCE]
+$sce disconnect
+$sce connect $low
+puts "fault gate [$gate getName]"
+write_db $::env(FAULT_OUT)
+"""
+
+
+def clock_tree(folder, args):
+    script = folder / "sce_tie_low.tcl"
+    script.write_text(SCE_TIE_LOW)
+    target = folder / "final.odb"
+    log = folder / "fault.log"
+    environment = dict(os.environ, FAULT_DB=str(args.chip / "final.odb"), FAULT_OUT=str(target))
+    with open(log, "w") as handle:
+        status = subprocess.run(["openroad", "-no_splash", "-exit", str(script)], cwd=ROOT, env=environment,
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=900).returncode
+    gate = re.search(r"^fault gate (\S+)$", log.read_text(), re.M)
+    if status != 0 or not target.exists() or not gate:
+        raise FaultError(f"fault database not written, see {log}")
+    return {"input": f"the test input of clock gate {gate.group(1)} tied low (copy of the chip database)",
+            "command": ["python3", "tests/clock_tree.py", "--db", target, "--spef", args.chip / "final_slow.spef",
+                        "--lane-build", args.lane, "--out", folder / "check"],
+            "words": [f"FAIL clock gate {gate.group(1)} (sg13g2_slgcp_1) is not test-enabled", "clock tree: FAIL"]}
+
+
 SLIVER = """\
 import sys
 import klayout.db as db
@@ -486,6 +529,7 @@ BUILDERS = {
     "pad-ring": pad_ring,
     "layer-settings": layer_settings,
     "min-area": min_area,
+    "clock-tree": clock_tree,
 }
 
 

@@ -1,0 +1,82 @@
+Power
+=====
+
+Power is judged on the sustained ``workload`` run of the chip testbench
+(2,500 tracks and 20,000 pairs in 680 us) at the typical corner, with
+parasitics extracted from the final layout. Each lane is judged in its own
+run and counted twice at the top. The tables are written by
+``tests/power_table.py`` from the sign-off outputs of both levels::
+
+    python3 tests/power_table.py --run C11 --out runs/power_c11.rst
+
+It sorts every instance of ``power/instances.tsv`` by kind and by unit,
+traces the clock network from each register and macro clock pin to its
+source, lists the registers that synthesis gave a load enable, and splits the
+SRAM macros' internal power into edges with the port idle and edges with an
+access, from the macros' typical Liberty and the workload's pin activity. It
+fails on a missing file, an unparsed line, an instance that it cannot
+classify, and sums that differ from the report by more than 0.1%.
+
+Release 1.1
+-----------
+
+Run C11 (with lane run L9) drew 111.87 mW. The generated tables are in
+``runs/power_c11.rst``.
+
+.. list-table:: Where the power of release 1.1 goes (C11, typical corner)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - mW
+     - Share
+   * - Registers, top
+     - 8,370
+     - 38.51
+     - 34.4%
+   * - Clock tree cells, top
+     - 1,584
+     - 24.53
+     - 21.9%
+   * - Lanes (2 x 16.365)
+     - 2
+     - 32.73
+     - 29.3%
+   * - Pads
+     - 53
+     - 7.73
+     - 6.9%
+   * - SRAM macros
+     - 7
+     - 5.88
+     - 5.3%
+   * - Combinational logic, top
+     - 43,479
+     - 2.47
+     - 2.2%
+
+The registers' power is almost all internal power of the clock pin: 4.6 uW
+for each of the top's registers whether it loads or not, against 0.39 mW of
+switching power for all 8,370 together. The core clock's tree is 1,471
+``sg13g2_buf_8``, and 7,603 of the 7,806 core registers sit fourteen cells
+below the pad (``tests/clock_tree.py`` on C11's final database). A ``buf_8`` draws 0.077 pJ a
+cycle internally at the typical corner, a ``buf_4`` 0.038 pJ and a register's
+clock pin 0.022 pJ, so each leaf buffer costs about as much as three of the
+registers that it drives. Inside each lane the split is the same: registers
+8.58 mW, clock tree 4.24 mW, logic 3.55 mW.
+
+Synthesis gave 6,659 of the top's 8,370 registers and 989 of the lane's
+1,468 a load enable, each built as a feedback multiplexer ahead of the flop.
+They draw 30.65 mW at the top and 5.21 mW in each lane. Only the five SRAM
+read-register gates written in the RTL stop a clock, behind which sit 192
+registers. The enables are folded by logic mapping into the gates ahead of
+each flop, so C11 has no single net that carries an enable and no slack of
+one to report.
+
+The SRAM macros' Liberty charges nothing for a clock edge while every enable
+of the port is low. Edges on which a read or write enable is high without a
+memory enable cost 0.3 to 1.9 pJ. On the workload that is 0.22 mW for all
+seven macros (0.19 mW counting enables that share a net once), almost all of
+it because the banks and the track buffer hold ``A_REN`` high between
+accesses. Gating the SRAM clocks would save at most that, so the SRAM clocks
+stay on the free clock.
