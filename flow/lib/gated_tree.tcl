@@ -40,17 +40,35 @@ proc clock_source {net} {
 
 # The tree builder gives each gate's few flops an H-tree of its own, three
 # buffers deep at most, so gated flops land up to 0.6 ns apart. Each inferred
-# gate drives its flops through exactly one buffer instead.
-proc rebuild_gated_leaves {master_name} {
+# gate drives its flops through exactly one buffer instead. Flops spread over
+# more than the span keep the tree builder's branch, since one buf_4 over a
+# millimetre of wire broke the 150 ps clock slew (run C13).
+proc rebuild_gated_leaves {master_name span} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set rebuilt 0
     set dropped 0
+    set kept 0
     foreach gate [$block getInsts] {
         if {![inferred_gate $gate]} continue
         set gated_net [[$gate findITerm GCLK] getNet]
         lassign [clock_fanout $gated_net] buffers sinks
         if {![llength $sinks]} continue
+        set xs {}
+        set ys {}
+        foreach sink $sinks {
+            lassign [[$sink getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set extent [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) \
+            / [$block getDbUnitsPerMicron]}]
+        if {$extent > $span} {
+            incr kept
+            continue
+        }
         foreach sink $sinks {
             $sink disconnect
         }
@@ -80,11 +98,11 @@ proc rebuild_gated_leaves {master_name} {
         $leaf setPlacementStatus PLACED
         incr rebuilt
     }
-    puts "gated leaves: $rebuilt gates, each through one $master_name, $dropped tree buffers dropped"
+    puts "gated leaves: $rebuilt gates, each through one $master_name, $dropped tree buffers dropped, $kept spread gates kept"
 }
 
 # Leaf buffers drive at most eight clock pins nearby, which a buf_4 does within
-# the slew limit at a third of a buf_8's internal power.
+# the slew limit at half a buf_8's internal power.
 proc resize_leaf_buffers {master_name} {
     set master [[ord::get_db] findMaster $master_name]
     set resized 0

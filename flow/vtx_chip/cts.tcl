@@ -18,7 +18,7 @@ report_cts
 
 # gated leaves and register trees
 source [file dirname [info script]]/../lib/gated_tree.tcl
-rebuild_gated_leaves sg13g2_buf_4
+rebuild_gated_leaves sg13g2_buf_4 300
 resize_leaf_buffers sg13g2_buf_4
 read_routed_constraints
 balance_register_trees sg13g2_buf_4 0.12 0.06

@@ -44,7 +44,7 @@ read_sdc constraints/vtx_lane.sdc
 # gated leaves and register tree
 set_propagated_clock [all_clocks]
 source flow/lib/gated_tree.tcl
-rebuild_gated_leaves sg13g2_buf_4
+rebuild_gated_leaves sg13g2_buf_4 300
 resize_leaf_buffers sg13g2_buf_4
 balance_register_trees sg13g2_buf_4 0.12 0.06
 global_connect
