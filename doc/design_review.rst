@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work. Each
 finding below came with a failing case worked through the plan. The plan was
 fixed as shown, and the last column names the test or run of this project
 that covers the finding. R19 to R23 come from the review of the routed chip
-before hand-off.
+before hand-off, and P1 to P5 from the review of the plan for release 1.2,
+which lowers the workload's power by clock gating.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,41 @@ before hand-off.
        global route, but no gain after the tree, a 0.57 ns SRAM lead and 138
        more clock buffers. It stays a variant of the tree stage.
      - ``tests/clock_tree.py``, run record of the clock tree trial
+   * - P1
+     - The chip testbench is locked for release 1.2, so a mutant that
+       survives in new RTL could not get a better test.
+     - medium
+     - Clock gates are inferred at synthesis, which leaves the RTL, the
+       mutant draw and the bench as they are. No RTL changed.
+     - ``signoff`` equivalence of the gated netlists at both levels, run C13
+   * - P2
+     - A gate's clock pin leads its registers' clocks and shares little of the
+       tree with the launching register, so an enable path loses that lead
+       and the gate's setup time (0.54 ns at the slow corner).
+     - medium
+     - Enable slack is read at every gate after routing. No enable needed
+       registering earlier.
+     - enable setup slack in ``tests/clock_tree.py``, run C13
+   * - P3
+     - Gated branches that the tree builder balances coarsely against free
+       ones, with hold at +0.045 ns in release 1.1.
+     - high
+     - Each gate is split to drive at most eight flops through exactly one
+       buffer, and delay buffers ahead of the register tree level the free
+       flops with the gated ones. The clock-tree report bounds the offset by
+       region and fails on an ungated test input.
+     - ``make own-clock-tree``, its bad input in ``make own-faults``, run C13
+   * - P4
+     - An SRAM clock gate would skip the lead rule of the tree stage and could
+       stop memory BIST.
+     - medium
+     - None needed. The macros' Liberty charges nothing for an idle edge with
+       the port's enables low, so gating would save at most 0.22 mW. The SRAM
+       clocks stay on the free clock.
+     - SRAM split in ``runs/power.rst``, run C11
+   * - P5
+     - Nothing judged the power target.
+     - high
+     - A goal on ``power_mw`` of at most 100 mW in the chip's configuration,
+       and the record of figures renewed before the clean run.
+     - sign-off goals, run C13

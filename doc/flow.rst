@@ -108,6 +108,16 @@ ABC would otherwise use input pads as buffers. The buffers that ABC inserts are 
 at the floorplan, so cell count and area are reported both with and without
 them (``synth_stat_cells.txt`` and ``synth_stat_no_buffers.txt``).
 
+Registers that share a clock and a load enable, at least four of them, get a
+clock gate in place of their feedback multiplexers (Yosys ``clockgate`` with
+``sg13g2_slgcp_1``, ahead of flip-flop mapping). The gate's test input is tied
+low at synthesis and driven from the scan enable once the chains are
+stitched, so every gated flop shifts. The SPI registers stay ungated, because
+they draw 0.03 mW in all and in shift mode their clock arrives through the SPI
+clock mux about 1 ns after the core registers that lead into them along the
+chains. The top has 381 inferred gates over 6,404 registers and the lane 24
+over 982, besides the five SRAM read-register gates of the RTL.
+
 At the top, the lane is blackboxed and its instances lose the local
 parameters that the front end attaches to them, because the back end's netlist
 reader accepts no parameters on a cell.
@@ -115,11 +125,13 @@ reader accepts no parameters on a cell.
 Lane footprint and pins
 -----------------------
 
-The core outline is computed at the floorplan from the cell area after buffer
+The core outline was computed at the floorplan from the cell area after buffer
 removal and scan replacement, at the starting utilization of 52% and twice as
-wide as it is high, on the 0.48 um site and the 3.78 um row. A margin of
-two rows surrounds the core. The outline can be fixed at RTL freeze by setting
-``LANE_CORE`` to the core's width and height.
+wide as it is high, on the 0.48 um site and the 3.78 um row. The clock gates
+took a tenth of the cell area away, so the outline is now held at the one
+that this rule gave before them, 889.92 x 446.04 um, which the chip's
+floorplan follows. A margin of two rows surrounds the core. ``LANE_CORE``
+overrides the outline with a core width and height.
 
 The lane sits in band 1, under the crossbar row, and the pairs come down the
 free column to the right of strip B. Both lie above the lane, so every signal
@@ -154,6 +166,13 @@ run row by row, alternating in direction, from ``scan_in[i]`` to
 ``scan_out[i]``, with lengths equal to within one flop. The lane has no
 synchronizer, so no chain can end on one.
 
+``flow/lib/gate_clusters.tcl`` then splits every inferred clock gate into
+copies that each drive at most eight flops, halving each group across its
+longer side until it fits, and places each copy at the centre of its flops.
+A gate then stands where a leaf buffer of the tree would, and every gated flop
+sits the same depth below the tree. The lane then has 165 gates, the top
+1,079 and the five of the RTL.
+
 Placement
 ---------
 
@@ -173,20 +192,35 @@ lane's constraints once the tree exists with ``clock_tree_built`` set, and the
 port delays then count from the mean clock arrival at the lane's registers.
 
 Each scan input first gets an ``sg13g2_buf_2`` at its pin, because the chains
-are stitched after placement has buffered the ports. The clock tree is built
-from ``clk`` alone, since the lane has no clock gate. Liberty's fanout limit of
+are stitched after placement has buffered the ports. Liberty's fanout limit of
 8 applies to clock nets as well, so leaf clusters hold at most 8 flops within
 60 um and the trunk is buffered every 100 um. The tree builder adds no dummy
-loads. After the tree, the constraints are read again, setup is repaired with
+loads, and it hangs the clock gates on a tree of their own beside the register
+tree, balanced against it by delay buffers of its own.
+
+The tree builder gives each gate's few flops an H-tree of up to three buffers,
+so gated flops would land up to 0.6 ns apart. ``flow/lib/gated_tree.tcl``
+replaces each such branch by exactly one ``sg13g2_buf_4`` where the gate's
+flops lie within 300 um (half the perimeter of their bounding box). A more
+spread group keeps the builder's branch, because one ``buf_4`` over a
+millimetre of wire gave 257 ps of clock slew at the typical corner in run
+C13, against 150 ps allowed. The tree stage also sizes every
+leaf buffer of the tree, which drives at most eight clock pins nearby, from
+``sg13g2_buf_8`` to ``sg13g2_buf_4`` (half the internal power, within
+the slew limit). Where the gated flops then arrive after the free ones, delay
+buffers go ahead of the register tree's root until their medians agree within
+0.06 ns. After the tree, the constraints are read again, setup is repaired with
 0.1 ns of margin and hold with 0.05 ns, and the new cells are legalized.
 
 Signals are routed on Metal2 to Metal5 over the 0.48 um and 0.42 um tracks that
 the floorplan makes. Global routing keeps 65% of Metal2, 50% of Metal3 and 15%
 of Metal4 and Metal5 in reserve, which leaves the detailed router little to
 fix. Slew, capacitance and timing are repaired on the global route's
-estimates. These read the reset tree about 0.2 ns faster and long nets' slew
+estimates. These read the reset tree about 0.4 ns faster and long nets' slew
 lower than extraction at maximum RC does, so repair keeps a 40% margin on slew
-and capacitance and 0.4 ns on setup. Antennas are then repaired with jumpers and
+and capacitance and 0.6 ns on setup. Gated flops clock up to 0.16 ns ahead of
+the mean, and the reset's recovery check at those flops needs that margin
+(0.4 ns left it 0.022 ns short in run L10). Antennas are then repaired with jumpers and
 ``sg13g2_antennanp`` diodes. The lane is judged at this point, before the
 detailed router starts.
 
@@ -273,15 +307,22 @@ because with both corners loaded the generated ``tx_clk`` takes the fast
 corner's latency against slow data. Sign-off times them one corner at a time.
 
 The tree is built with leaf clusters of 8 and trunk buffers every 200 um. The
-lanes' clock pins are placed ahead by the insertion delay in their views, and
-the SRAM clocks end up ahead of the registers without help. Routing uses
+lanes' clock pins are placed ahead by the insertion delay in their views. The
+tree builder hangs the clock gates, SRAM and lane clock pins on a macro tree
+beside the register tree, and that tree comes out about 0.5 ns deeper at the
+gated flops. The gated branches are rebuilt and the leaves sized as in the
+lane, and three ``sg13g2_buf_4`` ahead of the root of ``clk``'s register tree
+(two on ``rx_clk``'s) bring the free registers level with the gated ones.
+Each SRAM clock pin then moves up its tree to the first net that arrives at
+least 0.5 ns before the registers' mean. Routing uses
 Metal2 to Metal5, with a diode beside every lane pin because the lane's
 abstract carries no antenna values, and repairs antennas until
 ``check_antennas`` is clean.
 
 The ECO is a script on the routed database. It reads SPEF with the
 capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts, moves
-each clock inverter to the root of its tree, gives it size 8 and lets it
+each clock inverter to the root of its tree (below the delay buffers ahead of
+the register tree), gives it size 8 and lets it
 drive the loads of the single buffer below it, splits clock nets over a
 fanout of 8, repairs slew, capacitance and setup with the weakest buffers and
 the delay cells barred, repairs hold in ``func`` and then in ``shift`` with

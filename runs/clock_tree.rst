@@ -291,3 +291,78 @@ that fails. It adds 138 clock buffers, halves the SRAM lead and moves the
 gated registers late. A full run through sign-off is not worth it now. The
 variant stays available if a later change needs setup margin on the core
 clock, and the SRAM lead would then need to be restored first.
+
+Gated tree of release 1.2
+-------------------------
+
+Release 1.2 gates the clock of 6,404 of the top's registers (section
+"Release 1.2" of the power record). The tree builder hangs every clock gate
+on the macro tree, beside the SRAM and lane clock pins, and gives each gate
+an H-tree of its own below. On the first trial the gated registers arrived
+0.16 to 0.66 ns after the free ones of their region, and 1,266 hold buffers
+went in after the tree. Three steps of the tree stage fix that: each gate is
+split into copies of at most eight registers at placement, each copy drives
+its registers through exactly one ``sg13g2_buf_4``, and delay buffers ahead
+of the register tree's root bring the free registers level with the gated
+ones (three on ``clk``, two on ``rx_clk`` in C13). The leaf buffers of the
+whole tree become ``sg13g2_buf_4``.
+
+``tests/clock_tree.py`` now also reports gated registers against the free
+ones of their region, the gates' lead and enable setup slack, the OCV
+pessimism between a gate's registers and the free ones, and whether every
+gate's test input is driven from the scan enable through buffers only. It
+fails over 0.25 ns of offset or 0.30 ns of pessimism in any region, or on a
+gate that is not test-enabled. The bounds lie between the balanced tree
+(below) and the first trial's tree, which fails them (offsets +0.16 to
++0.66 ns). C11's own tree fails the offset bound too, because its five SRAM
+read-register gates hang on the macro tree and their registers arrive 0.31
+to 0.39 ns early. ``make own-faults`` ties one gate's test input low and sees
+the check fail.
+
+.. list-table:: Core clock tree of C11 and C13, slow corner, extracted (ns)
+   :header-rows: 1
+
+   * - Figure
+     - C11
+     - C13
+   * - Registers behind clock gates
+     - 192 of 7,806
+     - 6,171 of 7,806
+   * - Clock gates on ``clk``
+     - 5
+     - 1,018
+   * - Clock buffers on ``clk``
+     - 1,471 ``buf_8``
+     - 302 ``buf_8``, 1,568 ``buf_4``
+   * - Cells from the pad to a register
+     - 8 to 14 (14 for 7,603)
+     - 14 to 17 (14 for 5,899)
+   * - Register insertion delay, mean
+     - 2.964
+     - 3.168
+   * - Skew over all registers
+     - 0.749
+     - 1.218
+   * - Gated less free registers, worst region
+     - -0.385
+     - +0.219 (lower right), -0.169 (upper left)
+   * - Gated-to-free pessimism, worst region
+     - 0.215
+     - 0.286
+   * - SRAM clock lead on the register mean
+     - 1.098
+     - 0.432
+   * - Enable setup slack at the gates, least
+     - 6.231
+     - 0.623
+
+The latest registers of C13 (up to 4.10 ns) sit behind gate copies whose
+registers lie far apart. ``_60709_`` drives the seven BIST result registers,
+spread over more than a millimetre, and its one ``buf_4`` drove 0.26 pF. The
+clock slew at 15 such registers reached 257 ps at the typical corner, over
+sign-off's 150 ps. From run C14 on, a gate whose
+registers spread over more than 300 um (half the perimeter of their bounding
+box) keeps the tree builder's branch, which applies to 13 copies at the top
+and one in the lane. The SRAM pins' lead of 0.432 ns on the registers' mean
+is below the 0.5 ns that the tree stage aims for after the tree, and the
+SRAM input hold still passes at sign-off in every mode and corner.

@@ -80,3 +80,63 @@ seven macros (0.19 mW counting enables that share a net once), almost all of
 it because the banks and the track buffer hold ``A_REN`` high between
 accesses. Gating the SRAM clocks would save at most that, so the SRAM clocks
 stay on the free clock.
+
+Release 1.2
+-----------
+
+Run C13 (with lane run L11) draws 64.64 mW on the same workload, 42% less
+than release 1.1. The generated tables are in ``runs/power_c13.rst``. The
+lane is judged in its own run at 11.90 mW against 16.36 mW.
+
+.. list-table:: Power by kind, release 1.1 against 1.2 (typical corner, mW)
+   :header-rows: 1
+
+   * - Kind
+     - C11
+     - C13
+   * - Registers, top
+     - 38.51
+     - 11.61
+   * - Clock tree cells, top
+     - 24.53
+     - 11.60
+   * - Clock gates, top
+     - 0.01
+     - 2.37
+   * - Lanes (two)
+     - 32.73
+     - 23.80
+   * - Pads
+     - 7.73
+     - 7.74
+   * - SRAM macros
+     - 5.88
+     - 5.88
+   * - Combinational logic, top
+     - 2.47
+     - 1.65
+   * - Total
+     - 111.87
+     - 64.64
+
+Three changes make the difference, each read from the table above before it
+was made.
+
+* Clock gates inferred at synthesis stop the clock of every group of at least
+  four registers that share a load enable. At the top, 381 gates take 6,404
+  registers, and the lane's 24 gates take 982. The registers' enables are
+  high in 0.3% of the workload in the histogram banks, 8.7% in the stations,
+  3.9% in the track former and 2.4% in the pair scheduler
+  (``runs/power_c13.rst``, clock gates by unit), so their clock pins are
+  mostly still.
+* Each gate is split into copies of at most eight registers, and each copy
+  drives its registers through one ``sg13g2_buf_4``. The gated branch of the
+  tree stops with its gate, and the tree no longer carries an H-tree of
+  ``buf_8`` below every gate.
+* Every leaf buffer of the tree is an ``sg13g2_buf_4`` instead of an
+  ``sg13g2_buf_8``, at half the internal power.
+
+The gates themselves cost 2.37 mW at the top, most of it in their clock pins,
+which toggle every cycle. The SRAM macros and pads are unchanged. The enable
+setup slack at the gates is at least +0.623 ns at the slow corner in C13
+(``tests/clock_tree.py``), so no enable had to be registered a cycle earlier.

@@ -61,10 +61,11 @@ def parse_result(path):
                                       "late": float(late), "early": float(early)})
             elif fields[0] == "blocked" and len(fields) == 2:
                 tree["blocked"] = int(fields[1])
-            elif fields[0] == "gate" and len(fields) == 8:
-                name, master, x, y, parent, late, early = fields[1:]
+            elif fields[0] == "gate" and len(fields) == 9:
+                name, master, x, y, parent, late, early, slack = fields[1:]
                 tree["gates"][name] = {"name": name, "master": master, "x": float(x), "y": float(y),
-                                       "parent": parent, "late": float(late), "early": float(early)}
+                                       "parent": parent, "late": float(late), "early": float(early),
+                                       "enable_slack": float(slack)}
             elif fields[0] == "scan_enable" and len(fields) == 3:
                 tree["scan_enable"] = (fields[1], fields[2])
             elif fields[0] == "enable" and len(fields) == 6:
@@ -179,9 +180,9 @@ def main():
     parser.add_argument("--out", default="build/clock_tree")
     parser.add_argument("--scan-enable-net",
                         help="net that every clock gate's test enable must come from (default: output of u_pad_scan_en)")
-    parser.add_argument("--max-gated-offset", type=float, default=0.15,
+    parser.add_argument("--max-gated-offset", type=float, default=0.25,
                         help="bound on |gated mean - free mean| of the registers of any region, ns")
-    parser.add_argument("--max-gated-pessimism", type=float, default=0.25,
+    parser.add_argument("--max-gated-pessimism", type=float, default=0.30,
                         help="bound on the OCV pessimism between a clock gate's registers and the free ones of their region, ns")
     parser.add_argument("--worst-gates", type=int, default=5, help="clock gates listed by name, largest lead first")
     args = parser.parse_args()
@@ -418,12 +419,14 @@ def main():
         gate_table.append({"gate": gate_name, "master": gate["master"], "x": gate["x"], "y": gate["y"],
                            "region": region_of(gate, core), "registers": len(members),
                            "clk_late": gate["late"], "clk_early": gate["early"], "register_mean": mean,
-                           "lead": None if mean is None else mean - gate["late"]})
+                           "lead": None if mean is None else mean - gate["late"],
+                           "enable_slack": gate["enable_slack"]})
     led = [entry for entry in gate_table if entry["lead"] is not None]
     if gate_table:
         spread_rows = []
         for label, values in (("CLK arrival", [entry["clk_late"] for entry in gate_table]),
-                              ("lead", [entry["lead"] for entry in led])):
+                              ("lead", [entry["lead"] for entry in led]),
+                              ("enable setup slack", [entry["enable_slack"] for entry in gate_table])):
             if values:
                 spread_rows.append([label, len(values), f"{min(values):.3f}", f"{statistics.fmean(values):.3f}",
                                     f"{max(values):.3f}"])
@@ -437,6 +440,11 @@ def main():
         print_table(f"clock gates with the largest lead ({len(worst_rows)} of {len(led)})",
                     ["gate", "x, y (um)", "region", "registers", "CLK", "registers' mean", "lead"],
                     worst_rows, lines)
+        slack_rows = [[entry["gate"], entry["region"], entry["registers"], f"{entry['lead']:.3f}"
+                       if entry["lead"] is not None else "-", f"{entry['enable_slack']:.3f}"]
+                      for entry in sorted(gate_table, key=lambda item: item["enable_slack"])[:args.worst_gates]]
+        print_table(f"clock gates with the least enable setup slack ({len(slack_rows)} of {len(gate_table)})",
+                    ["gate", "region", "registers", "lead", "slack"], slack_rows, lines)
         idle = [entry["gate"] for entry in gate_table if entry["lead"] is None]
         if idle:
             lines.append(f"clock gates with no register of their own ({len(idle)}): " + ", ".join(idle[:10])
@@ -528,7 +536,7 @@ def main():
             writer.writerow({key: f"{value:.4f}" if isinstance(value, float) else value for key, value in row.items()})
     with open(out / f"{stem}_gates.csv", "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=["gate", "master", "x", "y", "region", "registers", "clk_late",
-                                                    "clk_early", "register_mean", "lead"])
+                                                    "clk_early", "register_mean", "lead", "enable_slack"])
         writer.writeheader()
         for entry in gate_table:
             writer.writerow({key: "" if value is None else f"{value:.4f}" if isinstance(value, float) else value

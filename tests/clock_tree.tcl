@@ -225,9 +225,13 @@ while {[llength $queue]} {
                 }
                 lassign $gate_times late early
                 lassign [centre $load] gate_x gate_y
+                set enable_slack [get_property [get_pins "[get_full_name [get_cells -of_objects $pin]]/GATE"] slack_max]
+                if {$enable_slack eq "" || $enable_slack eq "INF"} {
+                    error "no setup slack at the enable of clock gate $name"
+                }
                 puts $handle [join [list gate $name [$load_master getName] [format %.2f $gate_x] \
                     [format %.2f $gate_y] [$inst getName] [format %.4f [expr {$late - $offset}]] \
-                    [format %.4f [expr {$early - $offset}]]] "\t"]
+                    [format %.4f [expr {$early - $offset}]] [format %.4f $enable_slack]] "\t"]
             }
             set step [expr {[regexp {^sg13g2_inv} [$load_master getName]] ? 1 : 0}]
             lappend queue [list $load $inst [expr {$inversions + $step}]]

@@ -471,10 +471,21 @@ def enable_lines(result, run):
     lines = table(f"{result['level']} registers with a load enable ({run})", header, rows)
     if not result["gates"]:
         return lines + [f"The {result['level']} netlist contains no clock gates.", ""]
-    rows = [[literal(gate), literal(unit), count, f"{duty:.4f}", f"{toggles / 1e6:.2f}", milliwatt(power)]
-            for gate, unit, count, duty, toggles, power in result["gates"]]
-    header = ["Clock gate", "Register unit", "Registers", "GATE duty", "CLK toggles (M/s)", "Register mW"]
-    return lines + table(f"{result['level']} clock gates ({run})", header, rows)
+    units = {}
+    for gate, unit, count, duty, toggles, power in result["gates"]:
+        units.setdefault(unit, []).append((count, duty, power))
+    rows = []
+    for unit in sorted(units, key=unit_order):
+        gates = units[unit]
+        registers = sum(count for count, duty, power in gates)
+        loaded = sum(count * duty for count, duty, power in gates) / registers if registers else 0.0
+        duties = [duty for count, duty, power in gates]
+        rows.append([literal(unit), len(gates), registers, f"{loaded:.3f}", f"{min(duties):.3f}",
+                     f"{max(duties):.3f}", milliwatt(sum(power for count, duty, power in gates))])
+    header = ["Register unit", "Clock gates", "Registers", "Enable duty", "Lowest", "Highest", "Register mW"]
+    text = ("Enable duty is the share of the workload in which a gate's enable is high, weighted by the gate's "
+            "registers; lowest and highest are single gates.")
+    return lines + table(f"{result['level']} clock gates by unit ({run})", header, rows) + [text, ""]
 
 
 def sram_lines(result, run, sram_libraries):
