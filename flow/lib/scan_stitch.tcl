@@ -192,5 +192,12 @@ foreach inst [$block getInsts] {
     $sce disconnect
     $sce connect $scan_enable
     incr test_enabled
+
+    # a tie cell left without loads goes too
+    if {[llength [$net getITerms]] == 1} {
+        set tie [[$net getFirstOutput] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
 }
 puts "clock gates test-enabled from the scan enable: $test_enabled"

@@ -77,6 +77,22 @@ foreach inst [$block getInsts] {
     }
 }
 puts "SRAM clock pins moved up their trees: $moved"
+
+# buffers that the moves left without loads
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+}
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
