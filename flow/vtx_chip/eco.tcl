@@ -109,14 +109,13 @@ foreach inst $clock_inverters {
 }
 
 # Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
-# leaves the root of a few small trees driving 16, as a moved clock inverter
-# can drive 13. Their loads are split into groups of 8, each behind a buffer of
-# its own, so every branch keeps its delay.
+# leaves the root of a few small trees driving 16. Their loads are split into
+# groups of 8, each behind a buffer of its own, so every branch keeps its delay.
 set split_count 0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] && $inst ni $clock_inverters} continue
-    set net [[$inst getFirstOutput] getNet]
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
     set loads {}
     foreach pin [get_pins -of_objects [sta::find_net [$net getName]]] {
         if {[get_property $pin direction] eq "input"} {
