@@ -376,8 +376,10 @@ and a gate. In ``shift`` the same file gives ``clk`` a 40 ns period.
 Power and IR drop
 -----------------
 
-Figures of the sign-off run C11 (``build/signoff/vtx_chip/report.json``) and,
-for the lane, of run L9.
+Power figures of run C13 (lane run L11), IR drop of run C11 (lane run L9),
+the last full sign-off of each. Release 1.2 gates the clocks of most
+registers, which lowers the workload's power from 111.9 mW (C11) to
+64.6 mW. The breakdown and its reasons are in the run record of power.
 
 .. list-table::
    :header-rows: 1
@@ -395,10 +397,10 @@ for the lane, of run L9.
      - 0.067% and 0.058%
      - 0.5%
    * - power, ``func`` workload at the typical corner
-     - 111.9 mW
-     -
-   * - of which SRAM macros, pads and clock network
-     - 38.6 mW, 7.7 mW and 24.5 mW
+     - 64.6 mW
+     - 100 mW (goal of release 1.2)
+   * - of which lanes, clock network, registers, pads and SRAM macros
+     - 23.8 mW, 14.0 mW, 11.6 mW, 7.7 mW and 5.9 mW
      -
 
 The drops of the two levels add, so the requirement of 3% per rail is shared
@@ -406,8 +408,10 @@ as 2.5% for the top and 0.5% for the lane, and the sum is at most 0.80%. The
 drop is static, with ideal supplies at the six pads of each rail, and leaves
 out the pads' own current. ``IOVDD`` and ``IOVSS`` feed no logic and are not
 analysed. The power is that of the sustained workload at the full link rate
-(679.7 us), with each lane counted at the 16.36 mW of its own run and the
+(679.7 us), with each lane counted at the 11.90 mW of its own run and the
 activity of a simulation without cell delays, so glitch power is left out.
+The clock network holds the clock buffers, the 1,084 clock gates and the two
+clock-select multiplexers.
 
 Memory BIST
 -----------

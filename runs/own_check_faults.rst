@@ -183,3 +183,17 @@ input: one bit of ``u_bank2``'s read data is forced to 1, and the check
 requires a fail for that macro alone. Run once with the expected result left
 at 0, that simulation failed with ``BIST FAIL ... BIST_RESULT reads 0x0020,
 expected 0x0000``.
+
+The clock-tree check (``make own-clock-tree``, ``tests/clock_tree.py``) came
+with release 1.2's clock gates. Its bad input, ``clock-tree``, is a copy of
+the chip's final database in which one inferred clock gate's test input is
+moved to a new tie-low cell. It ran alone on C13's databases::
+
+    python3 tests/own_faults.py --only clock-tree
+
+and ended with ``own faults: 1 of 1 checks failed on their bad input as
+expected, 29 s: PASS``, the check printing ``FAIL clock gate _60794__copy3
+(sg13g2_slgcp_1) is not test-enabled: driven by sg13g2_tielo
+(fault_sce_tie)``. The whole driver, now of 14 bad inputs, then ran on C13's
+databases and ended with ``own faults: 14 of 14 checks failed on their bad
+input as expected, 398 s: PASS``.
