@@ -376,8 +376,9 @@ and a gate. In ``shift`` the same file gives ``clk`` a 40 ns period.
 Power and IR drop
 -----------------
 
-Power figures of run C13 (lane run L11), IR drop of run C11 (lane run L9),
-the last full sign-off of each. Release 1.2 gates the clocks of most
+Power figures of run C13 (lane run L11) and IR drop of run C11 (lane run L9)
+with C13's top-level drop beside it. C13 is release 1.2's first full build,
+which has not passed sign-off yet. Release 1.2 gates the clocks of most
 registers, which lowers the workload's power from 111.9 mW (C11) to
 64.6 mW. The breakdown and its reasons are in the run record of power.
 
@@ -388,7 +389,7 @@ registers, which lowers the workload's power from 111.9 mW (C11) to
      - Measured
      - Limit
    * - static IR drop, ``VDD``, top level
-     - 0.727% (8.72 mV), worst at lane 1
+     - 0.727% (8.72 mV), worst at lane 1; C13 0.473% (5.68 mV), worst rail
      - 2.5%
    * - static IR drop, ``VSS``, top level
      - 0.388% (4.66 mV), in histogram bank 2

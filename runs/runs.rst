@@ -240,3 +240,53 @@ router's checker where the run reached routing.
      - 0 (router); kit deck: 0 counted, 364 minimum-area markers inside the lanes; LVS clean; database identical to C10
      - 979,642 um2 of cells, 55.6%
      - clean rebuilds
+   * - L10
+     - ``vtx_lane``
+     - clock gates inferred at synthesis, gates split to eight flops, one buffer a gated branch, leaf buffers ``buf_4``; sign-off
+     - -0.022 (``rst_n`` recovery at gated flops, func, slow)
+     - -0.102
+     - +0.063
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 212,840 um2 of cells; 11.90 mW against 16.36
+     - power
+   * - C12
+     - ``vtx_chip``
+     - trial on L10's views: gated tree with delay buffers ahead of the register tree, through ECO (one round); timing and power checks only
+     - +0.094 (sign-off, every mode and corner)
+     - 0.000
+     - -0.113 (``shift``, slow: scan path into a gated SPI register)
+     - 0
+     - 0 (router)
+     - power check stopped on a delay buffer whose net bore its own name; with the nets renamed, 64.48 mW
+     - power
+   * - L11
+     - ``vtx_lane``
+     - L10 with 0.6 ns of setup margin at global route; full sign-off (SIGNOFF PASS), figures recorded. Its stage stamps were moved to the next synthesis script and tree script by hand: those changes leave the lane's synthesized netlist byte for byte the same and add no delay buffer to its tree
+     - +0.238 (all modes and corners)
+     - 0.000
+     - +0.065
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 212,840 um2 of cells; 11.90 mW
+     - power
+   * - C13
+     - ``vtx_chip``
+     - release 1.2's first full build on L11: gated tree, two ECO rounds, sealed and filled; full sign-off, not recorded
+     - +0.044 (sign-off, every mode and corner)
+     - 0.000
+     - +0.041 (sign-off, fast)
+     - 0
+     - 0 (router, DRC deck); LVS clean. SIGNOFF FAIL, 28 passed: clocks (15 clock pins over 150 ps of slew), electrical (a clock inverter drives 13), record
+     - 688,004 um2 of cells at the floorplan (823,669 in C11); 64.64 mW
+     - power, clock tree
+   * - L12, C14
+     - both
+     - C13's commit with spread gated groups keeping the tree builder's branch and the ECO splitting a moved clock inverter's fanout, run to the ECO, which stopped with 217 nets unrouted (the split is withdrawn)
+     - +0.211 (global route)
+     - 
+     - -0.106 (global route, fast, before the ECO)
+     - 0
+     - 
+     - 
+     - clock tree
