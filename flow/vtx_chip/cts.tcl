@@ -22,6 +22,57 @@ rebuild_gated_leaves sg13g2_buf_4 300
 resize_leaf_buffers sg13g2_buf_4
 read_routed_constraints
 balance_register_trees sg13g2_buf_4 0.12 0.06
+
+# Liberty's fanout limit of 8 holds behind a clock inverter too. The tree
+# builder leaves the rx_clk falling-edge inverter driving its 13 link
+# registers directly (run C13: an inv_8 with 13 loads once the ECO moved it to
+# the root), so sinks beyond 8 are split, in order of x, into groups of 8 at
+# most, each behind a buffer at its group's centre.
+proc split_clock_inverters {master_name limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL"} continue
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+            }
+        }
+        if {[llength $sinks] <= $limit} continue
+        set sinks [lsort -integer -index 0 $sinks]
+        set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+        set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set name "clkbuf_[$inst getName]_split_$group"
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block "${name}_clk"]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect $output
+            [$buffer findITerm X] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                set iterm [lindex $member 1]
+                $iterm disconnect
+                $iterm connect $net
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+        }
+        puts "clock inverter [$inst getName]: [llength $sinks] sinks split behind $groups ${master_name}s"
+    }
+}
+split_clock_inverters sg13g2_buf_4 8
 global_connect
 detailed_placement
 
