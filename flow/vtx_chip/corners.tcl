@@ -30,4 +30,20 @@ proc read_routed_constraints {} {
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
     set_false_path -to [get_ports {tx_data[*] tx_valid}]
+    lane_margins
+}
+
+# margins at the lane boundary
+# The lanes' timing views leave out OCV derates and the slew at their clock pin,
+# and read up to 0.35 ns too much hold and 0.22 ns too much setup at the top
+# against flat timing of both netlists (run C13). Repair keeps that much more
+# hold on paths into a lane and more setup on paths out of one. Sign-off and
+# the hand-off constraints do not carry these margins.
+proc lane_margins {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "vtx_lane"} continue
+        set name [string map {[ \\[ ] \\]} [$inst getName]]
+        set_timing_derate -late -cell_delay 1.15 [get_cells $name]
+        set_clock_uncertainty -hold 0.35 [get_pins $name/clk]
+    }
 }

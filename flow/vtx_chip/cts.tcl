@@ -20,6 +20,18 @@ report_cts
 source [file dirname [info script]]/../lib/gated_tree.tcl
 rebuild_gated_leaves sg13g2_buf_4 300
 resize_leaf_buffers sg13g2_buf_4
+
+# A lane's clock pin carries the lane's own clock wire as well, about 0.2 pF,
+# and a buf_4 leaf gave it 0.49 ns of slew at the slow corner (run C13), which
+# the lane's timing view does not see. Those leaves stay buf_8.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vtx_lane"} continue
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_4"} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        puts "lane clock leaf [[$driver getInst] getName] kept at sg13g2_buf_8"
+    }
+}
 read_routed_constraints
 balance_register_trees sg13g2_buf_4 0.12 0.06
 

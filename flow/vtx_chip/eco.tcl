@@ -150,6 +150,7 @@ repair_timing -hold -hold_margin 0.03
 # muxes, whose tree arrives apart from the core's, so its scan paths get hold
 # repair of their own. scan_en is freed, which the functional constraints hold.
 read_sdc constraints/shift.sdc
+lane_margins
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 puts "shift mode, before hold repair:"
