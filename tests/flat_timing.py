@@ -19,10 +19,15 @@ CONFIGURATION = ROOT / "signoff" / "vtx_chip.toml"
 SESSION = ROOT / "tests" / "flat_timing.tcl"
 MIN_SLACK_NS = 0.0
 
+# The lane's corner SPEFs come from its view step, final.spef being nominal.
+CHIP_SPEF = "final_{corner}.spef"
+LANE_SPEF = "views_{corner}.spef"
+
 # lines of the session log that stop the run
 FATAL = [
     re.compile(r"^Error"),
-    re.compile(r"Warning.*(not found|no valid objects|black box|unannotated|failed|cannot|could not|unknown)", re.I),
+    re.compile(r"Warning.*(not found|not connected|no name map|no valid objects|black box|unannotated|failed|"
+               r"cannot|could not|unknown|illegal)", re.I),
 ]
 
 
@@ -37,14 +42,8 @@ def lane_instances(netlist):
     return names
 
 
-def spef_for(template, corner, folder):
-    if template:
-        return Path(template.format(corner=corner))
-    for name in (f"final_{corner}.spef", "final.spef"):
-        path = folder / name
-        if path.exists():
-            return path
-    return folder / "final.spef"
+def spef_for(template, corner, folder, name):
+    return Path(template.format(corner=corner)) if template else folder / name.format(corner=corner)
 
 
 def parse_result(path):
@@ -77,12 +76,9 @@ def annotation(log_text):
 def unexplained(log_text):
     """Drivers without parasitics that are not expected to have any.
 
-    Ports and bond pads join their pads by abutment and carry no wire, an SRAM
-    output that nothing reads has no net, and a chip net that enters a lane is
-    annotated by the chip's SPEF up to the lane's pin and by the lane's beyond
-    it, so the timer finds the part beyond the lane's pin unannotated, in
-    either direction. Such a boundary net is timed on whichever SPEF was read
-    last for it, which is a known inexactness of this check.
+    Ports and bond pads join their pads by abutment and carry no wire, and an
+    SRAM output that nothing reads has no net. Every other driver must be
+    fully annotated, a net that crosses a lane's edge included.
     """
     left = []
     section = re.search(r"Found \d+ unannotated drivers\.\n(.*?)(?=^Found |\Z)", log_text, re.S | re.M)
@@ -94,8 +90,7 @@ def unexplained(log_text):
     section = re.search(r"Found \d+ partially unannotated drivers\.\n(.*?)(?=^Found |^\S|\Z)", log_text, re.S | re.M)
     driver = None
     for line in section.group(1).splitlines() if section else []:
-        boundary = driver and (driver.startswith("u_core.g_lane\\[") or line.strip().startswith("u_core.g_lane\\["))
-        if line.startswith("  ") and driver and not boundary:
+        if line.startswith("  ") and driver:
             left.append(f"{driver} to {line.strip()}")
         elif line.startswith(" ") and not line.startswith("  "):
             driver = line.strip()
@@ -110,8 +105,9 @@ def main():
                         help="time the chip's synthesized netlist with ideal clocks and no chip SPEF")
     parser.add_argument("--chip-netlist", help="chip netlist in place of the chip folder's")
     parser.add_argument("--chip-spef", help="chip SPEF, {corner} standing for slow or fast; "
-                        "final_CORNER.spef or final.spef in the chip folder by default")
-    parser.add_argument("--lane-spef", help="lane SPEF, as for --chip-spef")
+                        "final_CORNER.spef in the chip folder by default")
+    parser.add_argument("--lane-spef", help="lane SPEF, {corner} standing for slow or fast; "
+                        "views_CORNER.spef in the lane folder by default")
     parser.add_argument("--modes", nargs="+", help="modes of the chip's sign-off configuration, all by default")
     parser.add_argument("--sdc", nargs=2, action="append", default=[], metavar=("MODE", "FILE"),
                         help="SDC of a mode in place of the one in the sign-off configuration")
@@ -131,7 +127,7 @@ def main():
         chip_netlist = Path(args.chip_netlist)
     lane_netlist = lane / "final.v"
     needed = [chip_netlist, lane_netlist, SESSION]
-    needed += [spef_for(args.lane_spef, corner, lane) for corner in args.corners]
+    needed += [spef_for(args.lane_spef, corner, lane, LANE_SPEF) for corner in args.corners]
     with open(CONFIGURATION, "rb") as handle:
         modes = {entry["name"]: entry["sdc"] for entry in tomllib.load(handle).get("mode", [])}
     for mode, sdc in args.sdc:
@@ -150,7 +146,7 @@ def main():
         return 1
     needed += [Path(files[0]) for files in modes.values()]
     if not args.synthesized_top:
-        needed += [spef_for(args.chip_spef, corner, chip) for corner in args.corners]
+        needed += [spef_for(args.chip_spef, corner, chip, CHIP_SPEF) for corner in args.corners]
     missing = [str(path) for path in needed if not path.exists()]
     if missing:
         print("FAIL missing input: " + ", ".join(missing))
@@ -191,9 +187,9 @@ def main():
                 "FLAT_SDC": sdc_files[0],
                 "FLAT_CORNER": corner,
                 "FLAT_CHIP_NETLIST": str(chip_netlist),
-                "FLAT_CHIP_SPEF": "" if args.synthesized_top else str(spef_for(args.chip_spef, corner, chip)),
+                "FLAT_CHIP_SPEF": "" if args.synthesized_top else str(spef_for(args.chip_spef, corner, chip, CHIP_SPEF)),
                 "FLAT_LANE_NETLIST": str(lane_netlist),
-                "FLAT_LANE_SPEF": str(spef_for(args.lane_spef, corner, lane)),
+                "FLAT_LANE_SPEF": str(spef_for(args.lane_spef, corner, lane, LANE_SPEF)),
                 "FLAT_LANES": "\n".join(lanes),
                 "FLAT_RESULT": str(result),
                 "FLAT_THREADS": str(args.threads),
@@ -238,7 +234,7 @@ def main():
                 elif row["slack"] < MIN_SLACK_NS:
                     row["status"] = "FAIL"
                     failures.append(f"{mode}/{corner} {row['check']} {row['group']}: "
-                                    f"{row['slack']:.3f} ns, {row['failing']} failing endpoints")
+                                    f"{row['slack']:.3f} ns at {row['endpoint']}, {row['failing']} failing endpoints")
                 else:
                     row["status"] = "pass"
                 table.append(row)

@@ -51,12 +51,15 @@ puts "flat: [llength $lanes] lane instances, $lane_cells cells inside them"
 # constraints before parasitics, so that the board load is timed with them
 read_sdc $::env(FLAT_SDC)
 
-# parasitics
+# Parasitics: the chip's first, since reading it would replace the networks
+# of the nets that cross a lane's edge, and each lane's then joins them there.
+if {$chip_spef ne ""} {
+    read_spef $chip_spef
+}
 foreach lane $lanes {
     read_spef -path $lane $lane_spef
 }
 if {$chip_spef ne ""} {
-    read_spef $chip_spef
     set_propagated_clock [all_clocks]
     report_parasitic_annotation -report_unannotated
 } else {

@@ -254,7 +254,7 @@ def flat_timing(folder, args):
     return {"input": "the two-cycle path exception of frame_ready left out (copy of func.sdc)",
             "command": ["python3", "tests/flat_timing.py", "--chip", args.chip, "--lane", args.lane,
                         "--sdc", "func", target, "--threads", "1", "--out", folder / "check"],
-            "words": ["FAIL func/slow setup clk: -", "flat timing: FAIL"]}
+            "words": ["FAIL func/slow setup clk: -", "at frame_ready,", "flat timing: FAIL"]}
 
 
 CLOCK_DELAY = """\
