@@ -34,16 +34,26 @@ proc read_routed_constraints {} {
 }
 
 # margins at the lane boundary
-# The lanes' timing views leave out OCV derates and the slew at their clock pin,
-# and read up to 0.35 ns too much hold and 0.22 ns too much setup at the top
-# against flat timing of both netlists (run C13). Repair keeps that much more
-# hold on paths into a lane and more setup on paths out of one. Sign-off and
-# the hand-off constraints do not carry these margins.
+# The lanes' timing views leave out the slew at their clock pin and the OCV
+# inside them, and read up to 0.35 ns too much hold and 0.22 ns too much setup
+# against flat timing of both netlists (run C13). Repair holds 0.35 ns more
+# hold uncertainty at the lanes' clock pins than the constraints' 0.05, and a
+# late derate of 1.11 on the lanes' arcs in place of 1.05. Sign-off and the
+# hand-off constraints carry neither.
 proc lane_margins {} {
+    set lanes 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne "vtx_lane"} continue
-        set name [string map {[ \\[ ] \\]} [$inst getName]]
-        set_timing_derate -late -cell_delay 1.15 [get_cells $name]
-        set_clock_uncertainty -hold 0.35 [get_pins $name/clk]
+        set cell [get_cells [$inst getName]]
+        set pin [get_pins [$inst getName]/clk]
+        if {[llength $cell] != 1 || [llength $pin] != 1} {
+            error "lane [$inst getName] not found in the timer"
+        }
+        set_timing_derate -late -cell_delay 1.11 $cell
+        set_clock_uncertainty -hold 0.40 $pin
+        incr lanes
+    }
+    if {$lanes == 0} {
+        error "no lane instance for the boundary margins"
     }
 }
