@@ -296,6 +296,14 @@ parasitics. ``LANE_VIEW_STAGE=place`` writes them from the placed database
 instead, for early work at the top, and those views carry no clock tree
 latency and must be taken as estimates.
 
+The views are optimistic at the lane's edge. They are written without OCV
+derates and with an ideal edge at ``clk``, whose pin in the chip carries the
+lane's own clock wire, about 0.2 pF. Against flat timing of both netlists (the
+project's flat-timing check), the views of run L11 read up to 0.35 ns too much
+hold on paths into a lane and 0.22 ns too much setup on a path out of one
+(run C13). The chip's repair allows for this with margins of its own, given
+below.
+
 Chip back end
 -------------
 
@@ -313,8 +321,17 @@ beside the register tree, and that tree comes out about 0.5 ns deeper at the
 gated flops. The gated branches are rebuilt and the leaves sized as in the
 lane, and three ``sg13g2_buf_4`` ahead of the root of ``clk``'s register tree
 (two on ``rx_clk``'s) bring the free registers level with the gated ones.
-Each SRAM clock pin then moves up its tree to the first net that arrives at
-least 0.5 ns before the registers' mean. Routing uses
+The leaves that drive a lane's clock pin stay ``sg13g2_buf_8``, because a
+``buf_4`` gave that pin 0.49 ns of slew at the slow corner. The tree builder
+leaves the ``rx_clk`` falling-edge inverter driving its 13 link registers
+directly, so a clock inverter's sinks beyond 8 are split into groups, each
+behind a ``buf_4``. Each SRAM clock pin then moves up its tree to the first net
+that arrives at least 0.5 ns before the registers' mean.
+
+From the tree stage on, repair holds 0.40 ns of hold uncertainty at each
+lane's clock pin, in place of the constraints' 0.05, and a late derate of 1.11
+on the lanes' arcs, in place of 1.05 (``lane_margins`` in ``corners.tcl``).
+Sign-off and the hand-off constraints carry neither margin. Routing uses
 Metal2 to Metal5, with a diode beside every lane pin because the lane's
 abstract carries no antenna values, and repairs antennas until
 ``check_antennas`` is clean.
