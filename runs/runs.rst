@@ -282,7 +282,7 @@ router's checker where the run reached routing.
      - power, clock tree
    * - L12, C14
      - both
-     - C13's commit with spread gated groups keeping the tree builder's branch and the ECO splitting a moved clock inverter's fanout, run to the ECO, which stopped with 217 nets unrouted. Rerun on C14's routed database: the two nets of the split had no wire, since the buffers went in ahead of the incremental global route and got no guides; without the split the same ECO routed every net. The split moved to the tree stage
+     - C13's commit with spread gated groups keeping the tree builder's branch and the ECO splitting a moved clock inverter's fanout, run to the ECO, which stopped with 217 nets unrouted. Rerun on C14's routed database: the two nets of the split had no wire, and without the split the same ECO routed every net. The cause was not found: splits of other clock nets, made at the same point of the script, were routed in C15. The inverter's split moved to the tree stage
      - +0.211 (global route)
      - 
      - -0.106 (global route, fast, before the ECO)

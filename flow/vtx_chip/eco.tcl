@@ -141,6 +141,30 @@ puts "clock nets moved or split: [llength $clock_nets]"
 set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 set_dont_use $weak_cells
 global_route -start_incremental
+
+# A register far from its clock driver sees the wire's slope: run C15 had five
+# clock pins over the 150 ps slew limit at the typical corner, each 230 to
+# 590 um from a leaf or trunk buffer. Such a register gets a buf_4 beside it.
+set near_count 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+    set net [$clock getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= 150 * $dbu} continue
+    incr near_count
+    while {[$block findInst clkbuf_near_$near_count] ne "NULL"} {
+        incr near_count
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_near_$near_count -net_name clknet_near_$near_count
+}
+puts "registers given a clock buffer beside them: $near_count"
 repair_design -slew_margin 30 -cap_margin 35
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 unset_dont_use $weak_cells
