@@ -290,3 +290,23 @@ router's checker where the run reached routing.
      - 
      - 
      - clock tree
+   * - L13
+     - ``vtx_lane``
+     - release 1.2's lane at the commit of C15 (tie cells without loads removed); full sign-off, then its figures recorded
+     - +0.265 (all modes and corners)
+     - 0.000
+     - +0.064
+     - 0
+     - 0 (DRC deck), LVS clean. SIGNOFF FAIL on record alone (figures of release 1.1), 27 passed
+     - 212,750 um2 of cells; 11.90 mW
+     - power
+   * - C15
+     - ``vtx_chip``
+     - on L13: rx_clk falling-edge inverter's 13 registers split behind two ``buf_4`` at the tree stage, lane clock leaves kept ``buf_8``, repair margins at the lane boundary (0.40 ns hold uncertainty at the lanes' clock pins, late derate 1.11 on their arcs), two ECO rounds; sign-off stopped in DRC once the rest was read
+     - +0.052 (extracted, with the boundary margins)
+     - 0.000
+     - +0.050 (extracted, with the boundary margins)
+     - 0
+     - 0 (router); LVS clean; electrical, slack, power, IR, gatesim and mutants pass; clocks fail (5 register clock pins over 150 ps at the typical corner, worst 181 ps at ``bist_start``, 230 to 590 um from their clock drivers). Flat timing of both netlists +0.074 ns setup, +0.051 ns hold (fast). The clock-tree check passes (gated offset at most +0.182 ns, pessimism at most 0.274 ns)
+     - not read (sign-off stopped)
+     - clock tree, lane boundary
