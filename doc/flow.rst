@@ -341,9 +341,9 @@ capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts, moves
 each clock inverter to the root of its tree (below the delay buffers ahead of
 the register tree), gives it size 8 and lets it
 drive the loads of the single buffer below it, splits clock nets over a
-fanout of 8, gives each register more than 150 um from its clock driver a
-``buf_4`` beside it (a long final wire broke the clock slew limit in run C15),
-repairs slew, capacitance and setup with the weakest buffers and
+fanout of 8, mends slow clock edges at registers (over 0.18 ns at the slow
+corner: a driver of ``buf_4`` or smaller becomes ``buf_8``, and a register
+behind a stronger one gets a ``buf_4`` beside it), repairs slew, capacitance and setup with the weakest buffers and
 the delay cells barred, repairs hold in ``func`` and then in ``shift`` with
 ``scan_en`` free, legalizes only new and resized cells, and routes again the
 nets whose pins moved. Extraction runs in a session of its own, because it

@@ -142,9 +142,13 @@ set weak_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 set_dont_use $weak_cells
 global_route -start_incremental
 
-# A register far from its clock driver sees the wire's slope: run C15 had five
-# clock pins over the 150 ps slew limit at the typical corner, each 230 to
-# 590 um from a leaf or trunk buffer. Such a register gets a buf_4 beside it.
+# Slow clock edges at registers: run C15 had five register clock pins over the
+# 150 ps slew limit at the typical corner (0.24 to 0.27 ns at the slow corner),
+# behind buf_4 leaves whose registers lie up to 740 um apart and at the end of
+# a 370 um trunk wire. Where a register's clock slews more than 0.18 ns on the
+# extracted wires, a driver of buf_4 or smaller becomes a buf_8, and a register
+# behind a stronger driver gets a buf_4 beside it.
+set upsized {}
 set near_count 0
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
@@ -153,18 +157,26 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    lassign [$inst getLocation] x y
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= 150 * $dbu} continue
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {$slew eq "" || $slew <= 0.18} continue
+    set driver [$driver getInst]
+    if {[[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        if {$driver ni $upsized} {
+            $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            lappend upsized $driver
+        }
+        continue
+    }
     incr near_count
     while {[$block findInst clkbuf_near_$near_count] ne "NULL"} {
         incr near_count
     }
+    lassign [$inst getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/CLK] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clkbuf_near_$near_count -net_name clknet_near_$near_count
 }
-puts "registers given a clock buffer beside them: $near_count"
+puts "slow register clock edges: [llength $upsized] drivers made buf_8, $near_count registers given a buf_4 beside them"
 repair_design -slew_margin 30 -cap_margin 35
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 unset_dont_use $weak_cells
