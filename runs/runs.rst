@@ -310,3 +310,13 @@ router's checker where the run reached routing.
      - 0 (router); LVS clean; electrical, slack, power, IR, gatesim and mutants pass; clocks fail (5 register clock pins over 150 ps at the typical corner, worst 181 ps at ``bist_start``, 230 to 590 um from their clock drivers). Flat timing of both netlists +0.074 ns setup, +0.051 ns hold (fast). The clock-tree check passes (gated offset at most +0.182 ns, pessimism at most 0.274 ns)
      - not read (sign-off stopped)
      - clock tree, lane boundary
+   * - C16
+     - ``vtx_chip``
+     - C15's routed database, ECO giving each register more than 150 um from its clock driver a ``buf_4`` beside it (33 registers); stopped at the GDS
+     - +0.073 (extracted, with the boundary margins)
+     - 0.000
+     - +0.043 (extracted, with the boundary margins)
+     - 0
+     - flat timing +0.073 ns setup, +0.043 ns hold (fast); on the final wires one BIST result register still slews 0.32 ns at the slow corner, behind a ``buf_4`` leaf whose registers lie 740 um apart, so the rule gave way to one that reads the extracted slew
+     - not read
+     - clock tree
