@@ -319,42 +319,53 @@ read-register gates hang on the macro tree and their registers arrive 0.31
 to 0.39 ns early. ``make own-faults`` ties one gate's test input low and sees
 the check fail.
 
-.. list-table:: Core clock tree of C11 and C13, slow corner, extracted (ns)
+.. list-table:: Core clock tree of C11, C13 and C17, slow corner, extracted (ns)
    :header-rows: 1
 
    * - Figure
      - C11
      - C13
+     - C17
    * - Registers behind clock gates
      - 192 of 7,806
+     - 6,171 of 7,806
      - 6,171 of 7,806
    * - Clock gates on ``clk``
      - 5
      - 1,018
+     - 1,018
    * - Clock buffers on ``clk``
      - 1,471 ``buf_8``
      - 302 ``buf_8``, 1,568 ``buf_4``
+     - 319 ``buf_8``, 1,577 ``buf_4``
    * - Cells from the pad to a register
      - 8 to 14 (14 for 7,603)
      - 14 to 17 (14 for 5,899)
+     - 14 to 17 (14 for 5,822)
    * - Register insertion delay, mean
      - 2.964
      - 3.168
+     - 3.160
    * - Skew over all registers
      - 0.749
      - 1.218
+     - 0.946
    * - Gated less free registers, worst region
      - -0.385
      - +0.219 (lower right), -0.169 (upper left)
+     - +0.176 (lower right), -0.168 (upper left)
    * - Gated-to-free pessimism, worst region
      - 0.215
      - 0.286
+     - 0.274
    * - SRAM clock lead on the register mean
      - 1.098
      - 0.432
+     - 0.447
    * - Enable setup slack at the gates, least
      - 6.231
      - 0.623
+     - 0.461
 
 The latest registers of C13 (up to 4.10 ns) sit behind gate copies whose
 registers lie far apart. ``_60709_`` drives the seven BIST result registers,
@@ -366,3 +377,13 @@ box) keeps the tree builder's branch, which applies to 13 copies at the top
 and one in the lane. The SRAM pins' lead of 0.432 ns on the registers' mean
 is below the 0.5 ns that the tree stage aims for after the tree, and the
 SRAM input hold still passes at sign-off in every mode and corner.
+
+In C17 the BIST result registers behind ``_29852_`` still slewed 0.24 to
+0.26 ns at the slow corner on the routed wires, behind two ``buf_4`` leaves of
+a spread gate, and ``bist_start`` 0.24 ns at the end of a 370 um trunk wire.
+The ECO now reads every register's clock slew on the extracted wires and,
+over 0.18 ns, makes a driver of ``buf_4`` or smaller a ``buf_8`` or puts a
+``buf_4`` beside the register (two drivers and one register in C17). No
+register clock pin of C17 slews more than 0.168 ns at the slow corner. Its
+latest register arrives at 3.81 ns, against 4.10 in C13, and the skew over
+all registers is 0.946 ns, against 1.218.
