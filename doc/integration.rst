@@ -376,11 +376,11 @@ and a gate. In ``shift`` the same file gives ``clk`` a 40 ns period.
 Power and IR drop
 -----------------
 
-Power figures of run C13 (lane run L11) and IR drop of run C11 (lane run L9)
-with C13's top-level drop beside it. C13 is release 1.2's first full build,
-which has not passed sign-off yet. Release 1.2 gates the clocks of most
-registers, which lowers the workload's power from 111.9 mW (C11) to
-64.6 mW. The breakdown and its reasons are in the run record of power.
+Power and IR drop of run C17 (lane run L13), the full build of release 1.2's
+stage inputs, which passed sign-off at both levels. Release 1.1's figures
+(runs C11 and L9) are given beside them. Release 1.2 gates the clocks of most
+registers, which lowers the workload's power from 111.9 mW to 64.8 mW. The
+breakdown and its reasons are in the run record of power.
 
 .. list-table::
    :header-rows: 1
@@ -389,16 +389,16 @@ registers, which lowers the workload's power from 111.9 mW (C11) to
      - Measured
      - Limit
    * - static IR drop, ``VDD``, top level
-     - 0.727% (8.72 mV), worst at lane 1; C13 0.473% (5.68 mV), worst rail
+     - 0.473% (5.68 mV), worst at lane 1; release 1.1 0.727% (8.72 mV)
      - 2.5%
    * - static IR drop, ``VSS``, top level
-     - 0.388% (4.66 mV), in histogram bank 2
+     - 0.232% (2.79 mV), worst at lane 0; release 1.1 0.388% (4.66 mV)
      - 2.5%
    * - static IR drop inside a lane, ``VDD`` and ``VSS``
-     - 0.067% and 0.058%
+     - 0.052% and 0.041% (L13); release 1.1 0.067% and 0.058%
      - 0.5%
    * - power, ``func`` workload at the typical corner
-     - 64.6 mW
+     - 64.8 mW; release 1.1 111.9 mW
      - 100 mW (goal of release 1.2)
    * - of which lanes, clock network, registers, pads and SRAM macros
      - 23.8 mW, 14.0 mW, 11.6 mW, 7.7 mW and 5.9 mW

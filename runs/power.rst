@@ -85,8 +85,10 @@ Release 1.2
 -----------
 
 Run C13 (with lane run L11) draws 64.64 mW on the same workload, 42% less
-than release 1.1. The generated tables are in ``runs/power_c13.rst``. The
-lane is judged in its own run at 11.90 mW against 16.36 mW.
+than release 1.1, and run C17 (with lane run L13), the build whose figures
+are recorded for release 1.2, draws 64.77 mW. The generated tables are in
+``runs/power_c13.rst`` and ``runs/power_c17.rst``. The lane is judged in its
+own run at 11.90 mW against 16.36 mW.
 
 .. list-table:: Power by kind, release 1.1 against 1.2 (typical corner, mW)
    :header-rows: 1
@@ -94,30 +96,39 @@ lane is judged in its own run at 11.90 mW against 16.36 mW.
    * - Kind
      - C11
      - C13
+     - C17
    * - Registers, top
      - 38.51
      - 11.61
+     - 11.58
    * - Clock tree cells, top
      - 24.53
      - 11.60
+     - 11.62
    * - Clock gates, top
      - 0.01
+     - 2.37
      - 2.37
    * - Lanes (two)
      - 32.73
      - 23.80
+     - 23.80
    * - Pads
      - 7.73
      - 7.74
+     - 7.74
    * - SRAM macros
+     - 5.88
      - 5.88
      - 5.88
    * - Combinational logic, top
      - 2.47
      - 1.65
+     - 1.79
    * - Total
      - 111.87
      - 64.64
+     - 64.77
 
 Three changes make the difference, each read from the table above before it
 was made.

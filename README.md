@@ -21,14 +21,18 @@ byte, except the intermediate global-route database, and the GDS files
 differ only in their time stamps.
 
 Release 1.2 lowers the power on the sustained workload from 111.87 mW
-(run C11) to 64.64 mW (run C13, lane run L11) by clock gates inferred at
+(run C11) to 64.77 mW (run C17, lane run L13) by clock gates inferred at
 synthesis and a clock tree built for power, with the RTL, the pads and the
-outline unchanged. It is **not signed off yet**: no clean-checkout run of it
-has been made, and its first full build (C13) fails sign-off on 15 clock
-pins' slew and one clock inverter's fanout, both traced to the clock tree.
-The release 1.2 section below lists what stands.
+outline unchanged. Its stage inputs are those of commit `2171798`. The full
+build of them (L13 and C17) passes every sign-off check at both levels and
+every own check, and its figures are recorded in `runs/signoff.csv`. It is
+**not signed off yet**, because the one clean-checkout `make -j2 signoff`
+of the release commit, the hand-off and the release runs are still to be
+made. The release 1.2 section below lists what stands.
 
 ![vtx_chip after routing, run C9 (C10 and C11 are the same layout)](runs/vtx_chip_route.png)
+
+![vtx_chip of release 1.2 after routing, run C17](runs/vtx_chip_route_c17.png)
 
 ## Targets and results
 
@@ -49,7 +53,7 @@ a later run.
 | Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch | `make own-pad-ring` in C11, `tests/pad_table.py` on C9 (the same DEF) |
 | Mutants | 26 of 30, 14 of 20 | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20. The seven survivors (chip 4, 24, 98, 110; lane 21, 108, 109) change nothing at the pads, which `make bank-proof` proves | CI bench run on the final commit, lane run in `runs/lane_mutants.rst`; C11's own run (release testbench) chip 28 of 30, 18 of 20, lane 29 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C11 sign-off |
-| Power, `func` workload at the typical corner | at most 100 mW (release 1.2's goal) | 64.64 mW; release 1.1: 111.87 mW (C11, L9) | C13 and L11 sign-off |
+| Power, `func` workload at the typical corner | at most 100 mW (release 1.2's goal) | 64.77 mW (lane 11.90 mW); release 1.1: 111.87 mW (C11, lane 16.36 mW in L9) | C17 and L13 sign-off |
 | Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.727% (VDD) and 0.388% (VSS) with the supply pads as sources, lane 0.07% | C11 sign-off, L9 |
 | Port register skew | within the period's share | `rx_clk` 0.348 ns against 0.6 at the slow corner; every clock and mode met | C11 sign-off |
 | Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 | C11 sign-off (goals), `make own-pad-ring` in C11 |
@@ -58,8 +62,12 @@ a later run.
 Figures that involve SRAM timing use the kit's Liberty models of the macros.
 The lane's timing at the chip level comes from its own views, which carry
 the lane's extracted wires from C9 on. Flat timing of both levels (`make
-own-flat-timing` in C11) gives +0.181 ns setup and +0.045 ns hold over every
-mode at the slow and fast corners, equal to sign-off's.
+own-flat-timing`) reads each net that crosses a lane's edge with both
+levels' wire. On C11 it gives +0.181 ns setup and +0.045 ns hold over every
+mode at the slow and fast corners, equal to sign-off's. On release 1.2 the
+lanes' views read up to 0.35 ns too much hold at the lanes' inputs against
+it, and the chip's repair keeps a margin for that (C17: flat +0.071 ns setup
+and +0.043 ns hold).
 
 ## Layout of the repository
 
@@ -156,54 +164,45 @@ pads, the pad table and the outline of release 1.1. What changed:
   Scan stitching drives every gate's test input from the scan enable.
 - Placement splits each gate into copies of at most eight registers. The
   tree stage drives each copy's registers through one `sg13g2_buf_4` where
-  they lie within 300 um, sizes the leaf buffers to `sg13g2_buf_4`, and puts
-  delay buffers ahead of the register tree's root to level the free
-  registers with the gated ones (`runs/clock_tree.rst`).
+  they lie within 300 um, sizes the leaf buffers to `sg13g2_buf_4` (those of
+  the lanes' clock pins stay `sg13g2_buf_8`), splits a clock inverter's
+  fanout over 8, and puts delay buffers ahead of the register tree's root to
+  level the free registers with the gated ones (`runs/clock_tree.rst`).
+- The chip's repair keeps margins at the lanes' edge, whose timing views are
+  optimistic against flat timing: 0.40 ns of hold uncertainty at the lanes'
+  clock pins and a late derate of 1.11 on their arcs. Sign-off and the
+  hand-off constraints carry neither.
+- The ECO mends slow clock edges at registers from their extracted slew.
 - The outlines of both levels are held at release 1.1's. The lane keeps
   0.6 ns of setup margin at global route for the reset's recovery check.
-- `tests/power_table.py` writes the power records (`runs/power.rst`), and
+- `tests/power_table.py` writes the power records (`runs/power.rst`),
   `tests/clock_tree.py` bounds the gated branches and checks every gate's
-  test input, as the own check `make own-clock-tree`.
+  test input (`make own-clock-tree`), and `make own-flat-timing` joins both
+  levels' wire on nets that cross a lane's edge.
 
-The routed layout of C13 is `runs/vtx_chip_route_c13.png`. Runs of
-release 1.2 so far (`runs/runs.rst`):
+Runs of release 1.2 (`runs/runs.rst`):
 
 | Run | Command | Result |
 |---|---|---|
-| L11 | `signoff run --record` on the lane | SIGNOFF PASS, 27 passed; 11.90 mW, setup +0.238 ns, hold +0.065 ns |
-| C13 | `signoff run` on the chip, built on L11 | SIGNOFF FAIL: clocks (up to 257 ps of clock slew at 15 pins behind spread gate copies, the BIST result registers worst, limit 150 ps) and electrical (the `rx_clk` falling-edge clock inverter drives 13, limit 8); power 64.64 mW, setup +0.044 ns, hold +0.041 ns, LVS 27 of 27, mutants as in release 1.1, DRC pass, IR 0.473%, goals 5 of 5 (power and die area met); 28 passed, record also fails as the figures moved |
-| C13 | own checks on its databases | 12 of 13 pass, `make own-clock-tree` among them; `make own-flat-timing` fails (below); `make own-faults` 14 of 14 bad inputs rejected |
-| L12, C14 | the flow with C13's clock-slew fix, to routing | 13 spread gate copies keep the tree builder's branch; global route setup +0.211 ns, hold -0.106 ns before the ECO; its ECO, which also split the clock inverter's fanout, stopped with 217 nets unrouted, and that split is withdrawn |
+| L11 | `signoff run` on the lane | SIGNOFF PASS, 27 passed; 11.90 mW, setup +0.238 ns, hold +0.065 ns |
+| C13 | `signoff run` on the chip, built on L11 | SIGNOFF FAIL: clocks (257 ps of clock slew at 15 pins, limit 150), electrical (a clock inverter drives 13, limit 8), record; power 64.64 mW |
+| C13 | own checks | 12 of 13 pass; `make own-flat-timing`, then timing boundary nets on one level's wire only, fails |
+| L12, C14 | the flow to the ECO | the ECO that split the inverter's fanout left that split's nets unrouted; the split moved to the tree stage |
+| L13 | `make -j2 signoff` on `2171798`, then `signoff run --record` | SIGNOFF FAIL on record alone (release 1.1's figures), 27 passed; after recording, SIGNOFF PASS, 28 passed; 11.90 mW, setup +0.265 ns, hold +0.064 ns |
+| C15, C16 | the chip to sign-off and to the GDS | clock slew over 150 ps at 5 registers far from their clock drivers; mended in the ECO from the extracted slew |
+| C17 | `signoff run` on the chip in `make -j2 signoff` on `2171798`, figures recorded by `signoff run --only ... --record` on the same build | SIGNOFF PASS, 31 passed (DRC 4,369 s), goals 5 of 5, record 19 of 19; 64.77 mW, setup +0.071 ns, hold +0.050 ns, clock slew at most 107 ps (typical corner), IR 0.473% (VDD) and 0.232% (VSS), LVS 27 of 27, mutants as in release 1.1; the lane in the same run SIGNOFF PASS, 28 passed |
+| L13, C17 | `make own-checks` in the same `make -j2 signoff` | 0 of 13 failed; flat timing +0.071 ns setup, +0.043 ns hold; `make -j2 signoff` exits 0 |
 
 Still open before release 1.2 can be signed off:
 
-- The clock-slew fix (spread gate copies keep the tree builder's branch) has
-  reached routing (C14) but no sign-off.
-- The `rx_clk` falling-edge clock inverter drives 13 registers after the
-  ECO moves it to the root (fanout limit 8). Splitting its loads in the ECO
-  left nets unrouted in C14 and is withdrawn.
-- `make own-flat-timing` fails on C13 with -0.304 ns hold (slow) on paths
-  from the top into the lanes, where sign-off, with the lanes' views, finds
-  +0.404 ns on the same path. The check times a net that enters a lane on
-  the lane's SPEF, which leaves out the chip's wire (the launching
-  register's clock-to-output reads 0.36 ns flat, 0.82 ns with the chip's
-  parasitics). Until the check is mended or the margin found, it stays a
-  listed miss. Its other failure on C13, 49 drivers without parasitics (24
-  tie cells in each lane left by the gates' test inputs, one emptied
-  macro-tree buffer), is fixed in the flow and checked on the stages'
-  outputs only.
-- `runs/signoff.csv` holds release 1.1's chip figures; the lane's are
-  renewed from L11 in the working build only, and both are to be recorded
-  from the release commit's full build.
-- The gated registers' clock tree sits 0.2 ns deeper than release 1.1's
-  (insertion 3.17 ns against 2.96), and the SRAM clocks lead the register
-  mean by 0.43 ns against the 0.5 ns that the tree stage aims for; the SRAM
-  input hold passes at sign-off.
-
-Once these are closed, the release is one clean-checkout `make -j2 signoff`
-on one commit, with `runs/signoff.csv` recorded beforehand from a full build
-of that commit's stage inputs, then `make handoff handoff-check` and
-`signoff run --release` at both levels.
+- The one clean-checkout `make -j2 signoff` of the release commit, then
+  `make handoff handoff-check` and `signoff run --release` at both levels.
+- The ECO splits a clock net whose fanout exceeds 8 ahead of its incremental
+  global route. Those splits were routed in C15 and C17, but the inverter
+  split made at that point in C14 left its two nets unrouted, and the cause
+  was not found.
+- The SRAM clocks lead the register mean by 0.45 ns against the 0.5 ns that
+  the tree stage aims for; the SRAM input hold passes at sign-off.
 
 ## Release 1.1
 
