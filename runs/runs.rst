@@ -320,3 +320,13 @@ router's checker where the run reached routing.
      - flat timing +0.073 ns setup, +0.043 ns hold (fast); on the final wires one BIST result register still slews 0.32 ns at the slow corner, behind a ``buf_4`` leaf whose registers lie 740 um apart, so the rule gave way to one that reads the extracted slew
      - not read
      - clock tree
+   * - C17
+     - ``vtx_chip``
+     - C15's routed database, ECO mending slow register clock edges from the extracted slew (two leaves made ``buf_8``, one register given a ``buf_4``), two ECO rounds, sealed and filled; ``make -j2 signoff`` with L13 on the stage inputs of ``2171798``. The lane's figures had been recorded from L13 before this run, and the chip's were recorded from the same build by ``signoff run --only ... --record`` while its sign-off ran, so the record checks of this run compared against figures of the same build, in the working tree; they are committed since
+     - +0.071 (sign-off, every mode and corner)
+     - 0.000
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (router, DRC deck); LVS clean. SIGNOFF PASS at both levels (chip 31 passed, goals 5 of 5, record 19 of 19; lane 28 passed); own checks 0 of 13 failed, flat timing +0.071 ns setup, +0.043 ns hold; clock slew at most 107 ps (typical)
+     - 916,582 um2 of cells, 54.1%; 64.77 mW
+     - power, clock tree, lane boundary
