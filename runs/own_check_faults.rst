@@ -197,3 +197,14 @@ expected, 29 s: PASS``, the check printing ``FAIL clock gate _60794__copy3
 (fault_sce_tie)``. The whole driver, now of 14 bad inputs, then ran on C13's
 databases and ended with ``own faults: 14 of 14 checks failed on their bad
 input as expected, 398 s: PASS``.
+
+The flat-timing check now reads the chip's SPEF first and each lane's after
+it, so that every net crossing a lane's edge carries both levels' wire, and
+it fails on a partly annotated driver. A lane SPEF without the net of one
+port (``in_track_a[4]``) made it fail on C13 with 53 drivers without
+parasitics. Its failing groups now name their worst endpoint, and its bad
+input in the driver expects the ``frame_ready`` endpoint. The whole driver
+ran on C17's databases and ended with ``own faults: 14 of 14 checks failed on
+their bad input as expected, 287 s: PASS``. Its flat-timing line read
+``FAIL func/slow setup clk: -4.899 ns at frame_ready, 1 failing endpoints``
+(117 s), where C13 gave -4.879 ns.
