@@ -71,6 +71,13 @@ Liberty view and times each level's netlist, SPEF and SDC in every mode at the
 slow and the fast corner. A missing view, a tool error, an unconstrained
 endpoint or a missing parasitic fails it.
 
+The lane's Liberty views leave out the OCV derates inside the lane and the
+slew at its clock pin. At the chip's lane pins they read up to 0.35 ns more
+hold slack and 0.22 ns more setup slack than flat timing of both netlists
+(run C13). A design that reads the chip through the lane's views should time
+the chip flat, with the lane's netlist and SPEF, as ``make own-flat-timing``
+does (run C17: +0.071 ns setup and +0.043 ns hold).
+
 Pads
 ----
 
