@@ -192,6 +192,8 @@ Runs of release 1.2 (`runs/runs.rst`):
 | C15, C16 | the chip to sign-off and to the GDS | clock slew over 150 ps at 5 registers far from their clock drivers; mended in the ECO from the extracted slew |
 | C17 | `signoff run` on the chip in `make -j2 signoff` on `2171798`, figures recorded by `signoff run --only ... --record` on the same build | SIGNOFF PASS, 31 passed (DRC 4,369 s), goals 5 of 5, record 19 of 19; 64.77 mW, setup +0.071 ns, hold +0.050 ns, clock slew at most 107 ps (typical corner), IR 0.473% (VDD) and 0.232% (VSS), LVS 27 of 27, mutants as in release 1.1; the lane in the same run SIGNOFF PASS, 28 passed |
 | L13, C17 | `make own-checks` in the same `make -j2 signoff` | 0 of 13 failed; flat timing +0.071 ns setup, +0.043 ns hold; `make -j2 signoff` exits 0 |
+| L13, C17 | `make own-faults`, `make handoff handoff-check`, `make stream-chip` on the same build | 14 of 14 bad inputs rejected (287 s); hand-off check PASS (203 s), every worst slack equal to sign-off's; stream outputs setup +3.493 ns (slow) and +4.253 ns (fast), hold +4.892 and +5.747 ns |
+| L13 | `signoff run --release` on the lane | SIGNOFF PASS, 28 passed (510 s, `-j 4`) |
 
 Still open before release 1.2 can be signed off:
 
