@@ -194,11 +194,15 @@ Runs of release 1.2 (`runs/runs.rst`):
 | L13, C17 | `make own-checks` in the same `make -j2 signoff` | 0 of 13 failed; flat timing +0.071 ns setup, +0.043 ns hold; `make -j2 signoff` exits 0 |
 | L13, C17 | `make own-faults`, `make handoff handoff-check`, `make stream-chip` on the same build | 14 of 14 bad inputs rejected (287 s); hand-off check PASS (203 s), every worst slack equal to sign-off's; stream outputs setup +3.493 ns (slow) and +4.253 ns (fast), hold +4.892 and +5.747 ns |
 | L13 | `signoff run --release` on the lane | SIGNOFF PASS, 28 passed (510 s, `-j 4`) |
+| C17 | `signoff run --release` on the chip, beside L13's report | SIGNOFF PASS, 31 passed (1,430 s, `-j 6`) |
 
 Still open before release 1.2 can be signed off:
 
 - The one clean-checkout `make -j2 signoff` of the release commit, then
-  `make handoff handoff-check` and `signoff run --release` at both levels.
+  `make handoff handoff-check` and `signoff run --release` at both levels
+  from it. The runs above come from the C17 build, which was made in a
+  checkout that moved across commits of the same stage inputs, and whose
+  figures were recorded while its sign-off ran.
 - The ECO splits a clock net whose fanout exceeds 8 ahead of its incremental
   global route. Those splits were routed in C15 and C17, but the inverter
   split made at that point in C14 left its two nets unrouted, and the cause
