@@ -209,7 +209,7 @@ which lowers the workload's power by clock gating.
      - medium
      - Clock gates are inferred at synthesis, which leaves the RTL, the
        mutant draw and the bench as they are. No RTL changed.
-     - ``signoff`` equivalence of the gated netlists at both levels, runs C13 and C17
+     - ``signoff`` equivalence of the gated netlists at both levels, runs C13, C17 and C18
    * - P2
      - A gate's clock pin leads its registers' clocks and shares little of the
        tree with the launching register, so an enable path loses that lead
@@ -217,7 +217,7 @@ which lowers the workload's power by clock gating.
      - medium
      - Enable slack is read at every gate after routing. No enable needed
        registering earlier.
-     - enable setup slack in ``tests/clock_tree.py``, runs C13 and C17 (least +0.461 ns)
+     - enable setup slack in ``tests/clock_tree.py``, runs C13, C17 and C18 (least +0.461 ns)
    * - P3
      - Gated branches that the tree builder balances coarsely against free
        ones, with hold at +0.045 ns in release 1.1.
@@ -226,7 +226,7 @@ which lowers the workload's power by clock gating.
        buffer, and delay buffers ahead of the register tree level the free
        flops with the gated ones. The clock-tree report bounds the offset by
        region and fails on an ungated test input.
-     - ``make own-clock-tree``, its bad input in ``make own-faults``, runs C13 and C17
+     - ``make own-clock-tree``, its bad input in ``make own-faults``, runs C13, C17 and C18
    * - P4
      - An SRAM clock gate would skip the lead rule of the tree stage and could
        stop memory BIST.
@@ -240,4 +240,4 @@ which lowers the workload's power by clock gating.
      - high
      - A goal on ``power_mw`` of at most 100 mW in the chip's configuration,
        and the record of figures renewed before the clean run.
-     - sign-off goals, runs C13 and C17 (64.77 mW); ``runs/signoff.csv`` recorded from L13 and C17
+     - sign-off goals, runs C13, C17 and C18 (64.77 mW); ``runs/signoff.csv`` recorded from L13 and C17, before the clean-checkout runs L14 and C18

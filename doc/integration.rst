@@ -11,11 +11,12 @@ separately hardened lane ``vtx_lane``. The die is 4,020 x 2,045 um with a
 3,300 x 1,319.22 um core, inside a ring of 53 wire-bond pads whose bottom edge
 keeps the bond-finger order of the previous part.
 
-The figures below come from the sign-off run C11 of the routed, sealed and
-filled chip (release 1.1, rebuilt from a clean checkout) and from run L9 of
-the lane. Their databases are those of the earlier runs C9 and L7. Setup is
-met with +0.181 ns at the slow corner (``func`` and ``bist``) and hold with
-+0.045 ns at the slow corner (``shift``). Both levels are signed off (see
+The figures below come from the sign-off run C18 of the routed, sealed and
+filled chip (release 1.2, rebuilt from a clean checkout) and from run L14 of
+the lane. Their databases are those of the earlier runs C17 and L13. Setup is
+met with +0.071 ns at the slow corner (``func`` and ``bist``) and hold with
++0.050 ns at the fast corner (every mode); release 1.1 (runs C11 and L9) met
+them with +0.181 ns and +0.045 ns. Both levels are signed off (see
 Sign-off). What the pads and registers do
 is specified in the interface document, the plan in the specification, and
 the stages of the build in the implementation flow document.
@@ -76,7 +77,7 @@ slew at its clock pin. At the chip's lane pins they read up to 0.35 ns more
 hold slack and 0.22 ns more setup slack than flat timing of both netlists
 (run C13). A design that reads the chip through the lane's views should time
 the chip flat, with the lane's netlist and SPEF, as ``make own-flat-timing``
-does (run C17: +0.071 ns setup and +0.043 ns hold).
+does (runs C17 and C18: +0.071 ns setup and +0.050 ns hold).
 
 Pads
 ----
@@ -384,7 +385,8 @@ Power and IR drop
 -----------------
 
 Power and IR drop of run C17 (lane run L13), the full build of release 1.2's
-stage inputs, which passed sign-off at both levels. Release 1.1's figures
+stage inputs, which passed sign-off at both levels; the clean-checkout runs
+C18 and L14 of release 1.2 gave the same figures. Release 1.1's figures
 (runs C11 and L9) are given beside them. Release 1.2 gates the clocks of most
 registers, which lowers the workload's power from 111.9 mW to 64.8 mW. The
 breakdown and its reasons are in the run record of power.
@@ -804,10 +806,13 @@ Known limitations
 Sign-off
 --------
 
-In run C11, ``make -j2 signoff`` from a clean checkout of release 1.1 gave
-SIGNOFF PASS at both levels, and ``make own-checks`` passed every check
-(0 of 12 failed). ``signoff/pending`` is empty. The release runs (``signoff run
---release``) of both levels passed as well (lane 28 passed, chip 31 passed).
+In runs L14 and C18, ``make -j2 signoff`` from a clean checkout of release
+1.2 gave SIGNOFF PASS at both levels, with the power goal met (64.77 mW
+against at most 100 mW), and ``make own-checks`` passed every check (0 of 13
+failed). ``signoff/pending`` is empty. The release runs (``signoff run
+--release``) of both levels passed as well (lane 28 passed, chip 31
+passed). Release 1.1 passed the same way in runs L9 and C11 (0 of 12 own
+checks failed).
 
 The specification's layer rule is held as zero signal wire on TopMetal1 and
 TopMetal2, which sign-off measures at 0 um. Each bond pad's pin lies on
@@ -815,9 +820,9 @@ TopMetal2, as a wire-bond pad's must, and every routing-layer setting of both
 levels' flow scripts ends at Metal5 (``make own-pad-ring``).
 
 DRC takes the lanes as checked in their own run. The kit deck's
-minimum-area rules mark 230 ``M2.d``, 121 ``M3.d`` and 13 ``M4.d`` polygons,
-all inside the lanes, in sign-off's view of the chip, which lacks the lane's
-via cells. ``make own-min-area`` applies the rules to the whole merged GDS
+minimum-area rules mark 235 ``M2.d``, 104 ``M3.d`` and 4 ``M4.d`` polygons
+(run C18; 230, 121 and 13 in C11), all inside the lanes, in sign-off's view
+of the chip, which lacks the lane's via cells. ``make own-min-area`` applies the rules to the whole merged GDS
 and finds none.
 
 Building

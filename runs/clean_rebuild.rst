@@ -340,3 +340,79 @@ build from another checkout of ``a699ba4``, to learn the new limits' verdict
 early. They gave the same verdicts (lane 557 s, chip 2,203 s, both with
 ``-j 4``).
 
+
+Sign-off of release 1.2 on one commit (runs L14 and C18)
+--------------------------------------------------------
+
+L14 and C18 ran on commit ``e934867`` (release 1.2) in a fresh clone with an
+empty ``build/``. Its stage inputs are those of ``2171798``, which runs L13
+and C17 built in a checkout that moved across commits of the same stage
+inputs; the figures of ``runs/signoff.csv`` were recorded from L13 and C17
+and committed before this run. Every stage output of both levels is byte for
+byte that of L13 and C17: the lane's synthesized netlist, placed, clock-tree
+and routed databases, final database, DEF, netlist, LEF and three Liberty
+views, and the chip's synthesized netlist, placed, clock-tree, routed and ECO
+databases, final database, DEF and netlist. The SPEF files differ only in
+their date line. The chip's GDS differs from C17's only in the time stamps
+of its library and structure records (20,885,522 records compared, 615 time
+stamps apart, none otherwise), and the lane's likewise (1,741,241 records,
+57 time stamps). The intermediate databases written after global routing
+(``grt.odb``) of both levels differ from L13's and C17's, as in earlier
+rebuilds; the routed databases after them are the same. The ECO stage ended
+after its second round, as in C17.
+
+Both levels passed. The lane's run::
+
+    PASS  mutants      2 of 2 items passed, 499 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vtx_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The chip's run::
+
+    PASS  power        5 of 5 items passed, 434 s
+    PASS  lvs          27 of 27 items passed, 918 s
+    PASS  drc          3 of 3 items passed, 4122 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vtx_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every figure of both reports (85 of the lane, 110 of the chip) equals L13's
+and C17's, except the bench's simulation time: ``power_mw`` 64.771 against
+the goal of 100 (lane 11.898), setup +0.071178 ns, hold +0.049901 ns, clock
+slew at most 107 ps, IR drop 0.473% (VDD). The chip's DRC and LVS read the
+lane as checked in the lane's release run (``rel_lane``), which had finished
+while the chip was in routing and had left its report beside the lane's
+sign-off report; both are SIGNOFF PASS on the same lane.
+
+``make own-checks`` then passed 13 of 13 (``own checks: 0 of 13 failed``,
+``signoff: 0 of 3 parts failed``). Flat timing of both netlists gave
++0.071 ns setup and +0.050 ns hold, its table equal to C17's; the clock-tree
+check gave a largest gated offset of +0.176 ns, a worst gated-to-free
+pessimism of 0.274 ns, the least enable setup slack +0.461 ns and 1,084 of
+1,084 gates test-enabled. ``make -j2 signoff`` exited 0 after 10,404 s (2.9
+hours).
+
+Stage times, in minutes: lane route 12.8, lane sign-off 8.3; chip place 1.7,
+tree 1.6, route 31.9, ECO 22.6 (two rounds), GDS 17.4, chip sign-off 68.7,
+own checks 14.8. The lane's release run ran beside the chip's route.
+
+In the same checkout, ``make handoff`` (123 s) and ``make handoff-check``
+(76 s) passed. The chip's worst slacks in the hand-off table equal
+sign-off's in every mode and corner (``func`` slow +0.071/+0.115 ns, fast
++2.705/+0.050 ns); the lane's lie within 3 ps of its sign-off's (``func`` slow setup +0.268 against +0.265 ns, hold +0.206 against +0.209 ns; in release 1.1 they were equal, and the cause of the difference was not read). ``make
+stream-chip`` gave C17's figures: setup +3.493 ns (slow) and +4.253 ns
+(fast), hold +4.892 ns and +5.747 ns.
+
+Release runs of 1.2
+-------------------
+
+``signoff run --release`` ran on both levels in the checkout of
+``e934867``, on the build of L14 and C18, the chip beside the lane's own
+report::
+
+    SIGNOFF PASS vtx_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS vtx_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's took 427 s with ``-j 4`` and the chip's 1,913 s with
+``-j 6``, beside the chip's own checks, hand-off and stream runs.

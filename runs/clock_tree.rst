@@ -387,3 +387,7 @@ over 0.18 ns, makes a driver of ``buf_4`` or smaller a ``buf_8`` or puts a
 register clock pin of C17 slews more than 0.168 ns at the slow corner. Its
 latest register arrives at 3.81 ns, against 4.10 in C13, and the skew over
 all registers is 0.946 ns, against 1.218.
+
+The clean-checkout run C18 of release 1.2 rebuilt C17's databases byte for
+byte, and its clock-tree report (``make own-clock-tree``) equals C17's, so
+the C17 column stands for release 1.2.

@@ -88,7 +88,9 @@ Run C13 (with lane run L11) draws 64.64 mW on the same workload, 42% less
 than release 1.1, and run C17 (with lane run L13), the build whose figures
 are recorded for release 1.2, draws 64.77 mW. The generated tables are in
 ``runs/power_c13.rst`` and ``runs/power_c17.rst``. The lane is judged in its
-own run at 11.90 mW against 16.36 mW.
+own run at 11.90 mW against 16.36 mW. The clean-checkout runs C18 and L14 of release
+1.2 wrote per-instance power tables (``power/instances.tsv``) equal to C17's
+and L13's byte for byte, so the C17 tables are release 1.2's.
 
 .. list-table:: Power by kind, release 1.1 against 1.2 (typical corner, mW)
    :header-rows: 1

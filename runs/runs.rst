@@ -327,6 +327,26 @@ router's checker where the run reached routing.
      - 0.000
      - +0.050 (sign-off, fast)
      - 0
-     - 0 (router, DRC deck); LVS clean. SIGNOFF PASS at both levels (chip 31 passed, goals 5 of 5, record 19 of 19; lane 28 passed); own checks 0 of 13 failed, flat timing +0.071 ns setup, +0.043 ns hold; clock slew at most 107 ps (typical)
+     - 0 (router, DRC deck); LVS clean. SIGNOFF PASS at both levels (chip 31 passed, goals 5 of 5, record 19 of 19; lane 28 passed); own checks 0 of 13 failed, flat timing +0.071 ns setup, +0.050 ns hold (an earlier copy of this row gave +0.043, C16's figure); clock slew at most 107 ps (typical)
      - 916,582 um2 of cells, 54.1%; 64.77 mW
      - power, clock tree, lane boundary
+   * - L14
+     - ``vtx_lane``
+     - clean rebuild of release 1.2 (``e934867``, stage inputs of ``2171798``) in a fresh clone with an empty build folder, ``make -j2 signoff``; sign-off, release run
+     - +0.265 (all modes and corners)
+     - 0.000
+     - +0.064
+     - 0
+     - 0 (DRC deck), LVS clean; every stage output identical to L13's but the global-route intermediate (SPEF files but their date line, GDS but its time stamps). SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 28 passed
+     - 212,753 um2 of cells; 11.90 mW
+     - clean rebuilds
+   * - C18
+     - ``vtx_chip``
+     - clean rebuild of release 1.2 on L14 in the same ``make -j2 signoff``, sealed and filled; full sign-off, own checks, release run, hand-off views, stream outputs
+     - +0.071 (sign-off, every mode and corner)
+     - 0.000
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0 (router); kit deck: 0 counted, 343 minimum-area markers inside the lanes; LVS clean; every stage output identical to C17's but the global-route intermediate. SIGNOFF PASS, 31 passed, goals 5 of 5, record 19 of 19; own checks 0 of 13 failed, flat timing +0.071 ns setup and +0.050 ns hold; ``make -j2 signoff`` exit 0 after 10,404 s
+     - 916,582 um2 of cells, 54.1%; 64.77 mW
+     - clean rebuilds, power

@@ -10,54 +10,50 @@ frame. The core runs at 120 MHz with seven SRAM macros, inside a 53-pad
 wire-bond ring whose bottom edge keeps the bond-finger order of the previous
 part.
 
-Release 1.1 is commit `a699ba4`. Runs L9 and C11 built it with
+Release 1.2 is commit `e934867`. Runs L14 and C18 built it with
 `make -j2 signoff` from a clean checkout with an empty build folder. The
 design is **signed off**: in that one run the geometry lane (`vtx_lane`) and
-the chip (`vtx_chip`) both gave SIGNOFF PASS, and every own check passed
-(`make own-checks`, 0 of 12 failed). The RTL is frozen, with a
-3,300 x 1,319.22 um core in a 4,020 x 2,045 um die. Every database, netlist
-and view of the run equals that of release 1.0 (runs L8 and C10) byte for
-byte, except the intermediate global-route database, and the GDS files
-differ only in their time stamps.
+the chip (`vtx_chip`) both gave SIGNOFF PASS, with the chip's power goal met
+at 64.77 mW on the sustained workload (at most 100 mW; release 1.1 drew
+111.87 mW), and every own check passed (`make own-checks`, 0 of 13 failed).
+`signoff run --release` then gave SIGNOFF PASS at both levels. Release 1.2
+lowers the power by clock gates inferred at synthesis and a clock tree built
+for power; the RTL, the function, the pads, the pad table and the outline
+(a 3,300 x 1,319.22 um core in a 4,020 x 2,045 um die) are those of release
+1.1. Every database, netlist and view of the run equals that of runs L13 and
+C17 byte for byte, except the intermediate global-route database, and the
+GDS files differ only in their time stamps.
 
-Release 1.2 lowers the power on the sustained workload from 111.87 mW
-(run C11) to 64.77 mW (run C17, lane run L13) by clock gates inferred at
-synthesis and a clock tree built for power, with the RTL, the pads and the
-outline unchanged. Its stage inputs are those of commit `2171798`. The full
-build of them (L13 and C17) passes every sign-off check at both levels and
-every own check, and its figures are recorded in `runs/signoff.csv`. It is
-**not signed off yet**, because the one clean-checkout `make -j2 signoff`
-of the release commit, the hand-off and the release runs are still to be
-made. The release 1.2 section below lists what stands.
+Release 1.1 (commit `a699ba4`, runs L9 and C11) stays buildable from its
+commit, as its section below says.
 
-![vtx_chip after routing, run C9 (C10 and C11 are the same layout)](runs/vtx_chip_route.png)
-
-![vtx_chip of release 1.2 after routing, run C17](runs/vtx_chip_route_c17.png)
+![vtx_chip of release 1.2 after routing, run C17 (C18 is the same layout)](runs/vtx_chip_route_c17.png)
 
 ## Targets and results
 
-Figures are those of release 1.1 (runs C11 and L9), except where a row names
-a later run.
+Figures are those of release 1.2 (runs C18 and L14, the clean-checkout
+build), with release 1.1's (runs C11 and L9) where a row names them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy | bench run `workload` |
+| Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy | bench run `workload` in C18 |
 | Lanes | 2 or 3 | 2 | trial synthesis |
-| Cells | about 32,000 (estimate) | 71,224 after synthesis without buffers: top 43,256, lane 13,984 each | C11, L9 |
-| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.181 ns, lane +0.037 ns, worst over every mode and corner | C11 sign-off, L9 |
-| Hold, every corner | met | chip +0.045 ns (`shift`, slow), lane +0.147 ns | C11 sign-off, L9 |
-| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.438 ns (slow), hold +5.295 ns (slow), one corner a session | `make stream-chip` and sign-off on C11 |
-| Starting utilization | 52% | 52.0% at the floorplan, 55.6% routed | C11 |
-| Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 within the outline goal | C11 sign-off |
-| Scan | four chains within 5% | 2,824 to 2,828 flops, lane segments included, 0.14% apart; flushed at gate level | `make own-scan-shift-chip` in C11 |
-| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch | `make own-pad-ring` in C11, `tests/pad_table.py` on C9 (the same DEF) |
-| Mutants | 26 of 30, 14 of 20 | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20. The seven survivors (chip 4, 24, 98, 110; lane 21, 108, 109) change nothing at the pads, which `make bank-proof` proves | CI bench run on the final commit, lane run in `runs/lane_mutants.rst`; C11's own run (release testbench) chip 28 of 30, 18 of 20, lane 29 of 30, 18 of 20 |
-| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C11 sign-off |
-| Power, `func` workload at the typical corner | at most 100 mW (release 1.2's goal) | 64.77 mW (lane 11.90 mW); release 1.1: 111.87 mW (C11, lane 16.36 mW in L9) | C17 and L13 sign-off |
-| Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.727% (VDD) and 0.388% (VSS) with the supply pads as sources, lane 0.07% | C11 sign-off, L9 |
-| Port register skew | within the period's share | `rx_clk` 0.348 ns against 0.6 at the slow corner; every clock and mode met | C11 sign-off |
-| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 | C11 sign-off (goals), `make own-pad-ring` in C11 |
-| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run | C11 sign-off |
+| Cells | about 32,000 (estimate) | 55,937 after synthesis without buffers: top 31,189, lane 12,374 each (release 1.1: 71,224; the clock gates take the load-enable multiplexers out) | C18, L14 |
+| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.071 ns, lane +0.265 ns, worst over every mode and corner (release 1.1: +0.181 and +0.037 ns) | C18 sign-off, L14 |
+| Hold, every corner | met | chip +0.050 ns (`func`, `shift` and `bist`, fast), lane +0.064 ns (release 1.1: +0.045 and +0.147 ns) | C18 sign-off, L14 |
+| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.493 ns (slow), hold +4.892 ns (slow), one corner a session (release 1.1: +3.438 and +5.295 ns) | `make stream-chip` on C18 |
+| Starting utilization | 52% | 52% after placement and 54.1% routed, in release 1.1's outline, which 52% gave before the clock gates took cells out (release 1.1: 52.0% at the floorplan, 55.6% routed) | C18 |
+| Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 within the outline goal | C18 sign-off |
+| Scan | four chains within 5% | 2,824 to 2,828 flops, lane segments included, 0.14% apart; flushed at gate level; every clock gate's test input on the scan enable | `make own-scan-shift-chip` and `make own-clock-tree` in C18 |
+| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch | `make own-pad-ring` in C18 |
+| Mutants | 26 of 30, 14 of 20 | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20. The seven survivors (chip 4, 24, 98, 110; lane 21, 108, 109) change nothing at the pads, which `make bank-proof` proves | C18 and L14 sign-off; lane run in `runs/lane_mutants.rst` |
+| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C18 sign-off |
+| Power, `func` workload at the typical corner | at most 100 mW (release 1.2's goal) | 64.77 mW (lane 11.90 mW); release 1.1: 111.87 mW (C11, lane 16.36 mW in L9) | C18 and L14 sign-off |
+| Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.473% (VDD) and 0.232% (VSS) with the supply pads as sources, lane 0.052% (release 1.1: 0.727% and 0.388%, lane 0.07%) | C18 sign-off, L14 |
+| Port register skew | within the period's share | `rx_clk` 0.500 ns against 0.6, and `clk` in `shift` 1.119 ns against 1.2, at the slow corner; every clock and mode met (release 1.1: 0.348 and 0.512 ns) | C18 sign-off |
+| Clock slew | 150 ps (typical corner) | at most 107 ps | C18 sign-off |
+| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 | C18 sign-off (goals), `make own-pad-ring` in C18 |
+| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run | C18 sign-off |
 
 Figures that involve SRAM timing use the kit's Liberty models of the macros.
 The lane's timing at the chip level comes from its own views, which carry
@@ -66,8 +62,8 @@ own-flat-timing`) reads each net that crosses a lane's edge with both
 levels' wire. On C11 it gives +0.181 ns setup and +0.045 ns hold over every
 mode at the slow and fast corners, equal to sign-off's. On release 1.2 the
 lanes' views read up to 0.35 ns too much hold at the lanes' inputs against
-it, and the chip's repair keeps a margin for that (C17: flat +0.071 ns setup
-and +0.043 ns hold).
+it, and the chip's repair keeps a margin for that (C17 and C18: flat
++0.071 ns setup and +0.050 ns hold, equal to sign-off's).
 
 ## Layout of the repository
 
@@ -105,23 +101,24 @@ not contain.
 the content of its inputs changes, and each level's `stage_times.txt` records
 the wall time of every stage. `THREADS` is pinned at 8, because a stage's
 result depends on it; at 8 threads the same commit gives the same database
-(runs C7 and C8, C9 and C10).
+(runs C7 and C8, C9 and C10, C17 and C18).
 
 ## Status
 
 The RTL is frozen. A later change needs a reason from a report, a review
 finding or a failing test. `signoff/pending` is empty.
 
-Sign-off runs of release 1.1 (`runs/clean_rebuild.rst`):
+Sign-off runs of release 1.2, from one clean checkout of `e934867`
+(`runs/clean_rebuild.rst`):
 
 | Run | Command | Verdict |
 |---|---|---|
-| L9 | `signoff run signoff/vtx_lane.toml` in `make -j2 signoff` | SIGNOFF PASS, 28 passed |
-| C11 | `signoff run signoff/vtx_chip.toml` in `make -j2 signoff` | SIGNOFF PASS, 31 passed |
-| L9, C11 | `make own-checks` in `make -j2 signoff` | 0 of 12 failed; `make -j2 signoff` exits 0 after 13,487 s |
-| L9 | `signoff run --release` on the lane | SIGNOFF PASS, 28 passed (434 s, `-j 4`) |
-| C11 | `signoff run --release` on the chip, beside the lane's report | SIGNOFF PASS, 31 passed (1,721 s, `-j 6`) |
-| L9, C11 | `make handoff`, `make handoff-check` from the clean checkout | PASS (166 s and 105 s), every mode's and corner's worst slack equal to sign-off's |
+| L14 | `signoff run signoff/vtx_lane.toml` in `make -j2 signoff` | SIGNOFF PASS, 28 passed |
+| C18 | `signoff run signoff/vtx_chip.toml` in `make -j2 signoff` | SIGNOFF PASS, 31 passed; goals 5 of 5 (`power_mw` 64.77 against 100), record 19 of 19 |
+| L14, C18 | `make own-checks` in `make -j2 signoff` | 0 of 13 failed; `make -j2 signoff` exits 0 after 10,404 s |
+| L14 | `signoff run --release` on the lane | SIGNOFF PASS, 28 passed (427 s, `-j 4`) |
+| C18 | `signoff run --release` on the chip, beside the lane's report | SIGNOFF PASS, 31 passed (1,913 s, `-j 6`) |
+| L14, C18 | `make handoff`, `make handoff-check` from the clean checkout | PASS (123 s and 76 s); the chip's worst slacks equal to sign-off's in every mode and corner, the lane's within 3 ps |
 
 The chip's limits state the specification's layer rule (signals on Metal1
 to Metal5, ring and core grid on TopMetal1 and TopMetal2) as zero signal wire
@@ -132,12 +129,13 @@ every routing-layer setting of both levels' flow scripts to Metal5, and
 to TopMetal1.
 
 The DRC check passes, with the lanes taken as checked in their own run. The
-kit deck's extra rules mark 364 minimum-area polygons (230 `M2.d`, 121
-`M3.d`, 13 `M4.d`) in sign-off's view of the chip, all inside the two lanes,
-because that view holds the wires of the lane's top cell without the lane's
-via cells (counted in C9, C10 and C11, as in C7). `make own-min-area`
-(`tests/min_area.py`) applies the kit's `M1.d` to `M5.d` to the whole GDS,
-merged through the hierarchy, and finds nothing below the minimum.
+kit deck's extra rules mark minimum-area polygons in sign-off's view of the
+chip inside the two lanes only, because that view holds the wires of the
+lane's top cell without the lane's via cells: 343 in C18 (235 `M2.d`, 104
+`M3.d`, 4 `M4.d`), and 364 in C7, C9, C10 and C11 before the clock gates.
+`make own-min-area` (`tests/min_area.py`) applies the kit's `M1.d` to `M5.d`
+to the whole GDS, merged through the hierarchy, and finds nothing below the
+minimum (C18).
 
 Listed weaknesses:
 
@@ -153,11 +151,13 @@ Listed weaknesses:
 - The designed clock trunk (`flow/vtx_chip/cts_trunk.tcl`) was judged at
   global route only and is not used.
 
-## Release 1.2 (not signed off)
+## Release 1.2
 
-Release 1.2 aims at 100 mW or less on the sustained workload (the goal on
-`power_mw` in `signoff/vtx_chip.toml`), with the function, the RTL, the
-pads, the pad table and the outline of release 1.1. What changed:
+Release 1.2 is commit `e934867`, signed off in runs L14 and C18 (see Status).
+It brings the power on the sustained workload to 100 mW or less (the goal on
+`power_mw` in `signoff/vtx_chip.toml`; 64.77 mW in C18), with the function,
+the RTL, the pads, the pad table and the outline of release 1.1. What
+changed:
 
 - Synthesis infers a clock gate (`sg13g2_slgcp_1`) for every group of at
   least four registers that share a load enable, except the SPI registers.
@@ -191,24 +191,35 @@ Runs of release 1.2 (`runs/runs.rst`):
 | L13 | `make -j2 signoff` on `2171798`, then `signoff run --record` | SIGNOFF FAIL on record alone (release 1.1's figures), 27 passed; after recording, SIGNOFF PASS, 28 passed; 11.90 mW, setup +0.265 ns, hold +0.064 ns |
 | C15, C16 | the chip to sign-off and to the GDS | clock slew over 150 ps at 5 registers far from their clock drivers; mended in the ECO from the extracted slew |
 | C17 | `signoff run` on the chip in `make -j2 signoff` on `2171798`, figures recorded by `signoff run --only ... --record` on the same build | SIGNOFF PASS, 31 passed (DRC 4,369 s), goals 5 of 5, record 19 of 19; 64.77 mW, setup +0.071 ns, hold +0.050 ns, clock slew at most 107 ps (typical corner), IR 0.473% (VDD) and 0.232% (VSS), LVS 27 of 27, mutants as in release 1.1; the lane in the same run SIGNOFF PASS, 28 passed |
-| L13, C17 | `make own-checks` in the same `make -j2 signoff` | 0 of 13 failed; flat timing +0.071 ns setup, +0.043 ns hold; `make -j2 signoff` exits 0 |
-| L13, C17 | `make own-faults`, `make handoff handoff-check`, `make stream-chip` on the same build | 14 of 14 bad inputs rejected (287 s); hand-off check PASS (203 s), every worst slack equal to sign-off's; stream outputs setup +3.493 ns (slow) and +4.253 ns (fast), hold +4.892 and +5.747 ns |
+| L13, C17 | `make own-checks` in the same `make -j2 signoff` | 0 of 13 failed; flat timing +0.071 ns setup, +0.050 ns hold; `make -j2 signoff` exits 0 |
+| L13, C17 | `make own-faults`, `make handoff handoff-check`, `make stream-chip` on the same build | 14 of 14 bad inputs rejected (287 s); hand-off check PASS (203 s), the chip's worst slacks equal to sign-off's, the lane's within 3 ps; stream outputs setup +3.493 ns (slow) and +4.253 ns (fast), hold +4.892 and +5.747 ns |
 | L13 | `signoff run --release` on the lane | SIGNOFF PASS, 28 passed (510 s, `-j 4`) |
 | C17 | `signoff run --release` on the chip, beside L13's report | SIGNOFF PASS, 31 passed (1,430 s, `-j 6`) |
 
-Still open before release 1.2 can be signed off:
+| L14, C18 | `make -j2 signoff` in a fresh clone of `e934867` with an empty build folder | both levels SIGNOFF PASS (lane 28 passed, chip 31 passed, goals 5 of 5, record 19 of 19), every figure of both reports equal to L13's and C17's but the bench's simulation time; own checks 0 of 13 failed, flat timing +0.071 ns setup and +0.050 ns hold; exit 0 after 10,404 s |
+| L14, C18 | `signoff run --release` at both levels, `make handoff handoff-check`, `make stream-chip`, from the same checkout | lane SIGNOFF PASS, 28 passed; chip SIGNOFF PASS, 31 passed; hand-off check PASS; stream outputs setup +3.493 ns (slow) and +4.253 ns (fast), hold +4.892 and +5.747 ns |
 
-- The one clean-checkout `make -j2 signoff` of the release commit, then
-  `make handoff handoff-check` and `signoff run --release` at both levels
-  from it. The runs above come from the C17 build, which was made in a
-  checkout that moved across commits of the same stage inputs, and whose
-  figures were recorded while its sign-off ran.
+Rebuild release 1.2 from a clean checkout of `e934867` with
+`make -j2 signoff` (2.9 hours on 15 cores in run C18), followed by
+`make handoff handoff-check` for the views. The commits after it change
+documents and run records only.
+
+Still listed:
+
+- The lanes' timing views are optimistic at the lanes' edge against flat
+  timing; the chip's repair margins and `make own-flat-timing` cover it, the
+  views themselves do not.
 - The ECO splits a clock net whose fanout exceeds 8 ahead of its incremental
-  global route. Those splits were routed in C15 and C17, but the inverter
-  split made at that point in C14 left its two nets unrouted, and the cause
-  was not found.
+  global route. Those splits were routed in C15, C17 and C18, but the
+  inverter split made at that point in C14 left its two nets unrouted, and
+  the cause was not found.
 - The SRAM clocks lead the register mean by 0.45 ns against the 0.5 ns that
   the tree stage aims for; the SRAM input hold passes at sign-off.
+- The port register skew margins are smaller than in release 1.1: `rx_clk`
+  0.500 ns against 0.6 and `clk` in `shift` 1.119 ns against 1.2 (C18).
+- Release 1.1's list under Status: the seven mutants answered by proofs,
+  the track buffer model and core wiring behind the even slope proofs, and
+  the clock trunk judged at global route only.
 
 ## Release 1.1
 
@@ -227,6 +238,19 @@ every stage of both levels rebuilt the same databases. What changed:
   `make signoff` read each level's verdict from its report (SIGNOFF OPEN
   also exits 0), and update the documents. None of them touches a stage
   input.
+
+Its sign-off runs (`runs/clean_rebuild.rst`):
+
+| Run | Command | Verdict |
+|---|---|---|
+| L9 | `signoff run signoff/vtx_lane.toml` in `make -j2 signoff` | SIGNOFF PASS, 28 passed |
+| C11 | `signoff run signoff/vtx_chip.toml` in `make -j2 signoff` | SIGNOFF PASS, 31 passed |
+| L9, C11 | `make own-checks` in `make -j2 signoff` | 0 of 12 failed; `make -j2 signoff` exits 0 after 13,487 s |
+| L9 | `signoff run --release` on the lane | SIGNOFF PASS, 28 passed (434 s, `-j 4`) |
+| C11 | `signoff run --release` on the chip, beside the lane's report | SIGNOFF PASS, 31 passed (1,721 s, `-j 6`) |
+| L9, C11 | `make handoff`, `make handoff-check` from the clean checkout | PASS (166 s and 105 s), every mode's and corner's worst slack equal to sign-off's |
+
+![vtx_chip of release 1.1 after routing, run C9 (C10 and C11 are the same layout)](runs/vtx_chip_route.png)
 
 Rebuild it from a clean checkout of `a699ba4`, or of any commit up to
 `f3e89df`, with `make -j2 signoff` (3.7 hours on 15 cores in run C11), followed by
