@@ -38,7 +38,7 @@ LANE_FINAL_ID := $(call digest,$(LANE_ROUTE_ID),flow/vtx_lane/finish.tcl flow/li
 
 # views from the routed lane, or from the placed one with LANE_VIEW_STAGE=place
 LANE_VIEW_STAGE := final
-LANE_VIEWS_ID := $(call digest,$(LANE_VIEW_STAGE) $(if $(filter place,$(LANE_VIEW_STAGE)),$(LANE_PLACE_ID),$(LANE_FINAL_ID)),flow/vtx_lane/views.tcl $(LANE_SETUP))
+LANE_VIEWS_ID := $(call digest,$(LANE_VIEW_STAGE) $(if $(filter place,$(LANE_VIEW_STAGE)),$(LANE_PLACE_ID),$(LANE_FINAL_ID)),flow/vtx_lane/views.tcl flow/vtx_lane/margins.tcl flow/vtx_lane/check_arcs.py $(LANE_SETUP))
 
 CHIP_SYNTH_ID := $(call digest,$(PERIOD_PS) $(CHIP_FILES) $(CHIP_MACROS),$(CHIP_FILES) flow/synth.tcl design.json)
 CHIP_FLOORPLAN_ID := $(call digest,$(CHIP_SYNTH_ID) $(LANE_VIEWS_ID),flow/vtx_chip/floorplan.tcl \
@@ -162,6 +162,10 @@ $(LANE_VIEWS): | $(if $(filter place,$(LANE_VIEW_STAGE)),$(LANE_PLACE),$(LANE_FI
 	$(begin)
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) FLOW_CORNER=$$corner $(OPENROAD) flow/vtx_lane/views.tcl > $(LANE)/logs/views_$$corner.log; \
+	    LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) FLOW_CORNER=$$corner $(OPENROAD) flow/vtx_lane/margins.tcl > $(LANE)/logs/margins_$$corner.log; \
+	    role=$${corner%%_*}; \
+	    python3 flow/vtx_lane/check_arcs.py $(LANE)/vtx_lane_$$role.model.lib $(LANE)/vtx_lane_$$role.margins \
+	        $(LANE)/vtx_lane_$$role.lib >> $(LANE)/logs/views_$$corner.log; \
 	done
 	$(finish)
 

@@ -148,8 +148,10 @@ The trunk
 
 A trunk of few strong buffers on long wires reaches the regions sooner than an
 H-tree buffered every 200 um, and a deeper common point leaves less
-pessimism. ``flow/vtx_chip/cts_trunk.tcl`` is the tree stage with such a
-trunk. It is a variant of ``cts.tcl`` and writes to ``$CHIP_BUILD``:
+pessimism. The trial's tree stage, ``flow/vtx_chip/cts_trunk.tcl``, was a
+variant of ``cts.tcl`` that wrote to ``$CHIP_BUILD``. No stage used it, and it
+left the flow in release 1.3; it can be read at commit ``e934867``. It built
+the tree as follows:
 
 * The registers are halved three times, across the longer side of each
   group's box at its median, into eight regions of 953 registers.

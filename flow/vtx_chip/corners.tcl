@@ -30,30 +30,4 @@ proc read_routed_constraints {} {
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
     set_false_path -to [get_ports {tx_data[*] tx_valid}]
-    lane_margins
-}
-
-# margins at the lane boundary
-# The lanes' timing views leave out the slew at their clock pin and the OCV
-# inside them, and read up to 0.35 ns too much hold and 0.22 ns too much setup
-# against flat timing of both netlists (run C13). Repair holds 0.35 ns more
-# hold uncertainty at the lanes' clock pins than the constraints' 0.05, and a
-# late derate of 1.11 on the lanes' arcs in place of 1.05. Sign-off and the
-# hand-off constraints carry neither.
-proc lane_margins {} {
-    set lanes 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "vtx_lane"} continue
-        set cell [get_cells [$inst getName]]
-        set pin [get_pins [$inst getName]/clk]
-        if {[llength $cell] != 1 || [llength $pin] != 1} {
-            error "lane [$inst getName] not found in the timer"
-        }
-        set_timing_derate -late -cell_delay 1.11 $cell
-        set_clock_uncertainty -hold 0.40 $pin
-        incr lanes
-    }
-    if {$lanes == 0} {
-        error "no lane instance for the boundary margins"
-    }
 }

@@ -21,16 +21,30 @@ source [file dirname [info script]]/../lib/gated_tree.tcl
 rebuild_gated_leaves sg13g2_buf_4 300
 resize_leaf_buffers sg13g2_buf_4
 
-# A lane's clock pin carries the lane's own clock wire as well, about 0.2 pF,
-# and a buf_4 leaf gave it 0.49 ns of slew at the slow corner (run C13), which
-# the lane's timing view does not see. Those leaves stay buf_8.
+# lane clock drivers
+# The lanes' views are written with the slew of a buf_8 beside the pin
+# (doc/flow.rst, Views). Each lane's clock pin leaves its leaf, which also
+# drives clock gates up to 0.6 mm away, for a buf_8 of its own at the pin, fed
+# from the leaf's input. The leaf stays buf_8 for the wire to those gates.
+set buf_8 [[ord::get_db] findMaster sg13g2_buf_8]
+set lane_index 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "vtx_lane"} continue
-    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_4"} {
-        [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-        puts "lane clock leaf [[$driver getInst] getName] kept at sg13g2_buf_8"
-    }
+    set lane_pin [$inst findITerm clk]
+    set leaf [[[$lane_pin getNet] getFirstOutput] getInst]
+    $leaf swapMaster $buf_8
+    set driver [odb::dbInst_create $block $buf_8 lane_clock_$lane_index]
+    set net [odb::dbNet_create $block lane_clock_$lane_index]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect [[$leaf findITerm A] getNet]
+    [$driver findITerm X] connect $net
+    $lane_pin disconnect
+    $lane_pin connect $net
+    set box [$lane_pin getBBox]
+    $driver setLocation [$box xMin] [expr {[$box yMax] + 2000}]
+    $driver setPlacementStatus PLACED
+    puts "lane clock driver lane_clock_$lane_index at [$inst getName], leaf [$leaf getName] keeps [expr {[llength [[[$leaf findITerm X] getNet] getITerms]] - 1}] loads"
+    incr lane_index
 }
 read_routed_constraints
 balance_register_trees sg13g2_buf_4 0.12 0.06

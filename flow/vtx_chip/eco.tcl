@@ -27,6 +27,70 @@ foreach inst [$block getInsts] {
 remove_fillers
 set clock_nets {}
 
+# SRAM clocks ahead of their registers
+# The tree stage moves each SRAM clock pin on the placement estimate, and
+# routing made one branch 0.3 ns later than estimated (run C18: u_bank3 and
+# u_win1 led the register mean by 0.13 and 0.23 ns, against 0.5). On the
+# extracted wires, a pin that leads the mean of the clk registers by less than
+# 0.55 ns moves up its tree to the first net whose driver leads by 0.7 ns. That
+# leaves 0.15 ns for the wire to the pin and 0.05 ns for the later clock edits.
+set register_sum 0.0
+set register_count 0
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e20} continue
+    set register_sum [expr {$register_sum + $arrival}]
+    incr register_count
+}
+set register_mean [expr {$register_sum / $register_count}]
+puts [format "clk registers: %d, mean clock arrival %.3f ns" $register_count $register_mean]
+set left_nets {}
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        if {$register_mean - $arrival >= 0.55} continue
+        set target $net
+        while {1} {
+            set driver [$target getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+            set target [[[$driver getInst] findITerm A] getNet]
+            set upper [$target getFirstOutput]
+            if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} break
+            set output [get_property [get_pins [[$upper getInst] getName]/X] arrival_max_rise]
+            if {$register_mean - $output >= 0.7} break
+        }
+        if {$target eq $net} continue
+        $iterm disconnect
+        $iterm connect $target
+        lappend clock_nets [$target getName]
+        lappend left_nets $net
+        puts [format "SRAM clock pin %s/%s: lead %.3f ns, moved from %s to %s" [$inst getName] \
+            [[$iterm getMTerm] getName] [expr {$register_mean - $arrival}] [$net getName] [$target getName]]
+    }
+}
+foreach net [lsort -unique $left_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        lappend clock_nets [$net getName]
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set upstream [[$driver findITerm A] getNet]
+    puts "clock buffer [$driver getName] left without loads, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend clock_nets [$upstream getName]
+}
+
 # Falling-edge registers are clocked through an inverter that the tree builder
 # hangs below a leaf, and the input pads' fall is slower than their rise, so the
 # link's falling-edge capture registers arrive up to 1.3 ns after the rising
@@ -180,13 +244,12 @@ puts "slow register clock edges: [llength $upsized] drivers made buf_8, $near_co
 repair_design -slew_margin 30 -cap_margin 35
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 unset_dont_use $weak_cells
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 
 # Shift mode puts the spi_sclk and rx_clk registers on clk behind the test
 # muxes, whose tree arrives apart from the core's, so its scan paths get hold
 # repair of their own. scan_en is freed, which the functional constraints hold.
 read_sdc constraints/shift.sdc
-lane_margins
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 puts "shift mode, before hold repair:"

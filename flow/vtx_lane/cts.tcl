@@ -47,6 +47,28 @@ source flow/lib/gated_tree.tcl
 rebuild_gated_leaves sg13g2_buf_4 300
 resize_leaf_buffers sg13g2_buf_4
 balance_register_trees sg13g2_buf_4 0.12 0.06
+
+# clock entry buffer
+# The clock wire from the pin to the tree's root runs about 400 um, which a
+# timing view cannot show at the pin. A buffer beside the pin leaves the pin
+# one buffer input, which the view states exactly, and the wire behind it.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set entry_master [[ord::get_db] findMaster sg13g2_buf_8]
+set entry [odb::dbInst_create $block $entry_master clk_entry]
+set entry_net [odb::dbNet_create $block clk_entry]
+$entry_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $entry_net
+}
+[$entry findITerm A] connect $clock_net
+[$entry findITerm X] connect $entry_net
+set pin [$clock_port getBBox]
+set core [$block getCoreArea]
+$entry setLocation [$pin xMin] [expr {[$core yMax] - [$entry_master getHeight]}]
+$entry setPlacementStatus PLACED
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -26,7 +26,30 @@ if {$stage eq "place"} {
     read_spef $build/views_$role.spef
 }
 
-write_timing_model -library_name vtx_lane_$role -cell_name vtx_lane $build/vtx_lane_$role.lib
+# clock edge at the pin
+# The chip drives each lane's clock pin from a buf_8 beside it, whose edge at
+# about 12 fF of load takes these slews. The entry buffer's delay depends on
+# them, and the chip's views check holds the layout to them.
+set clock_slews {slow 0.040 typ 0.026 fast 0.018}
+set_input_transition [dict get $clock_slews $role] [get_ports clk]
+if {$role eq "slow"} {
+    set handle [open $build/views_clock_slew.txt w]
+    dict for {name slew} $clock_slews {
+        puts $handle "$name $slew"
+    }
+    close $handle
+}
+
+write_timing_model -library_name vtx_lane_$role -cell_name vtx_lane $build/vtx_lane_$role.model.lib
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/vtx_lane.lef
 }
+
+# slews that the budget's driver gives the inputs, for margins.tcl
+set handle [open $build/vtx_lane_$role.slews w]
+foreach port [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]] {
+    set pin [sta::get_port_pin $port]
+    puts $handle [join [list [get_full_name $port] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] \
+        [get_property $pin slew_min_rise] [get_property $pin slew_min_fall]] "\t"]
+}
+close $handle
