@@ -9,7 +9,8 @@ the pad to the first branching points, the cells from the pad to each sink,
 and the pessimism that 5% OCV leaves on a path between two regions after
 common path removal. Registers behind clock gates are set against the free
 registers of their region, and every clock gate must take its test enable
-from the scan enable.
+from the scan enable. Every SRAM clock pin on the clock must arrive a set lead
+ahead of the mean of the clock's registers, for the macros' input hold.
 """
 
 import argparse
@@ -36,7 +37,7 @@ FATAL = [
 
 def parse_result(path):
     tree = {"boxes": {}, "nodes": {}, "sinks": [], "clock": None, "blocked": None, "gates": {},
-            "enables": [], "scan_enable": None}
+            "enables": [], "scan_enable": None, "sram_pins": []}
     ended = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -68,6 +69,10 @@ def parse_result(path):
                                        "enable_slack": float(slack)}
             elif fields[0] == "scan_enable" and len(fields) == 3:
                 tree["scan_enable"] = (fields[1], fields[2])
+            elif fields[0] == "sram_pin" and len(fields) == 5:
+                pin, master, net, clocks = fields[1:]
+                tree["sram_pins"].append({"pin": pin, "master": master, "net": net,
+                                          "clocks": [] if clocks == "-" else clocks.split(",")})
             elif fields[0] == "enable" and len(fields) == 6:
                 name, master, verdict, buffers, detail = fields[1:]
                 tree["enables"].append({"name": name, "master": master, "verdict": verdict,
@@ -185,6 +190,8 @@ def main():
     parser.add_argument("--max-gated-pessimism", type=float, default=0.30,
                         help="bound on the OCV pessimism between a clock gate's registers and the free ones of their region, ns")
     parser.add_argument("--worst-gates", type=int, default=5, help="clock gates listed by name, largest lead first")
+    parser.add_argument("--min-sram-lead", type=float, default=0.5,
+                        help="least lead of an SRAM clock pin on the mean of its clock's registers, ns")
     args = parser.parse_args()
 
     os.chdir(ROOT)
@@ -289,6 +296,45 @@ def main():
         macro_rows.append([sink["pin"], f"{sink['x']:.0f}, {sink['y']:.0f}", f"{sink['late']:.3f}",
                            len(ancestors(tree, sink["parent"])) - 1])
     print_table("macro clock pins", ["pin", "x, y (um)", "late", "cells"], macro_rows, lines)
+
+    # SRAM clock pins against the registers of their clock
+    mean_register = statistics.fmean(sink["late"] for sink in registers)
+    traced = {sink["pin"]: sink for sink in srams}
+    listed = {entry["pin"]: entry for entry in tree["sram_pins"]}
+    if not listed:
+        failures.append("no SRAM clock pin found in the design")
+    sram_rows = []
+    leads = {}
+    for pin in sorted(set(traced) | set(listed)):
+        if pin in traced:
+            sink = traced[pin]
+            leads[pin] = mean_register - sink["late"]
+            verdict = "under" if leads[pin] < args.min_sram_lead else "ok"
+            sram_rows.append([pin, sink["parent"], sink["edge"], f"{sink['late']:.3f}", f"{mean_register:.3f}",
+                              f"{leads[pin]:.3f}", verdict])
+            continue
+        clocks = listed[pin]["clocks"]
+        if args.clock in clocks:
+            failures.append(f"SRAM clock pin {pin} carries {args.clock} but is not reached from its pad")
+            verdict = "not traced"
+        elif clocks:
+            verdict = "on " + ", ".join(clocks)
+        else:
+            verdict = "no clock"
+            if re.search(r"/[AB]_CLK$", pin):
+                failures.append(f"SRAM clock pin {pin} carries no clock (net {listed[pin]['net']})")
+        sram_rows.append([pin, "-", "-", "-", "-", "-", verdict])
+    print_table(f"SRAM clock pins, late arrival of the rising edge at the pin against the mean of the "
+                f"{len(registers)} registers of {args.clock}, lead is that mean less the pin "
+                f"(least {args.min_sram_lead:.3f})",
+                ["pin", "driver", "source edge", "late", "register mean", "lead", "verdict"], sram_rows, lines)
+    if leads:
+        worst_pin = min(leads, key=lambda pin: (round(leads[pin], 4), "BIST" in pin))
+        under = [pin for pin in leads if leads[pin] < args.min_sram_lead]
+        if under:
+            failures.append(f"SRAM clock pin {worst_pin} leads the mean of the {args.clock} registers by "
+                            f"{leads[worst_pin]:.3f} ns, under {args.min_sram_lead:.3f} ns "
+                            f"({len(under)} of {len(leads)} SRAM clock pins under)")
 
     # trunk from the pad
     root = next(node for node in tree["nodes"].values() if node["parent"] is None)
@@ -512,11 +558,11 @@ def main():
     if len(disabled) > 10:
         failures.append(f"{len(disabled) - 10} more clock gates are not test-enabled")
 
-    mean_register = statistics.fmean(sink["late"] for sink in registers)
     summary = (f"summary: registers {len(registers)}, insertion delay mean {mean_register:.3f} ns, "
                f"skew {max(s['late'] for s in registers) - min(s['late'] for s in registers):.3f} ns")
     if srams:
         summary += f", SRAM pins lead the register mean by {mean_register - statistics.fmean(s['late'] for s in srams):.3f} ns"
+        summary += f" (least {leads[worst_pin]:.3f} ns, {worst_pin})"
     summary += f", clock buffers and inverters {buffer_count}, worst OCV pessimism between groups {worst:.3f} ns"
     summary += (f", clock gates {len(tree['enables'])} ({len(tree['enables']) - len(disabled)} test-enabled), "
                 f"gated registers {len(gated)}")
@@ -541,6 +587,11 @@ def main():
         for entry in gate_table:
             writer.writerow({key: "" if value is None else f"{value:.4f}" if isinstance(value, float) else value
                              for key, value in entry.items()})
+    with open(out / f"{stem}_sram.csv", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["pin", "late", "register_mean", "lead"])
+        for pin in sorted(leads):
+            writer.writerow([pin, f"{traced[pin]['late']:.4f}", f"{mean_register:.4f}", f"{leads[pin]:.4f}"])
     (out / f"{stem}.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     for failure in failures:

@@ -268,6 +268,28 @@ while {[llength $queue]} {
 }
 puts $handle [join [list blocked $blocked] "\t"]
 
+# every SRAM clock pin in the design, with the clocks it carries
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match RM_IHPSG13_* $master]} continue
+    foreach pin_name {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        set pin [pin_of $iterm]
+        if {![llength $pin]} {
+            error "SRAM pin [$inst getName]/$pin_name not found in the timer"
+        }
+        set clocks {}
+        foreach clock [get_property $pin clocks] {
+            lappend clocks [get_name $clock]
+        }
+        puts $handle [join [list sram_pin [get_full_name $pin] $master \
+            [expr {$net eq "NULL" ? "-" : [$net getName]}] \
+            [expr {[llength $clocks] ? [join [lsort -unique $clocks] ,] : "-"}]] "\t"]
+    }
+}
+
 # scan enable source, the pad's output unless a net is named
 if {$::env(TREE_SCAN_ENABLE_NET) ne ""} {
     set enable_net [$block findNet $::env(TREE_SCAN_ENABLE_NET)]
