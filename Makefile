@@ -259,16 +259,20 @@ for corner in $(3); do \
 done
 endef
 
-# $(call handoff_sdc,LEVEL,BUILD,FOLDER): one SDC for each sign-off mode
+# $(call handoff_sdc,LEVEL,BUILD,FOLDER,CORNERS): one SDC for each sign-off
+# mode, or for each mode and corner where CORNERS are given
 define handoff_sdc
 for mode in $(call toml_modes,signoff/$(1).toml); do \
     python3 flow/handoff/sdc_reasons.py flatten --config signoff/$(1).toml --mode $$mode \
         --output $(HANDOFF_OUT)/work/$(1)_$$mode.tagged.sdc --reasons $(HANDOFF_OUT)/work/$(1)_$$mode.json; \
-    HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODE=$$mode \
-        $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl > $(HANDOFF_OUT)/logs/$(1)_$${mode}_sdc.log; \
-    python3 flow/handoff/sdc_reasons.py annotate --config signoff/$(1).toml --mode $$mode \
-        --raw $(HANDOFF_OUT)/work/$(1)_$$mode.raw.sdc --reasons $(HANDOFF_OUT)/work/$(1)_$$mode.json \
-        --output $(3)/$(1)_$$mode.sdc; \
+    for corner in $(if $(4),$(4),""); do \
+        name=$(1)_$$mode$${corner:+_$${corner%%_*}}; \
+        HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODE=$$mode \
+            HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl > $(HANDOFF_OUT)/logs/$${name}_sdc.log; \
+        python3 flow/handoff/sdc_reasons.py annotate --config signoff/$(1).toml --mode $$mode --corner "$$corner" \
+            --raw $(HANDOFF_OUT)/work/$$name.raw.sdc --reasons $(HANDOFF_OUT)/work/$(1)_$$mode.json \
+            --output $(3)/$$name.sdc; \
+    done; \
 done
 endef
 
@@ -281,12 +285,13 @@ handoff: $(CHIP_GDS) $(LANE_VIEWS)
 	cp $(LANE)/final.gds $(HANDOFF_OUT)/vtx_lane/vtx_lane.gds
 	cp $(LANE)/vtx_lane.lef $(LANE)/vtx_lane_slow.lib $(LANE)/vtx_lane_typ.lib $(LANE)/vtx_lane_fast.lib $(HANDOFF_OUT)/vtx_lane/
 	$(call handoff_views,vtx_lane,$(LANE),slow_1p08V_125C fast_1p32V_m40C)
-	$(call handoff_sdc,vtx_lane,$(LANE),$(HANDOFF_OUT)/vtx_lane)
+	$(call handoff_sdc,vtx_lane,$(LANE),$(HANDOFF_OUT)/vtx_lane,slow_1p08V_125C fast_1p32V_m40C)
 	$(call handoff_sdc,vtx_chip,$(CHIP),$(HANDOFF_OUT))
 	$(call handoff_views,vtx_chip,$(CHIP),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
 
+HANDOFF_CHECK_OUT ?= build/handoff_check
 handoff-check:
-	python3 tests/handoff_check.py --views $(HANDOFF_OUT) --out build/handoff_check
+	python3 tests/handoff_check.py --views $(HANDOFF_OUT) --signoff build/signoff --out $(HANDOFF_CHECK_OUT)
 
 # bounded proofs: the bank's spill queue under the crossbar's arrival pattern,
 # and six mutants that no pad can see

@@ -65,12 +65,21 @@ databases and GDS of both levels (``build/vtx_chip`` and ``build/vtx_lane``).
        exception preceded by its written reason.
 
 The lane's views stand beside them under the same names (``vtx_lane.gds``,
-``vtx_lane.lef`` and so on, with SDC for ``func`` and ``shift``), because the
-chip's netlist instantiates ``vtx_lane`` as a block. ``tests/handoff_check.py``
-reads every view back: OpenROAD reads the LEF abstracts, OpenSTA reads each
-Liberty view and times each level's netlist, SPEF and SDC in every mode at the
-slow and the fast corner. A missing view, a tool error, an unconstrained
-endpoint or a missing parasitic fails it.
+``vtx_lane.lef`` and so on), because the chip's netlist instantiates
+``vtx_lane`` as a block. The lane's port delays refer to the register nearest
+the mean clock arrival, and sign-off picks that register at each corner in a
+session of its own. The lane's SDC is therefore written once per mode and
+corner (``vtx_lane_func_slow.sdc``, ``_func_fast.sdc``, ``_shift_slow.sdc``,
+``_shift_fast.sdc``), each resolved with that corner alone loaded, and must be
+read with the SPEF and Liberty of the same corner.
+
+``tests/handoff_check.py`` reads every view back: OpenROAD reads the LEF
+abstracts, OpenSTA reads each Liberty view and times each level's netlist,
+SPEF and SDC in every mode at the slow and the fast corner. Each worst setup
+and hold slack is compared with the one that sign-off states for the same
+level, mode and corner (``build/signoff/LEVEL/report.json``), and a difference
+over 1 ps fails. A missing view or sign-off figure, a tool error, an
+unconstrained endpoint or a missing parasitic fails it as well.
 
 The lane's Liberty views leave out the OCV derates inside the lane and the
 slew at its clock pin. At the chip's lane pins they read up to 0.35 ns more

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Reads the hand-off views of both levels back and times every mode at the slow and the fast corner.
+"""Reads the hand-off views of both levels back, times every mode at the slow and the fast corner, and holds
+each worst setup and hold slack to sign-off's within 1 ps.
 
---fault spoils a copy of one view first, which the check must then reject.
+--fault spoils a copy of one view, or of one sign-off figure, first, which the check must then reject.
 """
 
 import argparse
+import json
+import math
 import os
 import re
 import shutil
@@ -26,6 +29,15 @@ CORNERS = {
     "fast": {"cells": "fast_1p32V_m40C", "pads": "fast_1p32V_3p6V_m40C", "srams": "fast_1p32V_m55C"},
 }
 
+# The lane's port delays refer to a register picked at each corner, so its SDC
+# comes once per mode and corner.
+CORNER_SDC = {"vtx_lane"}
+TOLERANCE_NS = 0.001
+
+# the one session that a fault is timed in
+FAULTED = {"spef": ("vtx_chip", "func", "slow"), "nets": ("vtx_chip", "func", "slow"),
+           "sdc": ("vtx_chip", "func", "slow"), "figure": ("vtx_lane", "func", "slow")}
+
 # Warnings that the views cause by design. The bond pads are metal alone and
 # have no timing view, so OpenSTA links them as black boxes.
 EXPECTED = [re.compile(r"module bondpad_70x70 not found\. Creating black box")]
@@ -46,8 +58,55 @@ def views_of(views, level):
     for role in CORNERS:
         found[f"{role} spef"] = folder / f"{level}_{role}.spef"
     for mode in modes:
-        found[f"{mode} sdc"] = folder / f"{level}_{mode}.sdc"
+        if level in CORNER_SDC:
+            for role in CORNERS:
+                found[f"{mode} {role} sdc"] = folder / f"{level}_{mode}_{role}.sdc"
+        else:
+            found[f"{mode} sdc"] = folder / f"{level}_{mode}.sdc"
     return modes, found
+
+
+def signoff_slacks(folder, level, modes):
+    """Sign-off's worst setup and hold slack of each mode at the slow and the fast corner, in ns, and what is
+    missing."""
+    path = folder / level / "report.json"
+    try:
+        report = json.loads(path.read_text())
+        figures = report["figures"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return {}, [f"{level}: no sign-off figures in {path} ({error.__class__.__name__}: {error})"]
+    if report.get("name") != level:
+        return {}, [f"{level}: {path} is the report of {report.get('name')!r}"]
+    slacks = {}
+    problems = []
+    for mode in modes:
+        for role, names in CORNERS.items():
+            for side in ("setup", "hold"):
+                key = f"{side}_slack_{mode}_{names['cells']}_ns"
+                value = figures.get(key)
+                if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+                    state = "missing" if value is None else repr(value)
+                    problems.append(f"{level}: sign-off figure {key} in {path} is {state}")
+                    continue
+                slacks[(mode, role, side)] = float(value)
+    return slacks, problems
+
+
+def spoil_figure(signoff, spoiled):
+    """Sign-off's reports again, with the lane's func setup slack at slow 2 ps better than it was."""
+    shutil.rmtree(spoiled, ignore_errors=True)
+    key = f"setup_slack_func_{CORNERS['slow']['cells']}_ns"
+    for level in ("vtx_chip", "vtx_lane"):
+        (spoiled / level).mkdir(parents=True)
+        shutil.copyfile(signoff / level / "report.json", spoiled / level / "report.json")
+    path = spoiled / "vtx_lane" / "report.json"
+    report = json.loads(path.read_text())
+    if key not in report.get("figures", {}):
+        raise SystemExit(f"FAIL {signoff / 'vtx_lane' / 'report.json'} has no {key} to spoil")
+    before = report["figures"][key]
+    report["figures"][key] = round(before + 0.002, 6)
+    path.write_text(json.dumps(report, indent=1))
+    return f"{path} with {key} {before} changed to {report['figures'][key]}"
 
 
 def run(command, log, environment=None):
@@ -142,30 +201,41 @@ def spoil(kind, views, spoiled):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--views", default="build/handoff", help="hand-off folder")
+    parser.add_argument("--signoff", default="build/signoff",
+                        help="sign-off reports, one folder a level with its report.json")
     parser.add_argument("--out", default="build/handoff_check", help="logs of the sessions")
-    parser.add_argument("--fault", choices=["spef", "nets", "sdc"],
+    parser.add_argument("--fault", choices=sorted(FAULTED),
                         help="time a spoiled copy: the chip's slow SPEF cut in half (spef) or after a whole net "
-                        "(nets), or its func SDC without rx_clk (sdc)")
+                        "(nets), its func SDC without rx_clk (sdc), or the lane's func slow setup slack of sign-off "
+                        "2 ps better (figure)")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     views = (ROOT / args.views).resolve()
+    signoff = (ROOT / args.signoff).resolve()
     out = (ROOT / args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     failures = []
-    if args.fault:
+    if args.fault == "figure":
+        spoiled = out / "spoiled_figure"
+        print(f"fault: {spoil_figure(signoff, spoiled)}")
+        signoff = spoiled
+    elif args.fault:
         spoiled = out / f"spoiled_{args.fault}"
         print(f"fault: {spoil(args.fault, views, spoiled)}")
         views = spoiled
 
-    # every view present
+    # every view present, and every sign-off figure
     levels = {}
+    references = {}
     for level in ("vtx_chip", "vtx_lane"):
         modes, found = views_of(views, level)
         levels[level] = (modes, found)
         for kind, path in found.items():
             if not path.is_file() or path.stat().st_size == 0:
                 failures.append(f"{level}: {kind} view {path} is missing or empty")
+        references[level], problems = signoff_slacks(signoff, level, modes)
+        failures += problems
     if failures:
         for failure in failures:
             print("FAIL " + failure)
@@ -213,8 +283,8 @@ def main():
     for level, (modes, found) in levels.items():
         for mode in modes:
             for role, names in CORNERS.items():
-                # a spoiled view is timed alone
-                if args.fault and (level, mode, role) != ("vtx_chip", "func", "slow"):
+                # a spoiled view or figure is timed alone
+                if args.fault and (level, mode, role) != FAULTED[args.fault]:
                     continue
                 libraries = [PLATFORM / "lib" / f"sg13g2_stdcell_{names['cells']}.lib"]
                 if level == "vtx_chip":
@@ -225,7 +295,7 @@ def main():
                     "CHECK_LIBERTY": ",".join(str(path) for path in libraries),
                     "CHECK_NETLIST": str(found["netlist"]),
                     "CHECK_TOP": level,
-                    "CHECK_SDC": str(found[f"{mode} sdc"]),
+                    "CHECK_SDC": str(found[f"{mode} {role} sdc" if level in CORNER_SDC else f"{mode} sdc"]),
                     "CHECK_SPEF": str(found[f"{role} spef"]),
                 }
                 name = f"{level}_{mode}_{role}"
@@ -251,17 +321,26 @@ def main():
                     problems.append("no parasitic annotation report")
                 elif inside:
                     problems.append(f"{len(inside)} drivers without parasitics, such as {', '.join(inside[:3])}")
-                results.append((level, mode, role, setup and float(setup.group(1)), hold and float(hold.group(1)), seconds))
+                setup = setup and float(setup.group(1))
+                hold = hold and float(hold.group(1))
+                for side, slack in (("setup", setup), ("hold", hold)):
+                    reference = references[level][(mode, role, side)]
+                    if slack is not None and abs(slack - reference) > TOLERANCE_NS:
+                        problems.append(f"worst {side} slack {slack:.6f} ns, sign-off's {reference:.6f} ns "
+                                        f"(differs by {slack - reference:+.6f} ns, over {TOLERANCE_NS} ns)")
+                results.append((level, mode, role, setup, hold, seconds))
                 for problem in problems[:5]:
                     failures.append(f"{name}: {problem}")
                 if len(problems) > 5:
                     failures.append(f"{name}: and {len(problems) - 5} more, see {out / (name + '.log')}")
 
-    print(f"{'level':9} {'mode':6} {'corner':6} {'setup ns':>9} {'hold ns':>8} {'seconds':>8}")
+    print(f"{'level':9} {'mode':6} {'corner':6} {'setup ns':>10} {'sign-off':>10} {'hold ns':>10} {'sign-off':>10} "
+          f"{'seconds':>8}")
     for level, mode, role, setup, hold, seconds in results:
-        setup_text = "-" if setup is None else f"{setup:.3f}"
-        hold_text = "-" if hold is None else f"{hold:.3f}"
-        print(f"{level:9} {mode:6} {role:6} {setup_text:>9} {hold_text:>8} {seconds:8.0f}")
+        figures = [f"{value:.6f}" if value is not None else "-" for value in
+                   (setup, references[level][(mode, role, "setup")], hold, references[level][(mode, role, "hold")])]
+        print(f"{level:9} {mode:6} {role:6} {figures[0]:>10} {figures[1]:>10} {figures[2]:>10} {figures[3]:>10} "
+              f"{seconds:8.0f}")
     for failure in failures:
         print("FAIL " + failure)
     print(f"handoff check: {'FAIL' if failures else 'PASS'}")

@@ -24,7 +24,7 @@ puts "check_setup:"
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 puts "unconstrained paths:"
 report_checks -unconstrained -path_delay max -group_path_count 5 -format end
-puts "worst setup [format %.4f [worst_slack -max]]"
-puts "worst hold [format %.4f [worst_slack -min]]"
+puts "worst setup [format %.6f [worst_slack -max]]"
+puts "worst hold [format %.6f [worst_slack -min]]"
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3

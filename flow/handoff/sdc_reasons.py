@@ -119,7 +119,8 @@ def annotate(arguments):
         return 1
 
     sources = ", ".join(mode_entry(arguments.config, arguments.mode)["sdc"])
-    header = [f"# {Path(arguments.config).stem}, {arguments.mode} mode, as timed at sign-off. Written by",
+    timed = f"{arguments.mode} mode at {arguments.corner}" if arguments.corner else f"{arguments.mode} mode"
+    header = [f"# {Path(arguments.config).stem}, {timed}, as timed at sign-off. Written by",
               f"# flow/handoff from {sources}; do not edit.", ""]
     # Sign-off's session also enables the recovery, removal and clock gating
     # checks, which are timer settings rather than constraints.
@@ -139,6 +140,7 @@ def main():
         step.add_argument("--output", required=True)
         if name == "annotate":
             step.add_argument("--raw", required=True, help="write_sdc output of the tagged constraints")
+            step.add_argument("--corner", default="", help="the one corner that the references were resolved at")
     arguments = parser.parse_args()
     return flatten(arguments) if arguments.step == "flatten" else annotate(arguments)
 

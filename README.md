@@ -93,7 +93,7 @@ not contain.
 | `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI on RTL and on the layout netlists, scan shift through every chain, flat timing, port register skew, SRAM path depth, pad ring, minimum metal area of the whole GDS |
 | `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the lane's beside the chip's flow), then the own checks; it exits 0 only on SIGNOFF PASS at both levels with every own check passing |
 | `make stream-chip` | the stream outputs' setup and hold at each corner in a session of its own |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff`, and their read-back in OpenSTA |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff`, and their read-back in OpenSTA, each worst slack held to sign-off's within 1 ps |
 | `make own-faults` | each own check against a copy of its input with one defect, which it must reject |
 | `make bank-proof` | the k-induction proofs of the histogram bank, the BIST controller, the lane and the even track slopes from the link to the lanes |
 
