@@ -319,7 +319,7 @@ early-chip: $(CHIP_SYNTH)
 # The command judges both levels, and the project's own checks follow, each
 # run even where an earlier one fails. The last line counts the failures.
 OWN_CHECKS := four-state-rtl four-state-gates bist-sim bist-sim-gates scan-shift-lane scan-shift-chip flat-timing \
-    port-skew-lane port-skew-chip sram-path-levels pad-ring min-area clock-tree
+    lane-views port-skew-lane port-skew-chip sram-path-levels pad-ring min-area clock-tree
 
 # Each level's run writes its exit status, so that make -j2 signoff judges
 # the lane while the chip is still in its flow, and every part runs even where
@@ -375,6 +375,9 @@ own-scan-shift-chip: $(CHIP_FINAL) $(LANE_FINAL)
 
 own-flat-timing: $(CHIP_FINAL) $(LANE_FINAL)
 	python3 tests/flat_timing.py --chip $(CHIP) --lane $(LANE) --out build/own/flat_timing
+
+own-lane-views: $(CHIP_FINAL) $(LANE_VIEWS)
+	python3 tests/lane_views.py --chip $(CHIP) --lane $(LANE) --out build/own/lane_views
 
 own-port-skew-lane: $(LANE_FINAL)
 	python3 tests/port_skew.py --design vtx_lane --out build/own/port_skew_lane

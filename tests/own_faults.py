@@ -16,11 +16,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CHECKS = ["four-state-rtl", "four-state-gates", "bist-sim", "scan-shift-lane", "scan-shift-flush", "scan-shift-chip",
           "flat-timing", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "layer-settings", "min-area",
-          "clock-tree"]
+          "clock-tree", "lane-views"]
 
 # longest first, so that two at a time end close together
 ORDER = ["four-state-gates", "flat-timing", "port-skew-chip", "min-area", "scan-shift-chip", "bist-sim",
-         "sram-path-levels", "four-state-rtl", "port-skew-lane", "scan-shift-lane", "scan-shift-flush", "pad-ring",
+         "sram-path-levels", "lane-views", "four-state-rtl", "port-skew-lane", "scan-shift-lane", "scan-shift-flush", "pad-ring",
          "layer-settings", "clock-tree"]
 TIMEOUT = {"four-state-gates": 5400}
 
@@ -255,6 +255,64 @@ def flat_timing(folder, args):
             "command": ["python3", "tests/flat_timing.py", "--chip", args.chip, "--lane", args.lane,
                         "--sdc", "func", target, "--threads", "1", "--out", folder / "check"],
             "words": ["FAIL func/slow setup clk: -", "at frame_ready,", "flat timing: FAIL"]}
+
+
+def slower_outputs(source, target, factor):
+    """Copy of a lane view whose clock-to-output delays are scaled, transitions
+    and checks kept."""
+    lines = source.read_text().splitlines(keepends=True)
+    scaled = 0
+    direction = None
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        if re.match(r"\s*pin\s*\(", line):
+            direction = None
+        match = re.match(r"\s*direction\s*:\s*(\w+)", line)
+        if match:
+            direction = match.group(1)
+        if direction == "output" and re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+            depth = 0
+            end = index
+            while True:
+                depth += lines[end].count("{") - lines[end].count("}")
+                if depth == 0:
+                    break
+                end += 1
+            block = "".join(lines[index:end + 1])
+            if re.search(r"timing_type\s*:\s*(rising_edge|falling_edge)\s*;", block):
+                table = None
+                for position in range(index, end + 1):
+                    opened = re.match(r"\s*(\w+)\s*\([^)]*\)\s*\{", lines[position])
+                    if opened:
+                        table = opened.group(1)
+                    values = re.match(r'(\s*values\s*\(\s*")([^"]*)(".*)$', lines[position], re.S)
+                    if values and table in ("cell_rise", "cell_fall"):
+                        numbers = ",".join(f"{float(number) * factor:.5f}" for number in values.group(2).split(","))
+                        lines[position] = values.group(1) + numbers + values.group(3)
+                        scaled += 1
+            index = end
+        index += 1
+    if not scaled:
+        raise FaultError(f"{source}: no clock-to-output arc")
+    target.write_text("".join(lines))
+    return scaled
+
+
+def lane_views(folder, args):
+    factor = 1.05
+    views = folder / "views"
+    views.mkdir()
+    tables = 0
+    for corner in ("slow", "typ", "fast"):
+        tables += slower_outputs(args.lane / f"vtx_lane_{corner}.lib", views / f"vtx_lane_{corner}.lib", factor)
+    if (args.lane / "views_clock_slew.txt").exists():
+        shutil.copy(args.lane / "views_clock_slew.txt", views)
+    return {"input": f"every clock-to-output delay table of the lane views times {factor:g} ({tables} tables, "
+                     f"copies of the views)",
+            "command": ["python3", "tests/lane_views.py", "--chip", args.chip, "--lane", args.lane, "--views", views,
+                        "--modes", "func", "--threads", "1", "--out", folder / "check"],
+            "words": ["FAIL func/fast hold result outputs:", "FAIL func/slow hold result outputs:", "lane views: FAIL"]}
 
 
 CLOCK_DELAY = """\
@@ -530,6 +588,7 @@ BUILDERS = {
     "layer-settings": layer_settings,
     "min-area": min_area,
     "clock-tree": clock_tree,
+    "lane-views": lane_views,
 }
 
 
