@@ -1,0 +1,210 @@
+Lane views against flat timing
+==============================
+
+The chip is timed with each lane instance linked to the lane's timing view,
+which ``write_timing_model`` writes from the routed lane (Views, in the flow
+manual). The own check ``lane-views`` bounds those views at the lane's edge.
+Every mode is timed at the slow and the fast corner twice, once with the views and once flat
+with both netlists and both levels' extracted wire, and at every lane pin the
+view slack minus the flat slack must lie between -0.150 and +0.020 ns. The
+check also compares the extracted slew at each lane's ``clk`` pin with the slew
+the views were written with. Release 1.2 (chip run C18, lane run L14) is the
+first input it was run on, and it fails there as expected::
+
+    python3 tests/lane_views.py --out build/h22_views/release_1.2
+
+The twelve OpenSTA sessions ran two at a time on two threads each, in 85 s in
+all. Each view session took 10 to 11 s and each flat session 15 to 17 s. The
+run ended with ``lane views: FAIL, 46 failures``. Out of bound were 42 of the
+48 class rows below (all but hold at the result outputs), and the clock slew
+failed at all four lane clock pins.
+
+Pins without a timed path either way are bits 40 to 63 of ``in_track_a`` and
+``in_track_b`` on both lanes, which have no load inside the lane, and
+``scan_en`` in func and bist, which the mode holds at 0. No pin was timed one
+way only.
+
+Results
+-------
+
+Each row gives the pin nearest to or furthest outside the bound, over both
+lanes, and the range of differences over the class. A positive difference means the
+view is optimistic. Bist sources the func constraints and gives the same
+figures to the picosecond. The ``clk`` rows take the worst slack over every
+boundary pin of the lane, each way, since every path across the edge is
+launched or captured on the lane's clock tree.
+
+Link-side data and control inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ======  =====  =====================  =========  =========  ===============  ================
+Modes       Corner  Check  Worst pin              View (ns)  Flat (ns)  Difference (ns)  Range (ns)
+==========  ======  =====  =====================  =========  =========  ===============  ================
+func, bist  slow    setup  lane 0 cfg_par_min[0]  5.021      5.332      -0.311           -0.311 to +0.167
+func, bist  slow    hold   lane 0 cfg_par_min[0]  2.107      1.688      +0.419           +0.025 to +0.419
+func, bist  fast    setup  lane 0 cfg_vol_x0[7]   6.782      6.687      +0.095           -0.077 to +0.095
+func, bist  fast    hold   lane 0 cfg_par_min[0]  0.717      0.592      +0.126           -0.011 to +0.126
+shift       slow    setup  lane 0 cfg_par_min[0]  36.688     36.999     -0.311           -0.311 to +0.167
+shift       slow    hold   lane 0 cfg_par_min[0]  2.107      1.688      +0.419           +0.025 to +0.419
+shift       fast    setup  lane 0 cfg_vol_x0[7]   38.449     38.354     +0.095           -0.077 to +0.095
+shift       fast    hold   lane 0 cfg_par_min[0]  0.717      0.592      +0.126           -0.011 to +0.126
+==========  ======  =====  =====================  =========  =========  ===============  ================
+
+Result outputs
+~~~~~~~~~~~~~~
+
+==========  ======  =====  ====================  =========  =========  ===============  ================
+Modes       Corner  Check  Worst pin             View (ns)  Flat (ns)  Difference (ns)  Range (ns)
+==========  ======  =====  ====================  =========  =========  ===============  ================
+func, bist  slow    setup  lane 0 out_bin[8]     1.441      1.310      +0.131           +0.080 to +0.131
+func, bist  slow    hold   lane 0 out_bin[9]     2.905      3.022      -0.118           -0.118 to -0.075
+func, bist  fast    setup  lane 1 out_bin[9]     5.775      5.719      +0.057           +0.028 to +0.057
+func, bist  fast    hold   lane 0 out_reason[1]  1.330      1.356      -0.026           -0.046 to -0.026
+shift       slow    setup  lane 0 out_bin[8]     33.108     32.977     +0.131           +0.080 to +0.131
+shift       slow    hold   lane 0 out_bin[9]     2.905      3.022      -0.118           -0.118 to -0.075
+shift       fast    setup  lane 1 out_bin[9]     37.442     37.386     +0.057           +0.028 to +0.057
+shift       fast    hold   lane 0 out_reason[1]  1.330      1.356      -0.026           -0.046 to -0.026
+==========  ======  =====  ====================  =========  =========  ===============  ================
+
+Clock (worst boundary pin of the lane)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ======  =====  ==========  =========  =========  ===============  ================
+Modes       Corner  Check  Worst pin   View (ns)  Flat (ns)  Difference (ns)  Range (ns)
+==========  ======  =====  ==========  =========  =========  ===============  ================
+func, bist  slow    setup  lane 1 clk  1.276      1.138      +0.139           +0.106 to +0.139
+func, bist  slow    hold   lane 0 clk  1.147      0.878      +0.269           +0.257 to +0.269
+func, bist  fast    setup  lane 1 clk  5.560      5.520      +0.040           +0.031 to +0.040
+func, bist  fast    hold   lane 0 clk  0.401      0.313      +0.089           +0.069 to +0.089
+shift       slow    setup  lane 1 clk  23.835     23.675     +0.161           +0.098 to +0.161
+shift       slow    hold   lane 0 clk  1.146      0.878      +0.268           +0.257 to +0.268
+shift       fast    setup  lane 1 clk  27.692     27.635     +0.057           +0.046 to +0.057
+shift       fast    hold   lane 0 clk  0.401      0.313      +0.089           +0.069 to +0.089
+==========  ======  =====  ==========  =========  =========  ===============  ================
+
+Scan and reset pins
+~~~~~~~~~~~~~~~~~~~
+
+==========  ======  =====  =================  =========  =========  ===============  ================
+Modes       Corner  Check  Worst pin          View (ns)  Flat (ns)  Difference (ns)  Range (ns)
+==========  ======  =====  =================  =========  =========  ===============  ================
+func, bist  slow    setup  lane 1 scan_in[0]  4.630      4.309      +0.322           +0.042 to +0.322
+func, bist  slow    hold   lane 0 rst_n       2.779      2.544      +0.235           -0.106 to +0.235
+func, bist  fast    setup  lane 0 scan_in[0]  7.094      6.994      +0.101           +0.021 to +0.101
+func, bist  fast    hold   lane 0 rst_n       0.809      0.729      +0.080           -0.041 to +0.080
+shift       slow    setup  lane 1 scan_in[0]  36.297     35.975     +0.322           +0.042 to +0.322
+shift       slow    hold   lane 0 rst_n       6.786      6.551      +0.235           -0.106 to +0.235
+shift       fast    setup  lane 0 scan_in[0]  38.761     38.661     +0.101           +0.021 to +0.101
+shift       fast    hold   lane 0 rst_n       5.380      5.300      +0.080           -0.041 to +0.080
+==========  ======  =====  =================  =========  =========  ===============  ================
+
+The extracted slew at the lane clock pins (worst of rise and fall, any mode)
+is 0.217 and 0.189 ns at the slow corner and 0.070 and 0.083 ns at the fast
+corner for lanes 0 and 1. The views were written with an ideal edge (0 ns),
+and the check reports no ``views_clock_slew.txt`` in the lane folder.
+
+Causes
+------
+
+The causes were separated in OpenSTA sessions of the lane alone, which
+reproduce the release views to the last digit and write a model once more
+with one setting changed, and in ``report_checks -format full_clock_expanded``
+on the worst pins of the chip, with views and flat (func, lane 0).
+
+1. Load on ``clk``. The view's pin capacitance (0.064 pF) stands in for the
+   lane's clock wire and its two ``sg13g2_buf_8`` inputs. The net from
+   ``clkbuf_leaf_205_clk_in`` carries 0.2615 pF with the view and 0.2611 pF
+   flat, and the leaf buffer's output arrives within 2 ps both ways at both
+   corners. The lane-side wire adds 11 ps (slow) and 9 ps (fast) up to the
+   first lane buffer, which the view holds in its arcs. This cause is under
+   0.011 ns.
+
+2. OCV inside the lane. The view has no derates. A model written after
+   ``unset_timing_derate`` is identical to the release view, so
+   ``write_timing_model`` leaves out the 0.95/1.05 of the lane's constraints.
+   The view's clock insertion delay is 1.327 ns late and 1.058 ns early at the
+   slow corner, 0.561 and 0.456 ns at the fast corner (``max_clock_tree_path``
+   and ``min_clock_tree_path`` of ``clk``). Flat, the insertion from the lane's
+   first clock buffer to its 1468 registers spans 1.207 to 1.489 ns late and
+   1.092 to 1.347 ns early (slow), and 0.496 to 0.607 ns late and 0.449 to
+   0.549 ns early (fast). The derates on the capture clock alone cost about
+   0.07 ns of hold at the inputs at the slow corner and 0.03 ns at the fast
+   corner. Setup at the inputs loses about 0.05 and 0.02 ns.
+   The clock-to-output arcs are derated by the chip's own 1.05 and 0.95, as
+   the flat paths are, so the outputs carry little of this cause.
+
+3. Clock slew at the pin. The views are written with an ideal edge at
+   ``clk``. With the extracted slew set on ``clk`` (0.217 ns slow, 0.083 ns
+   fast), every clock-to-output arc and the insertion delay grow by 0.106 ns
+   (slow) and 0.033 ns (fast), and every check arc moves by the same amount.
+   The view is optimistic by that much for hold at the inputs and for setup
+   at the outputs, and pessimistic by that much the other way. At the slow
+   corner this is most of the output rows (+0.131 setup, -0.118 hold).
+
+4. Slew and load at the data pins. The lane constraints drive each data input
+   with ``sg13g2_buf_4``, and that cell's delay is counted into the scalar
+   check arcs. A model written without the driving cell has its hold arcs
+   larger and setup arcs smaller by 0.26 (fall) and 0.31 ns (rise) at
+   ``cfg_par_min[0]``, 0.20 ns at ``rst_n``, 0.16 to 0.19 ns at ``in_valid`` and
+   0.07 to 0.09 ns at ``cfg_dist_cut[6]`` at the slow corner, and by 0.02 to
+   0.085 ns at the fast corner. The chip's own driver and wire are timed in
+   front of the pin as well, so the buf_4 delay is counted twice. This makes
+   hold at the inputs optimistic and setup pessimistic by an amount that
+   grows with the pin's internal load, which is why setup at the inputs
+   ranges from -0.311 to +0.167 ns.
+
+The worst input pin adds up from these causes. At ``cfg_par_min[0]`` (slow,
+hold, falling data), the view requires 0.555 ns of hold at the pin and flat
+timing requires the data 0.174 ns later at the register (``input46`` and the
+lane wire) against a clock 1.380 ns behind the pin::
+
+    view  3.328 ^ u_core.g_lane[0].u_lane/clk (vtx_lane)
+          0.555   3.741   library hold time               slack 2.107
+    flat  4.708 ^ u_core.g_lane[0].u_lane/par_min[0]$_DFF_PN0_/CLK
+         -0.232   4.334   library hold time               slack 1.688
+
+The driving cell gives 0.259 ns, the ideal edge 0.106 ns, OCV about 0.08 ns
+and the clock wire 0.011 ns, 0.456 ns in all against the measured 0.419 ns.
+At ``out_bin[8]`` (slow, setup) the arc and the flat path agree at the pin
+(6.943 against 6.950 ns), and the chip's first gate behind the pin then takes
+0.424 ns with the view and 0.548 ns flat. The lane's ``sg13g2_buf_1`` output
+driver drives 0.26 pF of chip wire at a slew of 1.64 ns, and the view drives
+that wire as a lumped load.
+
+Latest arrival at the outputs
+-----------------------------
+
+The statement that ``write_timing_model`` builds the clock-to-output arcs from
+the latest arrival only, so that hold is optimistic at outputs whose paths
+differ in length, is refuted for this lane. Each output is the ``Q`` of one
+register behind one output buffer. In the lane alone, the early arrival at
+every output (nine examined, both corners) is exactly 0.95/1.05 of the late
+one, for example 2.645 against 2.924 ns at ``out_valid`` (slow), so the
+early and late paths are the same and the difference without derates is
+0 ps. Hold at the result outputs is pessimistic in the chip (-0.026 to
+-0.118 ns), because of the ideal edge in cause 3.
+
+Fault case
+----------
+
+The ``lane-views`` case of the own-check faults scales every clock-to-output
+table of the views by 1.05 (114 tables in the slow, typical and fast views)
+and runs the check on func::
+
+    python3 tests/own_faults.py --only lane-views --jobs 1 --out build/h22_views/faults
+
+It ended with ``lane-views ok 38 s ... failed as expected (exit 1)``. Hold at
+the result outputs, which passes on the release views, then fails with
+``FAIL func/slow hold result outputs: 25 of 30 pins out of bound, worst
+u_core.g_lane[1].u_lane/out_bin[3] +0.074 ns`` and ``FAIL func/fast hold
+result outputs: 10 of 30 pins out of bound, worst
+u_core.g_lane[0].u_lane/out_bin[3] +0.029 ns``.
+
+Not checked
+-----------
+
+The typical view was not checked, because the check covers the slow and
+fast corners only, as flat timing does. The slew check takes the worst of rise and fall. The
+``clk`` rows compare the lane's worst slack each way and can name different
+pins for the view and flat. Recovery and removal checks were left at
+OpenSTA's defaults in both ways, as in flat timing.
