@@ -296,13 +296,37 @@ parasitics. ``LANE_VIEW_STAGE=place`` writes them from the placed database
 instead, for early work at the top, and those views carry no clock tree
 latency and must be taken as estimates.
 
-The views are optimistic at the lane's edge. They are written without OCV
-derates and with an ideal edge at ``clk``, whose pin in the chip carries the
-lane's own clock wire, about 0.2 pF. Against flat timing of both netlists (the
-project's flat-timing check), the views of run L11 read up to 0.35 ns too much
-hold on paths into a lane and 0.22 ns too much setup on a path out of one
-(run C13). The chip's repair allows for this with margins of its own, given
-below.
+The clock pin is the input of an entry buffer (``sg13g2_buf_8``) that the
+lane's tree stage places beside the pin, after the tree is balanced, so the
+view's pin capacitance is that buffer's input and a few micrometres of wire,
+and the lane's 400 um of clock wire lies behind it. The chip drives each lane's
+clock pin from a ``buf_8`` of its own beside the pin, and the views are written
+with the slew that it gives there as the input transition of ``clk``: 0.040,
+0.026 and 0.018 ns at the slow, typical and fast corners. The entry delay
+inside the lane, and the insertion delay that the chip's tree reads from the
+view, then follow the layout. The lane's build folder keeps these values in
+``views_clock_slew.txt`` for the chip's views check.
+
+OpenSTA's model writer sets the session's derates aside, and it counts the
+budget's driving cell into every check arc, which the chip would count again
+behind its own driver. ``flow/vtx_lane/margins.tcl`` therefore times each
+input again in a session of the same corner, with the derates in place, every
+input at an input delay of zero against ``clk`` and driven by the slew alone
+that the driving cell gave it, and the clock's uncertainty and the outputs set
+aside. The setup margin is the period less the input's setup slack and the hold
+margin its hold slack negated, for each edge that reaches a register.
+``check_arcs.py`` writes them over the model's setup and hold arcs, so the
+check arcs carry the lane's OCV once. The clock-to-output arcs carry none,
+because the chip's 5% derate applies to the lanes' arcs at the top. The writer
+builds them from the latest arrival only, and the early arrival at every
+output is exactly 0.95/1.05 of the late one, so nothing is lost for hold (run
+C18, ``runs/lane_views.rst``).
+
+``make own-lane-views`` times the chip with the views and flat, in every mode
+at the slow and the fast corner, and compares the slack at every lane pin. The
+view's slack may exceed the flat slack by 0.020 ns at most and fall below it
+by 0.150 ns at most. It also holds the extracted slew at each lane's clock pin
+to within 0.020 ns of the value that the views were written with.
 
 Chip back end
 -------------
@@ -321,23 +345,31 @@ beside the register tree, and that tree comes out about 0.5 ns deeper at the
 gated flops. The gated branches are rebuilt and the leaves sized as in the
 lane, and three ``sg13g2_buf_4`` ahead of the root of ``clk``'s register tree
 (two on ``rx_clk``'s) bring the free registers level with the gated ones.
-The leaves that drive a lane's clock pin stay ``sg13g2_buf_8``, because a
-``buf_4`` gave that pin 0.49 ns of slew at the slow corner. The tree builder
+The leaf that drove a lane's clock pin also drives clock gates up to 0.6 mm
+away, which gave the pin 0.19 to 0.22 ns of slew at the slow corner (run C18).
+Each lane's clock pin therefore gets a ``buf_8`` of its own beside the pin, fed
+from that leaf's input, and the leaf stays ``buf_8``. The tree builder
 leaves the ``rx_clk`` falling-edge inverter driving its 13 link registers
 directly, so a clock inverter's sinks beyond 8 are split into groups, each
 behind a ``buf_4``. Each SRAM clock pin then moves up its tree to the first net
 that arrives at least 0.5 ns before the registers' mean.
 
-From the tree stage on, repair holds 0.40 ns of hold uncertainty at each
-lane's clock pin, in place of the constraints' 0.05, and a late derate of 1.11
-on the lanes' arcs, in place of 1.05 (``lane_margins`` in ``corners.tcl``).
-Sign-off and the hand-off constraints carry neither margin. Routing uses
+From the tree stage on, repair reads the constraints, derates and lane views
+that sign-off reads, and no margin of its own at the lanes. Hold is repaired
+to 0.05 ns at every stage, in both modes, which covers the difference between
+the flow's extraction and sign-off's and the 20 ps by which the views may read
+above flat timing. Routing uses
 Metal2 to Metal5, with a diode beside every lane pin because the lane's
 abstract carries no antenna values, and repairs antennas until
 ``check_antennas`` is clean.
 
 The ECO is a script on the routed database. It reads SPEF with the
-capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts, moves
+capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts. Routing
+makes some clock branches later than the tree stage estimated (0.3 ns on the
+branch of ``u_bank3`` and ``u_win1`` in run C18), so an SRAM clock pin that
+leads the mean of the ``clk`` registers by less than 0.55 ns on the extracted
+wires moves up its tree to the first net whose driver leads by 0.7 ns. The ECO
+then moves
 each clock inverter to the root of its tree (below the delay buffers ahead of
 the register tree), gives it size 8 and lets it
 drive the loads of the single buffer below it, splits clock nets over a

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     set leaf [[[$lane_pin getNet] getFirstOutput] getInst]
     $leaf swapMaster $buf_8
     set driver [odb::dbInst_create $block $buf_8 lane_clock_$lane_index]
-    set net [odb::dbNet_create $block lane_clock_$lane_index]
+    set net [odb::dbNet_create $block lane_clock_net_$lane_index]
     $net setSigType CLOCK
     [$driver findITerm A] connect [[$leaf findITerm A] getNet]
     [$driver findITerm X] connect $net

@@ -56,7 +56,7 @@ set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set entry_master [[ord::get_db] findMaster sg13g2_buf_8]
 set entry [odb::dbInst_create $block $entry_master clk_entry]
-set entry_net [odb::dbNet_create $block clk_entry]
+set entry_net [odb::dbNet_create $block clk_entry_net]
 $entry_net setSigType CLOCK
 foreach iterm [$clock_net getITerms] {
     $iterm disconnect
