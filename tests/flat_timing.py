@@ -2,11 +2,13 @@
 """Flat setup and hold timing of the chip with its lane instances read as netlists.
 
 Every mode is timed at the slow and the fast corner, one OpenSTA session each,
-and every path group must have a worst slack of at least zero.
+and every path group must have a worst slack of at least zero. The figures are
+then held to sign-off's, which times the lanes by their Liberty views.
 """
 
 import argparse
 import csv
+import json
 import os
 import re
 import subprocess
@@ -18,6 +20,13 @@ ROOT = Path(__file__).resolve().parent.parent
 CONFIGURATION = ROOT / "signoff" / "vtx_chip.toml"
 SESSION = ROOT / "tests" / "flat_timing.tcl"
 MIN_SLACK_NS = 0.0
+
+# The lanes' views may be optimistic at their edge by 0.020 ns at most, and
+# flat timing may gain up to 0.150 ns where a view's arcs are pessimistic.
+BELOW_SIGNOFF_NS = 0.020
+ABOVE_SIGNOFF_NS = 0.150
+# sign-off's reports give four decimals
+SAME_GROUP_NS = 0.001
 
 # The lane's corner SPEFs come from its view step, final.spef being nominal.
 CHIP_SPEF = "final_{corner}.spef"
@@ -54,18 +63,231 @@ def parse_result(path):
             fields = line.rstrip("\n").split("\t")
             if fields == ["end"]:
                 ended = True
-            elif fields[0] == "path" and len(fields) == 7:
-                check, group, slack, start, end, failing = fields[1:]
-                rows.append({"check": check, "group": group, "slack": float(slack),
-                             "failing": int(failing), "startpoint": start, "endpoint": end})
+            elif fields[0] == "path" and len(fields) == 9:
+                check, group, slack, start, end, failing, lane_pin, lane_net = fields[1:]
+                rows.append({"check": check, "group": group, "slack": float(slack), "failing": int(failing),
+                             "startpoint": start, "endpoint": end, "lane_pin": "" if lane_pin == "-" else lane_pin,
+                             "lane_net": "" if lane_net == "-" else lane_net})
             elif fields[0] == "none" and len(fields) == 3:
                 rows.append({"check": fields[1], "group": fields[2], "slack": None,
-                             "failing": 0, "startpoint": "", "endpoint": ""})
+                             "failing": 0, "startpoint": "", "endpoint": "", "lane_pin": "", "lane_net": ""})
             else:
                 raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
     if not ended:
         raise ValueError(f"{path}: result ends early")
     return rows
+
+
+def signoff_corners():
+    """Sign-off's corner name for slow and for fast."""
+    with open(CONFIGURATION, "rb") as handle:
+        names = [entry["name"] for entry in tomllib.load(handle).get("corner", [])]
+    corners = {}
+    for corner in ("slow", "fast"):
+        found = [name for name in names if name.startswith(corner + "_")]
+        if len(found) != 1:
+            raise ValueError(f"expected one {corner} corner in {CONFIGURATION}, found {found}")
+        corners[corner] = found[0]
+    return corners
+
+
+HEADER = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type): (.+)$")
+SLACK = re.compile(r"^\s+(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)$")
+
+
+def signoff_paths(path, side, lanes):
+    """Paths of a report_checks report, each with its group, slack and ends."""
+    paths = []
+    current = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            header = HEADER.match(line)
+            slack = SLACK.match(line)
+            if current is None:
+                if not line.strip():
+                    continue
+                if not header or header.group(1) != "Startpoint":
+                    raise ValueError(f"{path}:{number}: expected a Startpoint line: {line.strip()}")
+                current = {"startpoint": header.group(2).split(" (")[0], "lane": False}
+                expected = ["Endpoint", "Path Group", "Path Type"]
+            elif expected and header:
+                if header.group(1) != expected[0]:
+                    raise ValueError(f"{path}:{number}: expected {expected[0]}, found {header.group(1)}")
+                key = {"Endpoint": "endpoint", "Path Group": "group", "Path Type": "type"}[expected.pop(0)]
+                current[key] = header.group(2).split(" (")[0] if key == "endpoint" else header.group(2)
+                if key == "type" and current["type"] != side:
+                    raise ValueError(f"{path}:{number}: path type {current['type']} in a {side} report")
+            elif expected:
+                if not line.startswith(" ") or "(" not in line:
+                    raise ValueError(f"{path}:{number}: unparsed line in a path header: {line.strip()}")
+            elif header:
+                raise ValueError(f"{path}:{number}: path without a slack line before it")
+            elif slack:
+                current["slack"] = float(slack.group(1))
+                paths.append(current)
+                current = None
+            elif any(f" {lane}/" in line for lane in lanes):
+                current["lane"] = True
+    if current is not None:
+        raise ValueError(f"{path}: ends inside a path")
+    return paths
+
+
+def signoff_groups(folder, side, lanes):
+    """Worst slack and its path for each group that sign-off reports."""
+    report = folder / ("setup.rpt" if side == "max" else "hold.rpt")
+    facts = folder / "sta.tsv"
+    for needed in (report, facts):
+        if not needed.exists():
+            raise ValueError(f"missing {needed}")
+    groups = {}
+    for path in signoff_paths(report, side, lanes):
+        if path["group"] not in groups or path["slack"] < groups[path["group"]]["slack"]:
+            groups[path["group"]] = path
+
+    # the session's own worst slack, so that a group left out of the report shows
+    worst = None
+    with open(facts) as handle:
+        for line in handle:
+            if line.startswith("worst\t"):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 3:
+                    raise ValueError(f"{facts}: unparsed line: {line.strip()}")
+                if fields[1] == side:
+                    worst = float(fields[2])
+    if worst is None:
+        raise ValueError(f"{facts}: no worst {side} slack")
+    if not groups:
+        raise ValueError(f"{report}: no paths")
+    lowest = min(path["slack"] for path in groups.values())
+    if abs(lowest - worst) > 0.00006:
+        raise ValueError(f"{report}: worst path {lowest:.4f} ns, but {facts.name} gives {worst:.6f} ns")
+    return groups
+
+
+def compare(table, timed, figures, signoff, corner_names, lanes):
+    """Rows of the comparison with sign-off, and the failures among them."""
+    worst_rows = []
+    group_rows = []
+    failures = []
+    for mode, corner in timed:
+        where = f"{mode}/{corner}"
+        folder = signoff / "timing" / mode / corner_names[corner]
+        for check, side in (("setup", "max"), ("hold", "min")):
+            rows = [row for row in table if row["mode"] == mode and row["corner"] == corner
+                    and row["check"] == check]
+            slacks = [row["slack"] for row in rows if row["slack"] is not None]
+            flat = min(slacks) if slacks else None
+            key = f"{check}_slack_{mode}_{corner_names[corner]}_ns"
+            figure = figures.get(key)
+            if not isinstance(figure, (int, float)) or isinstance(figure, bool):
+                figure = None
+            entry = {"mode": mode, "corner": corner, "check": f"{check} worst", "flat": flat, "signoff": figure,
+                     "bound": f"-{BELOW_SIGNOFF_NS:.3f} .. +{ABOVE_SIGNOFF_NS:.3f}"}
+            if flat is None or figure is None:
+                entry["verdict"] = "FAIL"
+                failures.append(f"{where} worst {check}: " + ("no flat paths" if flat is None else
+                                f"no figure {key} in {signoff / 'report.json'}"))
+            else:
+                entry["difference"] = flat - figure
+                inside = -BELOW_SIGNOFF_NS <= entry["difference"] <= ABOVE_SIGNOFF_NS
+                entry["verdict"] = "pass" if inside else "FAIL"
+                if not inside:
+                    failures.append(f"{where} worst {check}: flat {flat:.6f} ns, sign-off {figure:.6f} ns, "
+                                    f"difference {entry['difference']:+.6f} ns outside {entry['bound']} ns")
+            worst_rows.append(entry)
+            if not rows:
+                continue
+
+            try:
+                groups = signoff_groups(folder, side, lanes)
+            except (OSError, ValueError) as error:
+                failures.append(f"{where} {check} groups of sign-off: {error}")
+                groups = None
+            for row in rows:
+                reported = groups.get(row["group"]) if groups else None
+                entry = {"mode": mode, "corner": corner, "check": check, "group": row["group"], "flat": row["slack"],
+                         "signoff": reported["slack"] if reported else None,
+                         "lane_pin": row["lane_pin"], "lane_net": row["lane_net"],
+                         "signoff_lane": reported["lane"] if reported else None,
+                         "bound": f"+-{SAME_GROUP_NS:.3f}"}
+                if row["slack"] is None:
+                    entry["verdict"] = "no paths" if groups is not None and not reported else "FAIL"
+                    if reported:
+                        failures.append(f"{where} {check} {row['group']}: no flat paths, "
+                                        f"sign-off {reported['slack']:.4f} ns")
+                elif row["lane_pin"] or row["lane_net"]:
+                    entry["verdict"] = "lane"
+                    if reported:
+                        entry["difference"] = row["slack"] - reported["slack"]
+                elif reported is None:
+                    entry["verdict"] = "FAIL"
+                    if groups is not None:
+                        failures.append(f"{where} {check} {row['group']}: flat {row['slack']:.6f} ns, "
+                                        f"no path of the group in sign-off's report")
+                else:
+                    entry["difference"] = row["slack"] - reported["slack"]
+                    same = abs(entry["difference"]) <= SAME_GROUP_NS
+                    entry["verdict"] = "pass" if same else "FAIL"
+                    if not same:
+                        failures.append(f"{where} {check} {row['group']}: flat {row['slack']:.6f} ns at "
+                                        f"{row['endpoint']}, sign-off {reported['slack']:.4f} ns at "
+                                        f"{reported['endpoint']}, difference {entry['difference']:+.4f} ns")
+                group_rows.append(entry)
+            for group in sorted(set(groups or {}) - {row["group"] for row in rows}):
+                failures.append(f"{where} {check} {group}: sign-off's group is not a flat path group")
+    return worst_rows, group_rows, failures
+
+
+def number(value, digits):
+    return "-" if value is None else f"{value:.{digits}f}"
+
+
+def signoff_comparison(table, timed, signoff, lanes, out):
+    """Prints both tables of the comparison and returns its failures."""
+    try:
+        corner_names = signoff_corners()
+        report = json.loads((signoff / "report.json").read_text())
+        if report.get("top") != "vtx_chip" or not isinstance(report.get("figures"), dict):
+            raise ValueError(f"{signoff / 'report.json'} holds no figures of vtx_chip")
+    except (OSError, ValueError, KeyError) as error:
+        return [f"sign-off comparison: {error}"]
+    worst_rows, group_rows, failures = compare(table, timed, report["figures"], signoff, corner_names, lanes)
+
+    fields = ["mode", "corner", "check", "group", "flat", "signoff", "difference", "bound", "lane_pin", "lane_net",
+              "signoff_lane", "verdict"]
+    with open(out / "signoff_comparison.csv", "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=fields, restval="")
+        writer.writeheader()
+        for row in worst_rows + group_rows:
+            writer.writerow({key: "" if row.get(key) is None else row.get(key, "") for key in fields})
+
+    print()
+    print(f"worst slack against sign-off ({signoff / 'report.json'})")
+    print(f"{'mode':6} {'corner':6} {'check':12} {'flat ns':>10} {'sign-off ns':>12} {'difference':>11} "
+          f"{'bound ns':>14}  verdict")
+    for row in worst_rows:
+        print(f"{row['mode']:6} {row['corner']:6} {row['check']:12} {number(row['flat'], 6):>10} "
+              f"{number(row['signoff'], 6):>12} {number(row.get('difference'), 6):>11} {row['bound']:>14}  "
+              f"{row['verdict']}")
+
+    print()
+    print(f"worst slack of each path group against sign-off ({signoff / 'timing'}, setup.rpt and hold.rpt)")
+    print(f"{'mode':6} {'corner':6} {'check':6} {'group':13} {'flat ns':>10} {'sign-off ns':>12} {'difference':>11} "
+          f"{'bound ns':>9}  {'lane':5} verdict")
+    for row in group_rows:
+        touches = "-" if row["flat"] is None else "pin" if row["lane_pin"] else "net" if row["lane_net"] else "no"
+        print(f"{row['mode']:6} {row['corner']:6} {row['check']:6} {row['group']:13} {number(row['flat'], 6):>10} "
+              f"{number(row['signoff'], 4):>12} {number(row.get('difference'), 4):>11} {row['bound']:>9}  "
+              f"{touches:5} {row['verdict']}")
+    print("lane: pin where the worst flat path starts, ends or runs inside a lane, net where a net of its data or "
+          "clock paths also reaches a lane, and only groups with neither are held to sign-off's figure")
+    for row in group_rows:
+        if row["lane_pin"] or row["lane_net"]:
+            reason = f"runs through {row['lane_pin']}" if row["lane_pin"] else f"shares a net with {row['lane_net']}"
+            print(f"note: {row['mode']}/{row['corner']} {row['check']} {row['group']} {reason}")
+    return failures
 
 
 def annotation(log_text):
@@ -113,6 +335,8 @@ def main():
                         help="SDC of a mode in place of the one in the sign-off configuration")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=["slow", "fast"])
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--signoff", default="build/signoff/vtx_chip",
+                        help="sign-off output folder of the chip, with report.json and timing/")
     parser.add_argument("--out", default="build/h4/flat_timing")
     args = parser.parse_args()
 
@@ -147,6 +371,9 @@ def main():
     needed += [Path(files[0]) for files in modes.values()]
     if not args.synthesized_top:
         needed += [spef_for(args.chip_spef, corner, chip, CHIP_SPEF) for corner in args.corners]
+    signoff = Path(args.signoff)
+    if not args.synthesized_top:
+        needed.append(signoff / "report.json")
     missing = [str(path) for path in needed if not path.exists()]
     if missing:
         print("FAIL missing input: " + ", ".join(missing))
@@ -239,7 +466,8 @@ def main():
                     row["status"] = "pass"
                 table.append(row)
 
-    fields = ["mode", "corner", "check", "group", "slack", "failing", "status", "startpoint", "endpoint"]
+    fields = ["mode", "corner", "check", "group", "slack", "failing", "status", "startpoint", "endpoint", "lane_pin",
+              "lane_net"]
     with open(out / "flat_timing.csv", "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=fields)
         writer.writeheader()
@@ -254,7 +482,10 @@ def main():
         print(f"{row['mode']:6} {row['corner']:6} {row['check']:6} {row['group']:13} "
               f"{slack:>10} {row['failing']:>8}  {row['status']}")
     if args.synthesized_top:
-        print("note: synthesized chip netlist with ideal clocks, not the routed chip")
+        print("note: synthesized chip netlist with ideal clocks, not the routed chip, so not compared with sign-off")
+    else:
+        failures += signoff_comparison(table, [(mode, corner) for mode in modes for corner in args.corners],
+                                       signoff, lanes, out)
     for failure in failures:
         print("FAIL " + failure)
     print(f"flat timing: {'FAIL' if failures else 'PASS'}, table in {out / 'flat_timing.csv'}")

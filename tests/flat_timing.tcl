@@ -67,6 +67,28 @@ if {$chip_spef ne ""} {
     report_parasitic_annotation
 }
 
+proc in_lane {name} {
+    foreach lane $::lanes {
+        if {[string first $lane/ [string map {\\ {}} $name]] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A bus bit is found by its plain name, and an instance named with brackets
+# only once they are escaped.
+proc named {command name} {
+    foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
+        foreach object [$command -quiet $pattern] {
+            if {[get_full_name $object] eq $name} {
+                return $object
+            }
+        }
+    }
+    return ""
+}
+
 # worst slack and failing endpoints of each path group
 set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]
 puts "path groups: $groups"
@@ -83,9 +105,62 @@ foreach side {max min} check {setup hold} {
         set path [lindex $worst 0]
         set fields [list $check $group [get_property $path slack] \
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+
+        # first pin of the data path inside a lane, startpoint included
+        set points [get_property $path points]
+        if {[llength $points] == 0} {
+            error "$check path of group $group has no points"
+        }
+        set lane_pin -
+        foreach point $points {
+            set name [get_full_name [get_property $point pin]]
+            if {[in_lane $name]} {
+                set lane_pin $name
+                break
+            }
+        }
+
+        # A net of the path that also reaches a lane is loaded by the lane's
+        # netlist here but by its view in sign-off, so the path is timed
+        # differently although it never enters the lane. Both clock paths
+        # count, so the pins are taken from the full report, which lists the
+        # driver of every net.
+        sta::set_report_path_format full_clock_expanded
+        sta::redirect_string_begin
+        sta::report_path_end $path
+        set text [sta::redirect_string_end]
+        set names [lsort -unique [lmap {line name} [regexp -all -inline -line {\s[\^v]\s+(\S+)\s+\(} $text] {set name}]]
+        if {[lsearch -exact $names [lindex $fields 4]] < 0} {
+            error "$check path of group $group: endpoint not in its report"
+        }
+        set lane_net -
+        foreach name $names {
+            # a port's net is met again at its pad's pin
+            set pin [named get_pins $name]
+            if {$pin eq "" && [named get_ports $name] ne ""} {
+                continue
+            }
+            if {$pin eq ""} {
+                error "pin $name of the $check path of group $group not found"
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] == 0} {
+                continue
+            }
+            foreach other [get_pins -of_objects $net] {
+                if {[in_lane [get_full_name $other]]} {
+                    set lane_net [get_full_name $other]
+                    break
+                }
+            }
+            if {$lane_net ne "-"} {
+                break
+            }
+        }
+
         set failing [find_timing_paths -path_group [list $group] -path_delay $side -slack_max 0 \
             -group_path_count 1000000 -endpoint_path_count 1]
-        puts $handle [join [list path {*}$fields [llength $failing]] "\t"]
+        puts $handle [join [list path {*}$fields [llength $failing] $lane_pin $lane_net] "\t"]
     }
 }
 puts $handle "end"

@@ -3,6 +3,7 @@
 small defect built in. Each check must exit non-zero and name the defect."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -15,13 +16,13 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECKS = ["four-state-rtl", "four-state-gates", "bist-sim", "scan-shift-lane", "scan-shift-flush", "scan-shift-chip",
-          "flat-timing", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "layer-settings", "min-area",
+          "flat-timing", "flat-timing-signoff", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "layer-settings", "min-area",
           "clock-tree", "lane-views"]
 
 # longest first, so that two at a time end close together
 ORDER = ["four-state-gates", "flat-timing", "port-skew-chip", "min-area", "scan-shift-chip", "bist-sim",
          "sram-path-levels", "lane-views", "four-state-rtl", "port-skew-lane", "scan-shift-lane", "scan-shift-flush", "pad-ring",
-         "layer-settings", "clock-tree"]
+         "layer-settings", "clock-tree", "flat-timing-signoff"]
 TIMEOUT = {"four-state-gates": 5400}
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);", re.S | re.M)
@@ -253,8 +254,30 @@ def flat_timing(folder, args):
     target.write_text(text)
     return {"input": "the two-cycle path exception of frame_ready left out (copy of func.sdc)",
             "command": ["python3", "tests/flat_timing.py", "--chip", args.chip, "--lane", args.lane,
-                        "--sdc", "func", target, "--threads", "1", "--out", folder / "check"],
+                        "--signoff", args.signoff, "--sdc", "func", target, "--threads", "1", "--out", folder / "check"],
             "words": ["FAIL func/slow setup clk: -", "at frame_ready,", "flat timing: FAIL"]}
+
+
+def flat_timing_signoff(folder, args):
+    source = args.signoff / "report.json"
+    report = json.loads(source.read_text())
+    key = "setup_slack_func_slow_1p08V_125C_ns"
+    before = report.get("figures", {}).get(key)
+    if not isinstance(before, (int, float)):
+        raise FaultError(f"{source}: no figure {key}")
+    after = round(before + 0.2, 6)
+    report["figures"][key] = after
+    copy = folder / "signoff"
+    copy.mkdir()
+    (copy / "report.json").write_text(json.dumps(report, indent=2) + "\n")
+    (copy / "timing").symlink_to(args.signoff / "timing")
+    return {"input": f"sign-off's func slow setup slack raised by 0.2 ns, {before:.6f} to {after:.6f} ns "
+                     f"(copy of report.json)",
+            "command": ["python3", "tests/flat_timing.py", "--chip", args.chip, "--lane", args.lane,
+                        "--signoff", copy, "--modes", "func", "--corners", "slow", "--threads", "1",
+                        "--out", folder / "check"],
+            "words": ["FAIL func/slow worst setup: flat", f"sign-off {after:.6f} ns", "outside -0.020 .. +0.150 ns",
+                      "flat timing: FAIL"]}
 
 
 def slower_outputs(source, target, factor):
@@ -581,6 +604,7 @@ BUILDERS = {
     "scan-shift-flush": scan_shift_flush,
     "scan-shift-chip": lambda folder, args: scan_shift("chip", folder, args),
     "flat-timing": flat_timing,
+    "flat-timing-signoff": flat_timing_signoff,
     "port-skew-lane": lambda folder, args: port_skew("vtx_lane", folder, args),
     "port-skew-chip": lambda folder, args: port_skew("vtx_chip", folder, args),
     "sram-path-levels": sram_path_levels,
@@ -641,6 +665,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chip", default="build/vtx_chip", help="chip build folder")
     parser.add_argument("--lane", default="build/vtx_lane", help="lane build folder")
+    parser.add_argument("--signoff", default="build/signoff/vtx_chip", help="sign-off output folder of the chip")
     parser.add_argument("--out", default="build/own/faults", help="scratch folder, one subfolder a check")
     parser.add_argument("--only", nargs="+", choices=CHECKS, help="these checks alone")
     parser.add_argument("--jobs", type=int, default=2, choices=[1, 2], help="checks run at once")
@@ -650,6 +675,7 @@ def main():
 
     args.chip = Path(os.path.abspath(ROOT / args.chip))
     args.lane = Path(os.path.abspath(ROOT / args.lane))
+    args.signoff = Path(os.path.abspath(ROOT / args.signoff))
     args.out = Path(os.path.abspath(ROOT / args.out))
     for folder in (args.chip, args.lane):
         if not folder.is_dir():
