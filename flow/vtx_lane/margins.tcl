@@ -2,7 +2,7 @@
 # arcs of its views. The model writer sets the derates aside, and it counts
 # the budget's driving cell into every check, which the chip then counts again
 # behind its own driver. Here the derates stay, and each input is driven by
-# the slew alone that the driving cell gave it in views.tcl.
+# a slew alone.
 source flow/lib/setup.tcl
 set build [expr {[info exists ::env(LANE_BUILD)] ? $::env(LANE_BUILD) : "build/vtx_lane"}]
 set stage [expr {[info exists ::env(LANE_VIEW_STAGE)] ? $::env(LANE_VIEW_STAGE) : "place"}]
@@ -27,17 +27,7 @@ if {$stage eq "place"} {
     read_spef $build/views_$role.spef
 }
 
-# input slews and the clock's edge, as the views take them
-set handle [open $build/vtx_lane_$role.slews]
-while {[gets $handle line] >= 0} {
-    lassign [split $line "\t"] name max_rise max_fall min_rise min_fall
-    set port [get_ports $name]
-    set_input_transition -max -rise $max_rise $port
-    set_input_transition -max -fall $max_fall $port
-    set_input_transition -min -rise $min_rise $port
-    set_input_transition -min -fall $min_fall $port
-}
-close $handle
+# clock's edge, as the views take it
 set handle [open $build/views_clock_slew.txt]
 set clock_slews [read $handle]
 close $handle
@@ -50,17 +40,28 @@ set_input_delay 0 -clock clk $data_inputs
 set_clock_uncertainty 0 [get_clocks clk]
 set_false_path -to [all_outputs]
 
-set period [get_property [get_clocks clk] period]
-set handle [open $build/vtx_lane_$role.margins w]
+# Each margin is timed at a range of slews at the input, since the chip's
+# hold buffers give some lane pins over 1 ns of slew, and the lane's input
+# buffers take several times their nominal delay there.
+set slews {0.02 0.1 0.3 0.6 1.0 1.6}
+set timed {}
 foreach port $data_inputs {
-    set pin [sta::get_port_pin $port]
     foreach edge {rise fall} {
         # an edge that reaches no register reads a slack of zero
-        if {![llength [find_timing_paths -${edge}_from $port -path_delay min_max]]} continue
-        set setup_slack [get_property $pin slack_max_$edge]
-        set hold_slack [get_property $pin slack_min_$edge]
-        puts $handle [format "%s\t%s\t%.5f\t%.5f" [get_full_name $port] $edge \
-            [expr {$period - $setup_slack}] [expr {-$hold_slack}]]
+        if {[llength [find_timing_paths -${edge}_from $port -path_delay min_max]]} {
+            lappend timed [list $port $edge]
+        }
+    }
+}
+set period [get_property [get_clocks clk] period]
+set handle [open $build/vtx_lane_$role.margins w]
+foreach slew $slews {
+    set_input_transition $slew $data_inputs
+    foreach entry $timed {
+        lassign $entry port edge
+        set pin [sta::get_port_pin $port]
+        puts $handle [format "%s\t%s\t%s\t%.5f\t%.5f" [get_full_name $port] $edge $slew \
+            [expr {$period - [get_property $pin slack_max_$edge]}] [expr {-[get_property $pin slack_min_$edge]}]]
     }
 }
 close $handle

@@ -44,12 +44,3 @@ write_timing_model -library_name vtx_lane_$role -cell_name vtx_lane $build/vtx_l
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/vtx_lane.lef
 }
-
-# slews that the budget's driver gives the inputs, for margins.tcl
-set handle [open $build/vtx_lane_$role.slews w]
-foreach port [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]] {
-    set pin [sta::get_port_pin $port]
-    puts $handle [join [list [get_full_name $port] [get_property $pin slew_max_rise] [get_property $pin slew_max_fall] \
-        [get_property $pin slew_min_rise] [get_property $pin slew_min_fall]] "\t"]
-}
-close $handle
