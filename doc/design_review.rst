@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work. Each
 finding below came with a failing case worked through the plan. The plan was
 fixed as shown, and the last column names the test or run of this project
 that covers the finding. R19 to R23 come from the review of the routed chip
-before hand-off, and P1 to P5 from the review of the plan for release 1.2,
-which lowers the workload's power by clock gating.
+before hand-off, P1 to P5 from the review of the plan for release 1.2,
+which lowers the workload's power by clock gating, and V1 to V6 from the
+review of the plan for release 1.3, whose lane views time like the layout.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +202,8 @@ which lowers the workload's power by clock gating.
        worst pair costs 0.21 ns extracted. A designed trunk to eight balanced
        regions read 0.92 ns less insertion delay and 0.11 ns more setup at
        global route, but no gain after the tree, a 0.57 ns SRAM lead and 138
-       more clock buffers. It stays a variant of the tree stage.
+       more clock buffers. The variant of the tree stage that built it left
+       the flow in release 1.3, unused.
      - ``tests/clock_tree.py``, run record of the clock tree trial
    * - P1
      - The chip testbench is locked for release 1.2, so a mutant that
@@ -241,3 +243,54 @@ which lowers the workload's power by clock gating.
      - A goal on ``power_mw`` of at most 100 mW in the chip's configuration,
        and the record of figures renewed before the clean run.
      - sign-off goals, runs C13, C17 and C18 (64.77 mW); ``runs/signoff.csv`` recorded from L13 and C17, before the clean-checkout runs L14 and C18
+   * - V1
+     - Clock-to-output arcs cannot carry OCV in the direction that each
+       check needs, since one arc serves setup and hold.
+     - high
+     - Check arcs carry the lane's OCV once, timed with its derates in
+       ``margins.tcl``. Output arcs carry none, and the chip's 5% derate
+       stays on the lanes.
+     - ``make own-lane-views``, which fails on views whose output arcs carry
+       a folded 1.05 (``make own-faults``), run C19
+   * - V2
+     - An ideal edge at ``clk`` hides about 45 ps at the slow corner behind
+       the lane's entry delay.
+     - high
+     - The lane's clock pin is one entry buffer's input, the chip drives it
+       from a ``buf_8`` beside the pin, and the views are written with that
+       driver's slew at each corner.
+     - clock slew at the lane pins in ``make own-lane-views``, run C19
+   * - V3
+     - Without margins, lane-edge paths sit on the repair floor, so flat
+       timing cannot equal sign-off's there.
+     - medium
+     - Flat timing's worst slack is held between sign-off's less 0.020 ns and
+       sign-off's plus 0.150 ns, and equal to it in each path group whose
+       worst path touches no lane pin. Hold is repaired to one margin of
+       0.05 ns at every stage.
+     - ``make own-flat-timing`` and its spoiled sign-off figure in
+       ``make own-faults``, run C19
+   * - V4
+     - New views rebuild the chip from its floorplan, not from the tree
+       stage, because the floorplan's stamp hashes them.
+     - low
+     - Trials time new views against an existing chip by calling the check
+       scripts directly. The chip is closed only on databases that ``make``
+       built.
+     - run C19, ``runs/lane_views.rst``
+   * - V5
+     - The SRAM lead rule of the tree stage loses up to 0.32 ns by the routed
+       database, on a branch that routing made longer than estimated.
+     - high
+     - The ECO moves any SRAM clock pin that leads the register mean by less
+       than 0.55 ns on the extracted wires, and the clock-tree check fails
+       below 0.5 ns at any SRAM clock pin.
+     - ``make own-clock-tree``, run C19
+   * - V6
+     - ``make handoff-check`` printed the hand-off slacks and compared them
+       with nothing, and the lane's SDC took its reference register with both
+       corners loaded.
+     - medium
+     - The check holds every worst slack to sign-off's within 1 ps, and the
+       lane's SDC is written for each mode and corner.
+     - ``make handoff-check`` and its spoiled figure, ``runs/handoff_reference.rst``

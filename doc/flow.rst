@@ -35,7 +35,8 @@ Building
      - ``flow/vtx_lane/finish.tcl``, then ``flow/lib/stream_gds.py`` in KLayout
      - ``final.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef`` and ``.gds``
    * - ``views-lane``
-     - ``flow/vtx_lane/views.tcl`` once for each corner, on ``final.odb``
+     - ``flow/vtx_lane/views.tcl``, ``margins.tcl`` and ``check_arcs.py``
+       once for each corner, on ``final.odb``
        (``LANE_VIEW_STAGE=place`` takes ``place.odb``)
      - ``vtx_lane.lef`` and ``vtx_lane_slow.lib``, ``_typ.lib``, ``_fast.lib``
    * - ``synth-chip``
@@ -309,18 +310,22 @@ view, then follow the layout. The lane's build folder keeps these values in
 
 OpenSTA's model writer sets the session's derates aside, and it counts the
 budget's driving cell into every check arc, which the chip would count again
-behind its own driver. ``flow/vtx_lane/margins.tcl`` therefore times each
-input again in a session of the same corner, with the derates in place, every
-input at an input delay of zero against ``clk`` and driven by the slew alone
-that the driving cell gave it, and the clock's uncertainty and the outputs set
-aside. The setup margin is the period less the input's setup slack and the hold
-margin its hold slack negated, for each edge that reaches a register.
-``check_arcs.py`` writes them over the model's setup and hold arcs, so the
-check arcs carry the lane's OCV once. The clock-to-output arcs carry none,
-because the chip's 5% derate applies to the lanes' arcs at the top. The writer
-builds them from the latest arrival only, and the early arrival at every
-output is exactly 0.95/1.05 of the late one, so nothing is lost for hold (run
-C18, ``runs/lane_views.rst``).
+behind its own driver. It also writes each check as one number, while the
+chip's hold buffers give some lane pins over 1 ns of slew, where the lane's
+input buffers take several times their nominal delay (run C18: a scalar arc
+read 0.19 ns of setup too much). ``flow/vtx_lane/margins.tcl`` therefore times
+the inputs again in a session of the same corner, with the derates in place,
+every input at an input delay of zero against ``clk`` and driven by a slew
+alone, and the clock's uncertainty and the outputs set aside. The setup margin
+is the period less the input's setup slack and the hold margin its hold slack
+negated, for each edge that reaches a register, at slews of 0.02, 0.1, 0.3,
+0.6, 1.0 and 1.6 ns. ``check_arcs.py`` writes them over the model's setup and
+hold arcs as tables over the constrained pin's transition, so the check arcs
+carry the lane's OCV once. The clock-to-output arcs carry none, because the
+chip's 5% derate applies to the lanes' arcs at the top. The writer builds them
+from the latest arrival only, but the early arrival at every output is exactly
+0.95/1.05 of the late one, so nothing is lost for hold (run C18,
+``runs/lane_views.rst``).
 
 ``make own-lane-views`` times the chip with the views and flat, in every mode
 at the slow and the fast corner, and compares the slack at every lane pin. The

@@ -68,8 +68,8 @@ setup and hold slack with ``setup_slack_MODE_CORNER_ns`` and
 ``hold_slack_MODE_CORNER_ns`` of the level's sign-off ``report.json`` and fails
 on a difference over 1 ps or on a missing figure.
 
-``make handoff HANDOFF_OUT=build/h22_handoff`` took 112 s, and ``make
-handoff-check`` on it (into ``build/h22_handoff_check``) passed in 65 s, and
+``make handoff HANDOFF_OUT=build/handoff_trial`` took 112 s, and ``make
+handoff-check`` on it (into ``build/handoff_check``) passed in 65 s, and
 in 69 s on a repeat. The written SDC refer to ``m2_high[12]`` at slow and
 ``hold3[29]`` at fast, and differ from the earlier ones in nothing else. The
 before column is the same check run on the new views with the earlier

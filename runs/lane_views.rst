@@ -11,7 +11,7 @@ check also compares the extracted slew at each lane's ``clk`` pin with the slew
 the views were written with. Release 1.2 (chip run C18, lane run L14) is the
 first input it was run on, and it fails there as expected::
 
-    python3 tests/lane_views.py --out build/h22_views/release_1.2
+    python3 tests/lane_views.py --out build/own/lane_views
 
 The twelve OpenSTA sessions ran two at a time on two threads each, in 85 s in
 all. Each view session took 10 to 11 s and each flat session 15 to 17 s. The
@@ -191,7 +191,7 @@ The ``lane-views`` case of the own-check faults scales every clock-to-output
 table of the views by 1.05 (114 tables in the slow, typical and fast views)
 and runs the check on func::
 
-    python3 tests/own_faults.py --only lane-views --jobs 1 --out build/h22_views/faults
+    python3 tests/own_faults.py --only lane-views --jobs 1 --out build/own/faults
 
 It ended with ``lane-views ok 38 s ... failed as expected (exit 1)``. Hold at
 the result outputs, which passes on the release views, then fails with

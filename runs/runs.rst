@@ -350,3 +350,14 @@ router's checker where the run reached routing.
      - 0 (router); kit deck: 0 counted, 343 minimum-area markers inside the lanes; LVS clean; every stage output identical to C17's but the global-route intermediate. SIGNOFF PASS, 31 passed, goals 5 of 5, record 19 of 19; own checks 0 of 13 failed, flat timing +0.071 ns setup and +0.050 ns hold; ``make -j2 signoff`` exit 0 after 10,404 s
      - 916,582 um2 of cells, 54.1%; 64.77 mW
      - clean rebuilds, power
+   * - L15
+     - ``vtx_lane``
+     - release 1.3 candidate: entry buffer at ``clk`` from the tree stage, views written with the chip's clock slew and check arcs timed with the lane's OCV over the input slew (``margins.tcl``); ``make views-lane`` from L14's placement, then sign-off
+     - +0.280 (sign-off, all modes and corners)
+     - 0.000
+     - +0.062
+     - 0
+     - 0 (router, DRC deck), LVS clean; SIGNOFF PASS, 28 passed; the views' ``clk`` pin capacitance 0.0094 pF (L14: 0.0642), insertion delay 1.24 to 1.53 ns at the slow corner (L14: 1.06 to 1.34)
+     - 212,830 um2 of cells; 11.92 mW
+     - lane views
+

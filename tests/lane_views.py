@@ -201,7 +201,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=["slow", "fast"])
     parser.add_argument("--threads", type=int, default=2, help="threads of each session")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at once")
-    parser.add_argument("--out", default="build/h22/lane_views")
+    parser.add_argument("--out", default="build/own/lane_views")
     args = parser.parse_args()
 
     os.chdir(ROOT)
