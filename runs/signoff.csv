@@ -19,15 +19,15 @@ vtx_chip,wire_length_um,3.18627e+06
 vtx_lane,bench_lane_occupancy_pct,100
 vtx_lane,bench_pairs_per_us,60.0024
 vtx_lane,bench_tracks_per_us,7.5003
-vtx_lane,cell_area_um2,212753
+vtx_lane,cell_area_um2,212827
 vtx_lane,core_area_um2,396726
 vtx_lane,die_area_um2,417368
 vtx_lane,excepted_endpoints,0
 vtx_lane,exceptions,0
-vtx_lane,hold_slack_ns,0.064127
+vtx_lane,hold_slack_ns,0.06247
 vtx_lane,period_ns,8.333
-vtx_lane,power_mw,11.8977
-vtx_lane,setup_slack_ns,0.26543
+vtx_lane,power_mw,11.9173
+vtx_lane,setup_slack_ns,0.280203
 vtx_lane,synth_cells,13049
 vtx_lane,timed_endpoints,12440
-vtx_lane,wire_length_um,851171
+vtx_lane,wire_length_um,852431

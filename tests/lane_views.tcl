@@ -108,6 +108,22 @@ foreach lane $lanes {
         }
         if {$way eq "view"} {
             set pins [list $pin]
+        } elseif {$direction eq "input"} {
+            # The lane's own net behind the pin, since a chip net can enter a
+            # lane through two pins (a scan input and a data input).
+            set inner [sta::find_net $name]
+            if {$inner eq "NULL" || $inner eq ""} {
+                error "no net $name inside the lane"
+            }
+            set pins {}
+            set iterator [$inner pin_iterator]
+            while {[$iterator has_next]} {
+                set other [$iterator next]
+                if {[$other is_leaf] && [$other is_load]} {
+                    lappend pins $other
+                }
+            }
+            $iterator finish
         } else {
             set pins {}
             set iterator [$pin connected_pin_iterator]
@@ -116,8 +132,7 @@ foreach lane $lanes {
                 if {![$other is_leaf] || ![$other is_load]} {
                     continue
                 }
-                set inside [string equal -length [string length $lane/] $lane/ [get_full_name $other]]
-                if {$inside == ($direction eq "input")} {
+                if {![string equal -length [string length $lane/] $lane/ [get_full_name $other]]} {
                     lappend pins $other
                 }
             }
