@@ -282,10 +282,12 @@ review of the plan for release 1.3, whose lane views time like the layout.
      - The SRAM lead rule of the tree stage loses up to 0.32 ns by the routed
        database, on a branch that routing made longer than estimated.
      - high
-     - The ECO moves any SRAM clock pin that leads the register mean by less
-       than 0.55 ns on the extracted wires, and the clock-tree check fails
-       below 0.5 ns at any SRAM clock pin.
-     - ``make own-clock-tree``, run C19
+     - The SRAM clock pins get a buffer of their own beside the macro at the
+       tree stage, fed from a net that leads by 1.05 ns, which allows 0.35 ns
+       for routing. The clock-tree check fails below 0.5 ns at any SRAM clock
+       pin. Moving the pins in the ECO instead (run C19) met the lead but
+       broke the slew limit and shorted a rerouted net.
+     - ``make own-clock-tree``, runs C19 and C20
    * - V6
      - ``make handoff-check`` printed the hand-off slacks and compared them
        with nothing, and the lane's SDC took its reference register with both

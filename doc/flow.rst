@@ -356,8 +356,15 @@ Each lane's clock pin therefore gets a ``buf_8`` of its own beside the pin, fed
 from that leaf's input, and the leaf stays ``buf_8``. The tree builder
 leaves the ``rx_clk`` falling-edge inverter driving its 13 link registers
 directly, so a clock inverter's sinks beyond 8 are split into groups, each
-behind a ``buf_4``. Each SRAM clock pin then moves up its tree to the first net
-that arrives at least 0.5 ns before the registers' mean.
+behind a ``buf_4``. The SRAM clock pins must lead the registers' mean by
+0.5 ns, because the macros' input hold reaches 0.9 ns at the slow corner. The
+pins of each clock net of a macro get a ``buf_8`` of their own beside the
+macro, fed from the first net up the tree whose driver arrives 1.05 ns before
+the registers' mean on the placement estimate: 0.5 ns of lead, 0.2 ns for the
+buffer and 0.35 ns that routing added to one branch over its estimate (run
+C18). Release 1.2 moved the pins themselves up the tree, and run C19 moved
+them again in the ECO from the extracted arrivals, which gave 0.62 ns of slew
+at ``u_win1``'s pins and shorts on a rerouted net.
 
 From the tree stage on, repair reads the constraints, derates and lane views
 that sign-off reads, and no margin of its own at the lanes. Hold is repaired
@@ -369,12 +376,7 @@ abstract carries no antenna values, and repairs antennas until
 ``check_antennas`` is clean.
 
 The ECO is a script on the routed database. It reads SPEF with the
-capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts. Routing
-makes some clock branches later than the tree stage estimated (0.3 ns on the
-branch of ``u_bank3`` and ``u_win1`` in run C18), so an SRAM clock pin that
-leads the mean of the ``clk`` registers by less than 0.55 ns on the extracted
-wires moves up its tree to the first net whose driver leads by 0.7 ns. The ECO
-then moves
+capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts, moves
 each clock inverter to the root of its tree (below the delay buffers ahead of
 the register tree), gives it size 8 and lets it
 drive the loads of the single buffer below it, splits clock nets over a

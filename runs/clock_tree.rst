@@ -393,3 +393,52 @@ all registers is 0.946 ns, against 1.218.
 The clean-checkout run C18 of release 1.2 rebuilt C17's databases byte for
 byte, and its clock-tree report (``make own-clock-tree``) equals C17's, so
 the C17 column stands for release 1.2.
+
+SRAM clock lead of release 1.3
+------------------------------
+
+``make own-clock-tree`` now reads each SRAM clock pin's own late arrival at the
+slow corner on the final extracted database and fails where it leads the mean
+of the ``clk`` registers (7,806 rising-edge flops, clock gates and lanes left
+out) by less than 0.5 ns. On C18 it fails: the mean lead of the 18 pins is
+0.447 ns, as release 1.2 reported, but ``u_bank3`` leads by 0.128 ns and ten
+pins lie below 0.5 ns.
+
+The tree stage's rule judged each pin by the output of the driver it moved
+to, on the placement estimate. Read on C18's databases, the lead of each pin
+at the tree stage, after routing, after the ECO and at the end:
+
+==================  =====  ======  =====  =====  =====
+SRAM clock pin      Tree   Routed  ECO    Final  Loss
+==================  =====  ======  =====  =====  =====
+u_bank0 A_CLK       0.419  0.553   0.452  0.452  -0.032
+u_bank1 A_CLK       0.463  0.564   0.451  0.451  +0.012
+u_bank2 A_CLK       0.505  0.590   0.613  0.613  -0.108
+u_bank3 A_CLK       0.447  0.098   0.128  0.128  +0.319
+u_trk A_CLK         0.507  0.583   0.572  0.572  -0.065
+u_win0 A_CLK, B_CLK 0.529  0.659   0.680  0.680  -0.151
+u_win1 A_CLK, B_CLK 0.511  0.209   0.225  0.225  +0.286
+==================  =====  ======  =====  =====  =====
+
+Most of the loss lies on one branch. ``u_bank3`` and ``u_win1`` hang below
+``clkbuf_3_7_0`` and ``clkbuf_3_7_1``, whose output nets were estimated at 439
+and 446 um and routed at 1,151 and 1,070 um, which makes the branch 0.34 ns
+later than estimated. The rule also leaves out the wire from the driver to the
+pin (up to 0.155 ns) and takes the mean over every clock's registers, 0.038 ns
+later than ``clk``'s.
+
+Run C19 kept the tree stage's rule and moved, in the ECO, every SRAM clock pin
+that led the extracted mean by less than 0.55 ns up its tree to the first net
+whose driver led by 0.7 ns. The first round moved ``u_bank3`` (0.057 ns) and
+``u_win1`` (0.175 ns) to ``clknet_3_7_1_clk_in`` and ``u_bank0`` and
+``u_bank1`` to ``clknet_5_8_0_clk_in``. After the second round's routing the
+latter led by 0.32 ns only, and the third round moved them to
+``clknet_4_4_0_clk_in``. The final leads were 0.600 ns and more, and the check
+passed, but sign-off failed: the long wire from ``clknet_3_7_1_clk_in`` gave
+``u_win1``'s clock pins 0.622 ns of slew (0.595 allowed), and the third round's
+route left 13 Metal5 shorts between the supplies and ``clknet_4_4_0_clk_in``.
+The extracted func hold read -0.193 ns after the first round and -0.440 ns
+after the second. Once the third round had moved ``u_bank0`` and ``u_bank1``
+again, its hold repair found no endpoint below +0.047 ns, which points at
+those macros' inputs, though the paths were not read.
+

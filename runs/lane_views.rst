@@ -200,6 +200,71 @@ u_core.g_lane[1].u_lane/out_bin[3] +0.074 ns`` and ``FAIL func/fast hold
 result outputs: 10 of 30 pins out of bound, worst
 u_core.g_lane[0].u_lane/out_bin[3] +0.029 ns``.
 
+Release 1.3 views on C19
+------------------------
+
+The views of run L15 carry an entry buffer at ``clk``, the chip's clock slew at
+the pin and check arcs timed with the lane's OCV over the slew at the input
+(Views, in the flow manual). Two trials timed them against C18's chip before
+the chip was rebuilt, with the check called directly on that build:
+
+* Check arcs as one number per input, computed with the budget's driver slew,
+  read 0.188 ns of setup too much at ``in_track_b[30]``, where a chip hold
+  buffer gives the pin 1.47 ns of slew and the lane's input ``buf_1`` takes
+  0.54 ns. The arcs became tables over six input slews.
+* With views written at 0.040 ns of clock slew, C18's leaves gave the pins
+  0.147 to 0.174 ns, and every class read about 0.1 ns optimistic at the slow
+  corner. Views written at 0.174 ns brought the rows within +0.033 ns but for
+  one scan input, so the slew explained the offset. C19 then drives each lane's
+  clock pin from a ``buf_8`` of its own.
+
+C19 is the chip rebuilt by ``make`` from its floorplan on L15's views (no lane
+margins, hold repaired to 0.05 ns). ``make own-lane-views`` on it:
+
+==============  ======  =====  ==============================  =========  =========  ===============  =======
+Class           Corner  Check  Worst pin                       View (ns)  Flat (ns)  Difference (ns)  Outside
+==============  ======  =====  ==============================  =========  =========  ===============  =======
+link inputs     slow    setup  lane 1 in_track_b[3]            6.790      6.782      +0.008           0
+link inputs     slow    hold   lane 0 cfg_par_min[14]          1.122      1.087      +0.035           9
+result outputs  slow    setup  lane 0 out_bin[9]               1.799      1.770      +0.029           5
+result outputs  slow    hold   lane 1 out_bin[3]               3.196      3.175      +0.022           1
+clk             slow    setup  lane 0                          0.086      0.068      +0.018           0
+clk             slow    hold   lane 1                          0.373      0.366      +0.007           0
+scan and reset  slow    setup  lane 0 scan_out[3]              4.287      4.263      +0.024           1
+scan and reset  slow    hold   lane 0 scan_out[0]              2.866      2.810      +0.056           3
+link inputs     fast    setup  lane 1 cfg_par_min[14]          7.414      7.409      +0.005           0
+link inputs     fast    hold   lane 0 in_track_b[16]           0.320      0.306      +0.015           0
+result outputs  fast    setup  lane 0 out_bin[9]               5.641      5.620      +0.021           1
+result outputs  fast    hold   lane 1 out_bin[3]               1.177      1.174      +0.003           0
+clk             fast    setup  lane 0                          5.051      5.036      +0.015           0
+clk             fast    hold   lane 1                          0.068      0.063      +0.006           0
+scan and reset  fast    setup  lane 0 scan_out[3]              6.652      6.639      +0.013           0
+scan and reset  fast    hold   lane 0 scan_out[0]              1.165      1.149      +0.016           0
+==============  ======  =====  ==============================  =========  =========  ===============  =======
+
+The rows are those of ``func``. ``shift`` and ``bist`` give the same
+differences. The extracted clock slew at the lane pins is 0.038 and 0.036 ns
+at the slow corner and 0.017 and 0.016 ns at the fast corner, against 0.040 and
+0.018 ns in the views. The most pessimistic pin reads -0.072 ns, within the
+bound. Twenty rows of ``func`` (19 pins) read between 0.021 and 0.056 ns
+optimistic, all but one at the slow corner: hold at nine bits of
+``cfg_par_min``, setup at five result outputs, and one to three rows each at
+``scan_in[0]``, ``scan_out[0]``, ``scan_out[3]`` and ``out_bin[3]``. The check fails, and stands in
+``signoff/pending``. The first run of the check on C19 also named
+``in_track_a[12]`` (+0.489 ns) and ``scan_in[1]`` (+0.366 ns) of lane 1, which
+share one chip net. The check read every lane-side load of that net for
+each pin, and now reads the lane's own net behind the pin, on which both lie
+within the bound.
+
+The remaining optimism is not yet read path by path. The likely causes are
+the lumped pin capacitance of a long lane-side wire (0.2 pF at
+``cfg_par_min``) against the distributed wire of flat timing, which sets the
+slew that the hold tables are read at, and the output arcs, which evaluate
+the driver's table at the chip's load without the lane-side wire's
+resistance. The folded-derate fault case still fails as expected on C19's
+views (35 s), though its words are weaker now, because hold at the result
+outputs already fails by 2 ps at the slow corner.
+
 Not checked
 -----------
 

@@ -121,19 +121,29 @@ proc mean_register_arrival {} {
 }
 
 # SRAM clocks ahead of their registers
-# The macros' input hold reaches 0.9 ns at the slow corner. Each SRAM clock pin
-# moves up its tree to the first net that arrives at least 0.5 ns before the
-# register mean, which leaves the read path that much more time as well.
-set macro_lead 0.5
+# The macros' input hold reaches 0.9 ns at the slow corner, so each SRAM clock
+# pin should lead the register mean by 0.5 ns. The pins of one clock net of a
+# macro get a buf_8 of their own beside the macro, fed from the first net up
+# the tree that arrives 1.05 ns before the register mean: 0.5 ns of lead,
+# 0.2 ns for the buffer and 0.35 ns that routing added to one branch over its
+# estimate (run C18). Moving the pins themselves up the tree in the ECO
+# gave 0.62 ns of slew at a pin and shorts on the rerouted net (run C19).
+set macro_lead 1.05
 set register_arrival [mean_register_arrival]
 puts [format "register clock arrival, mean: %.3f ns" $register_arrival]
 set moved 0
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set groups [dict create]
     foreach iterm [$inst getITerms] {
-        set pin_name [[$iterm getMTerm] getName]
-        if {$pin_name ni {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} continue
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}} continue
         set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict lappend groups [$net getName] $iterm
+        }
+    }
+    dict for {net_name iterms} $groups {
+        set net [$block findNet $net_name]
         set target $net
         while {1} {
             set driver [$target getFirstOutput]
@@ -146,14 +156,23 @@ foreach inst [$block getInsts] {
             if {$upstream eq "NULL"} break
             set target $upstream
         }
-        if {$target ne $net} {
+        set buffer [odb::dbInst_create $block $buf_8 sram_clock_$moved]
+        set buffered [odb::dbNet_create $block sram_clock_net_$moved]
+        $buffered setSigType CLOCK
+        [$buffer findITerm A] connect $target
+        [$buffer findITerm X] connect $buffered
+        foreach iterm $iterms {
             $iterm disconnect
-            $iterm connect $target
-            incr moved
+            $iterm connect $buffered
         }
+        set box [[lindex $iterms 0] getBBox]
+        $buffer setLocation [$box xMin] [expr {[$box yMin] - 5000}]
+        $buffer setPlacementStatus PLACED
+        puts "SRAM clock [$inst getName] [llength $iterms] pins: buffer sram_clock_$moved on [$target getName]"
+        incr moved
     }
 }
-puts "SRAM clock pins moved up their trees: $moved"
+puts "SRAM clock buffers: $moved"
 
 # buffers that the moves left without loads
 set removed 1

@@ -27,6 +27,16 @@ GDS files differ only in their time stamps.
 Release 1.1 (commit `a699ba4`, runs L9 and C11) stays buildable from its
 commit, as its section below says.
 
+Release 1.3 is in work and not signed off. It writes the lane's timing views
+so that they time like the layout, and closes the chip on the constraints,
+derates and views that sign-off reads, without the margins that release 1.2
+kept at the lanes' edge. Its first full build (runs L15 and C19, stage inputs
+of `dcfea40`, built by `make` from the lane's tree stage and the chip's
+floorplan) gave SIGNOFF PASS for the lane and SIGNOFF FAIL for the chip, on
+SRAM clock nets that the ECO had moved, while setup and hold passed. The
+flow has changed since, and the release 1.3 section below says what is open.
+The figures below are release 1.2's unless a row names a 1.3 run.
+
 ![vtx_chip of release 1.2 after routing, run C17 (C18 is the same layout)](runs/vtx_chip_route_c17.png)
 
 ## Targets and results
@@ -63,7 +73,10 @@ levels' wire. On C11 it gives +0.181 ns setup and +0.045 ns hold over every
 mode at the slow and fast corners, equal to sign-off's. On release 1.2 the
 lanes' views read up to 0.35 ns too much hold at the lanes' inputs against
 it, and the chip's repair keeps a margin for that (C17 and C18: flat
-+0.071 ns setup and +0.050 ns hold, equal to sign-off's).
++0.071 ns setup and +0.050 ns hold, equal to sign-off's). The views of
+release 1.3 (L15) read within 0.056 ns of flat timing at every lane pin on
+C19 (`make own-lane-views`, `runs/lane_views.rst`), against a bound of
+0.020 ns on the optimistic side.
 
 ## Layout of the repository
 
@@ -90,7 +103,7 @@ not contain.
 | `bash .ci/run` | the test command: bank testbench, chip bench with mutants and coverage, the lane through placement with its checks, early sign-off of both levels, the floorplan check |
 | `make route-lane`, `make views-lane` | the lane through routing, or to its GDS and timing views |
 | `make place-chip`, `make final-chip`, `make gds-chip` | the chip through placement, through ECO and extraction, or to its sealed and filled GDS |
-| `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI on RTL and on the layout netlists, scan shift through every chain, flat timing, port register skew, SRAM path depth, pad ring, minimum metal area of the whole GDS |
+| `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI on RTL and on the layout netlists, scan shift through every chain, flat timing held to sign-off's slacks, the lane views against flat timing, port register skew, SRAM path depth, pad ring, minimum metal area of the whole GDS, the clock tree and the SRAM clock lead |
 | `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the lane's beside the chip's flow), then the own checks; it exits 0 only on SIGNOFF PASS at both levels with every own check passing |
 | `make stream-chip` | the stream outputs' setup and hold at each corner in a session of its own |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff`, and their read-back in OpenSTA, each worst slack held to sign-off's within 1 ps |
@@ -106,7 +119,8 @@ result depends on it; at 8 threads the same commit gives the same database
 ## Status
 
 The RTL is frozen. A later change needs a reason from a report, a review
-finding or a failing test. `signoff/pending` is empty.
+finding or a failing test. `signoff/pending` lists what release 1.3's first
+build (C19) left open; release 1.2, below, was signed off with it empty.
 
 Sign-off runs of release 1.2, from one clean checkout of `e934867`
 (`runs/clean_rebuild.rst`):
@@ -148,8 +162,48 @@ Listed weaknesses:
   functional mode. It rests on a model of the track buffer that follows the
   kit's behavioural model of the macro, and on reading how `vtx_core`
   connects the units.
-- The designed clock trunk (`flow/vtx_chip/cts_trunk.tcl`) was judged at
-  global route only and is not used.
+- The designed clock trunk was judged at global route only and never used.
+  Its tree stage left the flow in release 1.3, and its record stays in
+  `runs/clock_tree.rst`.
+
+## Release 1.3 (in work)
+
+Release 1.3 keeps the RTL, the function, the pads, the pad table and the
+outline of release 1.2. What has changed so far:
+
+- The lane's tree stage places an entry buffer beside its `clk` pin, so the
+  view's clock pin is one buffer input. The chip drives each lane's clock
+  pin from a `sg13g2_buf_8` of its own beside the pin, and the views are
+  written with that driver's slew (0.040 ns slow, 0.018 ns fast).
+- The views' setup and hold arcs are timed in the lane's own session with
+  its OCV derates and without the budget's driving cell, as tables over the
+  slew at the input (`flow/vtx_lane/margins.tcl`, `check_arcs.py`).
+- The chip's repair drops the margins at the lanes' edge and repairs hold to
+  0.05 ns at every stage.
+- `make own-lane-views` times the chip with the views and flat and bounds
+  the difference at every lane pin. `make own-flat-timing` holds flat timing
+  to sign-off's worst slack and to each path group's that touches no lane
+  pin. `make own-clock-tree` fails below 0.5 ns of lead at any SRAM clock
+  pin. `make handoff-check` holds every hand-off slack to sign-off's within
+  1 ps, with the lane's SDC written per mode and corner.
+- The unused trunk variant of the tree stage left the flow.
+
+Runs so far (`runs/runs.rst`):
+
+| Run | Command | Result |
+|---|---|---|
+| L15 | `make views-lane`, then `signoff run --record` on the lane (stage inputs of `dcfea40`) | SIGNOFF PASS, 28 passed (27 in the recording run); setup +0.280 ns, hold +0.062 ns, 11.92 mW; the lane's figures in `runs/signoff.csv` come from this run |
+| C19 | `make gds-chip` from the floorplan on L15's views, then `signoff run` | SIGNOFF FAIL: electrical (slew 0.622 ns against 0.595 at `u_win1`'s clock pins), routing (13 Metal5 shorts between the supplies and `clknet_4_4_0_clk_in`) and LVS (the same short); every timing check passed. All three lie on SRAM clock nets that the ECO had moved up the tree to restore the SRAM lead |
+| C19 | own checks, run one by one | clock tree PASS (least SRAM lead 0.600 ns); lane views FAIL (20 rows at 19 pins between +0.021 and +0.056 ns, bound +0.020 ns); four-state, BIST, scan shift, port skew, SRAM path depth and pad ring PASS |
+
+Open for release 1.3, each in `signoff/pending` where it is a miss:
+
+- The SRAM lead now comes from a buffer beside each SRAM at the tree stage,
+  fed from a net that leads the register mean by 1.05 ns, and the ECO moves
+  no SRAM pin (run C20 below). It is not yet signed off.
+- The views bound: 19 lane pins read up to 0.056 ns optimistic on C19.
+- The re-recording of the chip's figures, the clean-checkout run of one
+  commit, the release runs and `make handoff handoff-check` on it.
 
 ## Release 1.2
 
@@ -199,10 +253,11 @@ Runs of release 1.2 (`runs/runs.rst`):
 | L14, C18 | `make -j2 signoff` in a fresh clone of `e934867` with an empty build folder | both levels SIGNOFF PASS (lane 28 passed, chip 31 passed, goals 5 of 5, record 19 of 19), every figure of both reports equal to L13's and C17's but the bench's simulation time; own checks 0 of 13 failed, flat timing +0.071 ns setup and +0.050 ns hold; exit 0 after 10,404 s |
 | L14, C18 | `signoff run --release` at both levels, `make handoff handoff-check`, `make stream-chip`, from the same checkout | lane SIGNOFF PASS, 28 passed; chip SIGNOFF PASS, 31 passed; hand-off check PASS; stream outputs setup +3.493 ns (slow) and +4.253 ns (fast), hold +4.892 and +5.747 ns |
 
-Rebuild release 1.2 from a clean checkout of `e934867` with
-`make -j2 signoff` (2.9 hours on 15 cores in run C18), followed by
-`make handoff handoff-check` for the views. The commits after it change
-documents and run records only.
+Rebuild release 1.2 from a clean checkout of `e934867`, or of any commit up
+to `d51e482`, with `make -j2 signoff` (2.9 hours on 15 cores in run C18),
+followed by `make handoff handoff-check` for the views. The commits up to
+`d51e482` change documents and run records only; later ones belong to
+release 1.3.
 
 Still listed:
 
