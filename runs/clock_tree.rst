@@ -442,3 +442,16 @@ after the second. Once the third round had moved ``u_bank0`` and ``u_bank1``
 again, its hold repair found no endpoint below +0.047 ns, which points at
 those macros' inputs, though the paths were not read.
 
+The tree stage now gives the pins of each SRAM clock net a ``buf_8`` beside
+the macro, fed from the first net whose driver leads the register mean by
+1.05 ns on the placement estimate, and the ECO moves no SRAM pin. Trial C20
+ran that from C19's placement to the final database, at 6 threads, without
+streaming or sign-off. The eight buffers hang on ``clknet_3_2_1`` to
+``clknet_3_7_1``. At the tree stage the pins led by 0.61 to 0.89 ns, and on
+the final extracted database by 0.639 ns (``u_win1``) to 0.938 ns
+(``u_bank2``). The ECO needed one round, and the hold buffers fell from 1,682
+(C19) to 1,158. The finishing report shows no SRAM clock pin over the slew
+limit, but one repair buffer, ``fanout11554``, drives nine loads, the ninth an
+antenna diode that the route stage placed. That would fail sign-off's fanout
+limit of 8, and it is the next thing to mend.
+

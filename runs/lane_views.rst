@@ -256,7 +256,11 @@ share one chip net. The check read every lane-side load of that net for
 each pin, and now reads the lane's own net behind the pin, on which both lie
 within the bound.
 
-The remaining optimism is not yet read path by path. The likely causes are
+Trial C20, the same views on a chip whose SRAM clocks changed, gives the
+same rows within 3 ps (worst +0.056 ns at ``scan_out[0]``, hold at the slow
+corner), and the clock slew at the lane pins reads 0.038 and 0.039 ns (slow)
+and 0.017 ns (fast), so the misses belong to the views rather than to one
+layout. The remaining optimism is not yet read path by path. The likely causes are
 the lumped pin capacitance of a long lane-side wire (0.2 pF at
 ``cfg_par_min``) against the distributed wire of flat timing, which sets the
 slew that the hold tables are read at, and the output arcs, which evaluate

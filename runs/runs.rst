@@ -360,4 +360,24 @@ router's checker where the run reached routing.
      - 0 (router, DRC deck), LVS clean; SIGNOFF PASS, 28 passed; the views' ``clk`` pin capacitance 0.0094 pF (L14: 0.0642), insertion delay 1.24 to 1.53 ns at the slow corner (L14: 1.06 to 1.34)
      - 212,830 um2 of cells; 11.92 mW
      - lane views
+   * - C19
+     - ``vtx_chip``
+     - release 1.3 candidate on L15 (stage inputs of ``dcfea40``): ``make gds-chip`` from the floorplan, per-lane clock drivers, no lane margins, hold repaired to 0.05 ns, SRAM clock pins moved up the tree in the ECO (three rounds); ``signoff run`` and own checks one by one
+     - +0.086 (sign-off, every mode and corner)
+     - 0.000
+     - +0.032 (sign-off, fast)
+     - 0
+     - SIGNOFF FAIL, 27 passed: electrical (0.622 ns of slew at ``u_win1``'s clock pins, 0.595 allowed), routing (13 Metal5 shorts on ``clknet_4_4_0_clk_in``) and LVS (the same short), all on nets the ECO moved SRAM pins onto; DRC pass (4,046 s), goals 5 of 5. Own checks: clock tree PASS (SRAM lead at least 0.600 ns), lane views FAIL (+0.056 ns, bound +0.020), flat timing PASS (+0.068 ns setup against sign-off's +0.086, hold equal), the others pass; 1,895 clock buffers and inverters and 1,682 hold buffers (C18: 1,896 and 1,646)
+     - 914,146 um2 of cells; 64.73 mW
+     - lane views, clock tree
+   * - C20
+     - ``vtx_chip``
+     - trial of the tree-stage SRAM clock buffers (stage inputs of ``c9c9297``): C19's placement copied into a build folder of its own, ``make final-chip`` at 6 threads against the pinned 8, not streamed or signed off
+     - +0.074 (flow's extraction, func)
+     - 0.000
+     - +0.002 (flow's extraction, fast)
+     - 0
+     - one ECO round (extracted setup and hold at or above zero after it), router DRC report empty; clock tree PASS with every SRAM pin leading by 0.639 to 0.938 ns; no SRAM pin over the slew limit in the finishing report, but ``fanout11554`` drives 9 (limit 8), an antenna diode of the route stage being the ninth load; 1,903 clock buffers and inverters and 1,158 hold buffers (C18: 1,896 and 1,646)
+     - not measured
+     - clock tree
 

@@ -194,13 +194,16 @@ Runs so far (`runs/runs.rst`):
 |---|---|---|
 | L15 | `make views-lane`, then `signoff run --record` on the lane (stage inputs of `dcfea40`) | SIGNOFF PASS, 28 passed (27 in the recording run); setup +0.280 ns, hold +0.062 ns, 11.92 mW; the lane's figures in `runs/signoff.csv` come from this run |
 | C19 | `make gds-chip` from the floorplan on L15's views, then `signoff run` | SIGNOFF FAIL: electrical (slew 0.622 ns against 0.595 at `u_win1`'s clock pins), routing (13 Metal5 shorts between the supplies and `clknet_4_4_0_clk_in`) and LVS (the same short); every timing check passed. All three lie on SRAM clock nets that the ECO had moved up the tree to restore the SRAM lead |
-| C19 | own checks, run one by one | clock tree PASS (least SRAM lead 0.600 ns); lane views FAIL (20 rows at 19 pins between +0.021 and +0.056 ns, bound +0.020 ns); four-state, BIST, scan shift, port skew, SRAM path depth and pad ring PASS |
+| C19 | own checks, run one by one | clock tree PASS (least SRAM lead 0.600 ns); lane views FAIL (20 rows at 19 pins between +0.021 and +0.056 ns, bound +0.020 ns); flat timing PASS (+0.068 ns setup against sign-off's +0.086, hold +0.032 ns equal); four-state, BIST, scan shift, port skew, SRAM path depth, pad ring and minimum area PASS |
+| C20 | trial of the tree-stage SRAM clock buffers from C19's placement, `make final-chip` in a build folder of its own at 6 threads, no GDS or sign-off | one ECO round, extracted setup +0.074 ns and hold +0.002 ns; every SRAM pin leads by 0.639 to 0.938 ns; no SRAM pin over the slew limit; one repair buffer drives 9 loads (limit 8), the ninth an antenna diode; lane views as on C19 (worst +0.056 ns) |
 
 Open for release 1.3, each in `signoff/pending` where it is a miss:
 
 - The SRAM lead now comes from a buffer beside each SRAM at the tree stage,
   fed from a net that leads the register mean by 1.05 ns, and the ECO moves
-  no SRAM pin (run C20 below). It is not yet signed off.
+  no SRAM pin. Trial C20 meets the lead without C19's slew and shorts, but
+  it is not signed off, and an antenna diode of the route stage gave one
+  repair buffer a fanout of 9 there.
 - The views bound: 19 lane pins read up to 0.056 ns optimistic on C19.
 - The re-recording of the chip's figures, the clean-checkout run of one
   commit, the release runs and `make handoff handoff-check` on it.
