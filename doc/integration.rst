@@ -81,12 +81,17 @@ level, mode and corner (``build/signoff/LEVEL/report.json``), and a difference
 over 1 ps fails. A missing view or sign-off figure, a tool error, an
 unconstrained endpoint or a missing parasitic fails it as well.
 
-The lane's Liberty views leave out the OCV derates inside the lane and the
-slew at its clock pin. At the chip's lane pins they read up to 0.35 ns more
-hold slack and 0.22 ns more setup slack than flat timing of both netlists
-(run C13). A design that reads the chip through the lane's views should time
-the chip flat, with the lane's netlist and SPEF, as ``make own-flat-timing``
-does (runs C17 and C18: +0.071 ns setup and +0.050 ns hold).
+The lane's Liberty views are written with the clock slew that the chip gives
+the lane's clock pin (0.040 ns slow, 0.018 ns fast), and their setup and hold
+arcs carry the lane's OCV, as tables over the slew at the input. The
+clock-to-output arcs carry no derate, so a design that reads them must apply
+its own 5% to the lane's arcs, as the chip's constraints do. Against flat
+timing of both netlists they read at most 0.056 ns more slack at any lane pin
+(run C19, ``make own-lane-views``), more than the 0.020 ns that the project
+allows, which stands open. Release 1.2's views read up to 0.35 ns more hold.
+A design that needs the lane edge exactly should time the chip flat, with the
+lane's netlist and SPEF, as ``make own-flat-timing`` does (run C19: +0.068 ns
+setup and +0.032 ns hold).
 
 Pads
 ----
