@@ -260,7 +260,14 @@ Trial C20, the same views on a chip whose SRAM clocks changed, gives the
 same rows within 3 ps (worst +0.056 ns at ``scan_out[0]``, hold at the slow
 corner), and the clock slew at the lane pins reads 0.038 and 0.039 ns (slow)
 and 0.017 ns (fast), so the misses belong to the views rather than to one
-layout. The remaining optimism is not yet read path by path. The likely causes are
+layout. One path of the worst row was read. At ``scan_out[0]`` of lane 0
+(slow hold, into ``u_hist.upd_inc_hi[2]/SCD``) the view's clock-to-output arc
+gives 2.468 ns after the early derate, where flat timing gives 2.427 ns to
+the same pin through ``scan_out_buffer_0`` (a ``buf_1``). The view sees
+0.153 pF on that driver (its pin capacitance of 0.1125 pF, the lane's own wire,
+plus the chip's net), flat timing 0.139 pF. Whether the view counts the
+boundary node twice or flat timing drops part of the chip's net where the two
+SPEF files join was not found. The other rows were not read path by path. The likely causes are
 the lumped pin capacitance of a long lane-side wire (0.2 pF at
 ``cfg_par_min``) against the distributed wire of flat timing, which sets the
 slew that the hold tables are read at, and the output arcs, which evaluate
