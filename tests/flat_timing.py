@@ -55,6 +55,58 @@ def spef_for(template, corner, folder, name):
     return Path(template.format(corner=corner)) if template else folder / name.format(corner=corner)
 
 
+def ground_boundary_couplings(source, target, instances=(), ports=False):
+    """Copies a SPEF with each coupling capacitor at a lane boundary node grounded.
+
+    In a flat session the lane's ports and the chip's lane pins become
+    hierarchical pins, and OpenSTA drops a coupling capacitor whose node on the
+    net being read is such a pin. It grounds every other coupling capacitor,
+    so the copy grounds these on the net's own node, as the views' sessions do.
+    Boundary nodes are the lane instances' pins in the chip's SPEF, or the
+    ports in the lane's. Returns the number of capacitors changed.
+    """
+    boundary = set()
+    wanted = {name.replace("\\", "") for name in instances}
+    found = set()
+    section = None
+    net = None
+    own = set()
+    changed = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for number, line in enumerate(reader, 1):
+            fields = line.split()
+            first = fields[0] if fields else ""
+            if section == "*CONN" and first in ("*P", "*I"):
+                own.add(fields[1])
+            elif re.fullmatch(r"\*[A-Z_]+", first):
+                section = first
+                if first == "*D_NET":
+                    net = fields[1]
+                    own = set()
+            elif section == "*NAME_MAP" and len(fields) == 2:
+                name = fields[1].replace("\\", "")
+                if name in wanted:
+                    boundary.add(first)
+                    found.add(name)
+            elif section == "*PORTS" and ports and fields:
+                boundary.add(first)
+            elif section == "*CAP" and len(fields) == 4:
+                nodes = fields[1:3]
+                if any(node in boundary or node.split(":")[0] in boundary and node.split(":")[0] != net
+                       for node in nodes):
+                    mine = [node for node in nodes if node in own or node.startswith(net + ":")]
+                    if len(mine) != 1:
+                        raise ValueError(f"{source}:{number}: no single node of net {net} in: {line.strip()}")
+                    line = f"{fields[0]} {mine[0]} {fields[3]}\n"
+                    changed += 1
+            writer.write(line)
+    if found != wanted:
+        raise ValueError(f"{source}: no name map entry for {', '.join(sorted(wanted - found))}")
+    if ports and not boundary:
+        raise ValueError(f"{source}: no ports")
+    return changed
+
+
 def parse_result(path):
     rows = []
     ended = False
@@ -337,6 +389,8 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--signoff", default="build/signoff/vtx_chip",
                         help="sign-off output folder of the chip, with report.json and timing/")
+    parser.add_argument("--keep-boundary-coupling", action="store_true",
+                        help="read the SPEF files unchanged, so that coupling at the lanes' boundary nodes is lost")
     parser.add_argument("--out", default="build/h4/flat_timing")
     args = parser.parse_args()
 
@@ -401,6 +455,27 @@ def main():
             handle.write("  }\n")
         handle.write("}\n")
 
+    chip_spefs = {}
+    lane_spefs = {}
+    for corner in args.corners:
+        chip_spefs[corner] = "" if args.synthesized_top else str(spef_for(args.chip_spef, corner, chip, CHIP_SPEF))
+        lane_spefs[corner] = str(spef_for(args.lane_spef, corner, lane, LANE_SPEF))
+        if args.keep_boundary_coupling:
+            continue
+        try:
+            if chip_spefs[corner]:
+                target = out / f"chip_{corner}.spef"
+                count = ground_boundary_couplings(chip_spefs[corner], target, instances=lanes)
+                print(f"{chip_spefs[corner]}: {count} coupling capacitors at lane pins grounded")
+                chip_spefs[corner] = str(target)
+            target = out / f"lane_{corner}.spef"
+            count = ground_boundary_couplings(lane_spefs[corner], target, ports=True)
+            print(f"{lane_spefs[corner]}: {count} coupling capacitors at lane ports grounded")
+            lane_spefs[corner] = str(target)
+        except ValueError as error:
+            print(f"FAIL {error}")
+            return 1
+
     failures = []
     table = []
     for mode, sdc_files in modes.items():
@@ -414,9 +489,9 @@ def main():
                 "FLAT_SDC": sdc_files[0],
                 "FLAT_CORNER": corner,
                 "FLAT_CHIP_NETLIST": str(chip_netlist),
-                "FLAT_CHIP_SPEF": "" if args.synthesized_top else str(spef_for(args.chip_spef, corner, chip, CHIP_SPEF)),
+                "FLAT_CHIP_SPEF": chip_spefs[corner],
                 "FLAT_LANE_NETLIST": str(lane_netlist),
-                "FLAT_LANE_SPEF": str(spef_for(args.lane_spef, corner, lane, LANE_SPEF)),
+                "FLAT_LANE_SPEF": lane_spefs[corner],
                 "FLAT_LANES": "\n".join(lanes),
                 "FLAT_RESULT": str(result),
                 "FLAT_THREADS": str(args.threads),

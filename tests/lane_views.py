@@ -19,7 +19,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flat_timing import CHIP_SPEF, CONFIGURATION, FATAL, LANE_SPEF, annotation, lane_instances, spef_for, unexplained
+from flat_timing import (CHIP_SPEF, CONFIGURATION, FATAL, LANE_SPEF, annotation, ground_boundary_couplings,
+                         lane_instances, spef_for, unexplained)
 
 ROOT = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "tests" / "lane_views.tcl"
@@ -28,6 +29,8 @@ SESSION = ROOT / "tests" / "lane_views.tcl"
 MOST_PESSIMISTIC = -0.150
 MOST_OPTIMISTIC = 0.020
 SLEW_TOLERANCE = 0.020
+# pF, between the view's and the flat total on each chip net at a lane pin
+CAPACITANCE_TOLERANCE = 0.001
 
 CLASSES = ["link inputs", "result outputs", "clk", "scan and reset"]
 CHECKS = {"setup": "max", "hold": "min"}
@@ -101,12 +104,13 @@ def parse_result(path, way):
             try:
                 if fields == ["end"]:
                     ended = True
-                elif fields[0] == "pin" and len(fields) == 10:
-                    lane, port, direction, loads, value, setup, setup_at, hold, hold_at = fields[1:]
+                elif fields[0] == "pin" and len(fields) == 11:
+                    lane, port, direction, loads, value, setup, setup_at, hold, hold_at, capacitance = fields[1:]
                     pins[(lane, port)] = {
                         "direction": direction, "loads": int(loads), "value": value,
                         "setup": None if setup == "-" else float(setup), "setup_at": setup_at,
-                        "hold": None if hold == "-" else float(hold), "hold_at": hold_at}
+                        "hold": None if hold == "-" else float(hold), "hold_at": hold_at,
+                        "capacitance": None if capacitance == "-" else float(capacitance)}
                 elif fields[0] == "slew" and len(fields) == 4 and way == "view":
                     slews[fields[1]] = max(float(fields[2]), float(fields[3]))
                 else:
@@ -201,6 +205,9 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=["slow", "fast"])
     parser.add_argument("--threads", type=int, default=2, help="threads of each session")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at once")
+    parser.add_argument("--keep-boundary-coupling", action="store_true",
+                        help="read the SPEF files unchanged in the flat way, so that coupling at the lanes' "
+                        "boundary nodes is lost")
     parser.add_argument("--out", default="build/own/lane_views")
     args = parser.parse_args()
 
@@ -256,6 +263,28 @@ def main():
     stubs = out / "physical_cells.lib"
     physical_stubs(chip_netlist, stubs)
 
+    # The flat way reads the SPEF files with the coupling at the boundary
+    # nodes grounded, as flat_timing.py does.
+    spefs = {}
+    for corner in args.corners:
+        chip_spef = spef_for(args.chip_spef, corner, chip, CHIP_SPEF)
+        lane_spef = spef_for(args.lane_spef, corner, lane, LANE_SPEF)
+        spefs[("view", corner)] = (chip_spef, lane_spef)
+        if args.keep_boundary_coupling:
+            spefs[("flat", corner)] = (chip_spef, lane_spef)
+            continue
+        try:
+            chip_flat = out / f"chip_{corner}.spef"
+            lane_flat = out / f"lane_{corner}.spef"
+            chip_count = ground_boundary_couplings(chip_spef, chip_flat, instances=lanes)
+            lane_count = ground_boundary_couplings(lane_spef, lane_flat, ports=True)
+        except ValueError as error:
+            print(f"FAIL {error}")
+            return 1
+        print(f"{corner}: coupling capacitors grounded for the flat way, {chip_count} at lane pins of the chip, "
+              f"{lane_count} at lane ports")
+        spefs[("flat", corner)] = (chip_flat, lane_flat)
+
     sessions = []
     for mode, sdc_files in modes.items():
         for corner in args.corners:
@@ -268,9 +297,9 @@ def main():
                     "VIEWS_CORNER": corner,
                     "VIEWS_SDC": sdc_files[0],
                     "VIEWS_CHIP_NETLIST": str(chip_netlist),
-                    "VIEWS_CHIP_SPEF": str(spef_for(args.chip_spef, corner, chip, CHIP_SPEF)),
+                    "VIEWS_CHIP_SPEF": str(spefs[(way, corner)][0]),
                     "VIEWS_LANE_NETLIST": str(lane_netlist),
-                    "VIEWS_LANE_SPEF": str(spef_for(args.lane_spef, corner, lane, LANE_SPEF)),
+                    "VIEWS_LANE_SPEF": str(spefs[(way, corner)][1]),
                     "VIEWS_LIBERTY": str(views / f"vtx_lane_{corner}.lib"),
                     "VIEWS_LANES": "\n".join(lanes),
                     "VIEWS_PORTS": "\n".join(f"{port} {direction}" for port, direction in sorted(ports.items())),
@@ -292,6 +321,7 @@ def main():
 
     rows = []
     untimed = {}
+    mismatched = {}
     for mode in modes:
         for corner in args.corners:
             if (mode, corner, "view") not in done or (mode, corner, "flat") not in done:
@@ -305,6 +335,13 @@ def main():
                     if key not in view or key not in flat:
                         failures.append(f"{mode}/{corner}: no result for {instance}/{port}")
                         continue
+                    # Both ways must load the chip net at the pin alike.
+                    loads = [view[key]["capacitance"], flat[key]["capacitance"]]
+                    if None in loads:
+                        failures.append(f"{mode}/{corner}: no net capacitance at {instance}/{port}")
+                    elif abs(loads[0] - loads[1]) > CAPACITANCE_TOLERANCE:
+                        mismatched.setdefault((mode, corner), []).append((abs(loads[0] - loads[1]), instance, port,
+                                                                          loads[0], loads[1]))
                     if port == "clk":
                         continue
                     for check in CHECKS:
@@ -384,6 +421,12 @@ def main():
                           f"{'FAIL (' + str(failing) + ' pins)' if failing else 'pass'}")
     for (mode, corner, reason), names in sorted(untimed.items()):
         print(f"untimed {mode}/{corner}: {len(names)} pins, {reason}: {compress(names)}")
+
+    for (mode, corner), entries in sorted(mismatched.items()):
+        difference, instance, port, view_load, flat_load = max(entries)
+        failures.append(f"{mode}/{corner}: net capacitance at {len(entries)} lane pins differs by over "
+                        f"{CAPACITANCE_TOLERANCE} pF between the ways, worst {instance}/{port} {view_load:.4f} pF "
+                        f"with the view, {flat_load:.4f} pF flat")
 
     # clock edge at each lane's clock pin, the worst over the modes
     print()

@@ -56,7 +56,8 @@ foreach lane $lanes {
 read_sdc $::env(VIEWS_SDC)
 
 # The chip's parasitics come first, since reading them would replace the
-# networks of the nets that cross a lane's edge.
+# networks of the nets that cross a lane's edge. The flat way reads copies
+# with the coupling at the boundary nodes grounded (lane_views.py).
 read_spef $::env(VIEWS_CHIP_SPEF)
 if {$way eq "flat"} {
     foreach lane $lanes {
@@ -146,9 +147,15 @@ foreach lane $lanes {
                 set value [logic_value $other]
             }
         }
+        # total capacitance of the chip net at the pin, in pF
+        set net [get_nets -quiet -of_objects $pin]
+        set capacitance -
+        if {[llength $net] == 1} {
+            set capacitance [format %.6f [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]]
+        }
         puts $handle [join [list pin $lane $port $direction [llength $pins] $value \
             [expr {$setup eq "" ? "-" : $setup}] [expr {$setup_at eq "" ? "-" : $setup_at}] \
-            [expr {$hold eq "" ? "-" : $hold}] [expr {$hold_at eq "" ? "-" : $hold_at}]] "\t"]
+            [expr {$hold eq "" ? "-" : $hold}] [expr {$hold_at eq "" ? "-" : $hold_at}] $capacitance] "\t"]
     }
 
     # extracted clock edge at the lane's clock pin

@@ -17,12 +17,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CHECKS = ["four-state-rtl", "four-state-gates", "bist-sim", "scan-shift-lane", "scan-shift-flush", "scan-shift-chip",
           "flat-timing", "flat-timing-signoff", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "layer-settings", "min-area",
-          "clock-tree", "lane-views"]
+          "clock-tree", "lane-views", "lane-views-coupling"]
 
 # longest first, so that two at a time end close together
 ORDER = ["four-state-gates", "flat-timing", "port-skew-chip", "min-area", "scan-shift-chip", "bist-sim",
          "sram-path-levels", "lane-views", "four-state-rtl", "port-skew-lane", "scan-shift-lane", "scan-shift-flush", "pad-ring",
-         "layer-settings", "clock-tree", "flat-timing-signoff"]
+         "layer-settings", "clock-tree", "flat-timing-signoff", "lane-views-coupling"]
 TIMEOUT = {"four-state-gates": 5400}
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);", re.S | re.M)
@@ -338,6 +338,15 @@ def lane_views(folder, args):
             "words": ["FAIL func/fast hold result outputs:", "FAIL func/slow hold result outputs:", "lane views: FAIL"]}
 
 
+def lane_views_coupling(folder, args):
+    return {"input": "the chip's and the lane's SPEF files read unchanged in the flat way, so that the timer drops "
+                     "the coupling capacitors at the lanes' boundary nodes",
+            "command": ["python3", "tests/lane_views.py", "--chip", args.chip, "--lane", args.lane,
+                        "--keep-boundary-coupling", "--modes", "func", "--corners", "slow", "--threads", "2",
+                        "--out", folder / "check"],
+            "words": ["FAIL func/slow: net capacitance at", "between the ways", "lane views: FAIL"]}
+
+
 CLOCK_DELAY = """\
 read_db {source}
 set block [ord::get_db_block]
@@ -613,6 +622,7 @@ BUILDERS = {
     "min-area": min_area,
     "clock-tree": clock_tree,
     "lane-views": lane_views,
+    "lane-views-coupling": lane_views_coupling,
 }
 
 
