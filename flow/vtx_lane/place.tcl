@@ -15,7 +15,8 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # port buffers keep the pins off the internal loads
-buffer_ports
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
 
 # global placement
 if {[catch {global_placement -timing_driven -density 0.65 -skip_io} message]} {
@@ -26,6 +27,37 @@ if {[catch {global_placement -timing_driven -density 0.65 -skip_io} message]} {
 # scan chains, stitched by location
 source flow/lib/scan_stitch.tcl
 source flow/lib/gate_clusters.tcl
+
+# port buffers beside their pins
+# The views state a pin exactly only where it meets one buffer, with the
+# lane's own wire behind that buffer. Left to the placer, the buffer of
+# scan_out[0] sat 650 um of wire from its pin, which the views lump into the
+# pin. Scan outputs drive the chip's wire like the data outputs, so they get
+# the same buf_4.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set output_master [[ord::get_db] findMaster sg13g2_buf_4]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^(input|output|scan_out_buffer_)[0-9]+$} [$inst getName]]} continue
+        if {[string match scan_out_buffer_* [$inst getName]]} {
+            $inst swapMaster $output_master
+        }
+        set master [$inst getMaster]
+        set pin [$bterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "port buffers beside their pins: $moved"
 
 # electrical and setup repair at the slow corner
 estimate_parasitics -placement
