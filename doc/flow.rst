@@ -297,6 +297,14 @@ parasitics. ``LANE_VIEW_STAGE=place`` writes them from the placed database
 instead, for early work at the top, and those views carry no clock tree
 latency and must be taken as estimates.
 
+Every other signal pin meets one buffer as well. The place stage puts each
+port buffer of ``buffer_ports`` and each scan-output buffer beside its pin,
+the outputs' as ``sg13g2_buf_4``, so the lane's wire lies behind the buffer.
+A view lumps the wire between a port buffer and its pin into the pin's
+capacitance and drops its resistance. Left where the placer put them, the
+buffers sat up to 880 um from their pins, and the views read up to 0.035 ns
+more slack than flat timing (run C19, ``runs/lane_views.rst``).
+
 The clock pin is the input of an entry buffer (``sg13g2_buf_8``) that the
 lane's tree stage places beside the pin, after the tree is balanced, so the
 view's pin capacitance is that buffer's input and a few micrometres of wire,
@@ -332,6 +340,12 @@ at the slow and the fast corner, and compares the slack at every lane pin. The
 view's slack may exceed the flat slack by 0.020 ns at most and fall below it
 by 0.150 ns at most. It also holds the extracted slew at each lane's clock pin
 to within 0.020 ns of the value that the views were written with.
+OpenSTA drops a coupling capacitor whose node on the net being read is a
+hierarchical pin, which the lanes' ports and pins are in a flat session. The
+flat sessions of this check and of ``make own-flat-timing`` therefore read
+copies of both SPEF files with those capacitors grounded on the net's own
+node, and the check fails where the two ways load a chip net at a lane pin
+differently by over 1 fF.
 
 Chip back end
 -------------

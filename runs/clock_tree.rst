@@ -451,7 +451,8 @@ streaming or sign-off. The eight buffers hang on ``clknet_3_2_1`` to
 the final extracted database by 0.639 ns (``u_win1``) to 0.938 ns
 (``u_bank2``). The ECO needed one round, and the hold buffers fell from 1,682
 (C19) to 1,158. The finishing report shows no SRAM clock pin over the slew
-limit, but one repair buffer, ``fanout11554``, drives nine loads, the ninth an
-antenna diode that the route stage placed. That would fail sign-off's fanout
-limit of 8, and it is the next thing to mend.
+limit. One repair buffer, ``fanout11554``, drives nine input pins, the ninth an
+antenna diode that the route stage placed. Sign-off's fanout check counts no
+antenna diode: on C19 it read at most 8 while ``net1981`` carried 8 gate
+inputs and a diode, and ``net4504`` 6 and 8 diodes. It is no miss.
 

@@ -276,6 +276,93 @@ resistance. The folded-derate fault case still fails as expected on C19's
 views (35 s), though its words are weaker now, because hold at the result
 outputs already fails by 2 ps at the slow corner.
 
+Coupling at the boundary nodes
+------------------------------
+
+The worst row on C19 came from the flat way, not from the views. In a flat
+session the lane's ports and the chip's lane pins are hierarchical pins, and
+OpenSTA drops a coupling capacitor whose node on the net being read is such a
+pin, while it grounds every other one. At ``scan_out[0]`` of lane 0 the flat
+session read 0.1389 pF on the output driver, the views' session 0.1525 pF. The
+difference is one 0.0136 pF capacitor in the lane's SPEF between the port node
+and a neighbouring lane net. In the lane's slow SPEF 76 coupling entries touch
+a port node, and in the chip's 3,032 touch a lane pin.
+
+``flat_timing.py`` and the flat way of ``lane_views.py`` now read copies of
+both files in which each such capacitor is grounded on the net's own node, as
+the timer treats all others. With the copies the flat total at ``scan_out[0]``
+is 0.1525 pF and its hold difference -0.006 ns (view 2.866 ns, flat 2.871 ns).
+``lane_views.py`` also compares the total capacitance of the chip net at every
+lane pin between the two ways and fails over 1 fF. Reading the files unchanged
+fails that comparison at 10 pins of C19, worst ``scan_out[0]`` (the
+``lane-views-coupling`` case of the own-check faults, 16 s).
+
+C19 and L15 timed again with the grounded copies, func:
+
+==============  ======  =====  ==============================  =========  =========  ===============  =======
+Class           Corner  Check  Worst pin                       View (ns)  Flat (ns)  Difference (ns)  Outside
+==============  ======  =====  ==============================  =========  =========  ===============  =======
+link inputs     slow    setup  lane 1 in_track_b[3]            6.790      6.782      +0.008           0
+link inputs     slow    hold   lane 0 cfg_par_min[14]          1.122      1.087      +0.035           9
+result outputs  slow    setup  lane 0 out_valid                0.086      0.057      +0.029           6
+result outputs  slow    hold   lane 1 out_bin[10]              2.887      2.888      -0.001           0
+scan and reset  slow    setup  lane 0 scan_out[3]              4.287      4.263      +0.024           3
+scan and reset  slow    hold   lane 1 scan_in[1]               0.856      0.850      +0.006           0
+link inputs     fast    hold   lane 0 in_track_b[16]           0.320      0.306      +0.015           0
+result outputs  fast    setup  lane 0 out_bin[9]               5.641      5.620      +0.021           1
+==============  ======  =====  ==============================  =========  =========  ===============  =======
+
+Hold at the outputs now lies within 2 ps, and setup at ``out_valid`` became the
+worst output row, because the flat way now loads it fully. Flat timing of C19
+with the same copies gives +0.057 ns of setup in func at the slow corner on
+that path, 0.029 ns below sign-off's +0.086 ns, so ``make own-flat-timing``
+fails there too.
+
+One path was read. ``out_valid`` of lane 0 leaves the lane through
+``output214``, a ``sg13g2_buf_1`` that the placer put 650 um from the pin, and
+that drives 0.29 pF at 1.83 ns of slew. The view gives 7.170 ns at the pin and
+the chip's first gate 0.437 ns more (7.607 ns). Flat timing gives 7.066 ns at
+the buffer's output and 7.632 ns at the same gate. The view lumps the lane's
+wire between the buffer and the pin into the pin's capacitance, so it drops
+that wire's resistance between a weak driver and the chip's loads. The
+``cfg_par_min`` pins carry 0.19 pF of lane wire in the same way, ahead of an
+input buffer placed 880 um from the pin (``input51`` at
+``cfg_par_min[14]``). These rows were not read path by path.
+
+Port buffers beside the pins
+----------------------------
+
+The lane's place stage now puts each input, output and scan-output buffer
+beside its pin, the outputs' buffers sized ``sg13g2_buf_4``, so each pin meets
+one buffer and the lane's wire lies behind it (Views, in the flow manual).
+Run L16 is the lane rebuilt so. Its views, timed against C19's chip (built on
+L15) with the check called directly on that build, in func:
+
+==============  ======  =====  ==============================  =========  =========  ===============
+Class           Corner  Check  Worst pin                       View (ns)  Flat (ns)  Difference (ns)
+==============  ======  =====  ==============================  =========  =========  ===============
+link inputs     slow    setup  lane 1 in_track_b[30]           5.974      5.967      +0.007
+link inputs     slow    hold   lane 0 cfg_vol_z0[9]            1.291      1.292      -0.001
+result outputs  slow    setup  lane 0 out_reason[1]            1.466      1.461      +0.005
+result outputs  slow    hold   lane 1 out_bin[10]              2.751      2.750      +0.002
+clk             slow    setup  lane 0                          1.244      1.240      +0.004
+clk             slow    hold   lane 0                          0.546      0.550      -0.004
+scan and reset  slow    setup  lane 0 scan_in[0]               5.054      5.045      +0.009
+scan and reset  slow    hold   lane 1 scan_out[2]              1.796      1.796      -0.000
+link inputs     fast    setup  lane 1 cfg_vol_z0[9]            7.059      7.055      +0.004
+link inputs     fast    hold   lane 0 cfg_par_min[7]           0.388      0.389      -0.001
+result outputs  fast    setup  lane 0 out_reason[0]            5.551      5.545      +0.005
+result outputs  fast    hold   lane 1 out_bin[10]              1.099      1.099      +0.000
+clk             fast    setup  lane 0                          5.412      5.409      +0.003
+clk             fast    hold   lane 1                          -0.068     -0.067     -0.001
+scan and reset  fast    setup  lane 1 scan_in[0]               7.228      7.224      +0.004
+scan and reset  fast    hold   lane 1 scan_out[2]              0.647      0.647      -0.000
+==============  ======  =====  ==============================  =========  =========  ===============
+
+Every row lies within -0.004 and +0.009 ns, and the check passes in func. The
+negative hold at the fast corner is C19's, whose repair was made for L15's
+lanes; the chip is rebuilt from its floorplan on L16's views (run C21).
+
 Not checked
 -----------
 

@@ -377,7 +377,7 @@ router's checker where the run reached routing.
      - 0.000
      - +0.002 (flow's extraction, fast)
      - 0
-     - one ECO round (extracted setup and hold at or above zero after it), router DRC report empty; clock tree PASS with every SRAM pin leading by 0.639 to 0.938 ns; no SRAM pin over the slew limit in the finishing report, but ``fanout11554`` drives 9 (limit 8), an antenna diode of the route stage being the ninth load; 1,903 clock buffers and inverters and 1,158 hold buffers (C18: 1,896 and 1,646)
+     - one ECO round (extracted setup and hold at or above zero after it), router DRC report empty; clock tree PASS with every SRAM pin leading by 0.639 to 0.938 ns; no SRAM pin over the slew limit in the finishing report; ``fanout11554`` drives 8 gate inputs and an antenna diode, which sign-off's fanout check does not count (C19's read at most 8 with such nets present); 1,903 clock buffers and inverters and 1,158 hold buffers (C18: 1,896 and 1,646)
      - not measured
      - clock tree
 

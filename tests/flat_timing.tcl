@@ -53,6 +53,8 @@ read_sdc $::env(FLAT_SDC)
 
 # Parasitics: the chip's first, since reading it would replace the networks
 # of the nets that cross a lane's edge, and each lane's then joins them there.
+# Both come as copies with the coupling at the boundary nodes grounded
+# (flat_timing.py), because the timer drops it at a hierarchical pin.
 if {$chip_spef ne ""} {
     read_spef $chip_spef
 }
