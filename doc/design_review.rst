@@ -8,6 +8,8 @@ that covers the finding. R19 to R23 come from the review of the routed chip
 before hand-off, P1 to P5 from the review of the plan for release 1.2,
 which lowers the workload's power by clock gating, and V1 to V6 from the
 review of the plan for release 1.3, whose lane views time like the layout.
+V7 and V8 were found later, by reading the worst paths of the views check on
+run C19.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +253,7 @@ review of the plan for release 1.3, whose lane views time like the layout.
        ``margins.tcl``. Output arcs carry none, and the chip's 5% derate
        stays on the lanes.
      - ``make own-lane-views``, which fails on views whose output arcs carry
-       a folded 1.05 (``make own-faults``), run C19
+       a folded 1.05 (``make own-faults``), runs C19 and C21
    * - V2
      - An ideal edge at ``clk`` hides about 45 ps at the slow corner behind
        the lane's entry delay.
@@ -259,7 +261,7 @@ review of the plan for release 1.3, whose lane views time like the layout.
      - The lane's clock pin is one entry buffer's input, the chip drives it
        from a ``buf_8`` beside the pin, and the views are written with that
        driver's slew at each corner.
-     - clock slew at the lane pins in ``make own-lane-views``, run C19
+     - clock slew at the lane pins in ``make own-lane-views``, runs C19 and C21
    * - V3
      - Without margins, lane-edge paths sit on the repair floor, so flat
        timing cannot equal sign-off's there.
@@ -269,7 +271,7 @@ review of the plan for release 1.3, whose lane views time like the layout.
        worst path touches no lane pin. Hold is repaired to one margin of
        0.05 ns at every stage.
      - ``make own-flat-timing`` and its spoiled sign-off figure in
-       ``make own-faults``, run C19
+       ``make own-faults``, runs C19 and C21
    * - V4
      - New views rebuild the chip from its floorplan, not from the tree
        stage, because the floorplan's stamp hashes them.
@@ -287,7 +289,7 @@ review of the plan for release 1.3, whose lane views time like the layout.
        for routing. The clock-tree check fails below 0.5 ns at any SRAM clock
        pin. Moving the pins in the ECO instead (run C19) met the lead but
        broke the slew limit and shorted a rerouted net.
-     - ``make own-clock-tree``, runs C19 and C20
+     - ``make own-clock-tree``, runs C19, C20 and C21
    * - V6
      - ``make handoff-check`` printed the hand-off slacks and compared them
        with nothing, and the lane's SDC took its reference register with both
@@ -296,3 +298,20 @@ review of the plan for release 1.3, whose lane views time like the layout.
      - The check holds every worst slack to sign-off's within 1 ps, and the
        lane's SDC is written for each mode and corner.
      - ``make handoff-check`` and its spoiled figure, ``runs/handoff_reference.rst``
+   * - V7
+     - Flat timing lost the coupling capacitors at the lanes' boundary nodes,
+       which are hierarchical pins in a flat session, and read up to 0.056 ns
+       less hold than the views at a lane output.
+     - high
+     - Flat sessions read SPEF copies with those capacitors grounded on the
+       net's own node, and the views check compares each boundary net's
+       capacitance between the two ways.
+     - ``make own-lane-views`` and the ``lane-views-coupling`` fault case,
+       ``runs/lane_views.rst``
+   * - V8
+     - Port buffers placed far from their pins put up to 880 um of lane wire
+       into a view's pin capacitance, without its resistance.
+     - high
+     - The lane's place stage puts every port and scan-output buffer beside
+       its pin, the outputs' as ``buf_4``.
+     - ``make own-lane-views``, runs L16 and C21

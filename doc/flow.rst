@@ -378,7 +378,9 @@ the registers' mean on the placement estimate: 0.5 ns of lead, 0.2 ns for the
 buffer and 0.35 ns that routing added to one branch over its estimate (run
 C18). Release 1.2 moved the pins themselves up the tree, and run C19 moved
 them again in the ECO from the extracted arrivals, which gave 0.62 ns of slew
-at ``u_win1``'s pins and shorts on a rerouted net.
+at ``u_win1``'s pins and shorts on a rerouted net. On run C21 the pins led
+by 0.503 ns (``u_win1``) to 0.976 ns (``u_bank2``) on the final extracted
+database.
 
 From the tree stage on, repair reads the constraints, derates and lane views
 that sign-off reads, and no margin of its own at the lanes. Hold is repaired

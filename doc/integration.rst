@@ -85,13 +85,16 @@ The lane's Liberty views are written with the clock slew that the chip gives
 the lane's clock pin (0.040 ns slow, 0.018 ns fast), and their setup and hold
 arcs carry the lane's OCV, as tables over the slew at the input. The
 clock-to-output arcs carry no derate, so a design that reads them must apply
-its own 5% to the lane's arcs, as the chip's constraints do. Against flat
-timing of both netlists they read at most 0.056 ns more slack at any lane pin
-(run C19, ``make own-lane-views``), more than the 0.020 ns that the project
-allows, which stands open. Release 1.2's views read up to 0.35 ns more hold.
-A design that needs the lane edge exactly should time the chip flat, with the
-lane's netlist and SPEF, as ``make own-flat-timing`` does (run C19: +0.068 ns
-setup and +0.032 ns hold).
+its own 5% to the lane's arcs, as the chip's constraints do. Every signal pin
+of the lane meets one buffer beside the pin, the outputs' being
+``sg13g2_buf_4``, so the pin capacitance in the views is that buffer's and the
+chip's wire is driven by it. Against flat timing of both netlists the views
+read between 0.003 ns less and 0.019 ns more slack at every lane pin (run C21,
+``make own-lane-views``), within the project's bound of -0.150 to +0.020 ns.
+Release 1.2's views read up to 0.35 ns more hold. Flat timing in OpenSTA must
+read the boundary nets' coupling capacitors grounded, since the timer drops
+those whose node is a hierarchical pin (``make own-flat-timing`` reads such
+copies of both SPEF files).
 
 Pads
 ----

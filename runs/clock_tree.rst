@@ -456,3 +456,12 @@ antenna diode that the route stage placed. Sign-off's fanout check counts no
 antenna diode: on C19 it read at most 8 while ``net1981`` carried 8 gate
 inputs and a diode, and ``net4504`` 6 and 8 diodes. It is no miss.
 
+Run C21 built the same tree stage by ``make`` from the floorplan on L16's
+views, at the pinned 8 threads, and was signed off. On its final extracted
+database every SRAM clock pin leads the mean of the 7,806 registers of
+``clk`` (3.188 ns) by 0.503 ns (``u_win1``, all four pins) to 0.976 ns
+(``u_bank2``), and ``make own-clock-tree`` passes. Sign-off finds no slew
+over its limit at any SRAM clock pin. The ECO took three rounds, and the chip
+holds 1,907 clock buffers and inverters and 1,254 hold buffers. ``u_win1``
+has 3 ps to spare, the least of any macro.
+

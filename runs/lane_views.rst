@@ -363,6 +363,43 @@ Every row lies within -0.004 and +0.009 ns, and the check passes in func. The
 negative hold at the fast corner is C19's, whose repair was made for L15's
 lanes; the chip is rebuilt from its floorplan on L16's views (run C21).
 
+Release 1.3 views on C21
+------------------------
+
+C21 is the chip rebuilt by ``make`` from its floorplan on L16's views.
+``make own-lane-views`` on it passes, each of its twelve sessions taking 10 to
+16 s:
+
+==============  ======  =====  ==============================  =========  =========  ===============
+Class           Corner  Check  Worst pin                       View (ns)  Flat (ns)  Difference (ns)
+==============  ======  =====  ==============================  =========  =========  ===============
+link inputs     slow    setup  lane 1 cfg_vol_z0[3]            5.338      5.331      +0.006
+link inputs     slow    hold   lane 0 cfg_dist_cut[4]          1.367      1.369      -0.001
+result outputs  slow    setup  lane 1 out_bin[1]               2.009      1.991      +0.018
+result outputs  slow    hold   lane 0 out_bin[1]               2.614      2.614      -0.001
+clk             slow    setup  lane 0                          1.262      1.259      +0.004
+clk             slow    hold   lane 1                          0.453      0.457      -0.003
+scan and reset  slow    setup  lane 0 scan_in[0]               4.836      4.829      +0.008
+scan and reset  slow    hold   lane 1 scan_out[3]              2.221      2.222      -0.000
+link inputs     fast    setup  lane 0 in_track_a[19]           7.597      7.593      +0.004
+link inputs     fast    hold   lane 1 in_track_a[35]           0.239      0.240      -0.001
+result outputs  fast    setup  lane 1 out_bin[1]               5.725      5.705      +0.019
+result outputs  fast    hold   lane 0 out_bin[8]               1.123      1.123      -0.001
+clk             fast    setup  lane 1                          5.603      5.599      +0.004
+clk             fast    hold   lane 0                          0.059      0.060      -0.001
+scan and reset  fast    setup  lane 0 scan_in[0]               6.961      6.949      +0.012
+scan and reset  fast    hold   lane 1 scan_out[2]              0.685      0.685      -0.000
+==============  ======  =====  ==============================  =========  =========  ===============
+
+The rows are those of ``func``. ``shift`` and ``bist`` give the same
+differences. Every pin lies within -0.003 and +0.019 ns, and no two ways load
+a boundary net differently by over 1 fF. The extracted clock slew at the lane
+pins is 0.038 and 0.037 ns at the slow corner and 0.016 ns at the fast corner,
+against 0.040 and 0.018 ns in the views. The nearest row to the bound is setup
+at ``out_bin[1]`` (+0.019 ns), one ps inside it. It was not read path by path.
+Flat timing of C21 equals sign-off's worst slack in every mode and corner
+within 7 fs (``make own-flat-timing``).
+
 Not checked
 -----------
 

@@ -381,3 +381,23 @@ router's checker where the run reached routing.
      - not measured
      - clock tree
 
+   * - L16
+     - ``vtx_lane``
+     - release 1.3 candidate: every port and scan-output buffer beside its pin, the outputs' as ``buf_4`` (stage inputs of ``59fafa6``); ``make views-lane`` from the place stage, then ``signoff run --record``
+     - +0.358 (sign-off, all modes and corners)
+     - 0.000
+     - +0.056
+     - 0
+     - 0 (router, DRC deck), LVS clean; SIGNOFF PASS, 27 passed in the recording run; place to views in 15 minutes; its views against C19's chip read every lane pin within -0.004 and +0.009 ns of flat timing in func (``runs/lane_views.rst``)
+     - 212,261 um2 of cells; 12.05 mW
+     - lane views
+   * - C21
+     - ``vtx_chip``
+     - release 1.3 candidate on L16 (stage inputs of ``59fafa6``): ``make gds-chip`` from the floorplan, tree-stage SRAM clock buffers, no lane margins, hold repaired to 0.05 ns; ``signoff run --record``, own checks
+     - +0.036 (sign-off, every mode and corner)
+     - 0.000
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 (router), DRC pass (3,662 s), LVS clean, goals 5 of 5; SIGNOFF FAIL only on the three rows that C19 had left in ``signoff/pending`` (electrical, routing, LVS), each with nothing failing under it, so the rows were removed; three ECO rounds; floorplan to GDS in 74 minutes. Own checks 14 of 14 pass once the sign-off report exists (flat timing within 7 fs of sign-off; lane views within -0.003 and +0.019 ns; least SRAM lead 0.503 ns at ``u_win1``); 1,907 clock buffers and inverters and 1,254 hold buffers (C18: 1,896 and 1,646)
+     - 905,716 um2 of cells, 53.9%; 64.93 mW
+     - lane views, clock tree

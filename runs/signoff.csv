@@ -2,32 +2,32 @@ name,figure,value
 vtx_chip,bench_lane_occupancy_pct,100
 vtx_chip,bench_pairs_per_us,60.0024
 vtx_chip,bench_tracks_per_us,7.5003
-vtx_chip,cell_area_um2,916582
+vtx_chip,cell_area_um2,905716
 vtx_chip,core_area_um2,4.35343e+06
 vtx_chip,die_area_um2,8.2209e+06
-vtx_chip,excepted_endpoints,1030
+vtx_chip,excepted_endpoints,1066
 vtx_chip,exceptions,18
-vtx_chip,hold_slack_ns,0.049901
+vtx_chip,hold_slack_ns,0.050681
 vtx_chip,max_delays_ns,8.333
 vtx_chip,multicycles,3
 vtx_chip,period_ns,8.333
-vtx_chip,power_mw,64.7709
-vtx_chip,setup_slack_ns,0.071178
+vtx_chip,power_mw,64.9306
+vtx_chip,setup_slack_ns,0.035979
 vtx_chip,synth_cells,39267
-vtx_chip,timed_endpoints,81422
-vtx_chip,wire_length_um,3.18627e+06
+vtx_chip,timed_endpoints,81440
+vtx_chip,wire_length_um,3.10287e+06
 vtx_lane,bench_lane_occupancy_pct,100
 vtx_lane,bench_pairs_per_us,60.0024
 vtx_lane,bench_tracks_per_us,7.5003
-vtx_lane,cell_area_um2,212827
+vtx_lane,cell_area_um2,212261
 vtx_lane,core_area_um2,396726
 vtx_lane,die_area_um2,417368
 vtx_lane,excepted_endpoints,0
 vtx_lane,exceptions,0
-vtx_lane,hold_slack_ns,0.06247
+vtx_lane,hold_slack_ns,0.056195
 vtx_lane,period_ns,8.333
-vtx_lane,power_mw,11.9173
-vtx_lane,setup_slack_ns,0.280203
+vtx_lane,power_mw,12.0529
+vtx_lane,setup_slack_ns,0.357667
 vtx_lane,synth_cells,13049
 vtx_lane,timed_endpoints,12440
-vtx_lane,wire_length_um,852431
+vtx_lane,wire_length_um,845146

@@ -27,15 +27,18 @@ GDS files differ only in their time stamps.
 Release 1.1 (commit `a699ba4`, runs L9 and C11) stays buildable from its
 commit, as its section below says.
 
-Release 1.3 is in work and not signed off. It writes the lane's timing views
-so that they time like the layout, and closes the chip on the constraints,
-derates and views that sign-off reads, without the margins that release 1.2
-kept at the lanes' edge. Its first full build (runs L15 and C19, stage inputs
-of `dcfea40`, built by `make` from the lane's tree stage and the chip's
-floorplan) gave SIGNOFF PASS for the lane and SIGNOFF FAIL for the chip, on
-SRAM clock nets that the ECO had moved, while setup and hold passed. The
-flow has changed since, and the release 1.3 section below says what is open.
-The figures below are release 1.2's unless a row names a 1.3 run.
+Release 1.3 is in work and not yet signed off from a clean checkout. It
+writes the lane's timing views so that they time like the layout, and closes
+the chip on the constraints, derates and views that sign-off reads, without
+the margins that release 1.2 kept at the lanes' edge. Its full build (runs
+L16 and C21, stage inputs of `59fafa6`, built by `make` from the lane's place
+stage and the chip's floorplan) gave SIGNOFF PASS for the lane. For the chip
+every check passed, and the run failed only on three rows that the earlier
+build C19 had left in `signoff/pending`, with nothing failing under them;
+the rows were then removed. Every own check passed on it. The figures of
+`runs/signoff.csv` come from these two runs. The clean-checkout run of one
+commit and the release runs are still to come. The figures below are release
+1.2's unless a row names a 1.3 run.
 
 ![vtx_chip of release 1.2 after routing, run C17 (C18 is the same layout)](runs/vtx_chip_route_c17.png)
 
@@ -74,9 +77,10 @@ mode at the slow and fast corners, equal to sign-off's. On release 1.2 the
 lanes' views read up to 0.35 ns too much hold at the lanes' inputs against
 it, and the chip's repair keeps a margin for that (C17 and C18: flat
 +0.071 ns setup and +0.050 ns hold, equal to sign-off's). The views of
-release 1.3 (L15) read within 0.056 ns of flat timing at every lane pin on
-C19 (`make own-lane-views`, `runs/lane_views.rst`), against a bound of
-0.020 ns on the optimistic side.
+release 1.3 (L16) read between 0.003 ns less and 0.019 ns more slack than
+flat timing at every lane pin on C21 (`make own-lane-views`,
+`runs/lane_views.rst`), within the bound of -0.150 to +0.020 ns, and flat
+timing of C21 equals sign-off's worst slack in every mode and corner.
 
 ## Layout of the repository
 
@@ -119,8 +123,8 @@ result depends on it; at 8 threads the same commit gives the same database
 ## Status
 
 The RTL is frozen. A later change needs a reason from a report, a review
-finding or a failing test. `signoff/pending` lists what release 1.3's first
-build (C19) left open; release 1.2, below, was signed off with it empty.
+finding or a failing test. `signoff/pending` is empty, as it was when release
+1.2, below, was signed off.
 
 Sign-off runs of release 1.2, from one clean checkout of `e934867`
 (`runs/clean_rebuild.rst`):
@@ -178,14 +182,21 @@ outline of release 1.2. What has changed so far:
 - The views' setup and hold arcs are timed in the lane's own session with
   its OCV derates and without the budget's driving cell, as tables over the
   slew at the input (`flow/vtx_lane/margins.tcl`, `check_arcs.py`).
+- The lane's place stage puts every port and scan-output buffer beside its
+  pin, the outputs' as `sg13g2_buf_4`, so each lane pin meets one buffer and
+  the lane's wire lies behind it.
 - The chip's repair drops the margins at the lanes' edge and repairs hold to
-  0.05 ns at every stage.
+  0.05 ns at every stage. Each SRAM clock net gets a `sg13g2_buf_8` of its
+  own beside the macro at the tree stage, and the ECO moves no SRAM pin.
 - `make own-lane-views` times the chip with the views and flat and bounds
   the difference at every lane pin. `make own-flat-timing` holds flat timing
   to sign-off's worst slack and to each path group's that touches no lane
   pin. `make own-clock-tree` fails below 0.5 ns of lead at any SRAM clock
   pin. `make handoff-check` holds every hand-off slack to sign-off's within
-  1 ps, with the lane's SDC written per mode and corner.
+  1 ps, with the lane's SDC written per mode and corner. Flat timing reads
+  the boundary nets' coupling capacitors grounded, since OpenSTA drops those
+  whose node is a hierarchical pin, and the views check fails where the two
+  ways load a boundary net differently.
 - The unused trunk variant of the tree stage left the flow.
 
 Runs so far (`runs/runs.rst`):
@@ -195,18 +206,20 @@ Runs so far (`runs/runs.rst`):
 | L15 | `make views-lane`, then `signoff run --record` on the lane (stage inputs of `dcfea40`) | SIGNOFF PASS, 28 passed (27 in the recording run); setup +0.280 ns, hold +0.062 ns, 11.92 mW; the lane's figures in `runs/signoff.csv` come from this run |
 | C19 | `make gds-chip` from the floorplan on L15's views, then `signoff run` | SIGNOFF FAIL: electrical (slew 0.622 ns against 0.595 at `u_win1`'s clock pins), routing (13 Metal5 shorts between the supplies and `clknet_4_4_0_clk_in`) and LVS (the same short); every timing check passed. All three lie on SRAM clock nets that the ECO had moved up the tree to restore the SRAM lead |
 | C19 | own checks, run one by one | clock tree PASS (least SRAM lead 0.600 ns); lane views FAIL (20 rows at 19 pins between +0.021 and +0.056 ns, bound +0.020 ns); flat timing PASS (+0.068 ns setup against sign-off's +0.086, hold +0.032 ns equal); four-state, BIST, scan shift, port skew, SRAM path depth, pad ring and minimum area PASS |
-| C20 | trial of the tree-stage SRAM clock buffers from C19's placement, `make final-chip` in a build folder of its own at 6 threads, no GDS or sign-off | one ECO round, extracted setup +0.074 ns and hold +0.002 ns; every SRAM pin leads by 0.639 to 0.938 ns; no SRAM pin over the slew limit; one repair buffer drives 9 loads (limit 8), the ninth an antenna diode; lane views as on C19 (worst +0.056 ns) |
+| C20 | trial of the tree-stage SRAM clock buffers from C19's placement, `make final-chip` in a build folder of its own at 6 threads, no GDS or sign-off | one ECO round, extracted setup +0.074 ns and hold +0.002 ns; every SRAM pin leads by 0.639 to 0.938 ns; no SRAM pin over the slew limit; one repair buffer drives 8 gates and an antenna diode, which sign-off's fanout check does not count; lane views as on C19 |
+| C19 | `tests/lane_views.py` again with the boundary coupling grounded | lane views FAIL, worst +0.035 ns (hold at `cfg_par_min[14]`), setup at `out_valid` +0.029 ns; flat timing FAIL there (+0.057 ns against sign-off's +0.086). The views lumped up to 880 um of lane wire between a port buffer and its pin into the pin |
+| L16 | `make views-lane` from the place stage with the port buffers beside their pins, then `signoff run --record` (stage inputs of `59fafa6`) | SIGNOFF PASS, 27 passed in the recording run; setup +0.358 ns, hold +0.056 ns, 12.05 mW; its views against C19's chip within -0.004 and +0.009 ns |
+| C21 | `make gds-chip` from the floorplan on L16's views, then `signoff run --record` | every check passed (DRC 3,662 s, goals 5 of 5, setup +0.036 ns, hold +0.051 ns, 64.93 mW); SIGNOFF FAIL only on C19's three rows in `signoff/pending`, with nothing failing under them, which were then removed |
+| C21 | `make own-checks`, flat timing again once the sign-off report existed | 14 of 14 pass: lane views within -0.003 and +0.019 ns, flat timing equal to sign-off within 7 fs, least SRAM lead 0.503 ns (`u_win1`), scan, BIST, four-state, port skew, SRAM path depth, pad ring, minimum area |
 
-Open for release 1.3, each in `signoff/pending` where it is a miss:
+![vtx_chip of release 1.3 after routing, run C21](runs/vtx_chip_route_c21.png)
 
-- The SRAM lead now comes from a buffer beside each SRAM at the tree stage,
-  fed from a net that leads the register mean by 1.05 ns, and the ECO moves
-  no SRAM pin. Trial C20 meets the lead without C19's slew and shorts, but
-  it is not signed off, and an antenna diode of the route stage gave one
-  repair buffer a fanout of 9 there.
-- The views bound: 19 lane pins read up to 0.056 ns optimistic on C19.
-- The re-recording of the chip's figures, the clean-checkout run of one
-  commit, the release runs and `make handoff handoff-check` on it.
+Open for release 1.3:
+
+- The clean-checkout run of one commit (`make -j2 signoff`), the release
+  runs and `make handoff handoff-check` on it.
+- The SRAM lead at `u_win1` is 0.503 ns on C21, 3 ps above the 0.5 ns that
+  the clock-tree check requires.
 
 ## Release 1.2
 
