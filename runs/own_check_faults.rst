@@ -208,3 +208,17 @@ ran on C17's databases and ended with ``own faults: 14 of 14 checks failed on
 their bad input as expected, 287 s: PASS``. Its flat-timing line read
 ``FAIL func/slow setup clk: -4.899 ns at frame_ready, 1 failing endpoints``
 (117 s), where C13 gave -4.879 ns.
+
+The lane-views check compares, at every lane pin, the total capacitance of
+the chip net between the views way and the flat way, and fails over 1 fF.
+Its bad input, ``lane-views-coupling``, reads both SPEF files unchanged in
+the flat way, so that the timer drops the coupling capacitors at the lanes'
+boundary nodes. It ran with the folded-derate case on C19's databases::
+
+    python3 tests/own_faults.py --only lane-views lane-views-coupling --jobs 2
+
+and ended with ``own faults: 2 of 2 checks failed on their bad input as
+expected, 43 s: PASS``. The coupling case failed in 16 s with ``FAIL
+func/slow: net capacitance at 10 lane pins differs by over 0.001 pF between
+the ways, worst u_core.g_lane[0].u_lane/scan_out[0] 0.1525 pF with the view,
+0.1389 pF flat``.
