@@ -222,3 +222,7 @@ expected, 43 s: PASS``. The coupling case failed in 16 s with ``FAIL
 func/slow: net capacitance at 10 lane pins differs by over 0.001 pF between
 the ways, worst u_core.g_lane[0].u_lane/scan_out[0] 0.1525 pF with the view,
 0.1389 pF flat``.
+
+The whole driver, now of 17 bad inputs, then ran on C21's databases (``make
+own-faults``) and ended with ``own faults: 17 of 17 checks failed on their
+bad input as expected, 305 s: PASS``.
