@@ -416,3 +416,61 @@ report::
 
 The lane's took 427 s with ``-j 4`` and the chip's 1,913 s with
 ``-j 6``, beside the chip's own checks, hand-off and stream runs.
+
+
+Sign-off of release 1.3 on one commit (runs L17 and C22)
+--------------------------------------------------------
+
+L17 and C22 ran on commit ``4bb789a`` in a fresh clone with an empty
+``build/``. Its stage inputs are those of ``59fafa6``, which runs L16 and C21
+built in the main checkout, and the figures of ``runs/signoff.csv`` were
+recorded from L16 and C21 and committed before this run.
+
+Every stage output of the lane is byte for byte that of L16, the global-route
+intermediate included: the synthesized netlist, the floorplan, grid, placed,
+clock-tree, routed and final databases, DEF, netlist, LEF and the three
+Liberty views. The SPEF files differ only in their date line. Every figure of
+the lane's report (85) equals L16's, except the bench's simulation time.
+
+The chip's synthesized netlist, floorplan and grid equal C21's, but its
+placed database does not. The first difference in the two logs is the wire
+length after ``optimize_mirroring`` (2,494,960.1 against 2,494,959.8 um),
+with the same count of mirrored cells. Running the place stage again on the
+same grid database, once in each checkout, reproduced each checkout's own
+result, so the mirroring depends on the checkout's path. Release 1.2's clean
+run, in another path, had reproduced every database. From there on C22 is a
+layout of its own, built by the same flow from the same inputs.
+
+The placed databases of the two checkouts were then written again just
+before ``optimize_mirroring``, on the same grid database, and are byte for
+byte the same, so the mirroring step alone brings the checkout's path into
+the result, from the same inputs. Without ``optimize_mirroring`` the place stage
+gave byte-equal databases in the two checkouts, and the tree stage run on
+them in each checkout did too (trial runs at 4 threads, outside ``make``).
+
+The lane passed. The lane's run in ``make -j2 signoff``::
+
+    PASS  mutants      2 of 2 items passed, 577 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vtx_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+``signoff run --release`` on the lane, beside the chip's flow, gave
+``SIGNOFF PASS vtx_lane: 28 passed`` as well.
+
+The chip did not close. Its ECO ran its three rounds, and the worst
+extracted setup slack went from -1.541 ns after routing to -2.530, -0.693
+and, on the final database, -0.727 ns at the slow corner, with hold at
++0.051 ns at the fast corner (C21: -1.671, +0.046, +0.039 and +0.036 ns,
+hold +0.051 ns). The worst path of the final database runs through
+``_41223_`` (``sg13g2_a21oi_2``), whose net ``_11839_`` reaches two gates
+about 700 um away. After routing it carried 0.151 pF, as in C21 (0.147 pF),
+but the ECO's detailed routing rerouted it to 0.589 pF, which gives 3.85 ns
+of slew and 2.61 ns of delay at the driver. The first round had done the same
+to ``_12469_`` (0.093 to 0.479 pF), which the later rounds mended. The ECO
+repairs on the extracted wires of the database that it was given, and it
+cannot see a detour that its own routing makes until the next round's
+extraction, so a detour made in the last round stays. C21 had none in its
+last round. The ECO therefore closes a given layout only by chance, and the
+flow needs a check of each rerouted net against its wire before the ECO,
+with a reroute where it grew, before release 1.3 can be built from any
+checkout.

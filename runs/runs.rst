@@ -401,3 +401,23 @@ router's checker where the run reached routing.
      - 0 (router), DRC pass (3,662 s), LVS clean, goals 5 of 5; SIGNOFF FAIL only on the three rows that C19 had left in ``signoff/pending`` (electrical, routing, LVS), each with nothing failing under it, so the rows were removed; three ECO rounds; floorplan to GDS in 74 minutes. Own checks 14 of 14 pass once the sign-off report exists (flat timing within 7 fs of sign-off; lane views within -0.003 and +0.019 ns; least SRAM lead 0.503 ns at ``u_win1``); 1,907 clock buffers and inverters and 1,254 hold buffers (C18: 1,896 and 1,646)
      - 905,716 um2 of cells, 53.9%; 64.93 mW
      - lane views, clock tree
+   * - L17
+     - ``vtx_lane``
+     - clean rebuild of ``4bb789a`` (stage inputs of ``59fafa6``) in a fresh clone with an empty build folder, ``make -j2 signoff``; release run
+     - +0.358 (all modes and corners)
+     - 0.000
+     - +0.056
+     - 0
+     - every stage output identical to L16's, the global-route intermediate included; SIGNOFF PASS, 28 passed, record 17 of 17; release run SIGNOFF PASS, 28 passed
+     - 212,261 um2 of cells; 12.05 mW
+     - clean rebuilds
+   * - C22
+     - ``vtx_chip``
+     - clean rebuild of ``4bb789a`` on L17 in the same ``make -j2 signoff``, in a checkout of another path
+     - -0.727 (flow's extraction, slow, final database)
+     - 
+     - +0.051 (flow's extraction, fast)
+     - 0
+     - placement differs from C21's from ``optimize_mirroring`` on, which depends on the checkout's path; the ECO's routing detoured ``_11839_`` from 0.151 to 0.589 pF in its last round, and three rounds left setup at -0.727 ns; 1,229 hold buffers
+     - 2,344,697 um2 design area, 54%
+     - clean rebuilds, ECO

@@ -27,18 +27,23 @@ GDS files differ only in their time stamps.
 Release 1.1 (commit `a699ba4`, runs L9 and C11) stays buildable from its
 commit, as its section below says.
 
-Release 1.3 is in work and not yet signed off from a clean checkout. It
-writes the lane's timing views so that they time like the layout, and closes
-the chip on the constraints, derates and views that sign-off reads, without
-the margins that release 1.2 kept at the lanes' edge. Its full build (runs
-L16 and C21, stage inputs of `59fafa6`, built by `make` from the lane's place
-stage and the chip's floorplan) gave SIGNOFF PASS for the lane. For the chip
-every check passed, and the run failed only on three rows that the earlier
-build C19 had left in `signoff/pending`, with nothing failing under them;
-the rows were then removed. Every own check passed on it. The figures of
-`runs/signoff.csv` come from these two runs. The clean-checkout run of one
-commit and the release runs are still to come. The figures below are release
-1.2's unless a row names a 1.3 run.
+Release 1.3 is in work and not signed off. It writes the lane's timing
+views so that they time like the layout, and closes the chip on the
+constraints, derates and views that sign-off reads, without the margins that
+release 1.2 kept at the lanes' edge. Its full build in the main checkout
+(runs L16 and C21, stage inputs of `59fafa6`, built by `make` from the lane's
+place stage and the chip's floorplan) gave SIGNOFF PASS for the lane. For the
+chip every check passed, and the run failed only on three rows that the
+earlier build C19 had left in `signoff/pending`, with nothing failing under
+them; the rows were then removed, and every own check passed. The figures of
+`runs/signoff.csv` come from these two runs. The clean-checkout run of commit
+`4bb789a` (runs L17 and C22) rebuilt the lane byte for byte and signed it off,
+release run included, but the chip's placement came out different, because
+one placement step depends on the checkout's path, and its ECO left setup at
+-0.727 ns on a net that its last round rerouted three times longer. Release
+1.3 therefore waits for a deterministic placement and an ECO that checks its
+own reroutes. The figures below are release 1.2's unless a row names a 1.3
+run.
 
 ![vtx_chip of release 1.2 after routing, run C17 (C18 is the same layout)](runs/vtx_chip_route_c17.png)
 
@@ -211,13 +216,24 @@ Runs so far (`runs/runs.rst`):
 | L16 | `make views-lane` from the place stage with the port buffers beside their pins, then `signoff run --record` (stage inputs of `59fafa6`) | SIGNOFF PASS, 27 passed in the recording run; setup +0.358 ns, hold +0.056 ns, 12.05 mW; its views against C19's chip within -0.004 and +0.009 ns |
 | C21 | `make gds-chip` from the floorplan on L16's views, then `signoff run --record` | every check passed (DRC 3,662 s, goals 5 of 5, setup +0.036 ns, hold +0.051 ns, 64.93 mW); SIGNOFF FAIL only on C19's three rows in `signoff/pending`, with nothing failing under them, which were then removed |
 | C21 | `make own-checks`, flat timing again once the sign-off report existed | 14 of 14 pass: lane views within -0.003 and +0.019 ns, flat timing equal to sign-off within 7 fs, least SRAM lead 0.503 ns (`u_win1`), scan, BIST, four-state, port skew, SRAM path depth, pad ring, minimum area |
+| L16, C21 | `make handoff handoff-check` in the main checkout | PASS at both levels, every worst slack within 7 fs of sign-off's |
+| C21 | `make own-faults` | 17 of 17 bad inputs rejected, 305 s |
+| L17, C22 | `make -j2 signoff` in a fresh clone of `4bb789a` with an empty build folder | lane: every stage output equal to L16's, SIGNOFF PASS (28 passed), release run SIGNOFF PASS; chip: placement apart from C21's from `optimize_mirroring` on, and after three ECO rounds setup -0.727 ns at the slow corner on the final database |
 
 ![vtx_chip of release 1.3 after routing, run C21](runs/vtx_chip_route_c21.png)
 
 Open for release 1.3:
 
-- The clean-checkout run of one commit (`make -j2 signoff`), the release
-  runs and `make handoff handoff-check` on it.
+- The chip's placement depends on the checkout's path. `optimize_mirroring`
+  in `flow/vtx_chip/place.tcl` gives a different result in another path
+  from byte-equal inputs (C21 against C22), though release 1.2's clean run
+  in another path had reproduced every database.
+- The ECO can detour a net that it reroutes and cannot see it until the next
+  round's extraction. In C22 the last round took `_11839_` from 0.151 to
+  0.589 pF, and setup ended at -0.727 ns (`runs/clean_rebuild.rst`).
+- The clean-checkout run of one commit, the chip's release run and
+  `make handoff handoff-check` on it. `make handoff handoff-check` passed on
+  C21 and L16 in the main checkout.
 - The SRAM lead at `u_win1` is 0.503 ns on C21, 3 ps above the 0.5 ns that
   the clock-tree check requires.
 
