@@ -473,4 +473,17 @@ extraction, so a detour made in the last round stays. C21 had none in its
 last round. The ECO therefore closes a given layout only by chance, and the
 flow needs a check of each rerouted net against its wire before the ECO,
 with a reroute where it grew, before release 1.3 can be built from any
-checkout.
+checkout. The ECO stage also ended after its third round with the extracted
+slack still negative, without failing, so ``make`` went on to the GDS and
+sign-off.
+
+The chip's sign-off in ``make -j2 signoff`` failed on these nets::
+
+    FAIL  electrical   19 of 28 items passed, 122 s
+            fail slew/func/slow_1p08V_125C: 5 pins over; worst _41224_/B 3.94 ns (at most 2.507), _41230_/A_N 3.94 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_core.cfg_par_min[15]$_DFF_PN0_/Q 730.1 fF (at most 600), u_core.cfg_par_min[1]$_DFF_PN0_/Q 654.2 fF (at most 600)
+    FAIL  slack        61 of 63 items passed, 137 s
+            fail setup/func/slow_1p08V_125C: -0.72679 ns (at least 0), u_core.g_hist[1].u_hist.ev_bank_overflow$_DFF_PN0_/Q to u_core.u_regs.counter[4]$_DFF_PN0_/D; 16 of 18864 endpoints miss, by 10.49 ns in all
+
+Routing, LVS, IR drop, power, the bench, gate-level simulation and mutants
+passed in the same run.

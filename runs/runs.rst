@@ -418,6 +418,6 @@ router's checker where the run reached routing.
      - 
      - +0.051 (flow's extraction, fast)
      - 0
-     - placement differs from C21's from ``optimize_mirroring`` on, which depends on the checkout's path; the ECO's routing detoured ``_11839_`` from 0.151 to 0.589 pF in its last round, and three rounds left setup at -0.727 ns; 1,229 hold buffers
+     - placement differs from C21's from ``optimize_mirroring`` on, which depends on the checkout's path; the ECO's routing detoured ``_11839_`` from 0.151 to 0.589 pF in its last round, and three rounds left setup at -0.727 ns; 1,229 hold buffers. Sign-off: slack (-0.727 ns, 16 endpoints) and electrical (slew 3.94 ns at ``_41224_/B``, 2.507 allowed; 730 fF at ``cfg_par_min[15]``, 600 allowed) failed, routing, LVS, IR, power, bench, gate-level simulation and mutants passed
      - 2,344,697 um2 design area, 54%
      - clean rebuilds, ECO

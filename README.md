@@ -218,7 +218,7 @@ Runs so far (`runs/runs.rst`):
 | C21 | `make own-checks`, flat timing again once the sign-off report existed | 14 of 14 pass: lane views within -0.003 and +0.019 ns, flat timing equal to sign-off within 7 fs, least SRAM lead 0.503 ns (`u_win1`), scan, BIST, four-state, port skew, SRAM path depth, pad ring, minimum area |
 | L16, C21 | `make handoff handoff-check` in the main checkout | PASS at both levels, every worst slack within 7 fs of sign-off's |
 | C21 | `make own-faults` | 17 of 17 bad inputs rejected, 305 s |
-| L17, C22 | `make -j2 signoff` in a fresh clone of `4bb789a` with an empty build folder | lane: every stage output equal to L16's, SIGNOFF PASS (28 passed), release run SIGNOFF PASS; chip: placement apart from C21's from `optimize_mirroring` on, and after three ECO rounds setup -0.727 ns at the slow corner on the final database |
+| L17, C22 | `make -j2 signoff` in a fresh clone of `4bb789a` with an empty build folder | lane: every stage output equal to L16's, SIGNOFF PASS (28 passed), release run SIGNOFF PASS; chip: placement apart from C21's from `optimize_mirroring` on, and after three ECO rounds setup -0.727 ns at the slow corner on the final database; sign-off fails slack and electrical (slew 3.94 ns and 730 fF on nets that the ECO rerouted long), while routing, LVS, IR, power, bench, gate-level simulation and mutants pass |
 
 ![vtx_chip of release 1.3 after routing, run C21](runs/vtx_chip_route_c21.png)
 
