@@ -445,8 +445,9 @@ The placed databases of the two checkouts were then written again just
 before ``optimize_mirroring``, on the same grid database, and are byte for
 byte the same, so the mirroring step alone brings the checkout's path into
 the result, from the same inputs. Without ``optimize_mirroring`` the place stage
-gave byte-equal databases in the two checkouts, and the tree stage run on
-them in each checkout did too (trial runs at 4 threads, outside ``make``).
+gave byte-equal databases in the two checkouts, and the tree and route stages
+run on them in each checkout did too, all but the global-route intermediate
+(trial runs at 4 threads, outside ``make``).
 
 The lane passed. The lane's run in ``make -j2 signoff``::
 

@@ -227,7 +227,8 @@ Open for release 1.3:
 - The chip's placement depends on the checkout's path. `optimize_mirroring`
   in `flow/vtx_chip/place.tcl` gives a different result in another path
   from byte-equal inputs (C21 against C22), though release 1.2's clean run
-  in another path had reproduced every database.
+  in another path had reproduced every database. Without it, the place, tree
+  and route stages gave byte-equal databases in both paths.
 - The ECO can detour a net that it reroutes and cannot see it until the next
   round's extraction. In C22 the last round took `_11839_` from 0.151 to
   0.589 pF, and setup ended at -0.727 ns (`runs/clean_rebuild.rst`).
