@@ -49,7 +49,8 @@ CHIP_PLACE_ID := $(call digest,$(CHIP_PDN_ID),flow/vtx_chip/place.tcl flow/vtx_c
 CHIP_ROUTE_SETUP := flow/vtx_chip/corners.tcl constraints/func.sdc
 CHIP_CTS_ID := $(call digest,$(CHIP_PLACE_ID),flow/vtx_chip/cts.tcl flow/lib/gated_tree.tcl $(CHIP_ROUTE_SETUP))
 CHIP_ROUTE_ID := $(call digest,$(CHIP_CTS_ID),flow/vtx_chip/route.tcl $(CHIP_ROUTE_SETUP))
-CHIP_ECO_ID := $(call digest,$(CHIP_ROUTE_ID),flow/vtx_chip/extract.tcl flow/vtx_chip/eco.tcl $(CHIP_ROUTE_SETUP))
+ECO_ROUNDS := 5
+CHIP_ECO_ID := $(call digest,$(CHIP_ROUTE_ID) $(ECO_ROUNDS),flow/vtx_chip/extract.tcl flow/vtx_chip/eco.tcl $(CHIP_ROUTE_SETUP))
 CHIP_FINAL_ID := $(call digest,$(CHIP_ECO_ID),flow/vtx_chip/finish.tcl $(CHIP_ROUTE_SETUP))
 CHIP_GDS_ID := $(call digest,$(CHIP_FINAL_ID) $(LANE_FINAL_ID),flow/lib/stream_chip_gds.py flow/lib/seal_fill.py \
     flow/lib/bondpad_70x70.lef)
@@ -203,19 +204,23 @@ $(CHIP_ROUTE): | $(CHIP_CTS)
 	$(OPENROAD) flow/vtx_chip/route.tcl > $(CHIP)/logs/route.log
 	$(finish)
 
-# ECO rounds: the first on the routed database, and up to two more, each on the
-# last round's, while its extracted setup or hold slack is below zero.
-ECO_ROUNDS := 3
+# ECO rounds: the first on the routed database, and more on the last round's
+# while its extracted setup or hold slack is below zero. Every round's result is
+# extracted, so a detour that a round's own rerouting makes is seen, and the
+# stage fails if the last round still leaves a negative slack.
 $(CHIP_ECO): | $(CHIP_ROUTE)
 	$(begin)
 	ECO_FROM=route $(OPENROAD) flow/vtx_chip/extract.tcl > $(CHIP)/logs/extract.log
 	ECO_FROM=route $(OPENROAD) flow/vtx_chip/eco.tcl > $(CHIP)/logs/eco.log
-	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	for round in $$(seq 2 $$(( $(ECO_ROUNDS) + 1 ))); do \
 	    rm -f $(CHIP)/reports/eco_slack.txt; \
 	    ECO_FROM=eco $(OPENROAD) flow/vtx_chip/extract.tcl > $(CHIP)/logs/extract_$$round.log; \
 	    late=0; awk '$$2 < 0 { late = 1 } END { exit NR != 2 ? 2 : late }' $(CHIP)/reports/eco_slack.txt || late=$$?; \
 	    if [ $$late -eq 0 ]; then break; fi; \
 	    if [ $$late -ne 1 ]; then echo "no slack figures in $(CHIP)/reports/eco_slack.txt"; exit 1; fi; \
+	    if [ $$round -gt $(ECO_ROUNDS) ]; then \
+	        echo "extracted slack still negative after $(ECO_ROUNDS) ECO rounds:"; cat $(CHIP)/reports/eco_slack.txt; exit 1; \
+	    fi; \
 	    ECO_FROM=eco $(OPENROAD) flow/vtx_chip/eco.tcl > $(CHIP)/logs/eco_$$round.log; \
 	done
 	$(finish)

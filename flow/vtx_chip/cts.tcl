@@ -209,7 +209,6 @@ repair_timing -setup -setup_margin 0.1 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # reports

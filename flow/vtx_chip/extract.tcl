@@ -27,3 +27,6 @@ puts $handle "setup [format %.4f $setup]"
 puts $handle "hold [format %.4f $hold]"
 close $handle
 puts "extracted $from: setup [format %.4f $setup] ns, hold [format %.4f $hold] ns"
+
+# worst setup path, for reading the cause of a miss
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 3

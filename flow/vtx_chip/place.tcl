@@ -173,8 +173,9 @@ report_clock_slack "before setup repair"
 repair_timing -setup -setup_margin 0.1
 report_clock_slack "after setup repair"
 
+# Cells are not mirrored to shorten wires (optimize_mirroring), because its
+# result depends on the checkout's path and a clean rebuild must repeat it.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # routing estimate
