@@ -2,6 +2,21 @@ source [file dirname [info script]]/corners.tcl
 read_db $chip_build/cts.odb
 read_routed_constraints
 source $platform/setRC.tcl
+
+# wire estimates fitted to extraction
+# The platform's layer values read long Metal5 nets at about half of their
+# extracted capacitance and every layer at five times its resistance (run C21,
+# 15,572 routed nets), so repair here missed weak drivers on long nets that the
+# extracted layout then showed 1.7 ns late. The values below follow the fit, with
+# the extraction's corner factors of 1.12 and 0.88 on capacitance.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {layer capacitance} {Metal2 1.69E-04 Metal3 1.54E-04 Metal4 1.41E-04 Metal5 1.56E-04} {
+        set_layer_rc -corner $corner -layer $layer -resistance 4.4E-04 -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -corner $corner -via $via -resistance 2.0E-02
+    }
+}
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
