@@ -134,6 +134,38 @@ foreach inst [$block getInsts] {
 }
 puts "clock nets moved or split: [llength $clock_nets]"
 
+# Long chip wires at lane outputs: the lane's view drives a chip net as a
+# Liberty model, which reads a long net's wire delay shorter than the lane's
+# own output buffer does in flat timing. On run C24 the view read up to
+# 0.021 ns more slack than flat timing at a lane output with 0.49 pF of chip
+# wire (the bound is 0.020), and the difference grew with the wire. A lane
+# output whose extracted chip wire exceeds 0.1 pF at the slow corner gets a
+# buf_8 beside the lane's pin, so that the pin drives a short wire only.
+set scene [sta::find_scene slow]
+set lane_buffers 0
+foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "vtx_lane"} continue
+    foreach iterm [$lane getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set sta_net [sta::find_net [$net getName]]
+        if {[$sta_net wire_capacitance $scene max] <= 0.1e-12} continue
+        set loads {}
+        foreach pin [get_pins -of_objects $sta_net] {
+            if {[get_property $pin direction] eq "input"} {
+                lappend loads $pin
+            }
+        }
+        incr lane_buffers
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name lane_out_buffer_$lane_buffers -net_name lane_out_net_$lane_buffers
+        puts "lane output [$lane getName]/[[$iterm getMTerm] getName]: buf_8 beside the pin, [llength $loads] loads"
+    }
+}
+
 # A buffer added here has no parasitics until the nets are routed again, so
 # repair would take the weakest one: the two smallest buffers and the delay
 # cells are barred until hold repair. (A buf_1 that split a fanout of 9 took a
