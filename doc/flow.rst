@@ -50,7 +50,7 @@ Building
      - ``cts.odb``, ``grt.odb``, ``route.odb``
    * - ``eco-chip``
      - ``flow/vtx_chip/extract.tcl`` and ``eco.tcl`` on ``route.odb``, then
-       on ``eco.odb`` for up to two more rounds
+       on ``eco.odb`` for up to four more rounds
      - ``route_slow.spef``, ``route_fast.spef``, ``eco.odb``, ``eco_slow.spef``,
        ``eco_fast.spef``
    * - ``final-chip``
@@ -391,6 +391,57 @@ Metal2 to Metal5, with a diode beside every lane pin because the lane's
 abstract carries no antenna values, and repairs antennas until
 ``check_antennas`` is clean.
 
+The chip's place and tree stages do not mirror cells to shorten wires
+(``optimize_mirroring``). From byte-equal inputs that step gave a different
+placement in a checkout at another path (runs C21 and C22), and without it
+the place, tree and route stages gave byte-equal databases in both paths.
+
+Repair at global route estimates each wire from its layers. The platform's
+values read long Metal5 nets at about half of their extracted capacitance,
+Metal2 and Metal3 at four to six times their resistance and Metal4 and Metal5
+at about 1.5 times, so on run C21 the routed chip came
+out of the route stage 1.67 ns late on weak drivers of long nets, and the ECO
+had to recover it. A least-squares fit of the extracted capacitance and
+resistance of 15,572 routed nets of C21 against their length on each layer
+gave the values that the route stage now uses, with the extraction's factors
+of 1.12 (slow) and 0.88 (fast) on capacitance. Metal2 keeps the platform's
+capacitance, which lies above the fit.
+
+.. list-table:: Wire estimates at global route (nominal)
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance (fF/um), platform
+     - Capacitance (fF/um), route stage
+     - Resistance (ohm/um), platform
+     - Resistance (ohm/um), route stage
+   * - Metal2
+     - 0.169
+     - 0.169
+     - 2.54
+     - 0.44
+   * - Metal3
+     - 0.183
+     - 0.154
+     - 1.54
+     - 0.44
+   * - Metal4
+     - 0.166
+     - 0.141
+     - 0.63
+     - 0.44
+   * - Metal5
+     - 0.086
+     - 0.156
+     - 0.68
+     - 0.44
+
+Vias Via1 to Via4 take 20 ohm, as the technology LEF gives, against the
+platform's 2 ohm. Against C21's extraction, nets over 100 fF then read a
+median of 1.09 times their estimate (1.49 with the platform's values). Run C24
+left the route stage at +0.090 ns setup and +0.010 ns hold on the flow's
+extraction (C21: -1.671 ns setup; C23, without the fit: -0.643 ns).
+
 The ECO is a script on the routed database. It reads SPEF with the
 capacitance times 1.12 (slow) and 0.88 (fast), as sign-off extracts, moves
 each clock inverter to the root of its tree (below the delay buffers ahead of
@@ -398,14 +449,27 @@ the register tree), gives it size 8 and lets it
 drive the loads of the single buffer below it, splits clock nets over a
 fanout of 8, mends slow clock edges at registers (over 0.18 ns at the slow
 corner: a driver of ``buf_4`` or smaller becomes ``buf_8``, and a register
-behind a stronger one gets a ``buf_4`` beside it), repairs slew, capacitance and setup with the weakest buffers and
+behind a stronger one gets a ``buf_4`` beside it), gives each lane output
+whose extracted chip wire exceeds 0.1 pF at the slow corner a ``buf_8``
+beside the lane's pin, repairs slew, capacitance and setup with the weakest buffers and
 the delay cells barred, repairs hold in ``func`` and then in ``shift`` with
 ``scan_en`` free, legalizes only new and resized cells, and routes again the
 nets whose pins moved. Extraction runs in a session of its own, because it
-changes the routed wires of the session's database. Up to two further rounds
-follow, each on the last round's database and its own extraction, while the
-extracted setup or hold slack of ``func`` is below zero
-(``reports/eco_slack.txt``).
+changes the routed wires of the session's database. Every round's result is
+extracted, and further rounds follow, each on the last round's database and
+its own extraction, while the extracted setup or hold slack of ``func`` is
+below zero (``reports/eco_slack.txt``). The stage fails when the fifth round
+still leaves a negative slack, so that a net which a round's own rerouting
+detours (run C22: ``_11839_`` from 0.151 to 0.589 pF in the third and last
+round, -0.727 ns) stops the build before the GDS. Run C24 needed one round.
+
+The buffers at the lane outputs keep the lane views exact at the chip's
+pins. A view drives the chip net as a Liberty model, which reads a long net's
+wire delay shorter than the lane's own output buffer does in flat timing. On
+C24, without them, the views read up to 0.021 ns more slack than flat timing
+at lane 1's ``out_bin[5]``, with 0.49 pF of chip wire, against the bound of
+0.020 ns, and the difference grew with the wire (0.28 to 0.49 pF on lane 1's
+``out_bin`` pins, 0.011 to 0.021 ns).
 
 The floorplan reads the bond pad's abstract from ``flow/lib/bondpad_70x70.lef``:
 its pin is the TopMetal2 plate and the exit strip, and it has no Metal1 or
