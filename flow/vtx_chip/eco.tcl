@@ -220,6 +220,14 @@ repair_timing -hold -hold_margin 0.05
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# The scan enable's nets are constant under the functional constraints, which
+# leaves their slew and load unrepaired there (run C24: a buf_1 behind scan_en
+# drove 301 fF against the 300 allowed in shift).
+set_dont_use $weak_cells
+repair_design -slew_margin 30 -cap_margin 35
+unset_dont_use $weak_cells
+
 puts "shift mode, before hold repair:"
 report_checks -path_delay min -scenes fast -format slack_only -digits 3
 repair_timing -hold -hold_margin 0.05
