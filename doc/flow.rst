@@ -452,8 +452,8 @@ corner: a driver of ``buf_4`` or smaller becomes ``buf_8``, and a register
 behind a stronger one gets a ``buf_4`` beside it), gives each lane output
 whose extracted chip wire exceeds 0.1 pF at the slow corner a ``buf_8``
 beside the lane's pin, repairs slew, capacitance and setup with the weakest buffers and
-the delay cells barred, repairs hold in ``func`` and then in ``shift`` with
-``scan_en`` free, legalizes only new and resized cells, and routes again the
+the delay cells barred, repairs hold in ``func``, then slew, load and hold in
+``shift`` with ``scan_en`` free, legalizes only new and resized cells, and routes again the
 nets whose pins moved. Extraction runs in a session of its own, because it
 changes the routed wires of the session's database. Every round's result is
 extracted, and further rounds follow, each on the last round's database and
@@ -470,6 +470,11 @@ C24, without them, the views read up to 0.021 ns more slack than flat timing
 at lane 1's ``out_bin[5]``, with 0.49 pF of chip wire, against the bound of
 0.020 ns, and the difference grew with the wire (0.28 to 0.49 pF on lane 1's
 ``out_bin`` pins, 0.011 to 0.021 ns).
+
+The scan enable is held at 0 under the functional constraints, so its buffer
+tree is repaired for slew and load in ``shift`` only. On C24, whose ECO did
+not yet do so, a ``buf_1`` of that tree drove 301.3 fF against the 300 fF
+allowed, and sign-off's electrical check failed.
 
 The floorplan reads the bond pad's abstract from ``flow/lib/bondpad_70x70.lef``:
 its pin is the TopMetal2 plate and the exit strip, and it has no Metal1 or
