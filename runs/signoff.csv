@@ -2,20 +2,20 @@ name,figure,value
 vtx_chip,bench_lane_occupancy_pct,100
 vtx_chip,bench_pairs_per_us,60.0024
 vtx_chip,bench_tracks_per_us,7.5003
-vtx_chip,cell_area_um2,900425
+vtx_chip,cell_area_um2,901151
 vtx_chip,core_area_um2,4.35343e+06
 vtx_chip,die_area_um2,8.2209e+06
 vtx_chip,excepted_endpoints,1030
 vtx_chip,exceptions,18
-vtx_chip,hold_slack_ns,0.044312
+vtx_chip,hold_slack_ns,0.046538
 vtx_chip,max_delays_ns,8.333
 vtx_chip,multicycles,3
 vtx_chip,period_ns,8.333
-vtx_chip,power_mw,64.9859
-vtx_chip,setup_slack_ns,0.064288
+vtx_chip,power_mw,65.0252
+vtx_chip,setup_slack_ns,0.122518
 vtx_chip,synth_cells,39267
 vtx_chip,timed_endpoints,81422
-vtx_chip,wire_length_um,3.08995e+06
+vtx_chip,wire_length_um,3.08718e+06
 vtx_lane,bench_lane_occupancy_pct,100
 vtx_lane,bench_pairs_per_us,60.0024
 vtx_lane,bench_tracks_per_us,7.5003
