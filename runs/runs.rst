@@ -421,3 +421,43 @@ router's checker where the run reached routing.
      - placement differs from C21's from ``optimize_mirroring`` on, which depends on the checkout's path; the ECO's routing detoured ``_11839_`` from 0.151 to 0.589 pF in its last round, and three rounds left setup at -0.727 ns; 1,229 hold buffers. Sign-off: slack (-0.727 ns, 16 endpoints) and electrical (slew 3.94 ns at ``_41224_/B``, 2.507 allowed; 730 fF at ``cfg_par_min[15]``, 600 allowed) failed, routing, LVS, IR, power, bench, gate-level simulation and mutants passed
      - 2,344,697 um2 design area, 54%
      - clean rebuilds, ECO
+   * - C23
+     - ``vtx_chip``
+     - without ``optimize_mirroring`` at the place and tree stages, ECO stage extracting every round and failing after five late ones (stage inputs of ``8ae14a1``); ``make gds-chip`` from the place stage on L16, stopped in the ECO's second round
+     - -0.643 (flow's extraction after the route stage); -3.414 after the first ECO round
+     - 
+     - +0.018 (flow's extraction after the route stage)
+     - 0
+     - the first ECO round rerouted ``_12469_`` (``nor2_1`` to a ``buf_8`` 376 um away) from 0.095 to 0.570 pF, 7.3 ns of slew; stopped once C24 had shown the cause of the route stage's miss
+     - not measured
+     - ECO
+   * - C24
+     - ``vtx_chip``
+     - C23 with the route stage's wire estimates fitted to C21's extraction (stage inputs of ``88d52a3``); ``make gds-chip`` from the place stage on L16; ``signoff run --only ... --record`` and a full ``signoff run``
+     - +0.064 (sign-off, every mode and corner); +0.090 on the flow's extraction after the route stage
+     - 0.000
+     - +0.044 (sign-off, fast)
+     - 0
+     - global route repaired from -2.149 ns on the fitted estimates (C23: -1.285 on the platform's); one ECO round (+0.064 / +0.048 ns extracted); floorplan to GDS in 60 minutes. Sign-off: electrical FAIL (``fanout4882``, a ``buf_1`` on the scan-enable tree, 301.3 fF in shift against 300), every other check run passed. Own checks: lane views FAIL (+0.021 ns at lane 1's ``out_bin[5]``, 0.49 pF of chip wire, bound +0.020), clock tree PASS (least SRAM lead 0.598 ns)
+     - 900,425 um2 of cells; 64.99 mW
+     - lane views, ECO
+   * - C25
+     - both
+     - clean rebuild of ``1aa22c3`` (C24's stage inputs) in a fresh clone, ``make -j2 signoff``, stopped in the lane's route stage once C24's views check had failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - C26
+     - ``vtx_chip``
+     - release 1.3 candidate (stage inputs of ``268dd2a``): C24's routed database, ECO with a ``buf_8`` beside each lane output over 0.1 pF of chip wire (21 of them) and slew and load repair in ``shift``; ``make gds-chip`` from the ECO stage in a second checkout; ``signoff run --only ... --record``
+     - +0.123 (sign-off, every mode and corner)
+     - 0.000
+     - +0.047 (sign-off, fast)
+     - 0
+     - two ECO rounds (extracted +0.124 / -0.015 ns, then +0.123 / +0.051 ns); sign-off's electrical and clock checks pass. Own checks run directly: lane views PASS (every pin within -0.008 and +0.009 ns), clock tree PASS (least SRAM lead 0.590 ns at ``u_bank1``); 1,903 clock buffers and inverters and 856 hold buffers (C21: 1,907 and 1,254)
+     - 901,151 um2 of cells; 65.03 mW
+     - lane views, ECO, clock tree
