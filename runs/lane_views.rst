@@ -400,6 +400,62 @@ at ``out_bin[1]`` (+0.019 ns), one ps inside it. It was not read path by path.
 Flat timing of C21 equals sign-off's worst slack in every mode and corner
 within 7 fs (``make own-flat-timing``).
 
+Long chip wires at lane outputs, runs C24 and C26
+-------------------------------------------------
+
+C24 was routed with the fitted wire estimates, and its placement put the
+histogram logic far from lane 1. The check failed there in every mode at
+the fast corner: setup at lane 1's ``out_bin[5]`` read 5.808 ns with the
+views and 5.787 ns flat, +0.021 ns against the bound of +0.020. The path was
+read both ways. The pin drives 0.49 pF of chip wire to ``_37632_/B``. The
+view's output arc reaches the pin 9 ps after the flat path does, but the wire
+beyond it takes 0.274 ns behind the view's Liberty driver and 0.298 ns behind
+the lane's own ``buf_4``, and the slower edge at the gate adds the rest. The
+difference grew with the wire on every lane output:
+
+==============================  ==================  ===============
+Lane output (C24)               Chip wire (pF)      Difference (ns)
+==============================  ==================  ===============
+lane 1 ``out_bin[5]``           0.492               +0.021
+lane 1 ``out_bin[6]``           0.387               +0.016
+lane 1 ``out_bin[0]``           0.358               +0.016
+lane 1 ``out_bin[8]``           0.391               +0.015
+lane 1 ``out_bin[1]``           0.278               +0.012
+lane 0 ``out_bin[1]``           0.108               +0.012
+==============================  ==================  ===============
+
+The ECO of C26 therefore puts a ``buf_8`` beside each lane output whose
+extracted chip wire exceeds 0.1 pF at the slow corner (21 outputs), so that
+the lane drives a short wire only. On C26, with the views of L16, ``make
+own-lane-views`` (run as ``tests/lane_views.py`` on C26's build) passes, with
+every pin between -0.008 and +0.009 ns:
+
+==============  ======  =====  ==============================  =========  =========  ===============
+Class           Corner  Check  Worst pin                       View (ns)  Flat (ns)  Difference (ns)
+==============  ======  =====  ==============================  =========  =========  ===============
+link inputs     slow    setup  lane 0 in_track_b[10]           4.680      4.685      -0.005
+link inputs     slow    hold   lane 0 cfg_dist_cut[10]         0.948      0.943      +0.005
+result outputs  slow    setup  lane 0 out_bin[2]               2.394      2.385      +0.009
+result outputs  slow    hold   lane 0 out_bin[8]               2.483      2.491      -0.008
+clk             slow    setup  lane 0                          1.772      1.766      +0.006
+clk             slow    hold   lane 0                          0.414      0.413      +0.001
+scan and reset  slow    setup  lane 0 scan_out[0]              4.207      4.199      +0.008
+scan and reset  slow    hold   lane 0 scan_out[0]              2.760      2.767      -0.007
+link inputs     fast    setup  lane 1 cfg_vol_x0[12]           7.301      7.298      +0.004
+link inputs     fast    hold   lane 1 in_track_b[2]            0.155      0.158      -0.003
+result outputs  fast    setup  lane 0 out_bin[0]               6.455      6.451      +0.004
+result outputs  fast    hold   lane 0 out_bin[0]               1.050      1.055      -0.005
+clk             fast    setup  lane 1                          5.533      5.529      +0.003
+clk             fast    hold   lane 1                          0.062      0.065      -0.003
+scan and reset  fast    setup  lane 0 scan_out[1]              6.831      6.828      +0.003
+scan and reset  fast    hold   lane 0 scan_out[1]              0.801      0.804      -0.003
+==============  ======  =====  ==============================  =========  =========  ===============
+
+The rows are those of ``func``. ``shift`` and ``bist`` give the same
+differences. The extracted clock slew at the lane pins is 0.049 and 0.042 ns at
+the slow corner and 0.022 and 0.018 ns at the fast corner, against 0.040 and
+0.018 ns in the views.
+
 Not checked
 -----------
 
