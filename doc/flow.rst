@@ -468,8 +468,8 @@ pins. A view drives the chip net as a Liberty model, which reads a long net's
 wire delay shorter than the lane's own output buffer does in flat timing. On
 C24, without them, the views read up to 0.021 ns more slack than flat timing
 at lane 1's ``out_bin[5]``, with 0.49 pF of chip wire, against the bound of
-0.020 ns, and the difference grew with the wire (0.28 to 0.49 pF on lane 1's
-``out_bin`` pins, 0.011 to 0.021 ns).
+0.020 ns, and the largest differences were on the longest wires (0.28 to
+0.49 pF on lane 1's ``out_bin`` pins, 0.011 to 0.021 ns).
 
 The scan enable is held at 0 under the functional constraints, so its buffer
 tree is repaired for slew and load in ``shift`` only. On C24, whose ECO did

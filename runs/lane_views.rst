@@ -411,7 +411,7 @@ read both ways. The pin drives 0.49 pF of chip wire to ``_37632_/B``. The
 view's output arc reaches the pin 9 ps after the flat path does, but the wire
 beyond it takes 0.274 ns behind the view's Liberty driver and 0.298 ns behind
 the lane's own ``buf_4``, and the slower edge at the gate adds the rest. The
-difference grew with the wire on every lane output:
+largest differences were on the longest wires, though not in strict order:
 
 ==============================  ==================  ===============
 Lane output (C24)               Chip wire (pF)      Difference (ns)
