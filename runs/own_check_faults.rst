@@ -226,3 +226,20 @@ the ways, worst u_core.g_lane[0].u_lane/scan_out[0] 0.1525 pF with the view,
 The whole driver, now of 17 bad inputs, then ran on C21's databases (``make
 own-faults``) and ended with ``own faults: 17 of 17 checks failed on their
 bad input as expected, 305 s: PASS``.
+
+ECO stage gate
+--------------
+
+The chip's ECO stage extracts every round's result and fails when the last
+allowed round still leaves a negative setup or hold slack. It was run once on
+C22's routed database, whose first ECO round is known to end late, in a
+scratch build folder, with one round allowed and 4 threads::
+
+    make eco-chip ECO_ROUNDS=1 THREADS=4
+
+The round ended at -2.530 ns setup and -0.116 ns hold on the flow's
+extraction, and make stopped with ``extracted slack still negative after 1
+ECO rounds`` and exit status 2, leaving no ``eco`` stamp behind. To reach the
+ECO stage from C22's database, the stamps of the earlier stages in that
+scratch folder were renamed to the current inputs' hashes, so the run proves
+the gate only and is no build.
