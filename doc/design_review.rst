@@ -9,7 +9,8 @@ before hand-off, P1 to P5 from the review of the plan for release 1.2,
 which lowers the workload's power by clock gating, and V1 to V6 from the
 review of the plan for release 1.3, whose lane views time like the layout.
 V7 and V8 were found later, by reading the worst paths of the views check on
-run C19.
+run C19, and V9 to V12 by reading the clean rebuild C22 and the chip builds
+C23 and C24.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +316,40 @@ run C19.
      - The lane's place stage puts every port and scan-output buffer beside
        its pin, the outputs' as ``buf_4``.
      - ``make own-lane-views``, runs L16 and C21
+   * - V9
+     - ``optimize_mirroring`` gave a different chip placement from byte-equal
+       inputs in a checkout at another path, so a clean rebuild could not
+       repeat the recorded build.
+     - high
+     - The chip's place and tree stages mirror no cells. Without the step,
+       the place, tree and route stages gave byte-equal databases in both
+       paths.
+     - runs C22 and the clean rebuild of release 1.3
+   * - V10
+     - The ECO's rerouting can detour a net and nothing extracted the last
+       round's result, so a late layout went on to the GDS (C22: -0.727 ns).
+     - high
+     - Every round's result is extracted, up to five rounds run, and the
+       stage fails if the last one is still late.
+     - the ECO gate run on C22 (``runs/own_check_faults.rst``), runs C24
+       and C26
+   * - V11
+     - The platform's wire values read long Metal5 nets at half their
+       extracted capacitance, so the route stage left weak drivers on long
+       nets that extraction showed 1.7 ns late, and the ECO had to recover
+       the chip (C21, C23).
+     - high
+     - The route stage estimates wires with layer values fitted to the
+       extraction of C21's routed nets, per corner.
+     - runs C24 and C26 (+0.090 ns setup on the flow's extraction after the
+       route stage)
+   * - V12
+     - A lane output with a long chip wire reads up to 0.021 ns more slack
+       through the view than flat, beyond the views bound, and the scan
+       enable's tree went unrepaired for load because it is constant in
+       ``func``.
+     - medium
+     - The ECO puts a ``buf_8`` beside each lane output over 0.1 pF of chip
+       wire and repairs slew and load in ``shift`` too.
+     - ``make own-lane-views`` and sign-off's electrical check, runs C24 and
+       C26
