@@ -465,3 +465,10 @@ over its limit at any SRAM clock pin. The ECO took three rounds, and the chip
 holds 1,907 clock buffers and inverters and 1,254 hold buffers. ``u_win1``
 has 3 ps to spare, the least of any macro.
 
+Run C26, routed with the fitted wire estimates and closed in two ECO rounds,
+keeps the same tree stage. On its final extracted database the SRAM clock
+pins lead the register mean (3.231 ns) by 0.590 ns (``u_bank1``) and more,
+0.770 ns on average, and ``tests/clock_tree.py`` passes. The chip holds 1,903
+clock buffers and inverters and 856 hold buffers, against C21's 1,907 and
+1,254, because the route stage now leaves the ECO little to repair.
+
