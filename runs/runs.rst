@@ -453,11 +453,11 @@ router's checker where the run reached routing.
      - 
    * - C26
      - ``vtx_chip``
-     - release 1.3 candidate (stage inputs of ``268dd2a``): C24's routed database, ECO with a ``buf_8`` beside each lane output over 0.1 pF of chip wire (21 of them) and slew and load repair in ``shift``; ``make gds-chip`` from the ECO stage in a second checkout; ``signoff run --only ... --record``
+     - release 1.3 candidate (stage inputs of ``268dd2a``): C24's routed database, ECO with a ``buf_8`` beside each lane output over 0.1 pF of chip wire (21 of them) and slew and load repair in ``shift``; ``make gds-chip`` from the ECO stage in a second checkout; ``signoff run --only ... --record``, then a full ``signoff run`` in the main checkout
      - +0.123 (sign-off, every mode and corner)
      - 0.000
      - +0.047 (sign-off, fast)
      - 0
-     - two ECO rounds (extracted +0.124 / -0.015 ns, then +0.123 / +0.051 ns); sign-off's electrical and clock checks pass. Own checks run directly: lane views PASS (every pin within -0.008 and +0.009 ns), clock tree PASS (least SRAM lead 0.590 ns at ``u_bank1``); 1,903 clock buffers and inverters and 856 hold buffers (C21: 1,907 and 1,254)
+     - two ECO rounds (extracted +0.124 / -0.015 ns, then +0.123 / +0.051 ns); SIGNOFF PASS, 31 passed (DRC 4,598 s at ``-j 4``, goals 5 of 5, record 19 of 19). Own checks run directly: lane views PASS (every pin within -0.008 and +0.009 ns), clock tree PASS (least SRAM lead 0.590 ns at ``u_bank1``); 1,903 clock buffers and inverters and 856 hold buffers (C21: 1,907 and 1,254)
      - 901,151 um2 of cells; 65.03 mW
      - lane views, ECO, clock tree
