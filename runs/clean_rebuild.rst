@@ -488,3 +488,107 @@ The chip's sign-off in ``make -j2 signoff`` failed on these nets::
 
 Routing, LVS, IR drop, power, the bench, gate-level simulation and mutants
 passed in the same run.
+
+Sign-off of release 1.3 on one commit (runs L18 and C27, L19 and C28)
+---------------------------------------------------------------------
+
+The stage inputs of release 1.3 are those of ``268dd2a``, which run C26
+built from C24's routed database (the place, tree and route stages of
+``268dd2a`` equal C24's), and the figures of ``runs/signoff.csv`` were
+recorded from L16 and C26 and committed (``2ee18a1``) before these runs.
+
+L18 and C27 ran ``make -j2 signoff`` on ``2ee18a1`` in a fresh clone with an
+empty ``build/``. The lane passed (SIGNOFF PASS, 28 passed), its release run
+passed, and the chip's stage outputs up to the GDS compared equal to C26's,
+byte for byte for the databases and apart from their date lines and time
+stamps for the SPEF and GDS files. The machine was replaced while the chip's
+sign-off and release runs were running; the build folder was lost with it, so
+nothing of these runs is kept but this paragraph.
+
+L19 and C28 ran ``make -j2 signoff`` on ``9bf405a`` (the same stage inputs)
+in a fresh clone with an empty ``build/``, on a new machine where C26's build
+no longer existed. Equality with C26 is therefore read from the figures, not
+from the files: every figure of the lane's report that ``runs/signoff.csv``
+records equals L16's, and every one of the chip's equals C26's, to the six
+significant digits that the record keeps (setup
++0.122518 ns, hold +0.046538 ns, 65.0252 mW, 901,151 um2 of cells,
+3,087,176 um of wire, 81,422 timed and 1,030 excepted endpoints). The ECO
+ran two rounds with C26's extracted slacks (+0.1235 / -0.0151 ns, then
++0.1225 / +0.0509 ns), and the routed picture that
+``flow/lib/render_layout.py`` draws from C28's final DEF is byte for byte
+``runs/vtx_chip_route_c26.png``.
+
+Both levels passed. The lane's run in ``make -j2 signoff``::
+
+    PASS  mutants      2 of 2 items passed, 532 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vtx_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The chip's::
+
+    PASS  mutants      2 of 2 items passed, 1158 s
+    PASS  lvs          27 of 27 items passed, 1256 s
+    PASS  drc          3 of 3 items passed, 3926 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vtx_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The chip's DRC and LVS read the lane as checked in the lane's release run
+(``rel_lane``), which had finished while the chip was in routing. The kit
+deck's extra rules marked 330 minimum-area polygons (242 ``M2.d``, 84
+``M3.d``, 4 ``M4.d``), every one inside a lane's outline, as on C26.
+
+``make own-checks`` then passed 14 of 14 (``own checks: 0 of 14 failed``,
+``signoff: 0 of 3 parts failed``):
+
+- lane views: every lane pin's view slack within -0.0079 ns (hold at lane
+  0's ``out_bin[8]``, ``func`` slow) and +0.0091 ns (setup at lane 0's
+  ``out_bin[2]``, ``func`` slow) of flat timing, 5,832 rows; the extracted
+  clock slew at the lanes' ``clk`` pins 0.049 and 0.042 ns at slow and 0.022
+  and 0.018 ns at fast, against 0.040 and 0.018 ns in the views;
+- flat timing: the worst slack of every mode and corner within 3 fs of
+  sign-off's, and every path group's equal to sign-off's;
+- clock tree: PASS, the SRAM clock pins leading the mean of the 7,806
+  registers of ``clk`` by 0.590 ns (``u_bank1``) to 0.964 ns (``u_win1``'s
+  port A);
+- scan shift: four chains of 2,824, 2,827, 2,827 and 2,828 flops, lanes'
+  segments included, 0.1% apart; four-state simulation, memory BIST from SPI
+  on RTL and layout netlists, port skew, SRAM path depth, pad ring and
+  minimum area (nothing below the minimum on Metal1 to Metal5) passed.
+
+Stage times, in minutes: lane synthesis to views 15.7 (route 13.9), lane
+sign-off 9.1; chip place 1.7, tree 1.8, route 31.0, ECO 23.5 (two rounds),
+final 0.6, GDS 9.1, chip sign-off 65.5, own checks 15.2.
+``make -j2 signoff`` exited 0 after 9,859 s (2.7 hours). The chip's
+release run and the stream report ran beside its sign-off.
+
+Release runs of 1.3
+-------------------
+
+``signoff run --release`` ran on both levels in the checkout of ``9bf405a``,
+on the build of L19 and C28, the chip beside the lane's release report::
+
+    SIGNOFF PASS vtx_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS vtx_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's took 471 s with ``-j 4``, beside the chip's route stage, and the
+chip's 1,430 s with ``-j 6``, beside the chip's sign-off in ``make``. In a
+release run the command leaves out the kit's extra DRC rules at this size
+(its note: "the kit's extra rules were not run: this is a release of over
+10,000 cells"); the sign-off run in ``make`` ran them.
+
+In the same checkout, ``make handoff`` (110 s) and ``make handoff-check``
+(65 s) passed. Every worst slack of both levels in the hand-off table lies
+within 3 fs of sign-off's, in every mode and corner (``func`` slow: chip
++0.122517 against +0.122518 ns setup, lane +0.357666 against +0.357667 ns;
+``shift`` fast hold: chip +0.046538 ns, equal). ``make stream-chip`` (27 s)
+gave setup +3.926 ns (slow) and +4.406 ns (fast) and hold +4.621 ns and
++5.628 ns at the stream outputs.
+
+``make own-faults`` on the same build ended with ``own faults: 17 of 17
+checks failed on their bad input as expected, 360 s: PASS``.
+
+The test command of the README, ``bash .ci/run``, ran in another fresh clone
+of ``9bf405a`` with an empty home folder, beside the lane's release run and
+the chip's route stage: ``7 passed, 0 failed``, in 533 s.

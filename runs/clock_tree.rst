@@ -408,17 +408,17 @@ The tree stage's rule judged each pin by the output of the driver it moved
 to, on the placement estimate. Read on C18's databases, the lead of each pin
 at the tree stage, after routing, after the ECO and at the end:
 
-==================  =====  ======  =====  =====  =====
-SRAM clock pin      Tree   Routed  ECO    Final  Loss
-==================  =====  ======  =====  =====  =====
-u_bank0 A_CLK       0.419  0.553   0.452  0.452  -0.032
-u_bank1 A_CLK       0.463  0.564   0.451  0.451  +0.012
-u_bank2 A_CLK       0.505  0.590   0.613  0.613  -0.108
-u_bank3 A_CLK       0.447  0.098   0.128  0.128  +0.319
-u_trk A_CLK         0.507  0.583   0.572  0.572  -0.065
-u_win0 A_CLK, B_CLK 0.529  0.659   0.680  0.680  -0.151
-u_win1 A_CLK, B_CLK 0.511  0.209   0.225  0.225  +0.286
-==================  =====  ======  =====  =====  =====
+===================  =====  ======  =====  =====  =====
+SRAM clock pin       Tree   Routed  ECO    Final  Loss
+===================  =====  ======  =====  =====  =====
+u_bank0 A_CLK        0.419  0.553   0.452  0.452  -0.032
+u_bank1 A_CLK        0.463  0.564   0.451  0.451  +0.012
+u_bank2 A_CLK        0.505  0.590   0.613  0.613  -0.108
+u_bank3 A_CLK        0.447  0.098   0.128  0.128  +0.319
+u_trk A_CLK          0.507  0.583   0.572  0.572  -0.065
+u_win0 A_CLK, B_CLK  0.529  0.659   0.680  0.680  -0.151
+u_win1 A_CLK, B_CLK  0.511  0.209   0.225  0.225  +0.286
+===================  =====  ======  =====  =====  =====
 
 Most of the loss lies on one branch. ``u_bank3`` and ``u_win1`` hang below
 ``clkbuf_3_7_0`` and ``clkbuf_3_7_1``, whose output nets were estimated at 439
@@ -471,4 +471,9 @@ pins lead the register mean (3.231 ns) by 0.590 ns (``u_bank1``) and more,
 0.770 ns on average, and ``tests/clock_tree.py`` passes. The chip holds 1,903
 clock buffers and inverters and 856 hold buffers, against C21's 1,907 and
 1,254, because the route stage now leaves the ECO little to repair.
+
+Release 1.3's clean-checkout run C28 gave the same least lead in ``make
+own-clock-tree`` inside ``make -j2 signoff``, 0.590 ns at ``u_bank1``,
+against the same register mean of 3.231 ns; the largest was 0.964 ns, at
+``u_win1``'s port A.
 

@@ -456,6 +456,13 @@ differences. The extracted clock slew at the lane pins is 0.049 and 0.042 ns at
 the slow corner and 0.022 and 0.018 ns at the fast corner, against 0.040 and
 0.018 ns in the views.
 
+Release 1.3's clean-checkout run C28 (views of L19, which equal L16's by
+every recorded figure; chip figures equal to C26's) passed ``make
+own-lane-views`` inside ``make -j2 signoff`` with the same extremes: -0.0079
+ns (hold at lane 0's ``out_bin[8]``, slow) and +0.0091 ns (setup at lane 0's
+``out_bin[2]``, slow), over 5,832 rows, and the same clock slews at the lane
+pins.
+
 Not checked
 -----------
 

@@ -225,7 +225,9 @@ the ways, worst u_core.g_lane[0].u_lane/scan_out[0] 0.1525 pF with the view,
 
 The whole driver, now of 17 bad inputs, then ran on C21's databases (``make
 own-faults``) and ended with ``own faults: 17 of 17 checks failed on their
-bad input as expected, 305 s: PASS``.
+bad input as expected, 305 s: PASS``. On release 1.3's clean-checkout
+build (C28, with L19) it ended with ``own faults: 17 of 17 checks failed on
+their bad input as expected, 360 s: PASS``.
 
 ECO stage gate
 --------------

@@ -153,3 +153,48 @@ The gates themselves cost 2.37 mW at the top, most of it in their clock pins,
 which toggle every cycle. The SRAM macros and pads are unchanged. The enable
 setup slack at the gates is at least +0.623 ns at the slow corner in C13
 (``tests/clock_tree.py``), so no enable had to be registered a cycle earlier.
+
+Release 1.3
+-----------
+
+Run C28 (with lane run L19), release 1.3's clean-checkout build, draws
+65.03 mW, 0.25 mW more than C17. The generated tables are in
+``runs/power_c28.rst``. The differences by kind, in mW, read from the two
+generated tables:
+
+.. list-table:: Power by kind, release 1.2 against 1.3 (typical corner, mW)
+   :header-rows: 1
+
+   * - Kind
+     - C17
+     - C28
+   * - Registers, top
+     - 11.58
+     - 11.64
+   * - Clock tree cells, top
+     - 11.62
+     - 11.83
+   * - Clock gates, top
+     - 2.37
+     - 2.37
+   * - Lanes (two)
+     - 23.80
+     - 24.11
+   * - Pads
+     - 7.74
+     - 7.73
+   * - SRAM macros
+     - 5.88
+     - 5.88
+   * - Combinational logic, top
+     - 1.79
+     - 1.47
+   * - Total
+     - 64.77
+     - 65.03
+
+The lane's own run gives 12.05 mW against 11.90 mW, 0.11 mW of it in its
+clock tree cells (380 against 373, the entry buffer at ``clk`` among them).
+At the top the clock tree cells take 0.21 mW more (2,037 against 2,030
+cells, among them a ``buf_8`` of its own at each SRAM clock net), and the other combinational logic 0.31 mW less (29,788 against
+30,544 cells, with fewer hold buffers).

@@ -461,3 +461,33 @@ router's checker where the run reached routing.
      - two ECO rounds (extracted +0.124 / -0.015 ns, then +0.123 / +0.051 ns); SIGNOFF PASS, 31 passed (DRC 4,598 s at ``-j 4``, goals 5 of 5, record 19 of 19). Own checks run directly: lane views PASS (every pin within -0.008 and +0.009 ns), clock tree PASS (least SRAM lead 0.590 ns at ``u_bank1``); 1,903 clock buffers and inverters and 856 hold buffers (C21: 1,907 and 1,254)
      - 901,151 um2 of cells; 65.03 mW
      - lane views, ECO, clock tree
+   * - C27
+     - both
+     - clean rebuild of ``2ee18a1`` (stage inputs of ``268dd2a``) in a fresh clone with an empty build folder, ``make -j2 signoff``; lane release run; stopped in the chip's sign-off when the machine was replaced (its lane run is L18)
+     - 
+     - 
+     - 
+     - 
+     - lane SIGNOFF PASS, 28 passed, and its release run SIGNOFF PASS; the chip's databases up to the GDS equal to C26's; the build folder was lost with the machine
+     - 
+     - clean rebuilds
+   * - L19
+     - ``vtx_lane``
+     - release 1.3: clean rebuild of ``9bf405a`` (stage inputs of ``268dd2a``) in a fresh clone with an empty build folder, ``make -j2 signoff``; release run
+     - +0.358 (all modes and corners)
+     - 0.000
+     - +0.056
+     - 0
+     - every recorded figure equal to L16's; SIGNOFF PASS, 28 passed, record 17 of 17; release run SIGNOFF PASS, 28 passed (471 s)
+     - 212,261 um2 of cells; 12.05 mW
+     - clean rebuilds
+   * - C28
+     - ``vtx_chip``
+     - release 1.3: clean rebuild of ``9bf405a`` on L19 in the same ``make -j2 signoff``; release run, ``make handoff handoff-check``, ``make stream-chip``, ``make own-faults``
+     - +0.123 (sign-off, every mode and corner)
+     - 0.000
+     - +0.047 (sign-off, fast)
+     - 0
+     - ECO rounds and every recorded figure equal to C26's, routed picture byte for byte C26's; SIGNOFF PASS, 31 passed (DRC 3,926 s, goals 5 of 5, record 19 of 19); own checks 0 of 14 failed (lane views within -0.008 and +0.009 ns, least SRAM lead 0.590 ns); release run SIGNOFF PASS, 31 passed (1,430 s); hand-off check PASS, within 3 fs; own faults 17 of 17 bad inputs rejected (360 s)
+     - 901,151 um2 of cells, 53.8%; 65.03 mW
+     - clean rebuilds
