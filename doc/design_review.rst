@@ -324,7 +324,8 @@ C23 and C24.
      - The chip's place and tree stages mirror no cells. Without the step,
        the place, tree and route stages gave byte-equal databases in both
        paths.
-     - runs C22 and the clean rebuild of release 1.3
+     - runs C22 and the clean rebuilds of release 1.3, C27 and C28 (C27's
+       databases and C28's figures equal to C26's)
    * - V10
      - The ECO's rerouting can detour a net and nothing extracted the last
        round's result, so a late layout went on to the GDS (C22: -0.727 ns).

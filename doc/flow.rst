@@ -380,7 +380,8 @@ C18). Release 1.2 moved the pins themselves up the tree, and run C19 moved
 them again in the ECO from the extracted arrivals, which gave 0.62 ns of slew
 at ``u_win1``'s pins and shorts on a rerouted net. On run C21 the pins led
 by 0.503 ns (``u_win1``) to 0.976 ns (``u_bank2``) on the final extracted
-database.
+database, and on run C28 (release 1.3) by 0.590 ns (``u_bank1``) to
+0.964 ns (``u_win1``).
 
 From the tree stage on, repair reads the constraints, derates and lane views
 that sign-off reads, and no margin of its own at the lanes. Hold is repaired

@@ -89,8 +89,9 @@ its own 5% to the lane's arcs, as the chip's constraints do. Every signal pin
 of the lane meets one buffer beside the pin, the outputs' being
 ``sg13g2_buf_4``, so the pin capacitance in the views is that buffer's and the
 chip's wire is driven by it. Against flat timing of both netlists the views
-read between 0.003 ns less and 0.019 ns more slack at every lane pin (run C21,
-``make own-lane-views``), within the project's bound of -0.150 to +0.020 ns.
+read between 0.008 ns less and 0.009 ns more slack at every lane pin (run C28,
+release 1.3, ``make own-lane-views``), within the project's bound of -0.150
+to +0.020 ns.
 Release 1.2's views read up to 0.35 ns more hold. Flat timing in OpenSTA must
 read the boundary nets' coupling capacitors grounded, since the timer drops
 those whose node is a hierarchical pin (``make own-flat-timing`` reads such

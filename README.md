@@ -10,82 +10,66 @@ frame. The core runs at 120 MHz with seven SRAM macros, inside a 53-pad
 wire-bond ring whose bottom edge keeps the bond-finger order of the previous
 part.
 
-Release 1.2 is commit `e934867`. Runs L14 and C18 built it with
+Release 1.3 is commit `9bf405a`. Runs L19 and C28 built it with
 `make -j2 signoff` from a clean checkout with an empty build folder. The
-design is **signed off**: in that one run the geometry lane (`vtx_lane`) and
-the chip (`vtx_chip`) both gave SIGNOFF PASS, with the chip's power goal met
-at 64.77 mW on the sustained workload (at most 100 mW; release 1.1 drew
-111.87 mW), and every own check passed (`make own-checks`, 0 of 13 failed).
-`signoff run --release` then gave SIGNOFF PASS at both levels. Release 1.2
-lowers the power by clock gates inferred at synthesis and a clock tree built
-for power; the RTL, the function, the pads, the pad table and the outline
-(a 3,300 x 1,319.22 um core in a 4,020 x 2,045 um die) are those of release
-1.1. Every database, netlist and view of the run equals that of runs L13 and
-C17 byte for byte, except the intermediate global-route database, and the
-GDS files differ only in their time stamps.
-
-Release 1.1 (commit `a699ba4`, runs L9 and C11) stays buildable from its
-commit, as its section below says.
-
-Release 1.3 is in work and not signed off. It writes the lane's timing
+design is **signed off**: in that one run the geometry lane (`vtx_lane`)
+and the chip (`vtx_chip`) both gave SIGNOFF PASS, with the
+chip's power goal met at 65.03 mW on the sustained workload (at most
+100 mW), and every own check passed (`make own-checks`, 0 of 14 failed).
+`signoff run --release` then gave SIGNOFF PASS at both levels, and
+`make handoff handoff-check` passed. Release 1.3 writes the lane's timing
 views so that they time like the layout, and closes the chip on the
-constraints, derates and views that sign-off reads, without the margins that
-release 1.2 kept at the lanes' edge. Its full build in the main checkout
-(runs L16 and C21, stage inputs of `59fafa6`, built by `make` from the lane's
-place stage and the chip's floorplan) gave SIGNOFF PASS for the lane. For the
-chip every check passed, and the run failed only on three rows that the
-earlier build C19 had left in `signoff/pending`, with nothing failing under
-them; the rows were then removed, and every own check passed. The figures of
-`runs/signoff.csv` come from these two runs. The clean-checkout run of commit
-`4bb789a` (runs L17 and C22) rebuilt the lane byte for byte and signed it off,
-release run included, but the chip's placement came out different, because
-one placement step depends on the checkout's path, and its ECO left setup at
--0.727 ns on a net that its last round rerouted three times longer. Release
-1.3 therefore waits for a deterministic placement and an ECO that checks its
-own reroutes. The figures below are release 1.2's unless a row names a 1.3
-run.
+constraints, derates and views that sign-off reads, with no margin at the
+lanes' edge. Against flat timing of both netlists the views read between
+-0.008 ns and +0.009 ns of the flat slack at every lane pin, within the
+bound of -0.150 to +0.020 ns (release 1.2: up to 0.35 ns more hold). The
+RTL, the function, the pads, the pad table and the outline (a 3,300 x
+1,319.22 um core in a 4,020 x 2,045 um die) are those of release 1.2.
 
-![vtx_chip of release 1.2 after routing, run C17 (C18 is the same layout)](runs/vtx_chip_route_c17.png)
+Release 1.2 (commit `e934867`, runs L14 and C18) and release 1.1 (commit
+`a699ba4`, runs L9 and C11) stay buildable from their commits, as their
+sections below say.
+
+![vtx_chip of release 1.3 after routing, run C26 (drawn from C28, the picture is byte for byte the same)](runs/vtx_chip_route_c26.png)
 
 ## Targets and results
 
-Figures are those of release 1.2 (runs C18 and L14, the clean-checkout
-build), with release 1.1's (runs C11 and L9) where a row names them.
+Release 1.3's figures come from the clean-checkout build (runs L19 and C28)
+and release 1.2's from its own (runs L14 and C18), unless a cell names
+another run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.3 (L19, C28) | Release 1.2 (L14, C18) |
 |---|---|---|---|
-| Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy | bench run `workload` in C18 |
-| Lanes | 2 or 3 | 2 | trial synthesis |
-| Cells | about 32,000 (estimate) | 55,937 after synthesis without buffers: top 31,189, lane 12,374 each (release 1.1: 71,224; the clock gates take the load-enable multiplexers out) | C18, L14 |
-| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.071 ns, lane +0.265 ns, worst over every mode and corner (release 1.1: +0.181 and +0.037 ns) | C18 sign-off, L14 |
-| Hold, every corner | met | chip +0.050 ns (`func`, `shift` and `bist`, fast), lane +0.064 ns (release 1.1: +0.045 and +0.147 ns) | C18 sign-off, L14 |
-| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.493 ns (slow), hold +4.892 ns (slow), one corner a session (release 1.1: +3.438 and +5.295 ns) | `make stream-chip` on C18 |
-| Starting utilization | 52% | 52% after placement and 54.1% routed, in release 1.1's outline, which 52% gave before the clock gates took cells out (release 1.1: 52.0% at the floorplan, 55.6% routed) | C18 |
-| Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 within the outline goal | C18 sign-off |
-| Scan | four chains within 5% | 2,824 to 2,828 flops, lane segments included, 0.14% apart; flushed at gate level; every clock gate's test input on the scan enable | `make own-scan-shift-chip` and `make own-clock-tree` in C18 |
-| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch | `make own-pad-ring` in C18 |
-| Mutants | 26 of 30, 14 of 20 | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20. The seven survivors (chip 4, 24, 98, 110; lane 21, 108, 109) change nothing at the pads, which `make bank-proof` proves | C18 and L14 sign-off; lane run in `runs/lane_mutants.rst` |
-| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | C18 sign-off |
-| Power, `func` workload at the typical corner | at most 100 mW (release 1.2's goal) | 64.77 mW (lane 11.90 mW); release 1.1: 111.87 mW (C11, lane 16.36 mW in L9) | C18 and L14 sign-off |
-| Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.473% (VDD) and 0.232% (VSS) with the supply pads as sources, lane 0.052% (release 1.1: 0.727% and 0.388%, lane 0.07%) | C18 sign-off, L14 |
-| Port register skew | within the period's share | `rx_clk` 0.500 ns against 0.6, and `clk` in `shift` 1.119 ns against 1.2, at the slow corner; every clock and mode met (release 1.1: 0.348 and 0.512 ns) | C18 sign-off |
-| Clock slew | 150 ps (typical corner) | at most 107 ps | C18 sign-off |
-| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 | C18 sign-off (goals), `make own-pad-ring` in C18 |
-| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run | C18 sign-off |
+| Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) | 7.5003 M tracks/s, 60.002 M pairs/s, 100% |
+| Lanes | 2 or 3 | 2 | 2 |
+| Cells | about 32,000 (estimate) | 55,931 after synthesis without buffers: top 31,187, lane 12,372 each | 55,937: top 31,189, lane 12,374 |
+| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.123 ns, lane +0.358 ns, worst over every mode and corner | chip +0.071 ns, lane +0.265 ns |
+| Hold, every corner | met | chip +0.047 ns (`shift`, fast), lane +0.056 ns | chip +0.050 ns, lane +0.064 ns |
+| Lane views against flat timing | the project's bound: -0.150 to +0.020 ns at every lane pin | -0.008 to +0.009 ns (`make own-lane-views`) | up to +0.35 ns (hold at lane inputs, run C13), covered by repair margins |
+| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.926 ns (slow), hold +4.621 ns (slow), one corner a session (`make stream-chip`) | +3.493 and +4.892 ns |
+| Starting utilization | 52% | 52% after placement, 53.8% routed | 52% and 54.1% |
+| Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 | the same |
+| Scan | four chains within 5% | 2,824, 2,827, 2,827 and 2,828 flops, lane segments included, 0.1% apart; flushed at gate level (`make own-scan-shift-chip`); every clock gate's test input on the scan enable (`make own-clock-tree`) | 2,824 to 2,828 flops, 0.14% apart |
+| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch (`make own-pad-ring`) | the same |
+| Mutants | 26 of 30, 14 of 20 | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20; the survivors change nothing at the pads, which `make bank-proof` proves | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20 |
+| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | 99.0% and 98.4% |
+| Power, `func` workload at the typical corner | at most 100 mW | 65.03 mW (lane 12.05 mW) | 64.77 mW (lane 11.90 mW) |
+| Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.478% (VDD) and 0.234% (VSS) with the supply pads as sources, lane 0.059% | 0.473%, 0.232%, lane 0.052% |
+| Port register skew | within the period's share | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2, at the slow corner; every clock and mode met | 0.500 and 1.119 ns |
+| SRAM clock lead | 0.5 ns before the register mean (release 1.3's aim) | least 0.590 ns at `u_bank1` (`make own-clock-tree`, slow, final extracted database) | 0.447 ns, listed |
+| Clock slew | 150 ps (typical corner) | at most 109 ps | 107 ps |
+| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 | the same |
+| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run | the same |
 
 Figures that involve SRAM timing use the kit's Liberty models of the macros.
-The lane's timing at the chip level comes from its own views, which carry
-the lane's extracted wires from C9 on. Flat timing of both levels (`make
-own-flat-timing`) reads each net that crosses a lane's edge with both
-levels' wire. On C11 it gives +0.181 ns setup and +0.045 ns hold over every
-mode at the slow and fast corners, equal to sign-off's. On release 1.2 the
-lanes' views read up to 0.35 ns too much hold at the lanes' inputs against
-it, and the chip's repair keeps a margin for that (C17 and C18: flat
-+0.071 ns setup and +0.050 ns hold, equal to sign-off's). The views of
-release 1.3 (L16) read between 0.003 ns less and 0.019 ns more slack than
-flat timing at every lane pin on C21 (`make own-lane-views`,
-`runs/lane_views.rst`), within the bound of -0.150 to +0.020 ns, and flat
-timing of C21 equals sign-off's worst slack in every mode and corner.
+The lane's timing at the chip level comes from its own views. Flat timing of
+both levels (`make own-flat-timing`) reads each net that crosses a lane's
+edge with both levels' wire. It must lie between sign-off's worst slack less
+0.020 ns and plus 0.150 ns in every mode and corner, and equal sign-off's
+within 1 ps on every path group whose worst path touches no lane pin. On C28
+its worst slack equals sign-off's within 3 fs in every mode and corner
+(+0.123 ns setup at slow, +0.047 ns hold at fast), and every such path
+group's equals sign-off's.
 
 ## Layout of the repository
 
@@ -123,25 +107,29 @@ not contain.
 the content of its inputs changes, and each level's `stage_times.txt` records
 the wall time of every stage. `THREADS` is pinned at 8, because a stage's
 result depends on it; at 8 threads the same commit gives the same database
-(runs C7 and C8, C9 and C10, C17 and C18).
+(runs C7 and C8, C9 and C10, C17 and C18; C26 and C28 gave the same
+figures and the same routed picture).
 
 ## Status
 
 The RTL is frozen. A later change needs a reason from a report, a review
-finding or a failing test. `signoff/pending` is empty, as it was when release
-1.2, below, was signed off.
+finding or a failing test. `signoff/pending` is empty, as it was when
+releases 1.2 and 1.3 were signed off.
 
-Sign-off runs of release 1.2, from one clean checkout of `e934867`
+Sign-off runs of release 1.3, from one clean checkout of `9bf405a`
 (`runs/clean_rebuild.rst`):
 
 | Run | Command | Verdict |
 |---|---|---|
-| L14 | `signoff run signoff/vtx_lane.toml` in `make -j2 signoff` | SIGNOFF PASS, 28 passed |
-| C18 | `signoff run signoff/vtx_chip.toml` in `make -j2 signoff` | SIGNOFF PASS, 31 passed; goals 5 of 5 (`power_mw` 64.77 against 100), record 19 of 19 |
-| L14, C18 | `make own-checks` in `make -j2 signoff` | 0 of 13 failed; `make -j2 signoff` exits 0 after 10,404 s |
-| L14 | `signoff run --release` on the lane | SIGNOFF PASS, 28 passed (427 s, `-j 4`) |
-| C18 | `signoff run --release` on the chip, beside the lane's report | SIGNOFF PASS, 31 passed (1,913 s, `-j 6`) |
-| L14, C18 | `make handoff`, `make handoff-check` from the clean checkout | PASS (123 s and 76 s); the chip's worst slacks equal to sign-off's in every mode and corner, the lane's within 3 ps |
+| L19 | `signoff run signoff/vtx_lane.toml` in `make -j2 signoff` | SIGNOFF PASS, 28 passed |
+| C28 | `signoff run signoff/vtx_chip.toml` in `make -j2 signoff` | SIGNOFF PASS, 31 passed; goals 5 of 5 (`power_mw` 65.03 against 100), record 19 of 19; DRC 3,926 s |
+| L19, C28 | `make own-checks` in `make -j2 signoff` | 0 of 14 failed; `make -j2 signoff` exits 0 after 9,859 s |
+| L19 | `signoff run --release` on the lane | SIGNOFF PASS, 28 passed (471 s, `-j 4`) |
+| C28 | `signoff run --release` on the chip, beside the lane's report | SIGNOFF PASS, 31 passed (1,430 s, `-j 6`) |
+| L19, C28 | `make handoff`, `make handoff-check` from the clean checkout | PASS (110 s and 65 s); every worst slack of both levels within 3 fs of sign-off's in every mode and corner |
+| C28 | `make stream-chip` from the clean checkout | PASS: setup +3.926 ns (slow) and +4.406 ns (fast), hold +4.621 and +5.628 ns, 27 s |
+| L19, C28 | `make own-faults` from the clean checkout | PASS, 17 of 17 bad inputs rejected (360 s) |
+| | `bash .ci/run` in another fresh clone of `9bf405a`, empty home folder | 7 passed, 0 failed (533 s) |
 
 The chip's limits state the specification's layer rule (signals on Metal1
 to Metal5, ring and core grid on TopMetal1 and TopMetal2) as zero signal wire
@@ -154,13 +142,12 @@ to TopMetal1.
 The DRC check passes, with the lanes taken as checked in their own run. The
 kit deck's extra rules mark minimum-area polygons in sign-off's view of the
 chip inside the two lanes only, because that view holds the wires of the
-lane's top cell without the lane's via cells: 343 in C18 (235 `M2.d`, 104
-`M3.d`, 4 `M4.d`), and 364 in C7, C9, C10 and C11 before the clock gates.
-`make own-min-area` (`tests/min_area.py`) applies the kit's `M1.d` to `M5.d`
-to the whole GDS, merged through the hierarchy, and finds nothing below the
-minimum (C18).
+lane's top cell without the lane's via cells: 330 in C28 (242 `M2.d`,
+84 `M3.d`, 4 `M4.d`, every one inside a lane's outline), and 343 in C18. `make own-min-area` (`tests/min_area.py`) applies the kit's `M1.d`
+to `M5.d` to the whole GDS, merged through the hierarchy, and finds nothing
+below the minimum (C28).
 
-Listed weaknesses:
+Listed weaknesses (release 1.3):
 
 - Seven mutants survive the bench and are answered by proofs in
   `make bank-proof`, not by tests: chip 4, 24, 98 and 110, lane 21, 108 and
@@ -171,72 +158,101 @@ Listed weaknesses:
   functional mode. It rests on a model of the track buffer that follows the
   kit's behavioural model of the macro, and on reading how `vtx_core`
   connects the units.
-- The designed clock trunk was judged at global route only and never used.
-  Its tree stage left the flow in release 1.3, and its record stays in
-  `runs/clock_tree.rst`.
+- The route stage's wire estimates were fitted to the extraction of one
+  layout (C21's 15,572 routed nets), and Metal2 keeps the platform's
+  capacitance, which lies above the fit. A layout whose wire differs much
+  from C21's may leave the route stage further from extraction.
+- Within an ECO round, the nets that the round reroutes are timed without
+  their new wire. Only the extraction after each round sees a detour; the
+  stage runs up to five rounds and fails if the last is still late, as it
+  did on C22's layout with one round allowed (`runs/own_check_faults.rst`).
+- The views check times the slow and the fast corner; the typical view is
+  written from the same scripts and is not compared with flat timing.
+- The port register skew margins stay small: `rx_clk` 0.476 ns against
+  0.6 and `clk` in `shift` 1.102 ns against 1.2 (C28).
+- Two comments in the chip's flow scripts overstate their run records:
+  `flow/vtx_chip/route.tcl` says the platform reads every layer at five times
+  its resistance, where the fit found four to six times on Metal2 and Metal3
+  and about 1.5 times on Metal4 and Metal5 (doc/flow.rst, Chip back end);
+  `flow/vtx_chip/eco.tcl` says the views' error grew with the chip wire at
+  the lane outputs, where it followed the wire loosely
+  (`runs/lane_views.rst`). They are left as built, since a change to a stage
+  script rebuilds the chip from that stage.
 
-## Release 1.3 (in work)
+## Release 1.3
 
-Release 1.3 keeps the RTL, the function, the pads, the pad table and the
-outline of release 1.2. What has changed so far:
+Release 1.3 is commit `9bf405a`, signed off in runs L19 and C28 (see
+Status). It keeps the RTL, the function, the pads, the pad table and the
+outline of release 1.2. What changed:
 
 - The lane's tree stage places an entry buffer beside its `clk` pin, so the
   view's clock pin is one buffer input. The chip drives each lane's clock
-  pin from a `sg13g2_buf_8` of its own beside the pin, and the views are
-  written with that driver's slew (0.040 ns slow, 0.018 ns fast).
+  pin from a `sg13g2_buf_8` of its own beside the pin, and each corner's
+  views are written, in a session of that corner alone, with that driver's
+  slew at the pin (0.040 ns slow, 0.018 ns fast).
 - The views' setup and hold arcs are timed in the lane's own session with
   its OCV derates and without the budget's driving cell, as tables over the
-  slew at the input (`flow/vtx_lane/margins.tcl`, `check_arcs.py`).
+  slew at the input (`flow/vtx_lane/margins.tcl`, `check_arcs.py`). The
+  clock-to-output arcs carry no derate; the chip's 5% stays on the lanes.
 - The lane's place stage puts every port and scan-output buffer beside its
   pin, the outputs' as `sg13g2_buf_4`, so each lane pin meets one buffer and
   the lane's wire lies behind it.
-- The chip's repair drops the margins at the lanes' edge and repairs hold to
-  0.05 ns at every stage. Each SRAM clock net gets a `sg13g2_buf_8` of its
-  own beside the macro at the tree stage, and the ECO moves no SRAM pin.
-- `make own-lane-views` times the chip with the views and flat and bounds
-  the difference at every lane pin. `make own-flat-timing` holds flat timing
-  to sign-off's worst slack and to each path group's that touches no lane
-  pin. `make own-clock-tree` fails below 0.5 ns of lead at any SRAM clock
-  pin. `make handoff-check` holds every hand-off slack to sign-off's within
-  1 ps, with the lane's SDC written per mode and corner. Flat timing reads
-  the boundary nets' coupling capacitors grounded, since OpenSTA drops those
-  whose node is a hierarchical pin, and the views check fails where the two
-  ways load a boundary net differently.
-- The unused trunk variant of the tree stage left the flow.
+- The chip's repair drops the margins at the lanes' edge (`lane_margins`)
+  and reads, from the tree stage on, the constraints, derates and views that
+  sign-off reads. Hold is repaired to one general margin of 0.05 ns at every
+  stage, in both modes (doc/flow.rst, Chip back end).
+- Each SRAM clock net gets a `sg13g2_buf_8` of its own beside the macro at
+  the tree stage, aimed at 0.5 ns of lead plus the loss to the routed
+  database; the ECO moves no SRAM pin.
+- The chip's place and tree stages mirror no cells (`optimize_mirroring`
+  gave a different placement in a checkout at another path).
+- The route stage estimates wires with layer values fitted to the extracted
+  wire of a routed chip, per corner.
+- The ECO extracts the result of every round and runs up to five rounds,
+  failing if the last one leaves negative setup or hold. It puts a
+  `sg13g2_buf_8` beside each lane output that drives over 0.1 pF of chip
+  wire, and repairs slew and load in `shift` as well as in `func`.
+- New and changed own checks: `make own-lane-views` times the chip with the
+  views and flat and bounds the difference at every lane pin, and reads the
+  clock slew at each lane's `clk` pin against the views'; `make
+  own-flat-timing` holds flat timing to sign-off's worst slack within the
+  bound and to each path group's that touches no lane pin; `make
+  own-clock-tree` fails below 0.5 ns of lead at any SRAM clock pin; `make
+  handoff-check` holds every hand-off slack to sign-off's within 1 ps, with
+  the lane's SDC resolved per mode and corner as sign-off does
+  (`runs/handoff_reference.rst`). Flat timing reads the boundary nets'
+  coupling capacitors grounded, since OpenSTA drops those whose node is a
+  hierarchical pin. Each of these checks is seen to fail on a bad input:
+  the views check on release 1.2's views and on folded output derates
+  (`runs/lane_views.rst`, `make own-faults`), the SRAM lead on release 1.2's
+  chip (`runs/clock_tree.rst`), the hand-off check on a spoiled sign-off
+  figure (`runs/handoff_reference.rst`), and every own check in
+  `make own-faults` (`runs/own_check_faults.rst`).
+- The unused trunk variant of the tree stage left the flow; its record stays
+  in `runs/clock_tree.rst`.
 
-Runs so far (`runs/runs.rst`):
+Runs of release 1.3 (`runs/runs.rst`):
 
 | Run | Command | Result |
 |---|---|---|
-| L15 | `make views-lane`, then `signoff run --record` on the lane (stage inputs of `dcfea40`) | SIGNOFF PASS, 28 passed (27 in the recording run); setup +0.280 ns, hold +0.062 ns, 11.92 mW; the lane's figures in `runs/signoff.csv` come from this run |
-| C19 | `make gds-chip` from the floorplan on L15's views, then `signoff run` | SIGNOFF FAIL: electrical (slew 0.622 ns against 0.595 at `u_win1`'s clock pins), routing (13 Metal5 shorts between the supplies and `clknet_4_4_0_clk_in`) and LVS (the same short); every timing check passed. All three lie on SRAM clock nets that the ECO had moved up the tree to restore the SRAM lead |
-| C19 | own checks, run one by one | clock tree PASS (least SRAM lead 0.600 ns); lane views FAIL (20 rows at 19 pins between +0.021 and +0.056 ns, bound +0.020 ns); flat timing PASS (+0.068 ns setup against sign-off's +0.086, hold +0.032 ns equal); four-state, BIST, scan shift, port skew, SRAM path depth, pad ring and minimum area PASS |
-| C20 | trial of the tree-stage SRAM clock buffers from C19's placement, `make final-chip` in a build folder of its own at 6 threads, no GDS or sign-off | one ECO round, extracted setup +0.074 ns and hold +0.002 ns; every SRAM pin leads by 0.639 to 0.938 ns; no SRAM pin over the slew limit; one repair buffer drives 8 gates and an antenna diode, which sign-off's fanout check does not count; lane views as on C19 |
-| C19 | `tests/lane_views.py` again with the boundary coupling grounded | lane views FAIL, worst +0.035 ns (hold at `cfg_par_min[14]`), setup at `out_valid` +0.029 ns; flat timing FAIL there (+0.057 ns against sign-off's +0.086). The views lumped up to 880 um of lane wire between a port buffer and its pin into the pin |
-| L16 | `make views-lane` from the place stage with the port buffers beside their pins, then `signoff run --record` (stage inputs of `59fafa6`) | SIGNOFF PASS, 27 passed in the recording run; setup +0.358 ns, hold +0.056 ns, 12.05 mW; its views against C19's chip within -0.004 and +0.009 ns |
-| C21 | `make gds-chip` from the floorplan on L16's views, then `signoff run --record` | every check passed (DRC 3,662 s, goals 5 of 5, setup +0.036 ns, hold +0.051 ns, 64.93 mW); SIGNOFF FAIL only on C19's three rows in `signoff/pending`, with nothing failing under them, which were then removed |
-| C21 | `make own-checks`, flat timing again once the sign-off report existed | 14 of 14 pass: lane views within -0.003 and +0.019 ns, flat timing equal to sign-off within 7 fs, least SRAM lead 0.503 ns (`u_win1`), scan, BIST, four-state, port skew, SRAM path depth, pad ring, minimum area |
-| L16, C21 | `make handoff handoff-check` in the main checkout | PASS at both levels, every worst slack within 7 fs of sign-off's |
-| C21 | `make own-faults` | 17 of 17 bad inputs rejected, 305 s |
-| L17, C22 | `make -j2 signoff` in a fresh clone of `4bb789a` with an empty build folder | lane: every stage output equal to L16's, SIGNOFF PASS (28 passed), release run SIGNOFF PASS; chip: placement apart from C21's from `optimize_mirroring` on, and after three ECO rounds setup -0.727 ns at the slow corner on the final database; sign-off fails slack and electrical (slew 3.94 ns and 730 fF on nets that the ECO rerouted long), while routing, LVS, IR, power, bench, gate-level simulation and mutants pass |
+| L15 | `make views-lane`, then `signoff run --record` on the lane | SIGNOFF PASS; setup +0.280 ns, hold +0.062 ns, 11.92 mW |
+| C19 | `make gds-chip` from the floorplan on L15's views, then `signoff run` | SIGNOFF FAIL: electrical, routing and LVS on SRAM clock nets that the ECO had moved up the tree; every timing check passed. Lane views FAIL (up to +0.056 ns at 19 pins) |
+| C20 | trial of the tree-stage SRAM clock buffers from C19's placement, to the ECO | every SRAM pin leads by 0.639 to 0.938 ns, no slew miss |
+| L16 | `make views-lane` with the port buffers beside their pins, then `signoff run --record` | SIGNOFF PASS; setup +0.358 ns, hold +0.056 ns, 12.05 mW |
+| C21 | `make gds-chip` from the floorplan on L16's views, then `signoff run --record` and own checks | every check passed (setup +0.036 ns, hold +0.051 ns, 64.93 mW); own checks 14 of 14 |
+| L17, C22 | `make -j2 signoff` in a fresh clone of `4bb789a` | lane byte for byte L16's, SIGNOFF PASS; chip placement apart from C21's from `optimize_mirroring` on, and its last ECO round left -0.727 ns on a detoured net: SIGNOFF FAIL on slack and electrical |
+| C23 | without mirroring, ECO extracting every round, from the place stage | -0.643 ns after routing, -3.414 ns after the first ECO round on a detour; stopped |
+| C24 | C23 with fitted wire estimates at global route | +0.090 ns after routing, one ECO round; SIGNOFF FAIL on electrical only (a scan-enable buffer at 301.3 fF against 300 in `shift`); lane views +0.021 ns at a long lane output |
+| C25 | clean rebuild of C24's stage inputs | stopped in the lane's route stage once C24's views check had failed |
+| C26 | C24's routed database, ECO with buffers at long lane outputs and `shift` repair (stage inputs of `268dd2a`), `signoff run --record`, full `signoff run`, own checks run directly | SIGNOFF PASS, 31 passed; setup +0.123 ns, hold +0.047 ns, 65.03 mW; lane views within -0.008 and +0.009 ns; least SRAM lead 0.590 ns |
+| L18, C27 | `make -j2 signoff` in a fresh clone of `2ee18a1` (stage inputs of `268dd2a`) | lane SIGNOFF PASS, 28 passed, and its release run SIGNOFF PASS; the chip's stages repeated C26's databases; stopped in the chip's sign-off when the machine was replaced, and its build folder was lost |
+| L19, C28 | `make -j2 signoff` in a fresh clone of `9bf405a` (stage inputs of `268dd2a`), release runs, `make handoff handoff-check`, `make stream-chip` | both levels SIGNOFF PASS (lane 28 passed, chip 31 passed, goals 5 of 5, record 19 of 19), every recorded figure equal to L16's and C26's; own checks 0 of 14 failed; release runs SIGNOFF PASS at both levels; hand-off check PASS; stream outputs setup +3.926 ns, hold +4.621 ns (slow) |
 
-![vtx_chip of release 1.3 after routing, run C21](runs/vtx_chip_route_c21.png)
-
-Open for release 1.3:
-
-- The chip's placement depends on the checkout's path. `optimize_mirroring`
-  in `flow/vtx_chip/place.tcl` gives a different result in another path
-  from byte-equal inputs (C21 against C22), though release 1.2's clean run
-  in another path had reproduced every database. Without it, the place, tree
-  and route stages gave byte-equal databases in both paths.
-- The ECO can detour a net that it reroutes and cannot see it until the next
-  round's extraction. In C22 the last round took `_11839_` from 0.151 to
-  0.589 pF, and setup ended at -0.727 ns (`runs/clean_rebuild.rst`).
-- The clean-checkout run of one commit, the chip's release run and
-  `make handoff handoff-check` on it. `make handoff handoff-check` passed on
-  C21 and L16 in the main checkout.
-- The SRAM lead at `u_win1` is 0.503 ns on C21, 3 ps above the 0.5 ns that
-  the clock-tree check requires.
+Rebuild release 1.3 from a clean checkout of `9bf405a` with
+`make -j2 signoff` (2.7 hours on 15 cores in run C28), followed by
+`make handoff handoff-check` for the views. Every commit from `268dd2a` to
+`9bf405a` has the same stage inputs, and the commits after `9bf405a` that
+record runs L19 and C28 change documents and run records only.
 
 ## Release 1.2
 
