@@ -298,7 +298,7 @@ every readout ahead of the next frame end.
      - frame number, bits 15 to 8
    * - 3
      - flags: bit 0 a track was shed, bit 1 a count was lost to a
-       saturated bin, bits 7 to 2 zero
+       saturated bin, bit 2 a cluster was lost, bits 7 to 3 zero
    * - 4 + 2 n
      - bin n, bits 7 to 0
    * - 5 + 2 n
@@ -308,6 +308,20 @@ The header is sent before the bins, so its flags cover the events from the
 end of the previous frame to the end of this one. A count lost to saturation
 while this frame is read out, in a bin not yet read, is flagged in the next
 frame's header. A bin that reaches exactly 0xFFFF sets no flag.
+
+Bit 2 is set when at least one cluster was lost at a station's input queue
+(an event that ``QUEUE_DROP`` counts) or in the clock crossing (an event that
+``FIFO_DROP`` counts). A loss is flagged in the frame in which its counter
+counts it. Bits 0 to 2 each cover the events counted from the last core cycle
+of the previous frame up to the cycle before the last of this frame, so an
+event counted in the last core cycle of a frame, the cycle in which the frame
+ends, is flagged in the next frame. A crossing loss is counted, and flagged,
+only when the next cluster leaves the crossing. While the link stays idle
+after an overflow, the flag therefore waits, and it lands in the frame in
+which the next cluster arrives, however many frame ends pass before that. A
+crossing loss followed by ``CONTROL.link_reset`` before any further cluster
+leaves the crossing is neither counted nor flagged, because the reset clears
+both sides of the crossing.
 
 The frame number starts at 0 after ``rst_n``, ``CONTROL.pipe_reset`` and a
 BIST run, counts frames and wraps from 0xFFFF to 0. ``CONTROL.link_reset``
@@ -409,6 +423,11 @@ Registers
      - 0
      - Number of the frame being accumulated, one more than the number in
        the header of the frame being sent
+   * - 0x06
+     - ``REVISION``
+     - R
+     - 0x0001
+     - Revision of the register map and stream format
    * - 0x08
      - ``BIST_CTRL``
      - W
@@ -604,6 +623,9 @@ is:
    * - ``frame_ready``, ``STATUS.frame_ready``
      - ``FRAME_CLEAR`` bit 0 and the end of a frame
      - The end of the frame wins, so ``frame_ready`` stays 1.
+   * - frame header bits 0 to 2
+     - an event and the end of a frame in the same core cycle
+     - The event is flagged in the next frame.
    * - ``STATUS``, ``FRAME_NUM``, ``BIST_RESULT``
      - SPI read and a hardware change
      - The read returns the value before the change.
@@ -657,8 +679,8 @@ Resets
      - one core cycle
    * - ``CONTROL.pipe_reset``
      - link receiver, clock crossing, stations, track former, scheduler,
-       lanes, histogram, frame timer, frame number, output stream and
-       counters
+       lanes, histogram, frame timer, frame number, output stream, the
+       flags gathered for the frame headers, and counters
      - configuration, ``CONTROL``, ``frame_ready``, ``BIST_RESULT`` and
        ``STATUS.bist_done``
      - one core cycle
@@ -720,3 +742,30 @@ at up to 25 MHz. ``tx_data[7:4]``, ``tx_valid``, ``tx_clk``, ``spi_miso`` and
 ``frame_ready`` keep their functions. The SPI shift logic is reset by
 ``rst_n`` alone in test mode, so ``spi_miso`` is not held low while
 ``spi_cs_n`` is high.
+
+Revisions
+---------
+
+This document describes revision 1, which ``REVISION`` reads as 0x0001. It
+adds bit 2 of the frame header flags and the ``REVISION`` register to
+revision 0, the release 1.3 part. Everything else is the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``REVISION`` (0x06)
+     - Header flags bit 2
+   * - 0
+     - 1.3
+     - reads 0x0000, as any unused address
+     - always 0
+   * - 1
+     - 1.4
+     - reads 0x0001
+     - a cluster was lost in the frame
+
+Readout software can tell the two parts apart by reading ``REVISION``. On a
+revision 0 part a lost cluster shows only in ``QUEUE_DROP`` and
+``FIFO_DROP``, which cannot be tied to a frame.

@@ -315,6 +315,26 @@ die, which 52% utilization at 2.5:1 gives from the measured area of the frozen
 netlist (823,669 um2 of cells with the synthesis buffers, 1,439,330 um2 of
 SRAMs and lanes). The floorplan document derives it.
 
+Revision 1
+----------
+
+Release 1.4 is revision 1 of the interface. It adds a frame header flag for
+lost clusters and the read-only ``REVISION`` register, and changes nothing
+else. It is made as a functional ECO on release 1.3's signed-off layout, so
+release 1.3's RTL, constraints and stage scripts stay as they are and still
+rebuild that layout. The RTL change is a patch that the build applies to a
+copy of the sources (``eco/frame_loss``).
+
+The three loss events are the registered pulses that already feed the
+``QUEUE_DROP`` and ``FIFO_DROP`` counters in ``vtx_regs``: one from each
+station's input queue and one from the cluster router, which raises it when a
+cluster leaves the crossing behind an overflow. Their OR sets a sticky
+register in ``vtx_tx`` beside the shed and saturation flags, and the frame end
+copies it into bit 2 of the header flags, exactly as for bits 0 and 1. Both
+registers are on ``clk`` and are cleared by the pipeline reset, so ``rst_n``,
+``CONTROL.pipe_reset`` and a BIST run clear them. ``REVISION`` is a constant in
+the register read multiplexer.
+
 Known limitations
 -----------------
 
