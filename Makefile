@@ -91,7 +91,7 @@ CHIP_ECO := $(call stamp,$(CHIP),eco,$(CHIP_ECO_ID))
 CHIP_FINAL := $(call stamp,$(CHIP),final,$(CHIP_FINAL_ID))
 CHIP_GDS := $(call stamp,$(CHIP),gds,$(CHIP_GDS_ID))
 
-.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip stream-chip handoff handoff-check own-checks own-faults bank-proof clean
+.PHONY: synth-lane place-lane cts-lane route-lane gds-lane views-lane synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip final-chip gds-chip check-floorplan ci-flow early early-lane early-chip signoff signoff-lane signoff-chip stream-chip stream-eco1 stream-report handoff handoff-check own-checks own-faults bank-proof clean
 
 synth-lane: $(LANE_SYNTH)
 place-lane: $(LANE_PLACE)
@@ -233,12 +233,20 @@ $(CHIP_FINAL): | $(CHIP_ECO)
 # stream outputs at each corner in a session of its own, which fails on a
 # negative slack
 stream-chip: $(CHIP_FINAL)
+	$(MAKE) --no-print-directory stream-report STREAM_CHIP=$(CHIP)
+
+stream-eco1: $(ECO1_FINAL)
+	$(MAKE) --no-print-directory stream-report STREAM_CHIP=$(ECO1)
+
+stream-report:
 	for corner in slow fast; do \
-	    FLOW_CORNER=$$corner $(OPENROAD) flow/vtx_chip/stream_report.tcl > $(CHIP)/logs/stream_$$corner.log; \
+	    CHIP_BUILD=$(STREAM_CHIP) FLOW_CORNER=$$corner $(OPENROAD) flow/vtx_chip/stream_report.tcl \
+	        > $(STREAM_CHIP)/logs/stream_$$corner.log; \
 	done
 	awk '$$4 !~ /^[-+]?[0-9.]+$$/ { print "unread line: " $$0; bad = 1 } $$4 < 0 { print "late: " $$0; bad = 1 } \
-	    END { if (NR != 36) print "read " NR " slack lines, not 36"; exit bad || NR != 36 }' $(CHIP)/reports/stream_slow.txt $(CHIP)/reports/stream_fast.txt
-	sort -k4 -n $(CHIP)/reports/stream_slow.txt $(CHIP)/reports/stream_fast.txt | awk '{ worst[$$1 " " $$2] = worst[$$1 " " $$2] ? worst[$$1 " " $$2] : $$0 } END { for (key in worst) print worst[key] }' | sort
+	    END { if (NR != 36) print "read " NR " slack lines, not 36"; exit bad || NR != 36 }' \
+	    $(STREAM_CHIP)/reports/stream_slow.txt $(STREAM_CHIP)/reports/stream_fast.txt
+	sort -k4 -n $(STREAM_CHIP)/reports/stream_slow.txt $(STREAM_CHIP)/reports/stream_fast.txt | awk '{ worst[$$1 " " $$2] = worst[$$1 " " $$2] ? worst[$$1 " " $$2] : $$0 } END { for (key in worst) print worst[key] }' | sort
 
 # The bond pads, the seal ring and fill need the kit's KLayout set-up.
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -251,6 +259,128 @@ $(CHIP_GDS): | $(CHIP_FINAL) $(LANE_FINAL)
 	    -r flow/lib/seal_fill.py -rd input=$(CHIP)/streamed.gds -rd top=vtx_chip \
 	    -rd output=$(CHIP)/final.gds > $(CHIP)/logs/seal_fill.log
 	$(finish)
+
+# Release 1.4: the frame-loss change as a functional ECO on release 1.3's
+# signed chip. The patches go to a copy of the sources, whose synthesis is the
+# equivalence reference, and the ECO edits the base chip's final database.
+ECO1 := build/vtx_chip_eco1
+ECO1_SOURCE := build/eco1
+ECO1_PATCHES := eco/frame_loss/rtl.patch eco/frame_loss/bench.patch
+ECO1_FILES := $(patsubst rtl/%,$(ECO1_SOURCE)/rtl/%,$(CHIP_FILES))
+ECO1_RTL_ID := $(call digest,$(CHIP_FILES),$(CHIP_FILES) eco/frame_loss/rtl.patch)
+ECO1_SOURCE_ID := $(call digest,$(ECO1_SOURCE) $(ECO1_RTL_ID),tb/vtx_chip_tb.sv $(wildcard model/*.py) \
+    tests/gen_cases.py $(wildcard tests/cases/*.hex) $(ECO1_PATCHES) $(wildcard eco/frame_loss/cases/*.hex) \
+    eco/frame_loss/design.json)
+ECO1_SYNTH_ID := $(call digest,$(PERIOD_PS) $(ECO1_RTL_ID) $(CHIP_MACROS),flow/synth.tcl)
+ECO1_EDIT_ID := $(call digest,$(CHIP_FINAL_ID) $(ECO1_SYNTH_ID),flow/vtx_chip_eco1/edit.tcl \
+    flow/vtx_chip_eco1/place.tcl $(CHIP_ROUTE_SETUP))
+ECO1_ROUTE_ID := $(call digest,$(ECO1_EDIT_ID) $(ECO_ROUNDS),flow/vtx_chip_eco1/check.tcl \
+    flow/vtx_chip_eco1/repair.tcl flow/vtx_chip_eco1/place.tcl flow/vtx_chip/extract.tcl constraints/shift.sdc \
+    $(CHIP_ROUTE_SETUP))
+ECO1_FINAL_ID := $(call digest,$(ECO1_ROUTE_ID),flow/vtx_chip/finish.tcl $(CHIP_ROUTE_SETUP))
+ECO1_GDS_ID := $(call digest,$(ECO1_FINAL_ID) $(LANE_FINAL_ID),flow/lib/stream_chip_gds.py flow/lib/seal_fill.py \
+    flow/lib/bondpad_70x70.lef)
+
+$(call forget,$(ECO1),$(ECO1_SOURCE)/design.json,source)
+$(call forget,$(ECO1),$(ECO1)/synth.v,synth)
+$(call forget,$(ECO1),$(ECO1)/edit.odb,edit)
+$(call forget,$(ECO1),$(ECO1)/eco.odb,route)
+$(call forget,$(ECO1),$(ECO1)/final.odb,final)
+$(call forget,$(ECO1),$(ECO1)/final.gds,gds)
+
+ECO1_SOURCE_STAMP := $(call stamp,$(ECO1),source,$(ECO1_SOURCE_ID))
+ECO1_SYNTH := $(call stamp,$(ECO1),synth,$(ECO1_SYNTH_ID))
+ECO1_EDIT := $(call stamp,$(ECO1),edit,$(ECO1_EDIT_ID))
+ECO1_ROUTE := $(call stamp,$(ECO1),route,$(ECO1_ROUTE_ID))
+ECO1_FINAL := $(call stamp,$(ECO1),final,$(ECO1_FINAL_ID))
+ECO1_GDS := $(call stamp,$(ECO1),gds,$(ECO1_GDS_ID))
+
+.PHONY: eco1-source synth-eco1 edit-eco1 route-eco1 final-eco1 gds-eco1 report-eco1 early-eco1 signoff-eco1
+eco1-source: $(ECO1_SOURCE_STAMP)
+synth-eco1: $(ECO1_SYNTH)
+edit-eco1: $(ECO1_EDIT)
+route-eco1: $(ECO1_ROUTE)
+final-eco1: $(ECO1_FINAL)
+gds-eco1: $(ECO1_GDS)
+
+# the patched copy: RTL, bench, reference model, case generator and cases
+$(ECO1_SOURCE_STAMP):
+	mkdir -p $(ECO1)/stamps $(ECO1)/logs
+	$(begin)
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)/tests
+	cp -r rtl tb model $(ECO1_SOURCE)/
+	cp -r tests/cases tests/gen_cases.py $(ECO1_SOURCE)/tests/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SOURCE) < $$patch; done
+	find eco/frame_loss/cases -name "*.hex" -exec cp {} $(ECO1_SOURCE)/tests/cases/ \;
+	cp eco/frame_loss/design.json $(ECO1_SOURCE)/design.json
+	$(finish)
+
+$(ECO1_SYNTH): | $(ECO1_SOURCE_STAMP)
+	$(begin)
+	SYNTH_TOP=vtx_chip SYNTH_OUT=$(ECO1) SYNTH_PERIOD_PS=$(PERIOD_PS) SYNTH_FILES="$(ECO1_FILES)" \
+	    SYNTH_MACROS="$(CHIP_MACROS)" SYNTH_BLACKBOXES=vtx_lane \
+	    $(YOSYS) -c flow/synth.tcl > $(ECO1)/logs/synth.log
+	$(finish)
+
+# netlist edit and placement of the new cells on the base chip's final
+# database, then the first routing of the touched nets
+$(ECO1_EDIT): | $(CHIP_FINAL) $(ECO1_SYNTH)
+	$(begin)
+	CHIP_BUILD=$(ECO1) ECO1_BASE=$(CHIP) $(OPENROAD) flow/vtx_chip_eco1/edit.tcl > $(ECO1)/logs/edit.log
+	$(finish)
+
+# Rounds: extraction in a session of its own, then a check of every repair
+# target in func and shift, one session a mode, and a repair with routing where
+# one is missed. The stage fails if the last round still misses one.
+$(ECO1_ROUTE): | $(ECO1_EDIT)
+	$(begin)
+	cp $(ECO1)/edit.odb $(ECO1)/eco.odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    CHIP_BUILD=$(ECO1) ECO_FROM=eco $(OPENROAD) flow/vtx_chip/extract.tcl > $(ECO1)/logs/extract_$$round.log; \
+	    rm -f $(ECO1)/reports/round_$$round.txt; \
+	    for mode in func shift; do \
+	        CHIP_BUILD=$(ECO1) ECO1_ROUND=$$round ECO1_MODE=$$mode \
+	            $(OPENROAD) flow/vtx_chip_eco1/check.tcl > $(ECO1)/logs/check_$${round}_$$mode.log; \
+	    done; \
+	    missed=0; awk '$$3 !~ /^[-+]?[0-9.]+$$/ { bad = 1 } \
+	        ($$2 == "setup" || $$2 == "hold") && $$3 < 0 { late = 1 } \
+	        $$2 != "setup" && $$2 != "hold" && $$3 > 0 { late = 1 } \
+	        END { exit (bad || NR != 10) ? 2 : late }' $(ECO1)/reports/round_$$round.txt || missed=$$?; \
+	    echo "round $$round:"; cat $(ECO1)/reports/round_$$round.txt; \
+	    if [ $$missed -eq 0 ]; then break; fi; \
+	    if [ $$missed -ne 1 ]; then echo "unread figures in $(ECO1)/reports/round_$$round.txt"; exit 1; fi; \
+	    if [ $$round -eq $(ECO_ROUNDS) ]; then echo "a repair target is still missed after $(ECO_ROUNDS) rounds"; exit 1; fi; \
+	    CHIP_BUILD=$(ECO1) ECO1_ROUND=$$round $(OPENROAD) flow/vtx_chip_eco1/repair.tcl > $(ECO1)/logs/repair_$$round.log; \
+	done
+	$(finish)
+
+$(ECO1_FINAL): | $(ECO1_ROUTE)
+	$(begin)
+	CHIP_BUILD=$(ECO1) $(OPENROAD) flow/vtx_chip/finish.tcl > $(ECO1)/logs/finish.log
+	$(finish)
+
+$(ECO1_GDS): | $(ECO1_FINAL) $(LANE_FINAL)
+	$(begin)
+	$(KIT_KLAYOUT) -r flow/lib/stream_chip_gds.py -rd in_def=$(ECO1)/final.def -rd top=vtx_chip \
+	    -rd out=$(ECO1)/streamed.gds -rd lane_build=$(LANE) > $(ECO1)/logs/gds.log
+	$(KIT_KLAYOUT) \
+	    -r flow/lib/seal_fill.py -rd input=$(ECO1)/streamed.gds -rd top=vtx_chip \
+	    -rd output=$(ECO1)/final.gds > $(ECO1)/logs/seal_fill.log
+	$(finish)
+
+# every net on a cell that the ECO added: extracted load and slack
+report-eco1: $(ECO1_FINAL)
+	CHIP_BUILD=$(ECO1) $(OPENROAD) flow/vtx_chip_eco1/report.tcl > $(ECO1)/logs/report.log
+	cat $(ECO1)/reports/new_nets.txt
+
+early-eco1: $(ECO1_SYNTH)
+	$(SIGNOFF) run signoff/vtx_chip_eco1.toml --early $(ECO1)/synth.v --out build/signoff/vtx_chip_eco1.early
+
+signoff-eco1: $(ECO1_GDS)
+	mkdir -p build/signoff
+	rc=0; $(SIGNOFF) run -j $(THREADS) signoff/vtx_chip_eco1.toml --out build/signoff/vtx_chip_eco1 || rc=$$?; \
+	echo $$rc > build/signoff/vtx_chip_eco1.status
 
 # hand-off views of both levels, from their final databases
 HANDOFF_OUT ?= build/handoff
@@ -268,39 +398,50 @@ for corner in $(3); do \
 done
 endef
 
-# $(call handoff_sdc,LEVEL,BUILD,FOLDER,CORNERS): one SDC for each sign-off
-# mode, or for each mode and corner where CORNERS are given
+# $(call handoff_sdc,LEVEL,BUILD,FOLDER,CORNERS,CONFIG): one SDC for each
+# sign-off mode, or for each mode and corner where CORNERS are given. CONFIG
+# is signoff/LEVEL.toml unless given, and the files are named after LEVEL.
 define handoff_sdc
-for mode in $(call toml_modes,signoff/$(1).toml); do \
-    python3 flow/handoff/sdc_reasons.py flatten --config signoff/$(1).toml --mode $$mode \
+for mode in $(call toml_modes,$(or $(5),signoff/$(1).toml)); do \
+    python3 flow/handoff/sdc_reasons.py flatten --config $(or $(5),signoff/$(1).toml) --mode $$mode \
         --output $(HANDOFF_OUT)/work/$(1)_$$mode.tagged.sdc --reasons $(HANDOFF_OUT)/work/$(1)_$$mode.json; \
     for corner in $(if $(4),$(4),""); do \
         name=$(1)_$$mode$${corner:+_$${corner%%_*}}; \
         HANDOFF_LEVEL=$(1) HANDOFF_DB=$(2)/final.odb HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_MODE=$$mode \
             HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl > $(HANDOFF_OUT)/logs/$${name}_sdc.log; \
-        python3 flow/handoff/sdc_reasons.py annotate --config signoff/$(1).toml --mode $$mode --corner "$$corner" \
+        python3 flow/handoff/sdc_reasons.py annotate --config $(or $(5),signoff/$(1).toml) --mode $$mode \
+            --corner "$$corner" \
             --raw $(HANDOFF_OUT)/work/$$name.raw.sdc --reasons $(HANDOFF_OUT)/work/$(1)_$$mode.json \
             --output $(3)/$$name.sdc; \
     done; \
 done
 endef
 
+# shipped chip level
+HANDOFF_CHIP_LEVEL ?= vtx_chip_eco1
+HANDOFF_CHIP ?= build/$(HANDOFF_CHIP_LEVEL)
+HANDOFF_CONFIG ?= signoff/$(HANDOFF_CHIP_LEVEL).toml
+HANDOFF_SIGNOFF ?= build/signoff/$(HANDOFF_CHIP_LEVEL)
+HANDOFF_GDS = $(if $(filter $(ECO1),$(HANDOFF_CHIP)),$(ECO1_GDS),$(CHIP_GDS))
+
 # The lane's LEF and Liberty are the ones the chip was built and signed off
 # with. The lane's SDC needs its SPEF, and the chip's Liberty its func SDC.
-handoff: $(CHIP_GDS) $(LANE_VIEWS)
+# The chip's views keep the name of its top, vtx_chip, at every chip level.
+handoff: $(HANDOFF_GDS) $(LANE_VIEWS)
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)/vtx_lane $(HANDOFF_OUT)/work $(HANDOFF_OUT)/logs
-	cp $(CHIP)/final.gds $(HANDOFF_OUT)/vtx_chip.gds
+	cp $(HANDOFF_CHIP)/final.gds $(HANDOFF_OUT)/vtx_chip.gds
 	cp $(LANE)/final.gds $(HANDOFF_OUT)/vtx_lane/vtx_lane.gds
 	cp $(LANE)/vtx_lane.lef $(LANE)/vtx_lane_slow.lib $(LANE)/vtx_lane_typ.lib $(LANE)/vtx_lane_fast.lib $(HANDOFF_OUT)/vtx_lane/
 	$(call handoff_views,vtx_lane,$(LANE),slow_1p08V_125C fast_1p32V_m40C)
 	$(call handoff_sdc,vtx_lane,$(LANE),$(HANDOFF_OUT)/vtx_lane,slow_1p08V_125C fast_1p32V_m40C)
-	$(call handoff_sdc,vtx_chip,$(CHIP),$(HANDOFF_OUT))
-	$(call handoff_views,vtx_chip,$(CHIP),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
+	$(call handoff_sdc,vtx_chip,$(HANDOFF_CHIP),$(HANDOFF_OUT),,$(HANDOFF_CONFIG))
+	$(call handoff_views,vtx_chip,$(HANDOFF_CHIP),slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
 
 HANDOFF_CHECK_OUT ?= build/handoff_check
 handoff-check:
-	python3 tests/handoff_check.py --views $(HANDOFF_OUT) --signoff build/signoff --out $(HANDOFF_CHECK_OUT)
+	python3 tests/handoff_check.py --views $(HANDOFF_OUT) --signoff build/signoff --chip-level $(HANDOFF_CHIP_LEVEL) \
+	    --chip-config $(HANDOFF_CONFIG) --chip-signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_CHECK_OUT)
 
 # bounded proofs: the bank's spill queue under the crossbar's arrival pattern,
 # and six mutants that no pad can see
@@ -330,10 +471,28 @@ early-lane: $(LANE_PLACE)
 early-chip: $(CHIP_SYNTH)
 	$(SIGNOFF) run signoff/vtx_chip.toml --early $(CHIP)/synth.v --out build/signoff/vtx_chip.early
 
-# The command judges both levels, and the project's own checks follow, each
-# run even where an earlier one fails. The last line counts the failures.
+# The command judges the lane and both chip levels, and the project's own
+# checks follow on each chip database, each run even where an earlier one
+# fails. The last line counts the failures.
 OWN_CHECKS := four-state-rtl four-state-gates bist-sim bist-sim-gates scan-shift-lane scan-shift-chip flat-timing \
     lane-views port-skew-lane port-skew-chip sram-path-levels pad-ring min-area clock-tree
+
+# chip level of the own checks, the base chip unless set
+OWN_LEVEL ?= vtx_chip
+OWN_CHIP ?= build/$(OWN_LEVEL)
+OWN_OUT ?= $(if $(filter vtx_chip,$(OWN_LEVEL)),build/own,build/own_$(OWN_LEVEL:vtx_chip_%=%))
+OWN_CONFIG ?= signoff/$(OWN_LEVEL).toml
+OWN_SIGNOFF ?= build/signoff/$(OWN_LEVEL)
+toml_design = $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(1)", "rb"))["design"])')
+OWN_DESIGN ?= $(call toml_design,$(OWN_CONFIG))
+
+# The stamps follow the build folder, so that the ECO's folder brings in its
+# flow and any other folder the base chip's.
+OWN_FINAL = $(if $(filter $(ECO1),$(OWN_CHIP)),$(ECO1_FINAL),$(CHIP_FINAL))
+OWN_GDS = $(if $(filter $(ECO1),$(OWN_CHIP)),$(ECO1_GDS),$(CHIP_GDS))
+OWN_SOURCE = $(if $(filter $(ECO1_SOURCE)/%,$(OWN_DESIGN)),$(ECO1_SOURCE_STAMP))
+
+.PHONY: own-checks-eco1 own-faults-eco1
 
 # Each level's run writes its exit status, so that make -j2 signoff judges
 # the lane while the chip is still in its flow, and every part runs even where
@@ -349,18 +508,20 @@ signoff-chip: $(CHIP_GDS)
 	echo $$rc > build/signoff/vtx_chip.status
 
 # SIGNOFF OPEN exits 0 as well, so each level's verdict is read from its report
-signoff: signoff-lane signoff-chip
+signoff: signoff-lane signoff-chip signoff-eco1
 	failed=0; \
-	for level in vtx_lane vtx_chip; do \
-	    verdict=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$level/report.json 2>/dev/null); \
+	for level in vtx_lane vtx_chip vtx_chip_eco1; do \
+	    verdict=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$level/report.json 2>/dev/null || true); \
 	    echo "signoff run of $$level: exit $$(cat build/signoff/$$level.status 2>/dev/null || echo none), SIGNOFF $${verdict:-missing}"; \
 	    [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] && [ "$$verdict" = PASS ] || { echo "signoff run of $$level: not passed"; failed=$$((failed + 1)); }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 3 parts failed"; \
+	$(MAKE) --no-print-directory own-checks-eco1 || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 5 parts failed"; \
 	[ $$failed -eq 0 ]
 
 own-checks:
+	echo "own checks of $(OWN_LEVEL): $(OWN_CHIP), $(OWN_CONFIG), $(OWN_DESIGN), $(OWN_SIGNOFF), into $(OWN_OUT)"
 	failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
@@ -369,54 +530,70 @@ own-checks:
 	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-own-four-state-rtl:
-	python3 tests/four_state.py --out build/own/four_state_rtl
+own-checks-eco1:
+	$(MAKE) --no-print-directory own-checks OWN_LEVEL=vtx_chip_eco1 OWN_CHIP=$(ECO1) OWN_OUT=build/own_eco1
 
-own-four-state-gates: $(CHIP_FINAL) $(LANE_FINAL)
-	python3 tests/four_state.py --netlist $(CHIP)/final.v --lane-netlist $(LANE)/final.v --out build/own/four_state_gates
+own-four-state-rtl: $(OWN_SOURCE)
+	python3 tests/four_state.py --design $(OWN_DESIGN) --out $(OWN_OUT)/four_state_rtl
 
-own-bist-sim:
-	python3 tests/bist_sim.py --out build/own/bist_sim
+own-four-state-gates: $(OWN_FINAL) $(LANE_FINAL)
+	python3 tests/four_state.py --design $(OWN_DESIGN) --netlist $(OWN_CHIP)/final.v --lane-netlist $(LANE)/final.v \
+	    --out $(OWN_OUT)/four_state_gates
 
-own-bist-sim-gates: $(CHIP_FINAL) $(LANE_FINAL)
-	python3 tests/bist_sim.py --netlist $(CHIP)/final.v --lane-netlist $(LANE)/final.v --out build/own/bist_sim_gates
+own-bist-sim: $(OWN_SOURCE)
+	python3 tests/bist_sim.py --design $(OWN_DESIGN) --out $(OWN_OUT)/bist_sim
+
+own-bist-sim-gates: $(OWN_FINAL) $(LANE_FINAL)
+	python3 tests/bist_sim.py --design $(OWN_DESIGN) --netlist $(OWN_CHIP)/final.v --lane-netlist $(LANE)/final.v \
+	    --out $(OWN_OUT)/bist_sim_gates
 
 own-scan-shift-lane: $(LANE_FINAL)
-	python3 tests/scan_shift.py --level lane --out build/own/scan_shift_lane
+	python3 tests/scan_shift.py --level lane --netlist $(LANE)/final.v --out $(OWN_OUT)/scan_shift_lane
 
-own-scan-shift-chip: $(CHIP_FINAL) $(LANE_FINAL)
-	python3 tests/scan_shift.py --level chip --out build/own/scan_shift_chip
+own-scan-shift-chip: $(OWN_FINAL) $(LANE_FINAL)
+	python3 tests/scan_shift.py --level chip --netlist $(OWN_CHIP)/final.v --lane $(LANE)/final.v \
+	    --out $(OWN_OUT)/scan_shift_chip
 
-own-flat-timing: $(CHIP_FINAL) $(LANE_FINAL)
-	python3 tests/flat_timing.py --chip $(CHIP) --lane $(LANE) --out build/own/flat_timing
+own-flat-timing: $(OWN_FINAL) $(LANE_FINAL)
+	python3 tests/flat_timing.py --chip $(OWN_CHIP) --lane $(LANE) --config $(OWN_CONFIG) --signoff $(OWN_SIGNOFF) \
+	    --out $(OWN_OUT)/flat_timing
 
-own-lane-views: $(CHIP_FINAL) $(LANE_VIEWS)
-	python3 tests/lane_views.py --chip $(CHIP) --lane $(LANE) --out build/own/lane_views
+own-lane-views: $(OWN_FINAL) $(LANE_VIEWS)
+	python3 tests/lane_views.py --chip $(OWN_CHIP) --lane $(LANE) --config $(OWN_CONFIG) --out $(OWN_OUT)/lane_views
 
 own-port-skew-lane: $(LANE_FINAL)
-	python3 tests/port_skew.py --design vtx_lane --out build/own/port_skew_lane
+	python3 tests/port_skew.py --design vtx_lane --out $(OWN_OUT)/port_skew_lane
 
-own-port-skew-chip: $(CHIP_FINAL)
-	python3 tests/port_skew.py --design vtx_chip --out build/own/port_skew_chip
+own-port-skew-chip: $(OWN_FINAL)
+	python3 tests/port_skew.py --design vtx_chip --config $(OWN_CONFIG) --db $(OWN_CHIP)/final.odb \
+	    --spef $(OWN_CHIP)/final.spef --out $(OWN_OUT)/port_skew_chip
 
-own-sram-path-levels: $(CHIP_FINAL)
-	python3 tests/sram_path_levels.py --after $(CHIP)/final.v --out build/own/sram_path_levels
+own-sram-path-levels: $(OWN_FINAL)
+	python3 tests/sram_path_levels.py --design $(OWN_DESIGN) --after $(OWN_CHIP)/final.v --middle $(OWN_CHIP)/synth.v \
+	    --out $(OWN_OUT)/sram_path_levels
 
-own-clock-tree: $(CHIP_FINAL) $(LANE_VIEWS)
-	python3 tests/clock_tree.py --db $(CHIP)/final.odb --spef $(CHIP)/final_slow.spef --lane-build $(LANE) \
-	    --out build/own/clock_tree
+own-clock-tree: $(OWN_FINAL) $(LANE_VIEWS)
+	python3 tests/clock_tree.py --db $(OWN_CHIP)/final.odb --spef $(OWN_CHIP)/final_slow.spef --lane-build $(LANE) \
+	    --out $(OWN_OUT)/clock_tree
 
-own-pad-ring: $(CHIP_FINAL)
-	python3 tests/check_floorplan.py $(CHIP)/final.def
+own-pad-ring: $(OWN_FINAL)
+	python3 tests/check_floorplan.py $(OWN_CHIP)/final.def --level $(OWN_LEVEL)
 
-# each own check against a copy of its input with one defect, which it must reject
-own-faults: $(CHIP_FINAL) $(CHIP_GDS) $(LANE_FINAL)
-	python3 tests/own_faults.py --chip $(CHIP) --lane $(LANE) --out build/own/faults --python $(PYTHON_EXE)
+# Each own check against a copy of its input with one defect, which it must
+# reject. The hand-off check is faulted on the shipped chip level alone,
+# since the hand-off folder holds that level's views.
+own-faults: $(OWN_FINAL) $(OWN_GDS) $(LANE_FINAL)
+	python3 tests/own_faults.py --level $(OWN_LEVEL) --config $(OWN_CONFIG) --design $(OWN_DESIGN) --chip $(OWN_CHIP) \
+	    --lane $(LANE) --signoff $(OWN_SIGNOFF) $(if $(filter $(HANDOFF_CHIP_LEVEL),$(OWN_LEVEL)),--views $(HANDOFF_OUT)) \
+	    --out $(OWN_OUT)/faults --python $(PYTHON_EXE)
+
+own-faults-eco1:
+	$(MAKE) --no-print-directory own-faults OWN_LEVEL=vtx_chip_eco1 OWN_CHIP=$(ECO1) OWN_OUT=build/own_eco1
 
 # a Python with the klayout module
 PYTHON_EXE ?= python3
-own-min-area: $(CHIP_GDS)
-	$(PYTHON_EXE) tests/min_area.py $(CHIP)/final.gds --out build/own/min_area
+own-min-area: $(OWN_GDS)
+	$(PYTHON_EXE) tests/min_area.py $(OWN_CHIP)/final.gds --out $(OWN_OUT)/min_area
 
 clean:
-	rm -rf $(LANE) $(CHIP) build/ci build/signoff
+	rm -rf $(LANE) $(CHIP) $(ECO1) $(ECO1_SOURCE) build/ci build/signoff

@@ -10,9 +10,9 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from four_state import ROOT, Failure, kit_models, need, rtl_sources, run
+from four_state import ROOT, Failure, bench_file, kit_models, need, read_design, rtl_sources, run
 
-BENCH = "tb/vtx_bist_tb.sv"
+BENCH = "vtx_bist_tb.sv"
 TOP = "vtx_bist_tb"
 MACROS = ["u_win0", "u_win1", "u_trk", "u_bank0", "u_bank1", "u_bank2", "u_bank3"]
 WORDS = [256, 256, 256, 512, 512, 512, 512]
@@ -78,7 +78,7 @@ def gate_level(args, out):
         raise Failure("a chip netlist needs --lane-netlist")
     design = [need(args.netlist, "chip netlist"), need(args.lane_netlist, "lane netlist")]
     fault, macro, pin, value = read_fault_module(out, args.read_fault, True)
-    sources = [need(ROOT / BENCH, "bench"), fault, *design, *kit_models(out, q_delay=True)]
+    sources = [bench_file(read_design(args.design), BENCH), fault, *design, *kit_models(out, q_delay=True)]
     program = out / "bist.vvp"
     code, text = run(["iverilog", "-g2012", "-DSYNTHESIS", "-DFUNCTIONAL", "-DGATE_LEVEL", "-s", TOP, "-s", FAULT_TOP,
                       "-o", program, *sources], out / "build.log", 1800)
@@ -115,7 +115,8 @@ def gate_level(args, out):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL files")
+    parser.add_argument("--design", default="design.json", help="design file of the level, which lists its RTL")
+    parser.add_argument("--rtl", help="folder of the RTL files in place of the design file's")
     parser.add_argument("--netlist", help="chip layout netlist, with the lane as a black box")
     parser.add_argument("--lane-netlist", help="lane netlist for the chip netlist")
     parser.add_argument("--read-fault", default=READ_FAULT, metavar="MACRO:BIT:VALUE",
@@ -146,7 +147,8 @@ def main():
         return 0
 
     try:
-        sources = [need(ROOT / BENCH, "bench"), *rtl_sources(args.rtl, out), *kit_models(out)]
+        level = read_design(args.design)
+        sources = [bench_file(level, BENCH), *rtl_sources(level, args.rtl, out), *kit_models(out)]
         program = out / "bist.vvp"
         code, text = run(["iverilog", "-g2012", "-DSYNTHESIS", "-DFUNCTIONAL", "-s", TOP, "-o", program, *sources],
                          out / "build.log", 1200)

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Holds a placed vtx_chip to its floorplan, pad table and scan targets.
 
-Usage: tests/check_floorplan.py [build/vtx_chip/place.def | build/vtx_chip/place.odb] [--flow FOLDER]
+Usage: tests/check_floorplan.py [build/vtx_chip/place.def | build/vtx_chip/place.odb] [--flow FOLDER] [--level NAME]
 
 --flow names the folder of flow scripts whose routing-layer settings are read
-(the repository's flow/ when not given).
+(the repository's flow/ when not given). --level names a chip level built by
+scripts of its own in FOLDER/NAME, whose settings are read as well.
 """
 import os
 import re
@@ -195,11 +196,26 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def layer_settings(flow):
+def layer_settings(flow, extra_level=None):
     """Top signal and clock layer of every set_routing_layers in the flow's Tcl
     scripts, and the routing scripts that set none."""
     settings, unset = [], []
-    for level in sorted(ROUTING_SCRIPTS):
+    routing = dict(ROUTING_SCRIPTS)
+    if extra_level and extra_level not in routing:
+        folder = os.path.join(flow, extra_level)
+        if not os.path.isdir(folder):
+            return settings, [f"{extra_level}/ (no such folder)"]
+        # An ECO level's scripts are not listed, so every one that routes must
+        # set its own layers, except one that the others source for its procs.
+        texts = {name: open(os.path.join(folder, name)).read()
+                 for name in sorted(os.listdir(folder)) if name.endswith(".tcl")}
+        sourced = {name for name in texts if any(re.search(rf"^\s*source\b.*[/\s]{re.escape(name)}\s*$", text, re.M)
+                                                 for text in texts.values())}
+        routing[extra_level] = [name for name, text in texts.items() if name not in sourced
+                                and re.search(r"^\s*(global_route|detailed_route)\b", text, re.M)]
+        if not routing[extra_level]:
+            unset.append(f"{extra_level}/ (no routing script)")
+    for level in sorted(routing):
         folder = os.path.join(flow, level)
         scripts = sorted(name for name in os.listdir(folder) if name.endswith(".tcl")) if os.path.isdir(folder) else []
         for script in scripts:
@@ -212,9 +228,9 @@ def layer_settings(flow):
                 for kind, low, top in ranges:
                     found.append((f"{level}/{script}", kind, top))
             settings += found
-            if script in ROUTING_SCRIPTS[level] and not any(kind == "signal" for _, kind, _ in found):
+            if script in routing[level] and not any(kind == "signal" for _, kind, _ in found):
                 unset.append(f"{level}/{script}")
-        unset += [f"{level}/{name}" for name in ROUTING_SCRIPTS[level] if name not in scripts]
+        unset += [f"{level}/{name}" for name in routing[level] if name not in scripts]
     return settings, unset
 
 
@@ -227,6 +243,14 @@ def main():
             print("FAIL input: --flow needs a folder")
             return 1
         flow = args[index + 1]
+        del args[index:index + 2]
+    level = None
+    if "--level" in args:
+        index = args.index("--level")
+        if index + 1 >= len(args):
+            print("FAIL input: --level needs a name")
+            return 1
+        level = args[index + 1]
         del args[index:index + 2]
     path = args[0] if args else os.path.join(ROOT, "build", "vtx_chip", "place.def")
     if not os.path.exists(path):
@@ -360,7 +384,7 @@ def main():
     # routing layers of the placed or routed nets and of the flow settings
     high = sorted(layer for layer in layers if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(SIGNAL_TOP_LAYER))
     result("signal layers", not high, f"signal wires above {SIGNAL_TOP_LAYER}: {' '.join(high) or 'none'}")
-    settings, unset = layer_settings(flow)
+    settings, unset = layer_settings(flow, level)
     above = [f"{script} -{kind} {top}" for script, kind, top in settings
              if top not in LAYERS or LAYERS.index(top) > LAYERS.index(SIGNAL_TOP_LAYER)]
     tops = sorted({top for _, _, top in settings})

@@ -130,15 +130,15 @@ def parse_result(path):
     return rows
 
 
-def signoff_corners():
+def signoff_corners(configuration):
     """Sign-off's corner name for slow and for fast."""
-    with open(CONFIGURATION, "rb") as handle:
+    with open(configuration, "rb") as handle:
         names = [entry["name"] for entry in tomllib.load(handle).get("corner", [])]
     corners = {}
     for corner in ("slow", "fast"):
         found = [name for name in names if name.startswith(corner + "_")]
         if len(found) != 1:
-            raise ValueError(f"expected one {corner} corner in {CONFIGURATION}, found {found}")
+            raise ValueError(f"expected one {corner} corner in {configuration}, found {found}")
         corners[corner] = found[0]
     return corners
 
@@ -296,13 +296,22 @@ def number(value, digits):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
-def signoff_comparison(table, timed, signoff, lanes, out):
+def level_name(configuration):
+    """The level's name at sign-off: its configuration's name key, or else the file's name."""
+    with open(configuration, "rb") as handle:
+        return tomllib.load(handle).get("name") or Path(configuration).stem
+
+
+def signoff_comparison(table, timed, signoff, configuration, lanes, out):
     """Prints both tables of the comparison and returns its failures."""
     try:
-        corner_names = signoff_corners()
+        corner_names = signoff_corners(configuration)
+        level = level_name(configuration)
         report = json.loads((signoff / "report.json").read_text())
         if report.get("top") != "vtx_chip" or not isinstance(report.get("figures"), dict):
             raise ValueError(f"{signoff / 'report.json'} holds no figures of vtx_chip")
+        if report.get("name") != level:
+            raise ValueError(f"{signoff / 'report.json'} is the report of {report.get('name')!r}, not of {level}")
     except (OSError, ValueError, KeyError) as error:
         return [f"sign-off comparison: {error}"]
     worst_rows, group_rows, failures = compare(table, timed, report["figures"], signoff, corner_names, lanes)
@@ -382,6 +391,7 @@ def main():
                         "final_CORNER.spef in the chip folder by default")
     parser.add_argument("--lane-spef", help="lane SPEF, {corner} standing for slow or fast; "
                         "views_CORNER.spef in the lane folder by default")
+    parser.add_argument("--config", default=str(CONFIGURATION), help="sign-off configuration of the chip level")
     parser.add_argument("--modes", nargs="+", help="modes of the chip's sign-off configuration, all by default")
     parser.add_argument("--sdc", nargs=2, action="append", default=[], metavar=("MODE", "FILE"),
                         help="SDC of a mode in place of the one in the sign-off configuration")
@@ -404,23 +414,27 @@ def main():
     if args.chip_netlist:
         chip_netlist = Path(args.chip_netlist)
     lane_netlist = lane / "final.v"
+    configuration = Path(args.config)
     needed = [chip_netlist, lane_netlist, SESSION]
     needed += [spef_for(args.lane_spef, corner, lane, LANE_SPEF) for corner in args.corners]
-    with open(CONFIGURATION, "rb") as handle:
+    if not configuration.exists():
+        print(f"FAIL missing input: {configuration}")
+        return 1
+    with open(configuration, "rb") as handle:
         modes = {entry["name"]: entry["sdc"] for entry in tomllib.load(handle).get("mode", [])}
     for mode, sdc in args.sdc:
         if mode not in modes:
-            print(f"FAIL mode {mode} of --sdc is not in {CONFIGURATION}")
+            print(f"FAIL mode {mode} of --sdc is not in {configuration}")
             return 1
         modes[mode] = [sdc]
     if args.modes:
         unknown = sorted(set(args.modes) - set(modes))
         if unknown:
-            print(f"FAIL modes not in {CONFIGURATION}: {', '.join(unknown)}")
+            print(f"FAIL modes not in {configuration}: {', '.join(unknown)}")
             return 1
         modes = {name: modes[name] for name in args.modes}
     if not modes or any(len(files) != 1 for files in modes.values()):
-        print(f"FAIL expected one SDC for each mode in {CONFIGURATION}: {modes}")
+        print(f"FAIL expected one SDC for each mode in {configuration}: {modes}")
         return 1
     needed += [Path(files[0]) for files in modes.values()]
     if not args.synthesized_top:
@@ -560,7 +574,7 @@ def main():
         print("note: synthesized chip netlist with ideal clocks, not the routed chip, so not compared with sign-off")
     else:
         failures += signoff_comparison(table, [(mode, corner) for mode in modes for corner in args.corners],
-                                       signoff, lanes, out)
+                                       signoff, configuration, lanes, out)
     for failure in failures:
         print("FAIL " + failure)
     print(f"flat timing: {'FAIL' if failures else 'PASS'}, table in {out / 'flat_timing.csv'}")

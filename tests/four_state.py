@@ -11,7 +11,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = "tb/vtx_four_state_tb.sv"
+BENCH = "vtx_four_state_tb.sv"
 TOP = "vtx_four_state_tb"
 MACROS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
 SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"]
@@ -78,15 +78,38 @@ def kit_models(out, q_delay=False):
     return cells + srams + [pads]
 
 
-def rtl_sources(rtl_dir, out):
-    design = json.loads(need(ROOT / "design.json", "design file").read_text())
+def read_design(path):
+    try:
+        return json.loads(need(ROOT / path, "design file").read_text())
+    except ValueError as error:
+        raise Failure(f"design file {path}: {error}")
+
+
+def bench_file(design, name):
+    """The bench of that name beside the level's chip bench, so that a patched copy is used with its RTL."""
+    benches = (design.get("bench") or {}).get("files") or []
+    if not benches:
+        raise Failure("the design file names no bench")
+    return need(ROOT / Path(benches[0]).parent / name, "bench")
+
+
+def rtl_sources(design, rtl_dir, out):
     lane = json.loads(need(ROOT / "designs/vtx_lane.json", "lane design file").read_text())
 
-    def source(name):
-        return need(Path(rtl_dir) / Path(name).relative_to("rtl"), "RTL file")
+    # The lane's files are taken from the level's own RTL by name, and a
+    # folder given in place of it holds every file under the same name.
+    listed = {Path(name).name: name for name in design["files"]}
 
-    lane_modules = [name for name in lane["files"] if re.search(r"^\s*module\b", source(name).read_text(), re.M)]
-    chip = [source(name) for name in design["files"] if name not in lane_modules]
+    def source(name):
+        if Path(name).name not in listed:
+            raise Failure(f"RTL file {Path(name).name} is not in the design file")
+        if rtl_dir:
+            return need(Path(rtl_dir) / Path(name).name, "RTL file")
+        return need(ROOT / listed[Path(name).name], "RTL file")
+
+    lane_modules = {Path(name).name for name in lane["files"]
+                    if re.search(r"^\s*module\b", source(name).read_text(), re.M)}
+    chip = [source(name) for name in design["files"] if Path(name).name not in lane_modules]
 
     # Icarus 13 cannot take the multiplier's unpacked array argument, so the
     # lane enters as Yosys's reading of its RTL, before any optimisation.
@@ -103,7 +126,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="chip netlist, with the lane as a black box")
     parser.add_argument("--lane-netlist", help="lane netlist for the chip netlist")
-    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="folder of the RTL files")
+    parser.add_argument("--design", default="design.json", help="design file of the level, which lists its RTL")
+    parser.add_argument("--rtl", help="folder of the RTL files in place of the design file's")
     parser.add_argument("--out", help="build folder")
     parser.add_argument("--timeout", type=int, default=3600, help="simulation time-out in seconds")
     args = parser.parse_args()
@@ -113,13 +137,14 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     started = time.time()
     try:
+        level = read_design(args.design)
         if args.netlist:
             if not args.lane_netlist:
                 raise Failure("a chip netlist needs --lane-netlist")
             design = [need(args.netlist, "chip netlist"), need(args.lane_netlist, "lane netlist")]
         else:
-            design = rtl_sources(args.rtl, out)
-        sources = [need(ROOT / BENCH, "bench"), *design, *kit_models(out, q_delay=bool(args.netlist))]
+            design = rtl_sources(level, args.rtl, out)
+        sources = [bench_file(level, BENCH), *design, *kit_models(out, q_delay=bool(args.netlist))]
 
         # SYNTHESIS leaves out the RTL's concurrent assertions, which Icarus cannot parse
         program = out / "four_state.vvp"

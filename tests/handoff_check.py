@@ -34,42 +34,48 @@ CORNERS = {
 CORNER_SDC = {"vtx_lane"}
 TOLERANCE_NS = 0.001
 
-# the one session that a fault is timed in
-FAULTED = {"spef": ("vtx_chip", "func", "slow"), "nets": ("vtx_chip", "func", "slow"),
-           "sdc": ("vtx_chip", "func", "slow"), "figure": ("vtx_lane", "func", "slow")}
+# The chip's views are named after its top, whichever chip level they were
+# written from.
+CHIP_TOP = "vtx_chip"
+LANE = "vtx_lane"
+
+# the one session that a fault is timed in, "chip" standing for the chip level
+FAULTED = {"spef": ("chip", "func", "slow"), "nets": ("chip", "func", "slow"),
+           "sdc": ("chip", "func", "slow"), "figure": (LANE, "func", "slow"),
+           "chip-figure": ("chip", "func", "slow")}
 
 # Warnings that the views cause by design. The bond pads are metal alone and
 # have no timing view, so OpenSTA links them as black boxes.
 EXPECTED = [re.compile(r"module bondpad_70x70 not found\. Creating black box")]
 
 
-def views_of(views, level):
-    folder = views if level == "vtx_chip" else views / level
-    with open(ROOT / "signoff" / f"{level}.toml", "rb") as handle:
+def views_of(views, top, configuration):
+    folder = views if top == CHIP_TOP else views / top
+    with open(configuration, "rb") as handle:
         modes = [entry["name"] for entry in tomllib.load(handle)["mode"]]
     found = {
-        "gds": folder / f"{level}.gds",
-        "lef": folder / f"{level}.lef",
-        "netlist": folder / f"{level}.v",
-        "supply netlist": folder / f"{level}.pg.v",
+        "gds": folder / f"{top}.gds",
+        "lef": folder / f"{top}.lef",
+        "netlist": folder / f"{top}.v",
+        "supply netlist": folder / f"{top}.pg.v",
     }
     for role in ("slow", "typ", "fast"):
-        found[f"{role} liberty"] = folder / f"{level}_{role}.lib"
+        found[f"{role} liberty"] = folder / f"{top}_{role}.lib"
     for role in CORNERS:
-        found[f"{role} spef"] = folder / f"{level}_{role}.spef"
+        found[f"{role} spef"] = folder / f"{top}_{role}.spef"
     for mode in modes:
-        if level in CORNER_SDC:
+        if top in CORNER_SDC:
             for role in CORNERS:
-                found[f"{mode} {role} sdc"] = folder / f"{level}_{mode}_{role}.sdc"
+                found[f"{mode} {role} sdc"] = folder / f"{top}_{mode}_{role}.sdc"
         else:
-            found[f"{mode} sdc"] = folder / f"{level}_{mode}.sdc"
+            found[f"{mode} sdc"] = folder / f"{top}_{mode}.sdc"
     return modes, found
 
 
 def signoff_slacks(folder, level, modes):
     """Sign-off's worst setup and hold slack of each mode at the slow and the fast corner, in ns, and what is
     missing."""
-    path = folder / level / "report.json"
+    path = folder / "report.json"
     try:
         report = json.loads(path.read_text())
         figures = report["figures"]
@@ -92,21 +98,25 @@ def signoff_slacks(folder, level, modes):
     return slacks, problems
 
 
-def spoil_figure(signoff, spoiled):
-    """Sign-off's reports again, with the lane's func setup slack at slow 2 ps better than it was."""
+def spoil_figure(reports, level, spoiled):
+    """Sign-off's reports again, with one level's func setup slack at slow 2 ps better than it was."""
     shutil.rmtree(spoiled, ignore_errors=True)
     key = f"setup_slack_func_{CORNERS['slow']['cells']}_ns"
-    for level in ("vtx_chip", "vtx_lane"):
-        (spoiled / level).mkdir(parents=True)
-        shutil.copyfile(signoff / level / "report.json", spoiled / level / "report.json")
-    path = spoiled / "vtx_lane" / "report.json"
+    copies = {}
+    for name, folder in reports.items():
+        if not (folder / "report.json").is_file():
+            raise SystemExit(f"FAIL no sign-off report {folder / 'report.json'} to copy")
+        copies[name] = spoiled / name
+        copies[name].mkdir(parents=True)
+        shutil.copyfile(folder / "report.json", copies[name] / "report.json")
+    path = copies[level] / "report.json"
     report = json.loads(path.read_text())
     if key not in report.get("figures", {}):
-        raise SystemExit(f"FAIL {signoff / 'vtx_lane' / 'report.json'} has no {key} to spoil")
+        raise SystemExit(f"FAIL {reports[level] / 'report.json'} has no {key} to spoil")
     before = report["figures"][key]
     report["figures"][key] = round(before + 0.002, 6)
     path.write_text(json.dumps(report, indent=1))
-    return f"{path} with {key} {before} changed to {report['figures'][key]}"
+    return copies, f"{path} with {key} {before} changed to {report['figures'][key]}"
 
 
 def run(command, log, environment=None):
@@ -179,7 +189,7 @@ def spoil(kind, views, spoiled):
         if path.is_file() and not {"work", "logs"} & set(path.relative_to(views).parts):
             (spoiled / path.relative_to(views)).parent.mkdir(parents=True, exist_ok=True)
             (spoiled / path.relative_to(views)).symlink_to(path)
-    name = "vtx_chip_func.sdc" if kind == "sdc" else "vtx_chip_slow.spef"
+    name = f"{CHIP_TOP}_func.sdc" if kind == "sdc" else f"{CHIP_TOP}_slow.spef"
     (spoiled / name).unlink()
     if kind == "spef":
         data = (views / name).read_bytes()
@@ -202,12 +212,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--views", default="build/handoff", help="hand-off folder")
     parser.add_argument("--signoff", default="build/signoff",
-                        help="sign-off reports, one folder a level with its report.json")
+                        help="sign-off reports, the lane's in its folder vtx_lane with its report.json")
+    parser.add_argument("--chip-level", default=CHIP_TOP, help="chip level whose views were handed off")
+    parser.add_argument("--chip-config", help="sign-off configuration of the chip level, "
+                        "signoff/LEVEL.toml by default")
+    parser.add_argument("--chip-signoff", help="sign-off output folder of the chip level, with its report.json, "
+                        "LEVEL in the --signoff folder by default")
     parser.add_argument("--out", default="build/handoff_check", help="logs of the sessions")
     parser.add_argument("--fault", choices=sorted(FAULTED),
                         help="time a spoiled copy: the chip's slow SPEF cut in half (spef) or after a whole net "
-                        "(nets), its func SDC without rx_clk (sdc), or the lane's func slow setup slack of sign-off "
-                        "2 ps better (figure)")
+                        "(nets), its func SDC without rx_clk (sdc), or the func slow setup slack of sign-off "
+                        "2 ps better, the lane's (figure) or the chip level's (chip-figure)")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
@@ -215,26 +230,43 @@ def main():
     signoff = (ROOT / args.signoff).resolve()
     out = (ROOT / args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    chip = args.chip_level
+    if chip == LANE:
+        print(f"FAIL {LANE} is no chip level")
+        return 1
+    configurations = {chip: ROOT / (args.chip_config or f"signoff/{chip}.toml"), LANE: ROOT / f"signoff/{LANE}.toml"}
+    reports = {chip: (ROOT / args.chip_signoff).resolve() if args.chip_signoff else signoff / chip,
+               LANE: signoff / LANE}
+    tops = {chip: CHIP_TOP, LANE: LANE}
+    missing = [str(path) for path in configurations.values() if not path.is_file()]
+    if missing:
+        print(f"FAIL missing sign-off configuration: {', '.join(missing)}")
+        print("handoff check: FAIL")
+        return 1
+    faulted = None
+    if args.fault:
+        faulted = FAULTED[args.fault]
+        faulted = (chip if faulted[0] == "chip" else faulted[0],) + faulted[1:]
     failures = []
-    if args.fault == "figure":
-        spoiled = out / "spoiled_figure"
-        print(f"fault: {spoil_figure(signoff, spoiled)}")
-        signoff = spoiled
+    if args.fault in ("figure", "chip-figure"):
+        reports, text = spoil_figure(reports, faulted[0], out / f"spoiled_{args.fault}")
+        print(f"fault: {text}")
     elif args.fault:
         spoiled = out / f"spoiled_{args.fault}"
         print(f"fault: {spoil(args.fault, views, spoiled)}")
         views = spoiled
+    print(f"chip level {chip}: views {views}, sign-off report {reports[chip] / 'report.json'}")
 
     # every view present, and every sign-off figure
     levels = {}
     references = {}
-    for level in ("vtx_chip", "vtx_lane"):
-        modes, found = views_of(views, level)
+    for level in (chip, LANE):
+        modes, found = views_of(views, tops[level], configurations[level])
         levels[level] = (modes, found)
         for kind, path in found.items():
             if not path.is_file() or path.stat().st_size == 0:
                 failures.append(f"{level}: {kind} view {path} is missing or empty")
-        references[level], problems = signoff_slacks(signoff, level, modes)
+        references[level], problems = signoff_slacks(reports[level], level, modes)
         failures += problems
     if failures:
         for failure in failures:
@@ -252,10 +284,11 @@ def main():
     script = out / "abstracts.tcl"
     lines = [f"read_lef {PLATFORM / 'lef' / 'sg13g2_tech.lef'}"]
     for level, (modes, found) in levels.items():
+        top = tops[level]
         lines += [f"read_lef {found['lef']}",
-                  f"set master [[ord::get_db] findMaster {level}]",
-                  f"if {{$master eq \"NULL\"}} {{ error \"no macro {level} in {found['lef']}\" }}",
-                  f"puts \"lef {level} [$master getWidth] [$master getHeight] [llength [$master getMTerms]]\""]
+                  f"set master [[ord::get_db] findMaster {top}]",
+                  f"if {{$master eq \"NULL\"}} {{ error \"no macro {top} in {found['lef']}\" }}",
+                  f"puts \"lef {top} [$master getWidth] [$master getHeight] [llength [$master getMTerms]]\""]
     script.write_text("\n".join(lines) + "\n")
     status, text, seconds = run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", str(script)],
                                 out / "abstracts.log")
@@ -267,10 +300,11 @@ def main():
     script = out / "liberty.tcl"
     lines = []
     for level, (modes, found) in levels.items():
+        top = tops[level]
         for role in ("slow", "typ", "fast"):
             lines += [f"read_liberty {found[f'{role} liberty']}",
-                      f"set cell [get_lib_cells {level}_{role}/{level}]",
-                      f"puts \"liberty {level}_{role} [llength [get_lib_pins -of_objects $cell]]\""]
+                      f"set cell [get_lib_cells {top}_{role}/{top}]",
+                      f"puts \"liberty {top}_{role} [llength [get_lib_pins -of_objects $cell]]\""]
     script.write_text("\n".join(lines) + "\n")
     status, text, seconds = run(["sta", "-no_splash", "-no_init", "-exit", str(script)], out / "liberty.log")
     if status != 0 or complaints(text):
@@ -284,18 +318,18 @@ def main():
         for mode in modes:
             for role, names in CORNERS.items():
                 # a spoiled view or figure is timed alone
-                if args.fault and (level, mode, role) != FAULTED[args.fault]:
+                if faulted and (level, mode, role) != faulted:
                     continue
                 libraries = [PLATFORM / "lib" / f"sg13g2_stdcell_{names['cells']}.lib"]
-                if level == "vtx_chip":
+                if level == chip:
                     libraries.append(KIT / "sg13g2_io" / "lib" / f"sg13g2_io_{names['pads']}.lib")
                     libraries += [KIT / "sg13g2_sram" / "lib" / f"{sram}_{names['srams']}.lib" for sram in SRAMS]
-                    libraries.append(levels["vtx_lane"][1][f"{role} liberty"])
+                    libraries.append(levels[LANE][1][f"{role} liberty"])
                 environment = {
                     "CHECK_LIBERTY": ",".join(str(path) for path in libraries),
                     "CHECK_NETLIST": str(found["netlist"]),
-                    "CHECK_TOP": level,
-                    "CHECK_SDC": str(found[f"{mode} {role} sdc" if level in CORNER_SDC else f"{mode} sdc"]),
+                    "CHECK_TOP": tops[level],
+                    "CHECK_SDC": str(found[f"{mode} {role} sdc" if tops[level] in CORNER_SDC else f"{mode} sdc"]),
                     "CHECK_SPEF": str(found[f"{role} spef"]),
                 }
                 name = f"{level}_{mode}_{role}"
@@ -334,12 +368,13 @@ def main():
                 if len(problems) > 5:
                     failures.append(f"{name}: and {len(problems) - 5} more, see {out / (name + '.log')}")
 
-    print(f"{'level':9} {'mode':6} {'corner':6} {'setup ns':>10} {'sign-off':>10} {'hold ns':>10} {'sign-off':>10} "
-          f"{'seconds':>8}")
+    width = max(len(level) for level in levels)
+    print(f"{'level':{width}} {'mode':6} {'corner':6} {'setup ns':>10} {'sign-off':>10} {'hold ns':>10} "
+          f"{'sign-off':>10} {'seconds':>8}")
     for level, mode, role, setup, hold, seconds in results:
         figures = [f"{value:.6f}" if value is not None else "-" for value in
                    (setup, references[level][(mode, role, "setup")], hold, references[level][(mode, role, "hold")])]
-        print(f"{level:9} {mode:6} {role:6} {figures[0]:>10} {figures[1]:>10} {figures[2]:>10} {figures[3]:>10} "
+        print(f"{level:{width}} {mode:6} {role:6} {figures[0]:>10} {figures[1]:>10} {figures[2]:>10} {figures[3]:>10} "
               f"{seconds:8.0f}")
     for failure in failures:
         print("FAIL " + failure)

@@ -201,6 +201,7 @@ def main():
                         "final_CORNER.spef in the chip folder by default")
     parser.add_argument("--lane-spef", help="lane SPEF, {corner} standing for slow or fast; "
                         "views_CORNER.spef in the lane folder by default")
+    parser.add_argument("--config", default=str(CONFIGURATION), help="sign-off configuration of the chip level")
     parser.add_argument("--modes", nargs="+", help="modes of the chip's sign-off configuration, all by default")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=["slow", "fast"])
     parser.add_argument("--threads", type=int, default=2, help="threads of each session")
@@ -221,16 +222,20 @@ def main():
     chip_netlist = chip / "final.v"
     lane_netlist = lane / "final.v"
     lef = lane / "vtx_lane.lef"
-    with open(CONFIGURATION, "rb") as handle:
+    configuration = Path(args.config)
+    if not configuration.exists():
+        print(f"FAIL missing input: {configuration}")
+        return 1
+    with open(configuration, "rb") as handle:
         modes = {entry["name"]: entry["sdc"] for entry in tomllib.load(handle).get("mode", [])}
     if args.modes:
         unknown = sorted(set(args.modes) - set(modes))
         if unknown:
-            print(f"FAIL modes not in {CONFIGURATION}: {', '.join(unknown)}")
+            print(f"FAIL modes not in {configuration}: {', '.join(unknown)}")
             return 1
         modes = {name: modes[name] for name in args.modes}
     if not modes or any(len(files) != 1 for files in modes.values()):
-        print(f"FAIL expected one SDC for each mode in {CONFIGURATION}: {modes}")
+        print(f"FAIL expected one SDC for each mode in {configuration}: {modes}")
         return 1
     needed = [chip_netlist, lane_netlist, lef, SESSION] + [Path(files[0]) for files in modes.values()]
     for corner in args.corners:

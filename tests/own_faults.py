@@ -11,18 +11,19 @@ import subprocess
 import sys
 import threading
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECKS = ["four-state-rtl", "four-state-gates", "bist-sim", "scan-shift-lane", "scan-shift-flush", "scan-shift-chip",
           "flat-timing", "flat-timing-signoff", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "layer-settings", "min-area",
-          "clock-tree", "lane-views", "lane-views-coupling"]
+          "clock-tree", "lane-views", "lane-views-coupling", "handoff-figure"]
 
 # longest first, so that two at a time end close together
 ORDER = ["four-state-gates", "flat-timing", "port-skew-chip", "min-area", "scan-shift-chip", "bist-sim",
          "sram-path-levels", "lane-views", "four-state-rtl", "port-skew-lane", "scan-shift-lane", "scan-shift-flush", "pad-ring",
-         "layer-settings", "clock-tree", "flat-timing-signoff", "lane-views-coupling"]
+         "layer-settings", "clock-tree", "flat-timing-signoff", "lane-views-coupling", "handoff-figure"]
 TIMEOUT = {"four-state-gates": 5400}
 
 INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);", re.S | re.M)
@@ -163,24 +164,37 @@ class Netlist:
         Path(path).write_text(text)
 
 
-def copy_rtl(folder):
+def copy_rtl(folder, args):
+    """The level's RTL files, from its design file, in one folder."""
     target = folder / "rtl"
     shutil.rmtree(target, ignore_errors=True)
-    shutil.copytree(ROOT / "rtl", target)
+    target.mkdir(parents=True)
+    design = json.loads(args.design.read_text())
+    for name in design["files"]:
+        shutil.copyfile(ROOT / name, target / Path(name).name)
     return target
+
+
+def mode_sdc(args, mode):
+    with open(args.config, "rb") as handle:
+        found = [entry["sdc"] for entry in tomllib.load(handle).get("mode", []) if entry["name"] == mode]
+    if len(found) != 1 or len(found[0]) != 1:
+        raise FaultError(f"{args.config}: expected one SDC for mode {mode}, found {found}")
+    return ROOT / found[0][0]
 
 
 # faults, one per check
 
 def four_state_rtl(folder, args):
-    rtl = copy_rtl(folder)
+    rtl = copy_rtl(folder, args)
     path = rtl / "vtx_regs.sv"
     text = path.read_text()
     text = replace_once(text, "        if (!rst_n) begin\n            frame_ready <= 1'b0;\n",
                         "        if (!rst_n) begin\n", path.name)
     path.write_text(text)
     return {"input": "frame_ready register without its reset (copy of vtx_regs.sv)",
-            "command": ["python3", "tests/four_state.py", "--rtl", rtl, "--out", folder / "check"],
+            "command": ["python3", "tests/four_state.py", "--design", args.design, "--rtl", rtl,
+                        "--out", folder / "check"],
             "words": ["four_state rtl: FAIL", "end of reset: an output is unknown", "frame_ready x"]}
 
 
@@ -192,20 +206,21 @@ def four_state_gates(folder, args):
     target = folder / "vtx_chip.v"
     netlist.write(target)
     return {"input": f"RESET_B of the frame_ready register {plain(register)} tied high (copy of the chip netlist)",
-            "command": ["python3", "tests/four_state.py", "--netlist", target,
+            "command": ["python3", "tests/four_state.py", "--design", args.design, "--netlist", target,
                         "--lane-netlist", args.lane / "final.v", "--out", folder / "check"],
             "words": ["four_state gates: FAIL", "end of reset: an output is unknown", "frame_ready x"]}
 
 
 def bist_sim(folder, args):
-    rtl = copy_rtl(folder)
+    rtl = copy_rtl(folder, args)
     path = rtl / "vtx_mbist.sv"
     text = path.read_text()
     text = replace_once(text, "result <= collar_fail;", "result <= {collar_fail[6:4], 1'b0, collar_fail[2:0]};",
                         path.name)
     path.write_text(text)
     return {"input": "result bit of u_bank0 forced to pass (copy of vtx_mbist.sv)",
-            "command": ["python3", "tests/bist_sim.py", "--rtl", rtl, "--out", folder / "check"],
+            "command": ["python3", "tests/bist_sim.py", "--design", args.design, "--rtl", rtl,
+                        "--out", folder / "check"],
             "words": ["FAIL: stuck in u_bank0", "BIST_RESULT reads 0x0000, expected 0x0008"]}
 
 
@@ -245,7 +260,7 @@ def scan_shift_flush(folder, args):
 
 
 def flat_timing(folder, args):
-    source = ROOT / "constraints" / "func.sdc"
+    source = mode_sdc(args, "func")
     text = source.read_text()
     for line in ("set_multicycle_path -setup 2 -to [get_ports frame_ready]\n",
                  "set_multicycle_path -hold 1 -to [get_ports frame_ready]\n"):
@@ -254,7 +269,8 @@ def flat_timing(folder, args):
     target.write_text(text)
     return {"input": "the two-cycle path exception of frame_ready left out (copy of func.sdc)",
             "command": ["python3", "tests/flat_timing.py", "--chip", args.chip, "--lane", args.lane,
-                        "--signoff", args.signoff, "--sdc", "func", target, "--threads", "1", "--out", folder / "check"],
+                        "--config", args.config, "--signoff", args.signoff, "--sdc", "func", target,
+                        "--threads", "1", "--out", folder / "check"],
             "words": ["FAIL func/slow setup clk: -", "at frame_ready,", "flat timing: FAIL"]}
 
 
@@ -274,8 +290,8 @@ def flat_timing_signoff(folder, args):
     return {"input": f"sign-off's func slow setup slack raised by 0.2 ns, {before:.6f} to {after:.6f} ns "
                      f"(copy of report.json)",
             "command": ["python3", "tests/flat_timing.py", "--chip", args.chip, "--lane", args.lane,
-                        "--signoff", copy, "--modes", "func", "--corners", "slow", "--threads", "1",
-                        "--out", folder / "check"],
+                        "--config", args.config, "--signoff", copy, "--modes", "func", "--corners", "slow",
+                        "--threads", "1", "--out", folder / "check"],
             "words": ["FAIL func/slow worst setup: flat", f"sign-off {after:.6f} ns", "outside -0.020 .. +0.150 ns",
                       "flat timing: FAIL"]}
 
@@ -334,7 +350,7 @@ def lane_views(folder, args):
     return {"input": f"every clock-to-output delay table of the lane views times {factor:g} ({tables} tables, "
                      f"copies of the views)",
             "command": ["python3", "tests/lane_views.py", "--chip", args.chip, "--lane", args.lane, "--views", views,
-                        "--modes", "func", "--threads", "1", "--out", folder / "check"],
+                        "--config", args.config, "--modes", "func", "--threads", "1", "--out", folder / "check"],
             "words": ["FAIL func/fast hold result outputs:", "FAIL func/slow hold result outputs:", "lane views: FAIL"]}
 
 
@@ -342,8 +358,8 @@ def lane_views_coupling(folder, args):
     return {"input": "the chip's and the lane's SPEF files read unchanged in the flat way, so that the timer drops "
                      "the coupling capacitors at the lanes' boundary nodes",
             "command": ["python3", "tests/lane_views.py", "--chip", args.chip, "--lane", args.lane,
-                        "--keep-boundary-coupling", "--modes", "func", "--corners", "slow", "--threads", "2",
-                        "--out", folder / "check"],
+                        "--config", args.config, "--keep-boundary-coupling", "--modes", "func", "--corners", "slow",
+                        "--threads", "2", "--out", folder / "check"],
             "words": ["FAIL func/slow: net capacitance at", "between the ways", "lane views: FAIL"]}
 
 
@@ -459,8 +475,9 @@ def port_skew(design, folder, args):
     cells = "one delay cell" if count == 1 else f"{count} delay cells"
     return {"input": f"{cells} ({cell}) on the clock pin of the {port} register {register} "
                      f"(copies of the database and SPEF)",
-            "command": ["python3", "tests/port_skew.py", "--design", design, "--db", database, "--spef", spef,
-                        "--threads", "1", "--out", folder / "check"],
+            "command": ["python3", "tests/port_skew.py", "--design", design,
+                        *(["--config", args.config] if design == "vtx_chip" else []), "--db", database,
+                        "--spef", spef, "--threads", "1", "--out", folder / "check"],
             "words": [f"FAIL func/slow clk {port}: {plain(register)} at", "port skew: FAIL"]}
 
 
@@ -482,7 +499,8 @@ def sram_path_levels(folder, args):
     target = folder / "vtx_chip.v"
     netlist.write(target)
     return {"input": "A_ADDR[0] of u_bank0 gated with its A_MEN by an and2 cell (copy of the chip netlist)",
-            "command": ["python3", "tests/sram_path_levels.py", "--after", target, "--out", folder / "check"],
+            "command": ["python3", "tests/sram_path_levels.py", "--design", args.design, "--after", target,
+                        "--middle", args.chip / "synth.v", "--out", folder / "check"],
             "words": ["FAIL u_core.u_bank0.u_mem/A_ADDR[0]: 0 levels before insertion, 1 after",
                       "SRAM path levels: FAIL"]}
 
@@ -506,7 +524,7 @@ def pad_ring(folder, args):
     target = folder / "final.def"
     target.write_text(text)
     return {"input": f"u_pad_frame_ready and its bond pad moved {step:g} um along their edge (copy of the DEF)",
-            "command": ["python3", "tests/check_floorplan.py", target],
+            "command": ["python3", "tests/check_floorplan.py", target, "--level", args.level],
             "words": ["FAIL pad positions: centres off the table: u_pad_frame_ready at", "check_floorplan: FAIL"]}
 
 
@@ -517,7 +535,8 @@ def layer_settings(folder, args):
     script.write_text(replace_once(script.read_text(), "set_routing_layers -signal Metal2-Metal5 ",
                                    "set_routing_layers -signal Metal2-TopMetal1 ", "flow/vtx_chip/route.tcl"))
     return {"input": "a copy of the flow whose chip routing script lets signals reach TopMetal1",
-            "command": ["python3", "tests/check_floorplan.py", args.chip / "final.def", "--flow", flow],
+            "command": ["python3", "tests/check_floorplan.py", args.chip / "final.def", "--flow", flow,
+                        "--level", args.level],
             "words": ["FAIL layer settings:", "vtx_chip/route.tcl -signal TopMetal1", "check_floorplan: FAIL"]}
 
 
@@ -605,6 +624,25 @@ def min_area(folder, args):
             "words": ["FAIL M2.d: 1 of", "min area: 1 of 5 rules failed"]}
 
 
+def handoff_figure(folder, args):
+    source = args.signoff / "report.json"
+    report = json.loads(source.read_text())
+    key = "setup_slack_func_slow_1p08V_125C_ns"
+    before = report.get("figures", {}).get(key)
+    if not isinstance(before, (int, float)):
+        raise FaultError(f"{source}: no figure {key}")
+    if not (args.views / "vtx_chip.v").is_file():
+        raise FaultError(f"no chip views in {args.views}")
+    after = round(before + 0.002, 6)
+    return {"input": f"sign-off's func slow setup slack of {args.level} 2 ps better, {before:.6f} to {after:.6f} ns "
+                     f"(copy of report.json, made by the check)",
+            "command": ["python3", "tests/handoff_check.py", "--views", args.views, "--signoff", args.lane_signoff,
+                        "--chip-level", args.level, "--chip-config", args.config, "--chip-signoff", args.signoff,
+                        "--fault", "chip-figure", "--threads", "1", "--out", folder / "check"],
+            "words": [f"FAIL {args.level}_func_slow: worst setup slack", f"sign-off's {after:.6f} ns",
+                      "handoff check: FAIL"]}
+
+
 BUILDERS = {
     "four-state-rtl": four_state_rtl,
     "four-state-gates": four_state_gates,
@@ -623,6 +661,7 @@ BUILDERS = {
     "clock-tree": clock_tree,
     "lane-views": lane_views,
     "lane-views-coupling": lane_views_coupling,
+    "handoff-figure": handoff_figure,
 }
 
 
@@ -673,9 +712,16 @@ def judge(check, args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--chip", default="build/vtx_chip", help="chip build folder")
+    parser.add_argument("--level", default="vtx_chip", help="chip level")
+    parser.add_argument("--config", help="sign-off configuration of the chip level, signoff/LEVEL.toml by default")
+    parser.add_argument("--design", help="design file of the chip level, the one its configuration names by default")
+    parser.add_argument("--chip", help="chip build folder, build/LEVEL by default")
     parser.add_argument("--lane", default="build/vtx_lane", help="lane build folder")
-    parser.add_argument("--signoff", default="build/signoff/vtx_chip", help="sign-off output folder of the chip")
+    parser.add_argument("--signoff", help="sign-off output folder of the chip level, build/signoff/LEVEL by default")
+    parser.add_argument("--views", help="hand-off folder whose chip views are the level's; the hand-off check "
+                        "is faulted only when it is given")
+    parser.add_argument("--lane-signoff", default="build/signoff",
+                        help="folder of the lane's sign-off output folder vtx_lane, for the hand-off check")
     parser.add_argument("--out", default="build/own/faults", help="scratch folder, one subfolder a check")
     parser.add_argument("--only", nargs="+", choices=CHECKS, help="these checks alone")
     parser.add_argument("--jobs", type=int, default=2, choices=[1, 2], help="checks run at once")
@@ -683,15 +729,33 @@ def main():
                         help="a Python with the klayout module")
     args = parser.parse_args()
 
-    args.chip = Path(os.path.abspath(ROOT / args.chip))
+    args.config = Path(os.path.abspath(ROOT / (args.config or f"signoff/{args.level}.toml")))
+    args.chip = Path(os.path.abspath(ROOT / (args.chip or f"build/{args.level}")))
     args.lane = Path(os.path.abspath(ROOT / args.lane))
-    args.signoff = Path(os.path.abspath(ROOT / args.signoff))
+    args.signoff = Path(os.path.abspath(ROOT / (args.signoff or f"build/signoff/{args.level}")))
+    args.lane_signoff = Path(os.path.abspath(ROOT / args.lane_signoff))
     args.out = Path(os.path.abspath(ROOT / args.out))
     for folder in (args.chip, args.lane):
         if not folder.is_dir():
             print(f"own faults: FAIL: build folder {folder} is missing")
             return 1
-    checks = [check for check in ORDER if not args.only or check in args.only]
+    try:
+        with open(args.config, "rb") as handle:
+            args.design = Path(os.path.abspath(ROOT / (args.design or tomllib.load(handle)["design"])))
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        print(f"own faults: FAIL: no design file from {args.config} ({type(error).__name__}: {error})")
+        return 1
+    if not args.design.is_file():
+        print(f"own faults: FAIL: design file {args.design} is missing")
+        return 1
+    if args.views:
+        args.views = Path(os.path.abspath(ROOT / args.views))
+    elif args.only and "handoff-figure" in args.only:
+        print("own faults: FAIL: handoff-figure needs --views")
+        return 1
+    checks = [check for check in ORDER if (not args.only or check in args.only)
+              and (args.views or check != "handoff-figure")]
+    print(f"own faults of {args.level}: {args.chip}, {args.config}, {args.signoff}")
 
     lock = threading.Lock()
     rows = []

@@ -79,6 +79,8 @@ def parse_result(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="vtx_chip", choices=["vtx_chip", "vtx_lane"])
+    parser.add_argument("--config", help="sign-off configuration of the level, signoff/DESIGN.toml by default; "
+                        "its limits are the file it includes")
     parser.add_argument("--db", help="database, the level's final.odb by default")
     parser.add_argument("--spef", help="parasitics, the level's final.spef by default; 'none' estimates from placement")
     parser.add_argument("--modes", nargs="+", help="modes of the configuration, all by default")
@@ -91,8 +93,15 @@ def main():
     build = Path("build") / args.design
     database = Path(args.db) if args.db else build / "final.odb"
     spef = None if args.spef == "none" else Path(args.spef) if args.spef else build / "final.spef"
-    configuration = Path("signoff") / f"{args.design}.toml"
-    limits_file = Path("signoff") / f"{args.design}.limits.toml"
+    configuration = Path(args.config) if args.config else Path("signoff") / f"{args.design}.toml"
+    if not configuration.exists():
+        print(f"FAIL missing input: {configuration}")
+        return 1
+    limits_file = load_toml(configuration).get("include")
+    if not isinstance(limits_file, str):
+        print(f"FAIL {configuration} does not include exactly one limits file: {limits_file!r}")
+        return 1
+    limits_file = Path(limits_file)
     block_libs = {}
     if args.design == "vtx_chip":
         block_libs = {corner: Path("build/vtx_lane") / f"vtx_lane_{corner}.lib" for corner in args.corners}

@@ -19,7 +19,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-COLLAR = "rtl/vtx_mbist_collar.sv"
+COLLAR = "vtx_mbist_collar.sv"
 COLLAR_BYPASS = "tests/fixtures/vtx_mbist_collar_bypass.sv"
 MACRO_PREFIX = "RM_IHPSG13_"
 BLOCKS = {"vtx_lane"}
@@ -323,12 +323,11 @@ class Depths:
         return found
 
 
-def synthesize(out):
+def synthesize(design, design_path, out):
     """The chip synthesized by the flow's own script with the collar stand-in."""
-    design = json.loads((ROOT / "design.json").read_text())
-    files = [COLLAR_BYPASS if name == COLLAR else name for name in design["files"]]
-    if COLLAR_BYPASS not in files:
-        raise ValueError(f"design.json does not list {COLLAR}")
+    files = [COLLAR_BYPASS if Path(name).name == COLLAR else name for name in design["files"]]
+    if files.count(COLLAR_BYPASS) != 1:
+        raise ValueError(f"{design_path} does not list {COLLAR} once")
     macros = [name for name in design.get("macros", []) if name.startswith(MACRO_PREFIX)]
     period_ps = round(1000 * design["clocks"][0]["period_ns"])
     environment = dict(os.environ)
@@ -371,11 +370,13 @@ def pin_class(bit):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json",
+                        help="design file of the level, whose RTL gives the pre-insertion netlist")
     parser.add_argument("--after", default="build/vtx_chip/final.v",
                         help="netlist or database after insertion, the routed chip's by default")
     parser.add_argument("--before", help="pre-insertion netlist; synthesized afresh by default")
     parser.add_argument("--middle", default="build/vtx_chip/synth.v",
-                        help="netlist with BIST but before scan, shown for reference when present")
+                        help="netlist with BIST but before scan, the level's synthesis; '' leaves it out")
     parser.add_argument("--out", default="build/h4/sram_path_levels")
     args = parser.parse_args()
 
@@ -383,15 +384,18 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     after_path = Path(args.after)
-    if not after_path.exists():
-        print(f"FAIL missing input: {after_path}")
+    design_path = Path(args.design)
+    middle_path = Path(args.middle) if args.middle else None
+    missing = [str(path) for path in (after_path, design_path, middle_path) if path and not path.exists()]
+    if missing:
+        print("FAIL missing input: " + ", ".join(missing))
         return 1
 
     platform_lib = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib"
     kit_lib = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
     views = [platform_lib / "sg13g2_stdcell_slow_1p08V_125C.lib",
              kit_lib / "sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(design_path.read_text())
     views += [kit_lib / f"sg13g2_sram/lib/{name}_slow_1p08V_125C.lib"
               for name in design.get("macros", []) if name.startswith(MACRO_PREFIX)]
     library = {}
@@ -399,11 +403,10 @@ def main():
         library.update(parse_liberty(view))
 
     try:
-        before_path = Path(args.before) if args.before else synthesize(out / "pre_insertion")
+        before_path = Path(args.before) if args.before else synthesize(design, design_path, out / "pre_insertion")
         after_path = netlist_of(after_path, out)
         stages = {"before": before_path, "after": after_path}
-        middle_path = Path(args.middle) if args.middle else None
-        if middle_path and middle_path.exists() and middle_path.resolve() != after_path.resolve():
+        if middle_path and middle_path.resolve() != after_path.resolve():
             stages["bist"] = middle_path
         depths = {}
         for stage, path in stages.items():
