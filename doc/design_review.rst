@@ -10,7 +10,8 @@ which lowers the workload's power by clock gating, and V1 to V6 from the
 review of the plan for release 1.3, whose lane views time like the layout.
 V7 and V8 were found later, by reading the worst paths of the views check on
 run C19, and V9 to V12 by reading the clean rebuild C22 and the chip builds
-C23 and C24.
+C23 and C24. E1 to E5 come from the review of the plan for release 1.4, the
+frame loss flag made as a functional ECO on release 1.3's layout.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +355,48 @@ C23 and C24.
        wire and repairs slew and load in ``shift`` too.
      - ``make own-lane-views`` and sign-off's electrical check, runs C24 and
        C26
+   * - E1
+     - The plan put the loss OR at the stations and estimated the new nets
+       at 2 to 3.3 mm across the core, about 0.7 pF unbuffered against the
+       register's 600 fF, and a repair after the last route is never routed
+       or extracted.
+     - high
+     - The edit taps each event net beside the loads that it already
+       reaches, feeds a far or full net from a buffer beside its nearest
+       load, puts repeaters on any new net over 600 um, and estimates the
+       new nets with the route stage's fitted layer values. Every round is
+       routed and extracted and checks setup, hold, slew, capacitance and
+       fanout in ``func`` and ``shift``; the stage fails after five.
+     - run E1 (``runs/eco1.rst``): the largest new net 93 fF, one round
+   * - E2
+     - A crossing loss reaches the core only with the next cluster, so an
+       idle link flags it in a later frame, and ``link_reset`` drops it.
+     - medium
+     - The interface document states both, and the frame loss run covers
+       an overflow across two idle frame ends and an overflow cleared by
+       ``link_reset``.
+     - bench run ``frameloss`` of the patched bench
+   * - E3
+     - ``make handoff-check`` read only the base chip's report, so it would
+       hold the ECO's views to release 1.3's slacks.
+     - medium
+     - The own checks, the hand-off and its check take the chip level, its
+       configuration, database and report folder as arguments, and the
+       hand-off writes the shipped ECO chip.
+     - ``make own-checks-eco1``, ``make handoff handoff-check`` and the
+       hand-off fault of ``make own-faults-eco1``
+   * - E4
+     - A configuration built from the listed items alone fails crossings,
+       equivalence, electrical and time-outs.
+     - medium
+     - ``signoff/vtx_chip_eco1.toml`` is the chip's configuration with the
+       files, design and bench replaced and ``[frozen]`` and two goals
+       added, nothing else (``runs/eco1.rst`` shows the difference).
+     - sign-off of run E1
+   * - E5
+     - The bench that signs off release 1.4 lies outside the lock.
+     - medium
+     - The test patch is written from the revised specification apart
+       from the RTL patch, lands in a commit of its own before it, and is
+       seen failing on release 1.3's RTL and layout netlists.
+     - ``runs/eco1.rst`` (overload, spi and frameloss fail on release 1.3)

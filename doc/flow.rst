@@ -60,9 +60,35 @@ Building
      - ``flow/lib/stream_chip_gds.py``, then ``flow/lib/seal_fill.py``, both in
        KLayout with the kit's set-up
      - ``streamed.gds``, ``final.gds``
+   * - ``eco1-source``
+     - copies ``rtl/``, ``tb/``, ``model/``, the case generator and the cases
+       to ``build/eco1`` and applies the patches of ``eco/frame_loss``
+     - the patched sources and ``build/eco1/design.json``
+   * - ``synth-eco1``
+     - ``flow/synth.tcl`` on the patched RTL
+     - ``build/vtx_chip_eco1/synth.v``, the equivalence reference
+   * - ``edit-eco1``
+     - ``flow/vtx_chip_eco1/edit.tcl`` on the base chip's ``final.odb``
+     - ``placed.odb``, ``edit.odb`` and ``reports/edit_cells.txt``
+   * - ``route-eco1``
+     - ``flow/vtx_chip/extract.tcl``, then ``flow/vtx_chip_eco1/check.tcl``
+       in ``func`` and ``shift``, and ``repair.tcl`` where a target is
+       missed, for up to five rounds
+     - ``eco.odb``, ``eco_slow.spef``, ``eco_fast.spef``,
+       ``reports/round_N.txt``
+   * - ``final-eco1``, ``gds-eco1``
+     - ``flow/vtx_chip/finish.tcl``, ``stream_chip_gds.py`` and
+       ``seal_fill.py``, as for the base chip
+     - ``build/vtx_chip_eco1/final.*``, ``final.gds``
+   * - ``report-eco1``, ``stream-eco1``
+     - ``flow/vtx_chip_eco1/report.tcl``, and the stream outputs of the ECO
+       chip one corner a session
+     - ``reports/new_nets.txt``, ``reports/stream_*.txt``
    * - ``own-checks``
-     - the project's own checks (``own-four-state-rtl`` and the rest)
-     - ``build/own/``
+     - the project's own checks (``own-four-state-rtl`` and the rest), on
+       the chip level that ``OWN_LEVEL`` names (``own-checks-eco1`` for the
+       ECO chip)
+     - ``build/own/``, ``build/own_eco1/``
    * - ``check-floorplan``
      - ``tests/check_floorplan.py`` on the placed chip, after ``place-chip``
      - its verdict on the console
@@ -73,8 +99,10 @@ Building
      - ``signoff run --early`` on the placed lane and the synthesized chip
      - ``build/signoff/vtx_lane.early``, ``build/signoff/vtx_chip.early``
    * - ``signoff``
-     - both levels to GDS, ``signoff run`` on each, then ``own-checks``
-     - ``build/signoff/vtx_lane``, ``build/signoff/vtx_chip``, ``build/own/``
+     - the lane, the base chip and the ECO chip to GDS, ``signoff run`` on
+       each, then the own checks on both chip databases
+     - ``build/signoff/vtx_lane``, ``vtx_chip``, ``vtx_chip_eco1``,
+       ``build/own/``, ``build/own_eco1/``
    * - ``clean``
      - removes both levels' build folders
      -
@@ -482,6 +510,75 @@ its pin is the TopMetal2 plate and the exit strip, and it has no Metal1 or
 Metal2. The GDS takes the kit's square bond pad, 66 um deep in the 70 um
 footprint with a 4 um exit strip on Metal3 to TopMetal2, the kit's seal ring
 and the project's own fill of Activ, GatPoly and every metal.
+
+Functional ECO
+--------------
+
+Release 1.4 (revision 1 of the interface) is a functional change made on
+release 1.3's signed-off chip, as a late change reaches a block whose layout
+is signed off. Release 1.3's RTL, constraints and stage scripts stay as they
+are, so the base chip still rebuilds byte for byte. The RTL and test changes
+are patches in ``eco/frame_loss``, which the build applies to a copy of the
+sources in ``build/eco1``. The patched RTL is synthesized with the chip's own
+script, and that netlist is the equivalence reference of the ECO chip
+(``vtx_chip_eco1``). It has exactly two registers more than the base's, and
+its other logic differs only where ABC mapped it differently, so the layout
+is edited by hand from the RTL's intent rather than by copying cones.
+
+The netlist edit (``flow/vtx_chip_eco1/edit.tcl``) finds every object by
+query on the base chip's ``final.odb``:
+
+* The loss events are the Q nets of the registers ``ev_fifo_drop`` and the
+  two stations' ``ev_queue_drop``. Their OR (``sg13g2_or3_1``) is placed at
+  the mean of the loads that these nets already reach near the counters, so
+  only short branches are added to them.
+* The inverted frame end is the select of the hold mux in front of header
+  flag 0, which the script checks to be a ``mux2`` holding the flag while
+  its select is 1. ``lost_seen`` and ``header_flags[2]`` take the same
+  structure (an ``a21o`` and a ``mux2``) beside header flag 0, with the
+  register names that the patched synthesis gives.
+* Header byte 3 leaves on ``tx_data[2]`` when the byte count is 3. A decode
+  of the count and the flag is ORed into the pad register's next value,
+  which is 0 there in release 1.3. The pad registers load through a clock
+  gate that opens on the byte edge, so the term uses ``tx_valid``'s next
+  value and leaves the byte edge out.
+* ``REVISION`` sets read data bit 0 on a read of address 0x06, by a decode
+  of the request registers ORed into that register's next value.
+* A new load more than 300 um from every pin of an existing net, or one that
+  would take the net over the fanout limit of 8, is fed from a ``buf_2``
+  beside the net's nearest load. A new net whose loads lie more than 600 um
+  from its driver gets ``buf_4`` repeaters at even steps. The loss events'
+  nets already run to the counters, so no new net needs a repeater.
+* The two registers are scan flops. They join the clock leaf, the pipeline
+  reset net and the scan enable net of header flag 0's trees that have room
+  for two more loads, and go into the chain of the nearest register whose
+  output feeds its successor's scan input directly, between the two.
+
+New cells are placed in the run of abutting fillers nearest to their
+fan-in and fan-out, and only the fillers under a new cell are taken out;
+the sites left over beside it are filled again at once. No base cell moves
+or changes size. The new nets' loads are then estimated with the route
+stage's fitted layer values (``logs/edit.log``), the touched nets are routed
+again by incremental global routing and detailed routing, and a net whose
+new wire breaks an antenna ratio gets a diode beside the gate pin, placed in
+the same way, for up to three passes.
+
+Each round then extracts the layout in a session of its own and checks, in
+``func`` and in ``shift`` one session a mode, setup and hold at both corners
+and the slew, capacitance and fanout limits (the output pads' own limits,
+which sign-off lists as macro pins, aside). Where a target is missed,
+``repair.tcl`` repairs setup, hold with the base flow's 0.05 ns margin,
+slew, capacitance and fanout in ``func`` and ``shift``, with every base cell
+held at its size, places the new cells in free sites and routes the touched
+nets again. The stage fails when the fifth round still misses a target.
+Fill cells are in place after the last round, and the final stage, the GDS,
+its seal ring and its fill are the base chip's scripts.
+
+Sign-off of the ECO chip (``signoff/vtx_chip_eco1.toml``) is the base
+chip's configuration with the patched copy's files and bench, the same
+limits, a ``[frozen]`` table against the base ``final.odb`` (ports, pins,
+pin order, outline, placement and clock tree kept, the two new clock sinks
+excepted) and two goals: at most 100 cells added and 500 nets rerouted.
 
 CI checks
 ---------

@@ -97,10 +97,11 @@ not contain.
 | `make route-lane`, `make views-lane` | the lane through routing, or to its GDS and timing views |
 | `make place-chip`, `make final-chip`, `make gds-chip` | the chip through placement, through ECO and extraction, or to its sealed and filled GDS |
 | `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI on RTL and on the layout netlists, scan shift through every chain, flat timing held to sign-off's slacks, the lane views against flat timing, port register skew, SRAM path depth, pad ring, minimum metal area of the whole GDS, the clock tree and the SRAM clock lead |
-| `make -j2 signoff` | both levels from a clean checkout to GDS, `signoff run` on each (the lane's beside the chip's flow), then the own checks; it exits 0 only on SIGNOFF PASS at both levels with every own check passing |
+| `make own-checks-eco1` | the same checks on the ECO chip `vtx_chip_eco1`, with its patched RTL, netlists, database and sign-off report, into `build/own_eco1`; `OWN_LEVEL`, `OWN_CHIP` and `OWN_OUT` select any chip level for `make own-checks` and `make own-faults` |
+| `make -j2 signoff` | the lane, the base chip and the ECO chip from a clean checkout to GDS, `signoff run` on each (the lane's beside the chips' flow), then the own checks on both chip databases; it exits 0 only on SIGNOFF PASS at all three levels with every own check passing |
 | `make stream-chip` | the stream outputs' setup and hold at each corner in a session of its own |
-| `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff`, and their read-back in OpenSTA, each worst slack held to sign-off's within 1 ps |
-| `make own-faults` | each own check against a copy of its input with one defect, which it must reject |
+| `make handoff`, `make handoff-check` | the hand-off views of the lane and of the shipped chip level (`HANDOFF_CHIP_LEVEL`, the ECO chip by default, its views still named `vtx_chip`) into `build/handoff`, and their read-back in OpenSTA, each worst slack held to that level's sign-off within 1 ps |
+| `make own-faults`, `make own-faults-eco1` | each own check against a copy of its input with one defect, which it must reject, on the base or the ECO chip; on the shipped level the hand-off check is also given a sign-off figure 2 ps better |
 | `make bank-proof` | the k-induction proofs of the histogram bank, the BIST controller, the lane and the even track slopes from the link to the lanes |
 
 `build/` holds every output and is never committed. A stage reruns only when
