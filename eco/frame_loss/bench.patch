@@ -545,7 +545,7 @@
 +        reg_write(REVISION, 16'hFFFF);
 +        expect_reg(REVISION, 16'(revision), "REVISION after a write of 0xFFFF");
 +
-+        // losses just before a BIST run, and in the first frame after it an overflow that link_reset clears
++        // station 0 losses just before a BIST run, and in the first frame after it an overflow that link_reset clears
 +        queue_loss(0, 1, "losses before BIST");
 +        started = cycle;
 +        reg_write(BIST_CTRL, 16'h0001);
@@ -572,7 +572,7 @@
 +        wait_ready("link reset after station 1 losses");
 +        check_inside(1, "station 1 losses");
 +
-+        // losses in frame 2 just before pipe_reset
++        // station 0 losses in frame 2 just before pipe_reset
 +        queue_loss(2, 3, "losses before pipe_reset");
 +        expect_lost(1, info_mem[BURST_FLAG + 2] != 0, "station 1 losses");
 +        reg_write(CONTROL, 16'h0002);
@@ -588,7 +588,7 @@
 +        check_balance("clean traffic");
 +        check_inside(0, "clean traffic");
 +
-+        // station 0 losses in frame 1, then a clean frame
++        // station 0 losses in frame 1, read out with no reset between, then a clean frame
 +        queue_loss(1, 4, "station 0 losses");
 +        expect_lost(0, 1'b0, "pipe_reset, then clean traffic");
 +        wait_frames(1, "clean traffic");
@@ -697,7 +697,7 @@
 +        flags.append(int(bursts.header_flags() == LOST_FLAG))
 +        bursts.next_frame()
 +
-+    # losses before a BIST run, in a frame of their own and before pipe_reset
++    # station 0 before a BIST run, station 1 in a frame of its own, station 0 before pipe_reset
 +    for planes in ((0,), (4, 5), (0,)):
 +        burst(planes)
 +
@@ -716,8 +716,8 @@
 +    hists = [chip.histogram(0)]
 +    counts = [snapshot(chip)]
 +
-+    # losses followed by a clean frame
-+    burst((4, 5))
++    # station 0 losses read out in their frame, then a clean frame
++    burst((1, 2))
 +    if min(drops) < 4:
 +        raise CaseError("frameloss: a burst loses fewer than four clusters")
 +
