@@ -16,6 +16,23 @@ vtx_chip,setup_slack_ns,0.122518
 vtx_chip,synth_cells,39267
 vtx_chip,timed_endpoints,81422
 vtx_chip,wire_length_um,3.08718e+06
+vtx_chip_eco1,bench_lane_occupancy_pct,100
+vtx_chip_eco1,bench_pairs_per_us,60.0024
+vtx_chip_eco1,bench_tracks_per_us,7.5003
+vtx_chip_eco1,cell_area_um2,901457
+vtx_chip_eco1,core_area_um2,4.35343e+06
+vtx_chip_eco1,die_area_um2,8.2209e+06
+vtx_chip_eco1,excepted_endpoints,1030
+vtx_chip_eco1,exceptions,18
+vtx_chip_eco1,hold_slack_ns,0.046496
+vtx_chip_eco1,max_delays_ns,8.333
+vtx_chip_eco1,multicycles,3
+vtx_chip_eco1,period_ns,8.333
+vtx_chip_eco1,power_mw,65.0399
+vtx_chip_eco1,setup_slack_ns,0.115419
+vtx_chip_eco1,synth_cells,39140
+vtx_chip_eco1,timed_endpoints,81442
+vtx_chip_eco1,wire_length_um,3.09046e+06
 vtx_lane,bench_lane_occupancy_pct,100
 vtx_lane,bench_pairs_per_us,60.0024
 vtx_lane,bench_tracks_per_us,7.5003
