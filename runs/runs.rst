@@ -491,3 +491,13 @@ router's checker where the run reached routing.
      - ECO rounds and every recorded figure equal to C26's, routed picture byte for byte C26's; SIGNOFF PASS, 31 passed (DRC 3,926 s, goals 5 of 5, record 19 of 19); own checks 0 of 14 failed (lane views within -0.008 and +0.009 ns, least SRAM lead 0.590 ns); release run SIGNOFF PASS, 31 passed (1,430 s); hand-off check PASS, within 3 fs; own faults 17 of 17 bad inputs rejected (360 s)
      - 901,151 um2 of cells, 53.8%; 65.03 mW
      - clean rebuilds
+   * - E1
+     - ``vtx_chip_eco1``
+     - release 1.4: the frame loss ECO on C28's final database (``make gds-eco1``, stage inputs of ``6481f39``), ``signoff run --record`` over function, logic, timing and layout, then the full run with the final bench
+     - +0.115 (sign-off, every mode and corner)
+     - 0.000
+     - +0.046 (sign-off, ``shift``, fast)
+     - 0
+     - 17 cells added, 181 nets rerouted, one ECO round; SIGNOFF PASS, 32 passed (DRC 4,688 s, goals 7 of 7, record 19 of 19); release run SIGNOFF PASS, 32 passed (1,667 s); own checks 0 of 14 failed; hand-off check PASS, within 4 fs; own faults 18 of 18 bad inputs rejected (433 s)
+     - 901,457 um2 of cells, 53.8%; 65.04 mW
+     - ``eco1.rst``

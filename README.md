@@ -10,56 +10,58 @@ frame. The core runs at 120 MHz with seven SRAM macros, inside a 53-pad
 wire-bond ring whose bottom edge keeps the bond-finger order of the previous
 part.
 
-Release 1.3 is commit `9bf405a`. Runs L19 and C28 built it with
-`make -j2 signoff` from a clean checkout with an empty build folder. The
-design is **signed off**: in that one run the geometry lane (`vtx_lane`)
-and the chip (`vtx_chip`) both gave SIGNOFF PASS, with the
-chip's power goal met at 65.03 mW on the sustained workload (at most
-100 mW), and every own check passed (`make own-checks`, 0 of 14 failed).
-`signoff run --release` then gave SIGNOFF PASS at both levels, and
-`make handoff handoff-check` passed. Release 1.3 writes the lane's timing
-views so that they time like the layout, and closes the chip on the
-constraints, derates and views that sign-off reads, with no margin at the
-lanes' edge. Against flat timing of both netlists the views read between
--0.008 ns and +0.009 ns of the flat slack at every lane pin, within the
-bound of -0.150 to +0.020 ns (release 1.2: up to 0.35 ns more hold). The
-RTL, the function, the pads, the pad table and the outline (a 3,300 x
-1,319.22 um core in a 4,020 x 2,045 um die) are those of release 1.2.
+Release 1.4 adds revision 1 of the interface: bit 2 of the frame header
+flags marks a frame in which a cluster was lost at a station's input queue or
+in the clock crossing, and the read-only `REVISION` register (0x06) reads
+0x0001. It is made as a functional ECO on release 1.3's signed-off layout, so
+the ECO chip (`vtx_chip_eco1`) is release 1.3's chip with 17 cells added, none
+moved, removed or resized, and 181 nets rerouted. In run E1, made on the
+databases of release 1.3's clean rebuild, the ECO chip gave SIGNOFF PASS (32 passed, goals 7 of 7,
+record 19 of 19) and every own check passed on it. **Release 1.4 is not yet signed off**: its one
+clean-checkout `make -j2 signoff` (runs L20, C29 and E2), its release runs
+and its hand-off from that checkout have not been made.
 
-Release 1.2 (commit `e934867`, runs L14 and C18) and release 1.1 (commit
-`a699ba4`, runs L9 and C11) stay buildable from their commits, as their
-sections below say.
+Release 1.3 is commit `9bf405a` and is **signed off**: runs L19 and C28 built
+it with `make -j2 signoff` from a clean checkout with an empty build folder,
+the geometry lane (`vtx_lane`) and the chip (`vtx_chip`) both gave SIGNOFF
+PASS with every own check passing, and `signoff run --release` gave SIGNOFF
+PASS at both levels. Release 1.3's RTL, constraints and stage scripts stay
+in place in every later commit, so `make` still rebuilds its chip, which is
+the base of the ECO. Releases 1.2 (commit `e934867`) and 1.1 (commit
+`a699ba4`) stay buildable from their commits, as their sections below say.
 
-![vtx_chip of release 1.3 after routing, run C26 (drawn from C28, the picture is byte for byte the same)](runs/vtx_chip_route_c26.png)
+![vtx_chip_eco1 of release 1.4 after routing, run E1](runs/vtx_chip_route_e1.png)
 
 ## Targets and results
 
-Release 1.3's figures come from the clean-checkout build (runs L19 and C28)
-and release 1.2's from its own (runs L14 and C18), unless a cell names
-another run.
+Release 1.4's figures are those of the ECO chip in run E1 and release 1.3's
+come from its clean-checkout build (runs L19 and C28), unless a cell names
+another run. Release 1.4's own clean-checkout build is still to be made.
 
-| Target | Specification | Release 1.3 (L19, C28) | Release 1.2 (L14, C18) |
+| Target | Specification | Release 1.4, ECO chip (E1) | Release 1.3 (L19, C28) |
 |---|---|---|---|
-| Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) | 7.5003 M tracks/s, 60.002 M pairs/s, 100% |
+| Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`) | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) |
 | Lanes | 2 or 3 | 2 | 2 |
-| Cells | about 32,000 (estimate) | 55,931 after synthesis without buffers: top 31,187, lane 12,372 each | 55,937: top 31,189, lane 12,374 |
-| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.123 ns, lane +0.358 ns, worst over every mode and corner | chip +0.071 ns, lane +0.265 ns |
-| Hold, every corner | met | chip +0.047 ns (`shift`, fast), lane +0.056 ns | chip +0.050 ns, lane +0.064 ns |
-| Lane views against flat timing | the project's bound: -0.150 to +0.020 ns at every lane pin | -0.008 to +0.009 ns (`make own-lane-views`) | up to +0.35 ns (hold at lane inputs, run C13), covered by repair margins |
-| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.926 ns (slow), hold +4.621 ns (slow), one corner a session (`make stream-chip`) | +3.493 and +4.892 ns |
-| Starting utilization | 52% | 52% after placement, 53.8% routed | 52% and 54.1% |
-| Core aspect | about 2.5:1 | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 | the same |
-| Scan | four chains within 5% | 2,824, 2,827, 2,827 and 2,828 flops, lane segments included, 0.1% apart; flushed at gate level (`make own-scan-shift-chip`); every clock gate's test input on the scan enable (`make own-clock-tree`) | 2,824 to 2,828 flops, 0.14% apart |
-| Bottom pad edge | inherited order, 28 pads | in order at a 120 um pitch (`make own-pad-ring`) | the same |
-| Mutants | 26 of 30, 14 of 20 | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20; the survivors change nothing at the pads, which `make bank-proof` proves | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20 |
-| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | 99.0% and 98.4% |
-| Power, `func` workload at the typical corner | at most 100 mW | 65.03 mW (lane 12.05 mW) | 64.77 mW (lane 11.90 mW) |
-| Static IR drop | 2.5% (top), 0.5% (lane) | chip 0.478% (VDD) and 0.234% (VSS) with the supply pads as sources, lane 0.059% | 0.473%, 0.232%, lane 0.052% |
-| Port register skew | within the period's share | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2, at the slow corner; every clock and mode met | 0.500 and 1.119 ns |
-| SRAM clock lead | 0.5 ns before the register mean (release 1.3's aim) | least 0.590 ns at `u_bank1` (`make own-clock-tree`, slow, final extracted database) | 0.447 ns, listed |
-| Clock slew | 150 ps (typical corner) | at most 109 ps | 107 ps |
-| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 | the same |
-| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run | the same |
+| Cells | about 32,000 (estimate) | release 1.3's layout with 17 cells added; the patched RTL synthesizes to 31,078 top cells | 55,931 after synthesis without buffers: top 31,187, lane 12,372 each |
+| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.115 ns, lane +0.358 ns (the lane is release 1.3's) | chip +0.123 ns, lane +0.358 ns, worst over every mode and corner |
+| Hold, every corner | met | chip +0.046 ns (`shift`, fast), lane +0.056 ns | chip +0.047 ns (`shift`, fast), lane +0.056 ns |
+| Lane views against flat timing | the project's bound: -0.150 to +0.020 ns at every lane pin | -0.008 to +0.009 ns (`make own-checks-eco1`) | -0.008 to +0.009 ns (`make own-lane-views`) |
+| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.925 ns (slow), hold +4.614 ns (slow) (`make stream-eco1`) | setup +3.926 ns (slow), hold +4.621 ns (slow), one corner a session (`make stream-chip`) |
+| Starting utilization | 52% | 53.8% routed | 52% after placement, 53.8% routed |
+| Core aspect | about 2.5:1 | the same | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 |
+| Scan | four chains within 5% | 2,824, 2,829, 2,828 and 2,827 flops, 0.18% apart; flushed at gate level; the two new registers in chain 1 | 2,824, 2,827, 2,827 and 2,828 flops, lane segments included, 0.1% apart; flushed at gate level (`make own-scan-shift-chip`); every clock gate's test input on the scan enable (`make own-clock-tree`) |
+| Bottom pad edge | inherited order, 28 pads | the same (`make own-checks-eco1`) | in order at a 120 um pitch (`make own-pad-ring`) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 on the patched RTL; 14 of 16 hand mutants of the changed lines caught, and one of the two survivors answered by a better test, the other unobservable (`runs/eco1.rst`) | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20; the survivors change nothing at the pads, which `make bank-proof` proves |
+| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | 99.0% lines, 98.4% branches |
+| Power, `func` workload at the typical corner | at most 100 mW | 65.04 mW | 65.03 mW (lane 12.05 mW) |
+| Static IR drop | 2.5% (top), 0.5% (lane) | 0.478% (VDD) and 0.234% (VSS) | chip 0.478% (VDD) and 0.234% (VSS) with the supply pads as sources, lane 0.059% |
+| Port register skew | within the period's share | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2 | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2, at the slow corner; every clock and mode met |
+| SRAM clock lead | 0.5 ns before the register mean (release 1.3's aim) | least 0.590 ns at `u_bank1` | least 0.590 ns at `u_bank1` (`make own-clock-tree`, slow, final extracted database) |
+| Clock slew | 150 ps (typical corner) | at most 109 ps | at most 109 ps |
+| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 |
+| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (4,688 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run |
+| Frame loss flag and `REVISION` | revision 1 of the interface | bench run `frameloss` and every header of every run; release 1.3 fails `overload`, `spi` and `frameloss` | revision 0 |
+| ECO size | at most 100 cells added and 500 nets rerouted | 17 cells added, none removed, resized or moved, 181 nets rerouted | |
 
 Figures that involve SRAM timing use the kit's Liberty models of the macros.
 The lane's timing at the chip level comes from its own views. Flat timing of
@@ -79,7 +81,8 @@ group's equals sign-off's.
 | `tb/`, `tests/` | self-checking chip testbench, case generator and generated cases |
 | `model/` | Python reference model, bit-exact from clusters to histogram |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist`, and for the lane |
-| `flow/` | Yosys synthesis and the OpenROAD stage scripts of both levels |
+| `flow/` | Yosys synthesis and the OpenROAD stage scripts of both levels, and the ECO scripts of release 1.4 (`flow/vtx_chip_eco1`) |
+| `eco/` | release 1.4's RTL and test patches, its generated cases and the patched copy's design description |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, integration notes, implementation flow, unit sections, floorplan, pad table, design review |
 | `runs/` | runs table, run records and layout pictures |
@@ -93,9 +96,10 @@ not contain.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: bank testbench, chip bench with mutants and coverage, the lane through placement with its checks, early sign-off of both levels, the floorplan check |
+| `bash .ci/run` | the test command: bank testbench, chip bench with mutants and coverage, the lane through placement with its checks, early sign-off of both levels, the floorplan check, and release 1.4's patched bench and early sign-off |
 | `make route-lane`, `make views-lane` | the lane through routing, or to its GDS and timing views |
 | `make place-chip`, `make final-chip`, `make gds-chip` | the chip through placement, through ECO and extraction, or to its sealed and filled GDS |
+| `make eco1-source`, `make gds-eco1` | release 1.4's patched sources in `build/eco1`, and the ECO chip from release 1.3's final database to its sealed and filled GDS; `make report-eco1` and `make stream-eco1` report its new nets and its stream outputs |
 | `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI on RTL and on the layout netlists, scan shift through every chain, flat timing held to sign-off's slacks, the lane views against flat timing, port register skew, SRAM path depth, pad ring, minimum metal area of the whole GDS, the clock tree and the SRAM clock lead |
 | `make own-checks-eco1` | the same checks on the ECO chip `vtx_chip_eco1`, with its patched RTL, netlists, database and sign-off report, into `build/own_eco1`; `OWN_LEVEL`, `OWN_CHIP` and `OWN_OUT` select any chip level for `make own-checks` and `make own-faults` |
 | `make -j2 signoff` | the lane, the base chip and the ECO chip from a clean checkout to GDS, `signoff run` on each (the lane's beside the chips' flow), then the own checks on both chip databases; it exits 0 only on SIGNOFF PASS at all three levels with every own check passing |
@@ -114,8 +118,10 @@ figures and the same routed picture).
 ## Status
 
 The RTL is frozen. A later change needs a reason from a report, a review
-finding or a failing test. `signoff/pending` is empty, as it was when
-releases 1.2 and 1.3 were signed off.
+finding or a failing test, and reaches the layout as an ECO, as release 1.4
+does. `signoff/pending` is empty, as it was when releases 1.2 and 1.3 were
+signed off. Release 1.4 is not yet signed off, since its clean-checkout run
+has not been made. Its runs so far are in the Release 1.4 section.
 
 Sign-off runs of release 1.3, from one clean checkout of `9bf405a`
 (`runs/clean_rebuild.rst`):
@@ -148,7 +154,26 @@ lane's top cell without the lane's via cells: 330 in C28 (242 `M2.d`,
 to `M5.d` to the whole GDS, merged through the hierarchy, and finds nothing
 below the minimum (C28).
 
-Listed weaknesses (release 1.3):
+Listed weaknesses (release 1.4):
+
+- Release 1.4's clean-checkout `make -j2 signoff`, its release runs and its
+  hand-off from that checkout have not been run. Run E1 was made on the
+  databases of release 1.3's clean rebuild, whose stages the new commits
+  leave unchanged.
+- Sign-off's mutant draws on the patched RTL (two seeds) put no mutant in the
+  changed lines. Sixteen hand mutants of those lines stand in: 14 were caught
+  by the first bench, one more after the bench gained a station 0 loss in a
+  read-out frame, and the last changes only the reset value of the header
+  flags, which never reaches a pin (`runs/eco1.rst`).
+- The frame-end sweep of the frame loss run moves a crossing loss across the
+  frame end. A station queue loss is checked only inside a frame, and the
+  bench takes the readout to start within 300 cycles of the frame end, which
+  the specification does not state.
+- Each station's flag is checked in one read-out frame only, and the flag's
+  clear by `rst_n` after a loss is not tested on its own (the run's resets
+  are `pipe_reset` and BIST).
+
+Listed weaknesses (release 1.3, which release 1.4 keeps):
 
 - Seven mutants survive the bench and are answered by proofs in
   `make bank-proof`, not by tests: chip 4, 24, 98 and 110, lane 21, 108 and
@@ -179,6 +204,53 @@ Listed weaknesses (release 1.3):
   the lane outputs, where it followed the wire loosely
   (`runs/lane_views.rst`). They are left as built, since a change to a stage
   script rebuilds the chip from that stage.
+
+## Release 1.4
+
+Release 1.4 is revision 1 of the interface (doc/interface.rst, Revisions),
+made as a functional ECO on release 1.3's chip. Its commit is the one that
+its clean-checkout run will build; until that run, the run records below name
+the commits that they ran. What changed:
+
+- Bit 2 of the frame header flags is set in a frame in which a cluster was
+  lost at a station's input queue or in the clock crossing, sticky over the
+  frame and taken at the frame end as bits 0 and 1 are. `REVISION` (0x06)
+  reads 0x0001. Nothing else of the function, the pads or the budgets
+  changes.
+- The RTL change and the test change are patches in `eco/frame_loss`, which
+  `make eco1-source` applies to a copy of the sources in `build/eco1`. The
+  test patch was written from the revised specification apart from the RTL
+  patch and committed before it, and it fails on release 1.3's RTL and
+  layout netlists (`runs/eco1.rst`).
+- The patched RTL is synthesized with the chip's script, and that netlist is
+  the ECO chip's equivalence reference. `flow/vtx_chip_eco1` edits the base
+  chip's `final.odb` by query, places the 17 new cells in free sites beside
+  their fan-in and fan-out, routes the touched nets incrementally, and runs
+  up to five rounds of extraction, checks and repair in `func` and `shift`
+  (doc/flow.rst, Functional ECO). One round was enough in E1.
+- `signoff/vtx_chip_eco1.toml` is the chip's configuration with the patched
+  files and bench, a `[frozen]` table against the base `final.odb` and goals
+  of at most 100 cells added and 500 nets rerouted.
+- The own checks, the hand-off and its check, `make own-faults` and the
+  stream report take the chip level as an argument. `make signoff` builds
+  and signs off the lane, the base chip and the ECO chip and runs the own
+  checks on both chip databases. `make handoff` writes the ECO chip's views.
+
+Rebuild: from a clean checkout, `make -j2 signoff`, then
+`make handoff handoff-check`. Release 1.3's chip is built on the way, from
+its unchanged stage inputs.
+
+Runs of release 1.4 (`runs/eco1.rst`, `runs/runs.rst`):
+
+| Run | Command | Result |
+|---|---|---|
+| E1 | `make gds-eco1` on C28's databases (stage inputs of `6481f39`) | 17 cells added, one round: extracted `func` setup +0.115 ns, hold +0.050 ns, `shift` hold +0.047 ns, no slew, load or fanout miss |
+| E1 | `signoff run --record` over function, logic, timing and layout | 26 passed; figures recorded in `runs/signoff.csv` |
+| E1 | `signoff run signoff/vtx_chip_eco1.toml` with the final bench | SIGNOFF PASS, 32 passed; goals 7 of 7 (`power_mw` 65.04, `cells_added` 17, `nets_rerouted` 181), record 19 of 19, frozen 7 of 7; DRC 4,688 s |
+| E1 | `make own-checks-eco1` | 0 of 14 failed: flat timing within 4 fs of sign-off's worst slack in every mode and corner, lane views within -0.008 and +0.009 ns, least SRAM lead 0.590 ns (`u_bank1`), scan chains 2,824 to 2,829 flops, BIST from SPI and four-state on the layout netlist, pad ring, minimum area |
+| E1 | `signoff run --release signoff/vtx_chip_eco1.toml` | SIGNOFF PASS, 32 passed (1,667 s, `-j 6`; the release mode leaves out the kit's extra DRC rules at this size, which the full run ran) |
+| E1 | `make stream-eco1` | PASS: setup +3.925 ns (slow) and +4.407 ns (fast), hold +4.614 and +5.626 ns |
+| E1 | `make handoff handoff-check`, `make own-faults-eco1` | hand-off check PASS, every worst slack within 4 fs of the ECO's sign-off (84 s); own faults PASS, 18 of 18 bad inputs rejected, the hand-off check among them on a sign-off figure 2 ps better (433 s) |
 
 ## Release 1.3
 
