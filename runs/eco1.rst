@@ -65,7 +65,10 @@ and the scan enable net ``net5624``, and the scan chain runs
 ``u_core.u_tx.shed_seen`` to ``lost_seen`` to ``header_flags[2]`` to
 ``u_core.ev_outside[1]``. No new net came near the 600 um repeater step, so
 the edit placed no repeater. Sign-off counted 17 cells added, none removed,
-resized or moved, and 181 nets rerouted (goals: at most 100 and 500).
+resized or moved, and 181 nets rerouted (goals: at most 100 and 500). Of
+those, 51 are the nets on the new cells, which the edit routed again (the
+table below and ``reports/new_nets.txt``), and the other 130 are neighbours
+whose wires the detailed router moved on the way.
 
 The first round's extraction met every target, so the stage ended after one
 round:

@@ -250,6 +250,7 @@ Runs of release 1.4 (`runs/eco1.rst`, `runs/runs.rst`):
 | E1 | `make own-checks-eco1` | 0 of 14 failed: flat timing within 4 fs of sign-off's worst slack in every mode and corner, lane views within -0.008 and +0.009 ns, least SRAM lead 0.590 ns (`u_bank1`), scan chains 2,824 to 2,829 flops, BIST from SPI and four-state on the layout netlist, pad ring, minimum area |
 | E1 | `signoff run --release signoff/vtx_chip_eco1.toml` | SIGNOFF PASS, 32 passed (1,667 s, `-j 6`; the release mode leaves out the kit's extra DRC rules at this size, which the full run ran) |
 | E1 | `make stream-eco1` | PASS: setup +3.925 ns (slow) and +4.407 ns (fast), hold +4.614 and +5.626 ns |
+| | `bash .ci/run` in a fresh clone of `38d02a5`, empty home folder | 9 passed, 0 failed (624 s), the patched bench and the ECO's early sign-off among them |
 | E1 | `make handoff handoff-check`, `make own-faults-eco1` | hand-off check PASS, every worst slack within 4 fs of the ECO's sign-off (84 s); own faults PASS, 18 of 18 bad inputs rejected, the hand-off check among them on a sign-off figure 2 ps better (433 s) |
 
 ## Release 1.3
