@@ -172,6 +172,10 @@ Listed weaknesses (release 1.4):
 - Each station's flag is checked in one read-out frame only, and the flag's
   clear by `rst_n` after a loss is not tested on its own (the run's resets
   are `pipe_reset` and BIST).
+- The worst `func` path is C28's and lost 7 ps in the ECO, though none of
+  its nets was rerouted. The loss was read as coupling and clock-tree load
+  from the rerouted nets and the two new sinks, and not traced further
+  (`runs/eco1.rst`).
 
 Listed weaknesses (release 1.3, which release 1.4 keeps):
 
