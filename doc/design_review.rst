@@ -367,7 +367,8 @@ frame loss flag made as a functional ECO on release 1.3's layout.
        new nets with the route stage's fitted layer values. Every round is
        routed and extracted and checks setup, hold, slew, capacitance and
        fanout in ``func`` and ``shift``; the stage fails after five.
-     - run E1 (``runs/eco1.rst``): the largest new net 93 fF, one round
+     - runs E1 and E3 (``runs/eco1.rst``): the largest new net 93 fF, one
+       round
    * - E2
      - A crossing loss reaches the core only with the next cluster, so an
        idle link flags it in a later frame, and ``link_reset`` drops it.
@@ -392,11 +393,14 @@ frame loss flag made as a functional ECO on release 1.3's layout.
      - ``signoff/vtx_chip_eco1.toml`` is the chip's configuration with the
        files, design and bench replaced and ``[frozen]`` and two goals
        added, nothing else (``runs/eco1.rst`` shows the difference).
-     - sign-off of run E1
+     - sign-off of runs E1 and E3
    * - E5
      - The bench that signs off release 1.4 lies outside the lock.
      - medium
      - The test patch is written from the revised specification apart
        from the RTL patch, lands in a commit of its own before it, and is
        seen failing on release 1.3's RTL and layout netlists.
-     - ``runs/eco1.rst`` (overload, spi and frameloss fail on release 1.3)
+     - ``runs/eco1.rst`` (overload, spi and frameloss fail on release 1.3);
+       the patch is not yet among the files that ``signoff lock`` compares,
+       whose list the project does not keep, so a later change to it would
+       pass the lock check unseen (listed in the README)

@@ -592,3 +592,147 @@ checks failed on their bad input as expected, 360 s: PASS``.
 The test command of the README, ``bash .ci/run``, ran in another fresh clone
 of ``9bf405a`` with an empty home folder, beside the lane's release run and
 the chip's route stage: ``7 passed, 0 failed``, in 533 s.
+
+Sign-off of release 1.4 on one commit (runs L20, C29 and E2, L21, C30 and E3)
+------------------------------------------------------------------------------
+
+Release 1.4's stage inputs are those of ``6481f39`` (the ECO's flow,
+configuration and own checks) with the bench fix of ``9e63067``, on which
+run E1 was made (``runs/eco1.rst``); the figures of ``runs/signoff.csv``
+for the ECO chip were recorded from E1 and committed (``38d02a5``) before
+these runs. Release 1.3's RTL, constraints and stage scripts are unchanged
+in these commits, so ``make`` builds release 1.3's lane and chip on the way
+to the ECO chip.
+
+L20, C29 and E2 ran ``make -j2 signoff`` on ``c5832f0`` in a fresh clone
+with an empty ``build/``. The lane passed (SIGNOFF PASS, 28 passed), and its
+final database, netlist, DEF and views, the chip's place, tree, route, ECO
+and final databases and DEF, and the ECO chip's synthesis, placed, edit,
+ECO and final databases, final DEF and round report compared byte for byte
+equal to L19's, C28's and E1's. The session ended while the chip's
+sign-off and the ECO chip's GDS were running, and every run stopped with
+it; nothing of their verdicts is kept but this paragraph.
+
+L21, C30 and E3 ran ``make -j2 signoff`` on ``c7d4426`` (the same stage
+inputs; the commits after ``c5832f0`` change documents only) in a fresh
+clone with an empty ``build/``, on the machine that still held the build
+folder of L19, C28 and E1, so equality is read from the files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage outputs
+     - Compared with
+     - Result
+   * - lane ``final.odb``, ``final.def``, ``final.v``, ``vtx_lane.lef``,
+       the three ``.model.lib`` views
+     - L19
+     - byte for byte equal
+   * - chip ``place.odb``, ``cts.odb``, ``route.odb``, ``eco.odb``,
+       ``final.odb``, ``final.def``, ``final.v``
+     - C28
+     - byte for byte equal
+   * - ECO chip ``synth.v``, ``placed.odb``, ``edit.odb``, ``eco.odb``,
+       ``final.odb``, ``final.def``, ``final.v``, ``reports/round_1.txt``,
+       ``reports/edit_cells.txt``
+     - E1
+     - byte for byte equal
+   * - the routed picture that ``flow/lib/render_layout.py`` draws from E3's
+       ``final.def``
+     - ``runs/vtx_chip_route_e1.png``
+     - byte for byte equal
+
+Every figure of the three sign-off reports equals that of L19's, C28's and
+E1's reports, apart from the bench's simulation time (``rtl_simulation_s``).
+All three levels passed. The lane's run::
+
+    PASS  mutants      2 of 2 items passed, 530 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vtx_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The base chip's::
+
+    PASS  mutants      2 of 2 items passed, 1205 s
+    PASS  lvs          27 of 27 items passed, 1379 s
+    PASS  drc          3 of 3 items passed, 5103 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vtx_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The ECO chip's::
+
+    PASS  frozen       7 of 7 items passed, 232 s
+    PASS  mutants      2 of 2 items passed, 1268 s
+    PASS  lvs          27 of 27 items passed, 1499 s
+    PASS  drc          3 of 3 items passed, 5383 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vtx_chip_eco1: 32 passed; not applicable: rebuilt, faults
+
+The two chip sign-offs ran side by side, which stretched their DRC to
+5,103 s and 5,383 s against C28's 3,926 s and E1's 4,688 s alone. The
+figures: lane setup +0.357667 ns, hold +0.056195 ns, 12.05 mW; base chip
+setup +0.122518 ns, hold +0.046538 ns, 65.03 mW; ECO chip setup
++0.115419 ns, hold +0.046496 ns (``shift``, fast), 65.04 mW, 17 cells
+added, 181 nets rerouted.
+
+``make own-checks`` then passed on both chip databases (``own checks: 0 of
+14 failed`` each, ``signoff: 0 of 5 parts failed``):
+
+- base chip: flat timing within 3 fs of sign-off's worst slack in every mode
+  and corner; lane views within -0.0079 and +0.0091 ns of flat timing at
+  5,832 pin checks; four chains of 2,824, 2,827, 2,828 and 2,827 flops,
+  0.14% apart, flushed at gate level; least SRAM clock lead 0.590 ns
+  (``u_bank1``);
+- ECO chip: flat timing within 4 fs of sign-off's in every mode and corner
+  (``func`` slow setup +0.115415 against +0.115419 ns); lane views within
+  -0.0081 and +0.0091 ns; four chains of 2,824, 2,829, 2,828 and 2,827
+  flops, 0.18% apart, flushed at gate level; least SRAM clock lead
+  0.590 ns (``u_bank1``);
+- on both: four-state simulation on RTL and layout netlist, memory BIST
+  from SPI on RTL and layout netlist, port skew of both levels, SRAM path
+  depth, pad ring and minimum area passed.
+
+Stage times, in minutes: lane synthesis to views 14.7 (route 12.5), lane
+sign-off 8.9; chip place 1.8, tree 1.9, route 29.6, ECO 24.2 (two rounds),
+final 0.7, GDS 10.3; ECO chip synthesis 0.6, edit 6.3, rounds 1.4 (one
+round), final 0.7, GDS 9.7; chip sign-off 85.2 beside the ECO chip's
+sign-off 89.9; own checks 18.9 (base) and 20.6 (ECO), one after the other.
+``make -j2 signoff`` exited 0 after 13,241 s (3.7 hours). The Makefile
+starts the own checks only when both chip sign-offs have ended, so the base
+chip's own checks do not overlap the ECO chip's sign-off.
+
+Release runs of 1.4
+-------------------
+
+``signoff run --release`` ran on every level in the checkout of ``c7d4426``,
+on the build of L21, C30 and E3, each into its own folder::
+
+    SIGNOFF PASS vtx_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    SIGNOFF PASS vtx_chip: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS vtx_chip_eco1: 32 passed; not applicable: rebuilt, faults
+
+The lane's took 413 s with ``-j 4``, beside the chip's route stage; the base
+chip's 1,309 s with ``-j 6``, beside the end of both chip sign-offs; the ECO
+chip's 1,638 s with ``-j 6``, beside the own checks. In a release run the
+command leaves out the kit's extra DRC rules at this size; the sign-off runs
+in ``make`` ran them.
+
+In the same checkout, ``make handoff`` (122 s) wrote the ECO chip's views and
+``make handoff-check`` (78 s) passed: every worst slack of the ECO chip and
+the lane lies within 4 fs of its sign-off's in every mode and corner
+(``func`` slow setup: ECO chip +0.115415 against +0.115419 ns, lane
++0.357666 against +0.357667 ns; ``shift`` fast hold: ECO chip +0.046496 ns,
+equal). ``make stream-eco1`` (26 s) gave setup +3.925 ns (slow) and
++4.407 ns (fast) and hold +4.614 ns (slow) and +5.626 ns (fast) at the stream
+outputs; ``make stream-chip`` (30 s) gave release 1.3's +3.926, +4.406,
++4.621 and +5.628 ns.
+
+``make own-faults`` (471 s) and ``make own-faults-eco1`` (475 s) ran side by
+side on the same build and ended with ``own faults: 17 of 17 checks failed
+on their bad input as expected`` and ``own faults: 18 of 18 checks failed
+on their bad input as expected``, both PASS.
+
+The test command of the README, ``bash .ci/run``, ran in another fresh clone
+of ``c7d4426`` with an empty home folder, beside the own-fault runs:
+``9 passed, 0 failed``, in 601 s.

@@ -1,5 +1,5 @@
 Run E1: the frame loss ECO on release 1.3's chip
-===============================================
+================================================
 
 Run E1 made release 1.4 (revision 1 of the interface) as a functional ECO
 on the signed-off database of run C28, in the build folder of the clean
@@ -390,8 +390,16 @@ Tries that decided something
   -10.67 ns of setup in ``shift``, since constraints add up within a
   session. Each mode is now checked in a session of its own.
 
-Not run here
-------------
+Clean rebuild (run E3)
+----------------------
 
-Release 1.4's clean-checkout build (``make -j2 signoff`` with runs L20, C29
-and E2), its release runs and hand-off are not part of this record.
+Run E3 rebuilt the ECO chip in release 1.4's clean-checkout
+``make -j2 signoff`` of ``c7d4426`` (runs L21, C30 and E3,
+``runs/clean_rebuild.rst``). Its synthesized netlist, placed, edit, ECO and
+final databases, final DEF and netlist, cell list and round report are byte
+for byte E1's, and so is the routed picture drawn from its final DEF. Every
+figure of its sign-off report equals E1's apart from the bench's simulation
+time: SIGNOFF PASS, 32 passed (DRC 5,383 s beside the base chip's
+sign-off), and its release run passed (32 passed, 1,638 s). The own checks,
+the hand-off and its check, the stream report and ``make own-faults-eco1``
+passed on E3 with E1's figures.

@@ -501,3 +501,43 @@ router's checker where the run reached routing.
      - 17 cells added, 181 nets rerouted, one ECO round; SIGNOFF PASS, 32 passed (DRC 4,688 s, goals 7 of 7, record 19 of 19); release run SIGNOFF PASS, 32 passed (1,667 s); own checks 0 of 14 failed; hand-off check PASS, within 4 fs; own faults 18 of 18 bad inputs rejected (433 s)
      - 901,457 um2 of cells, 53.8%; 65.04 mW
      - ``eco1.rst``
+   * - L20, C29, E2
+     - all three
+     - release 1.4: ``make -j2 signoff`` of ``c5832f0`` in a fresh clone with an empty build folder, stopped with the session during the chip's sign-off
+     - 
+     - 
+     - 
+     - 
+     - lane SIGNOFF PASS, 28 passed; lane, chip and ECO chip databases up to the final DEF byte for byte those of L19, C28 and E1; no chip verdict kept
+     - 
+     - clean rebuilds
+   * - L21
+     - ``vtx_lane``
+     - release 1.4: clean rebuild of ``c7d4426`` in a fresh clone with an empty build folder, ``make -j2 signoff``; release run
+     - +0.358 (all modes and corners)
+     - 0.000
+     - +0.056
+     - 0
+     - databases and views byte for byte L19's; SIGNOFF PASS, 28 passed, record 17 of 17; release run SIGNOFF PASS, 28 passed (413 s)
+     - 212,261 um2 of cells; 12.05 mW
+     - clean rebuilds
+   * - C30
+     - ``vtx_chip``
+     - release 1.4's base: clean rebuild of ``c7d4426`` on L21 in the same ``make -j2 signoff``; release run, ``make stream-chip``, ``make own-faults``
+     - +0.123 (sign-off, every mode and corner)
+     - 0.000
+     - +0.047 (sign-off, fast)
+     - 0
+     - databases byte for byte C28's; SIGNOFF PASS, 31 passed (DRC 5,103 s beside the ECO chip's sign-off, goals 5 of 5, record 19 of 19); own checks 0 of 14 failed; release run SIGNOFF PASS, 31 passed (1,309 s)
+     - 901,151 um2 of cells, 53.8%; 65.03 mW
+     - clean rebuilds
+   * - E3
+     - ``vtx_chip_eco1``
+     - release 1.4: clean rebuild of ``c7d4426`` on C30 in the same ``make -j2 signoff``; release run, ``make handoff handoff-check``, ``make stream-eco1``, ``make own-faults-eco1``
+     - +0.115 (sign-off, every mode and corner)
+     - 0.000
+     - +0.046 (sign-off, ``shift``, fast)
+     - 0
+     - databases, round report and routed picture byte for byte E1's; SIGNOFF PASS, 32 passed (DRC 5,383 s, goals 7 of 7, record 19 of 19, frozen 7 of 7); own checks 0 of 14 failed; release run SIGNOFF PASS, 32 passed (1,638 s); hand-off check PASS, within 4 fs
+     - 901,457 um2 of cells, 53.8%; 65.04 mW
+     - clean rebuilds

@@ -15,13 +15,19 @@ flags marks a frame in which a cluster was lost at a station's input queue or
 in the clock crossing, and the read-only `REVISION` register (0x06) reads
 0x0001. It is made as a functional ECO on release 1.3's signed-off layout, so
 the ECO chip (`vtx_chip_eco1`) is release 1.3's chip with 17 cells added, none
-moved, removed or resized, and 181 nets rerouted. In run E1, made on the
-databases of release 1.3's clean rebuild, the ECO chip gave SIGNOFF PASS (32 passed, goals 7 of 7,
-record 19 of 19) and every own check passed on it. **Release 1.4 is not yet signed off**: its one
-clean-checkout `make -j2 signoff` (runs L20, C29 and E2), its release runs
-and its hand-off from that checkout have not been made.
+moved, removed or resized, and 181 nets rerouted.
 
-Release 1.3 is commit `9bf405a` and is **signed off**: runs L19 and C28 built
+Release 1.4 is commit `c7d4426` and is **signed off**: runs L21, C30 and E3
+built it with `make -j2 signoff` from a clean checkout with an empty build
+folder. The geometry lane (`vtx_lane`), release 1.3's chip (`vtx_chip`) and
+the ECO chip (`vtx_chip_eco1`) each gave SIGNOFF PASS (28, 31 and 32 passed;
+the ECO chip's goals 7 of 7, record 19 of 19, frozen 7 of 7), every own check
+passed on both chip databases, `make -j2 signoff` exited 0, and
+`signoff run --release` gave SIGNOFF PASS at all three levels. The hand-off
+of the ECO chip's views and its check, the stream report and `make
+own-faults` passed in the same checkout.
+
+Release 1.3 is commit `9bf405a` and was **signed off**: runs L19 and C28 built
 it with `make -j2 signoff` from a clean checkout with an empty build folder,
 the geometry lane (`vtx_lane`) and the chip (`vtx_chip`) both gave SIGNOFF
 PASS with every own check passing, and `signoff run --release` gave SIGNOFF
@@ -30,15 +36,17 @@ in place in every later commit, so `make` still rebuilds its chip, which is
 the base of the ECO. Releases 1.2 (commit `e934867`) and 1.1 (commit
 `a699ba4`) stay buildable from their commits, as their sections below say.
 
-![vtx_chip_eco1 of release 1.4 after routing, run E1](runs/vtx_chip_route_e1.png)
+![vtx_chip_eco1 of release 1.4 after routing, run E1 (run E3's picture is byte for byte the same)](runs/vtx_chip_route_e1.png)
 
 ## Targets and results
 
-Release 1.4's figures are those of the ECO chip in run E1 and release 1.3's
-come from its clean-checkout build (runs L19 and C28), unless a cell names
-another run. Release 1.4's own clean-checkout build is still to be made.
+Release 1.4's figures are those of the ECO chip from its clean-checkout
+build (runs L21 and E3) and release 1.3's come from its own (runs L19 and
+C28), unless a cell names another run. Every figure of E3's sign-off report
+equals run E1's, on which the ECO was developed, and C30 rebuilt C28 byte for
+byte.
 
-| Target | Specification | Release 1.4, ECO chip (E1) | Release 1.3 (L19, C28) |
+| Target | Specification | Release 1.4, ECO chip (L21, E3) | Release 1.3 (L19, C28) |
 |---|---|---|---|
 | Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`) | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) |
 | Lanes | 2 or 3 | 2 | 2 |
@@ -49,7 +57,7 @@ another run. Release 1.4's own clean-checkout build is still to be made.
 | Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.925 ns (slow), hold +4.614 ns (slow) (`make stream-eco1`) | setup +3.926 ns (slow), hold +4.621 ns (slow), one corner a session (`make stream-chip`) |
 | Starting utilization | 52% | 53.8% routed | 52% after placement, 53.8% routed |
 | Core aspect | about 2.5:1 | the same | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 |
-| Scan | four chains within 5% | 2,824, 2,829, 2,828 and 2,827 flops, 0.18% apart; flushed at gate level; the two new registers in chain 1 | 2,824, 2,827, 2,827 and 2,828 flops, lane segments included, 0.1% apart; flushed at gate level (`make own-scan-shift-chip`); every clock gate's test input on the scan enable (`make own-clock-tree`) |
+| Scan | four chains within 5% | 2,824, 2,829, 2,828 and 2,827 flops, 0.18% apart; flushed at gate level; the two new registers in chain 1 | 2,824, 2,827, 2,828 and 2,827 flops, lane segments included, 0.14% apart; flushed at gate level (`make own-scan-shift-chip`); every clock gate's test input on the scan enable (`make own-clock-tree`) |
 | Bottom pad edge | inherited order, 28 pads | the same (`make own-checks-eco1`) | in order at a 120 um pitch (`make own-pad-ring`) |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 on the patched RTL; 14 of 16 hand mutants of the changed lines caught, and one of the two survivors answered by a better test, the other unobservable (`runs/eco1.rst`) | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20; the survivors change nothing at the pads, which `make bank-proof` proves |
 | Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | 99.0% lines, 98.4% branches |
@@ -119,9 +127,31 @@ figures and the same routed picture).
 
 The RTL is frozen. A later change needs a reason from a report, a review
 finding or a failing test, and reaches the layout as an ECO, as release 1.4
-does. `signoff/pending` is empty, as it was when releases 1.2 and 1.3 were
-signed off. Release 1.4 is not yet signed off, since its clean-checkout run
-has not been made. Its runs so far are in the Release 1.4 section.
+does. `signoff/pending` is empty, as it was when releases 1.2, 1.3 and 1.4
+were signed off.
+
+Sign-off runs of release 1.4, from one clean checkout of `c7d4426`
+(`runs/clean_rebuild.rst`):
+
+| Run | Command | Verdict |
+|---|---|---|
+| L21 | `signoff run signoff/vtx_lane.toml` in `make -j2 signoff` | SIGNOFF PASS, 28 passed; databases and views byte for byte L19's |
+| C30 | `signoff run signoff/vtx_chip.toml` in `make -j2 signoff` | SIGNOFF PASS, 31 passed; goals 5 of 5, record 19 of 19; DRC 5,103 s; databases byte for byte C28's |
+| E3 | `signoff run signoff/vtx_chip_eco1.toml` in `make -j2 signoff` | SIGNOFF PASS, 32 passed; goals 7 of 7 (`power_mw` 65.04, `cells_added` 17, `nets_rerouted` 181), record 19 of 19, frozen 7 of 7; DRC 5,383 s; databases byte for byte E1's |
+| C30, E3 | `make own-checks` on both chip databases in `make -j2 signoff` | 0 of 14 failed on each; `make -j2 signoff` exits 0 after 13,241 s (`signoff: 0 of 5 parts failed`) |
+| L21 | `signoff run --release` on the lane | SIGNOFF PASS, 28 passed (413 s, `-j 4`) |
+| C30 | `signoff run --release` on the base chip | SIGNOFF PASS, 31 passed (1,309 s, `-j 6`) |
+| E3 | `signoff run --release` on the ECO chip | SIGNOFF PASS, 32 passed (1,638 s, `-j 6`) |
+| L21, E3 | `make handoff`, `make handoff-check` from the clean checkout | PASS (122 s and 78 s); every worst slack of the ECO chip and the lane within 4 fs of sign-off's in every mode and corner |
+| E3, C30 | `make stream-eco1`, `make stream-chip` from the clean checkout | PASS: ECO chip setup +3.925 ns (slow) and +4.407 ns (fast), hold +4.614 and +5.626 ns; base chip +3.926, +4.406, +4.621 and +5.628 ns |
+| C30 | `make own-faults` from the clean checkout | PASS, 17 of 17 bad inputs rejected (471 s) |
+| E3 | `make own-faults-eco1` from the clean checkout | PASS, 18 of 18 bad inputs rejected, the hand-off check among them on a copy of E3's report with a sign-off slack 2 ps better (475 s) |
+| | `bash .ci/run` in another fresh clone of `c7d4426`, empty home folder | 9 passed, 0 failed (601 s) |
+
+A first clean-checkout run of the same stage inputs (L20, C29 and E2, on
+`c5832f0`) stopped with the session during the chip's sign-off, after its
+lane had passed and its databases had compared byte for byte equal to
+L19's, C28's and E1's; no verdict of its chips is kept.
 
 Sign-off runs of release 1.3, from one clean checkout of `9bf405a`
 (`runs/clean_rebuild.rst`):
@@ -156,10 +186,6 @@ below the minimum (C28).
 
 Listed weaknesses (release 1.4):
 
-- Release 1.4's clean-checkout `make -j2 signoff`, its release runs and its
-  hand-off from that checkout have not been run. Run E1 was made on the
-  databases of release 1.3's clean rebuild, whose stages the new commits
-  leave unchanged.
 - Sign-off's mutant draws on the patched RTL (two seeds) put no mutant in the
   changed lines. Sixteen hand mutants of those lines stand in: 14 were caught
   by the first bench, one more after the bench gained a station 0 loss in a
@@ -172,6 +198,10 @@ Listed weaknesses (release 1.4):
 - Each station's flag is checked in one read-out frame only, and the flag's
   clear by `rst_n` after a loss is not tested on its own (the run's resets
   are `pipe_reset` and BIST).
+- The test patch that signs off release 1.4 (`eco/frame_loss/bench.patch`
+  and its cases) is not among the files that `signoff lock` compares, whose
+  list the project does not keep, so a later change to it would pass the
+  lock check unseen. Release 1.3's bench and cases are among them.
 - The worst `func` path is C28's and lost 7 ps in the ECO, though none of
   its nets was rerouted. The loss was read as coupling and clock-tree load
   from the rerouted nets and the two new sinks, and not traced further
@@ -212,9 +242,10 @@ Listed weaknesses (release 1.3, which release 1.4 keeps):
 ## Release 1.4
 
 Release 1.4 is revision 1 of the interface (doc/interface.rst, Revisions),
-made as a functional ECO on release 1.3's chip. Its commit is the one that
-its clean-checkout run will build; until that run, the run records below name
-the commits that they ran. What changed:
+made as a functional ECO on release 1.3's chip. Its commit is `c7d4426`,
+which runs L21, C30 and E3 built and signed off from a clean checkout
+(Status); the run records below name the commits that they ran. What
+changed:
 
 - Bit 2 of the frame header flags is set in a frame in which a cluster was
   lost at a station's input queue or in the clock crossing, sticky over the
@@ -256,6 +287,8 @@ Runs of release 1.4 (`runs/eco1.rst`, `runs/runs.rst`):
 | E1 | `make stream-eco1` | PASS: setup +3.925 ns (slow) and +4.407 ns (fast), hold +4.614 and +5.626 ns |
 | | `bash .ci/run` in a fresh clone of `38d02a5`, empty home folder | 9 passed, 0 failed (624 s), the patched bench and the ECO's early sign-off among them |
 | E1 | `make handoff handoff-check`, `make own-faults-eco1` | hand-off check PASS, every worst slack within 4 fs of the ECO's sign-off (84 s); own faults PASS, 18 of 18 bad inputs rejected, the hand-off check among them on a sign-off figure 2 ps better (433 s) |
+| L20, C29, E2 | `make -j2 signoff` of `c5832f0` from a clean checkout | stopped with the session during the chip's sign-off; lane SIGNOFF PASS, and every database up to the final DEF byte for byte L19's, C28's and E1's |
+| L21, C30, E3 | `make -j2 signoff` of `c7d4426` from a clean checkout, then `signoff run --release` at every level, `make handoff handoff-check`, `make own-faults` and `make own-faults-eco1` | exit 0; SIGNOFF PASS at all three levels in sign-off and release runs, own checks 0 of 14 failed on both chips; every database byte for byte L19's, C28's and E1's (Status, `runs/clean_rebuild.rst`) |
 
 ## Release 1.3
 
