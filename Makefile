@@ -382,6 +382,9 @@ signoff-eco1: $(ECO1_GDS)
 	rc=0; $(SIGNOFF) run -j $(THREADS) signoff/vtx_chip_eco1.toml --out build/signoff/vtx_chip_eco1 || rc=$$?; \
 	echo $$rc > build/signoff/vtx_chip_eco1.status
 
+# Release 1.5: the three-lane derivative
+include flow/vtx_chip3/rules.mk
+
 # hand-off views of both levels, from their final databases
 HANDOFF_OUT ?= build/handoff
 HANDOFF_OPENROAD := openroad -no_splash -threads 4 -exit
@@ -422,7 +425,7 @@ HANDOFF_CHIP_LEVEL ?= vtx_chip_eco1
 HANDOFF_CHIP ?= build/$(HANDOFF_CHIP_LEVEL)
 HANDOFF_CONFIG ?= signoff/$(HANDOFF_CHIP_LEVEL).toml
 HANDOFF_SIGNOFF ?= build/signoff/$(HANDOFF_CHIP_LEVEL)
-HANDOFF_GDS = $(if $(filter $(ECO1),$(HANDOFF_CHIP)),$(ECO1_GDS),$(CHIP_GDS))
+HANDOFF_GDS = $(call chip_stamp,$(HANDOFF_CHIP),GDS)
 
 # The lane's LEF and Liberty are the ones the chip was built and signed off
 # with. The lane's SDC needs its SPEF, and the chip's Liberty its func SDC.
@@ -488,9 +491,11 @@ OWN_DESIGN ?= $(call toml_design,$(OWN_CONFIG))
 
 # The stamps follow the build folder, so that the ECO's folder brings in its
 # flow and any other folder the base chip's.
-OWN_FINAL = $(if $(filter $(ECO1),$(OWN_CHIP)),$(ECO1_FINAL),$(CHIP_FINAL))
-OWN_GDS = $(if $(filter $(ECO1),$(OWN_CHIP)),$(ECO1_GDS),$(CHIP_GDS))
-OWN_SOURCE = $(if $(filter $(ECO1_SOURCE)/%,$(OWN_DESIGN)),$(ECO1_SOURCE_STAMP))
+chip_stamp = $(if $(filter $(ECO1),$(1)),$(ECO1_$(2)),$(if $(filter $(CHIP3),$(1)),$(CHIP3_$(2)),$(CHIP_$(2))))
+OWN_FINAL = $(call chip_stamp,$(OWN_CHIP),FINAL)
+OWN_GDS = $(call chip_stamp,$(OWN_CHIP),GDS)
+OWN_SOURCE = $(if $(filter $(ECO1_SOURCE)/%,$(OWN_DESIGN)),$(ECO1_SOURCE_STAMP),$(if \
+    $(filter $(CHIP3_SOURCE)/%,$(OWN_DESIGN)),$(CHIP3_SOURCE_STAMP)))
 
 .PHONY: own-checks-eco1 own-faults-eco1
 
@@ -507,17 +512,23 @@ signoff-chip: $(CHIP_GDS)
 	rc=0; $(SIGNOFF) run -j $(THREADS) signoff/vtx_chip.toml --out build/signoff/vtx_chip || rc=$$?; \
 	echo $$rc > build/signoff/vtx_chip.status
 
-# SIGNOFF OPEN exits 0 as well, so each level's verdict is read from its report
-signoff: signoff-lane signoff-chip signoff-eco1
+# The levels that make signoff builds and judges, all four unless set; own
+# checks follow on each chip level among them. SIGNOFF OPEN exits 0 as well,
+# so each level's verdict is read from its report.
+SIGNOFF_LEVELS ?= vtx_lane vtx_chip vtx_chip_eco1 vtx_chip3
+level_target = $(patsubst vtx_%,%,$(patsubst vtx_chip_%,%,$(1)))
+SIGNOFF_CHIPS := $(filter-out vtx_lane,$(SIGNOFF_LEVELS))
+signoff: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(call level_target,$(level)))
 	failed=0; \
-	for level in vtx_lane vtx_chip vtx_chip_eco1; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    verdict=$$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$level/report.json 2>/dev/null || true); \
 	    echo "signoff run of $$level: exit $$(cat build/signoff/$$level.status 2>/dev/null || echo none), SIGNOFF $${verdict:-missing}"; \
 	    [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] && [ "$$verdict" = PASS ] || { echo "signoff run of $$level: not passed"; failed=$$((failed + 1)); }; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory own-checks-eco1 || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 5 parts failed"; \
+	for target in $(foreach chip,$(SIGNOFF_CHIPS),own-checks$(if $(filter-out vtx_chip,$(chip)),-$(call level_target,$(chip)))); do \
+	    $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_LEVELS) $(SIGNOFF_CHIPS)) parts failed"; \
 	[ $$failed -eq 0 ]
 
 own-checks:
