@@ -388,3 +388,16 @@ the placed pads to them.
      - ``sg13g2_IOPadIn``
      - ``scan_en``
      - 1622
+
+Three-lane derivative
+---------------------
+
+The three-lane level ``vtx_chip3`` (top module ``vtx_chip``) is built on a
+4,248 x 2,140 um die and keeps every pad, its cell and its place in the order
+of its edge. Its bottom row keeps the 120 um pitch and is centred on the die,
+with I/O fillers at both ends, so the hybrid's bond fingers match it
+unchanged. The other edges are cut into equal slots of whole microns as above
+and have pitches of their own. The floorplan check of this level holds the
+placed pads to the table below in place of the pad list above.
+
+.. include:: pad_table_chip3.inc

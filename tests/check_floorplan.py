@@ -2,10 +2,14 @@
 """Holds a placed vtx_chip to its floorplan, pad table and scan targets.
 
 Usage: tests/check_floorplan.py [build/vtx_chip/place.def | build/vtx_chip/place.odb] [--flow FOLDER] [--level NAME]
+       [--lane FOLDER]
 
 --flow names the folder of flow scripts whose routing-layer settings are read
 (the repository's flow/ when not given). --level names a chip level built by
-scripts of its own in FOLDER/NAME, whose settings are read as well.
+scripts of its own in FOLDER/NAME, whose settings are read as well, together
+with those of the scripts that its rules in FOLDER/NAME/rules.mk run from
+other folders. A level listed in PAD_TABLES is held to its own pad table.
+--lane names the lane's build folder (build/vtx_lane when not given).
 """
 import os
 import re
@@ -31,6 +35,10 @@ ROUTING_SCRIPTS = {"vtx_chip": ["place.tcl", "cts.tcl", "route.tcl", "eco.tcl"],
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SCAN_CHAINS = 4
 SCAN_SPREAD = 0.05
+# the hybrid's bond fingers are matched to this pitch
+BOTTOM_PITCH = 120.0
+# chip levels whose pad ring differs from the pad table document's
+PAD_TABLES = {"vtx_chip3": os.path.join("doc", "pad_table_chip3.inc")}
 
 failures = []
 
@@ -41,10 +49,18 @@ def result(item, ok, text):
         failures.append(item)
 
 
+def pads_section(text):
+    """Start and end of the Pads section in the pad table document."""
+    start = text.index("\nPads\n----")
+    following = re.search(r"^\S.*\n[-=~]{3,}$", text[start + 10:], re.M)
+    return start, start + 10 + following.start() if following else len(text)
+
+
 def read_pad_table(path):
     """Rows of the pad list in the pad table document: edge, order, instance, cell, centre."""
     text = open(path).read()
-    text = text[text.index("\nPads\n----"):]
+    start, end = pads_section(text)
+    text = text[start:end]
     rows = []
     for entry in re.split(r"^\s+\* - ", text, flags=re.M)[1:]:
         fields = [entry.split("\n")[0]] + re.findall(r"^\s+- (.*)$", entry, re.M)
@@ -52,6 +68,33 @@ def read_pad_table(path):
             continue
         rows.append((fields[0].lower(), int(fields[1]), fields[2].strip("`"), fields[3].strip("`"), float(fields[5])))
     return rows
+
+
+def read_written_table(path):
+    """The same rows from a pad table written by tests/pad_table.py, whose
+    columns are pad, signal, direction, cell, edge, position, x and y."""
+    text = open(path).read()
+    tables = [table for table in re.split(r"^\.\. list-table::", text, flags=re.M)[1:]
+              if re.search(r"^\s+\* - Pad$", table, re.M)]
+    if len(tables) != 1:
+        raise ValueError(f"{path}: {len(tables)} pad lists, expected one")
+    rows = []
+    for entry in re.split(r"^\s+\* - ", tables[0], flags=re.M)[1:]:
+        fields = [entry.split("\n")[0]] + re.findall(r"^\s+- (.*)$", entry, re.M)
+        if fields[0] == "Pad":
+            continue
+        if len(fields) != 8:
+            raise ValueError(f"{path}: unparsed row of {fields[0]}")
+        name, _, _, cell, edge, position, x, y = fields
+        along = x if edge in ("bottom", "top") else y
+        rows.append((edge, int(position), name.strip("`"), cell.strip("`"), float(along)))
+    return rows
+
+
+def pad_table_of(level):
+    """Path and rows of the pad table that holds a chip level's pad ring."""
+    path = os.path.join(ROOT, PAD_TABLES.get(level) or os.path.join("doc", "pads.rst"))
+    return path, read_written_table(path) if level in PAD_TABLES else read_pad_table(path)
 
 
 def read_lef(path, masters):
@@ -162,26 +205,29 @@ def lane_scan_segments(components, masters, nets):
 
 
 def trace_chains(components, masters, nets, lane_segments):
-    """Lengths of the chains that start at a scan flop fed by no other scan source."""
+    """Lengths of the chains that start at a scan flop fed by no other scan
+    source, and the lane scan inputs that each chain passes."""
     reached = scan_graph(components, masters, nets)
     fed = {sink for sinks in reached.values() for sink in sinks}
     heads = [name for name, c in components.items() if c[0].startswith("sg13g2_sdf") and (name, "SCD") not in fed]
-    lengths = []
+    lengths, passed = [], []
     for head in heads:
-        length, node, steps = 0, (head, "SCD"), 0
+        length, node, steps, through = 0, (head, "SCD"), 0, []
         while node and steps <= len(components):
             inst, pin = node
             steps += 1
             if inst in components and components[inst][0] == "vtx_lane":
                 index = pin.replace("scan_in", "")
                 length += lane_segments.get(index, 0)
+                through.append((inst, pin))
                 sinks = reached.get((inst, "scan_out" + index), [])
             else:
                 length += 1
                 sinks = reached.get((inst, "Q"), [])
             node = sinks[0] if sinks and sinks[0][0] != "PIN" else None
         lengths.append(length)
-    return lengths, heads
+        passed.append(through)
+    return lengths, heads, passed
 
 
 def box_of(component, masters):
@@ -196,24 +242,53 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def rules_scripts(flow, level):
+    """Tcl scripts that the recipes in a level's own rules run, as (folder, script)."""
+    rules = os.path.join(flow, level, "rules.mk")
+    if not os.path.isfile(rules):
+        return []
+    lines = open(rules).read().replace("\\\n", " ").splitlines()
+    return sorted({found for line in lines if line.startswith("\t")
+                   for found in re.findall(r"\bflow/([\w.-]+)/([\w.-]+\.tcl)\b", line)})
+
+
+def routes(text):
+    return re.search(r"^\s*(global_route|detailed_route)\b", text, re.M) is not None
+
+
 def layer_settings(flow, extra_level=None):
     """Top signal and clock layer of every set_routing_layers in the flow's Tcl
-    scripts, and the routing scripts that set none."""
-    settings, unset = [], []
-    routing = dict(ROUTING_SCRIPTS)
+    scripts, the routing scripts that set none, and the routing scripts of
+    other folders that the level's rules run."""
+    settings, unset, borrowed = [], [], []
+    routing = {level: list(names) for level, names in ROUTING_SCRIPTS.items()}
     if extra_level and extra_level not in routing:
         folder = os.path.join(flow, extra_level)
         if not os.path.isdir(folder):
-            return settings, [f"{extra_level}/ (no such folder)"]
+            return settings, [f"{extra_level}/ (no such folder)"], borrowed
         # An ECO level's scripts are not listed, so every one that routes must
         # set its own layers, except one that the others source for its procs.
         texts = {name: open(os.path.join(folder, name)).read()
                  for name in sorted(os.listdir(folder)) if name.endswith(".tcl")}
         sourced = {name for name in texts if any(re.search(rf"^\s*source\b.*[/\s]{re.escape(name)}\s*$", text, re.M)
                                                  for text in texts.values())}
-        routing[extra_level] = [name for name, text in texts.items() if name not in sourced
-                                and re.search(r"^\s*(global_route|detailed_route)\b", text, re.M)]
-        if not routing[extra_level]:
+        routing[extra_level] = [name for name, text in texts.items() if name not in sourced and routes(text)]
+
+        # A derivative whose rules run another level's scripts for the later
+        # stages is routed by those, so each of them that routes is held to
+        # the same rule.
+        for level, name in rules_scripts(flow, extra_level):
+            if level == extra_level:
+                continue
+            path = os.path.join(flow, level, name)
+            if not os.path.isfile(path):
+                unset.append(f"{level}/{name} (run by the rules of {extra_level}, missing)")
+            elif name in routing.get(level, []) or routes(open(path).read()):
+                routing.setdefault(level, [])
+                if name not in routing[level]:
+                    routing[level].append(name)
+                borrowed.append(f"{level}/{name}")
+        if not routing[extra_level] and not borrowed:
             unset.append(f"{extra_level}/ (no routing script)")
     for level in sorted(routing):
         folder = os.path.join(flow, level)
@@ -231,7 +306,7 @@ def layer_settings(flow, extra_level=None):
             if script in routing[level] and not any(kind == "signal" for _, kind, _ in found):
                 unset.append(f"{level}/{script}")
         unset += [f"{level}/{name}" for name in routing[level] if name not in scripts]
-    return settings, unset
+    return settings, unset, borrowed
 
 
 def main():
@@ -252,6 +327,14 @@ def main():
             return 1
         level = args[index + 1]
         del args[index:index + 2]
+    lane_build = os.path.join(ROOT, "build", "vtx_lane")
+    if "--lane" in args:
+        index = args.index("--lane")
+        if index + 1 >= len(args):
+            print("FAIL input: --lane needs a folder")
+            return 1
+        lane_build = args[index + 1]
+        del args[index:index + 2]
     path = args[0] if args else os.path.join(ROOT, "build", "vtx_chip", "place.def")
     if not os.path.exists(path):
         print(f"FAIL input: {path} does not exist")
@@ -265,7 +348,7 @@ def main():
     read_lef(os.path.join(ROOT, "flow", "lib", "bondpad_70x70.lef"), masters)
     for sram in SRAMS:
         read_lef(os.path.join(SRAM_LEF, sram + ".lef"), masters)
-    lane_lef = os.path.join(ROOT, "build", "vtx_lane", "vtx_lane.lef")
+    lane_lef = os.path.join(lane_build, "vtx_lane.lef")
     if os.path.exists(lane_lef):
         read_lef(lane_lef, masters)
 
@@ -346,9 +429,14 @@ def main():
                f"{components[name][3]}, cells in the {PIN_KEEPOUT:.0f} um strip over its pins: {intruders}")
 
     # pads: sides, order, cells and positions against the pad table
-    table = read_pad_table(os.path.join(ROOT, "doc", "pads.rst"))
+    try:
+        table_path, table = pad_table_of(level)
+    except (OSError, ValueError) as error:
+        print(f"FAIL input: no pad table of {level or 'vtx_chip'}: {error}")
+        return 1
     pads = {name: c for name, c in components.items() if c[0].startswith("sg13g2_IOPad")}
-    result("pad count", len(pads) == len(table) == 53, f"{len(pads)} pads placed, {len(table)} in the pad table")
+    result("pad count", len(pads) == len(table) == 53,
+           f"{len(pads)} pads placed, {len(table)} in the pad table ({os.path.relpath(table_path, ROOT)})")
     sides = {"bottom": [], "left": [], "top": [], "right": []}
     centres = {}
     for name, component in pads.items():
@@ -375,7 +463,12 @@ def main():
            f"centres off the table: {', '.join(moved[:4]) or 'none'}; cells off the table: {', '.join(recast[:4]) or 'none'}")
     positions = sorted(x for x, _ in sides["bottom"])
     pitches = {round(b - a, 3) for a, b in zip(positions, positions[1:])}
-    result("bottom pitch", len(pitches) == 1, f"pitch {' '.join(f'{p:g}' for p in sorted(pitches))} um")
+    result("bottom pitch", pitches == {BOTTOM_PITCH},
+           f"pitch {' '.join(f'{p:g}' for p in sorted(pitches))} um, required {BOTTOM_PITCH:g} um")
+    if positions:
+        row_centre, die_centre = (positions[0] + positions[-1]) / 2, (die[0] + die[2]) / 2
+        result("bottom centre", abs(row_centre - die_centre) <= 0.5,
+               f"row centred at {row_centre:g} um, die centre {die_centre:g} um")
     supplies = [name for _, name in sides["bottom"] if pads[name][0] in ("sg13g2_IOPadVdd", "sg13g2_IOPadVss")]
     result("bottom supplies", not supplies, f"core supply pads on the bottom edge: {' '.join(supplies) or 'none'}")
     bonds = sum(1 for c in components.values() if c[0] == "bondpad_70x70")
@@ -384,24 +477,25 @@ def main():
     # routing layers of the placed or routed nets and of the flow settings
     high = sorted(layer for layer in layers if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(SIGNAL_TOP_LAYER))
     result("signal layers", not high, f"signal wires above {SIGNAL_TOP_LAYER}: {' '.join(high) or 'none'}")
-    settings, unset = layer_settings(flow, level)
+    settings, unset, borrowed = layer_settings(flow, level)
     above = [f"{script} -{kind} {top}" for script, kind, top in settings
              if top not in LAYERS or LAYERS.index(top) > LAYERS.index(SIGNAL_TOP_LAYER)]
     tops = sorted({top for _, _, top in settings})
     result("layer settings", bool(settings) and not above and not unset,
            f"{len(settings)} routing-layer settings in {flow}, top layers {' '.join(tops) or 'none'} "
            f"against {SIGNAL_TOP_LAYER}; above it or unparsed: {', '.join(above[:4]) or 'none'}; "
-           f"routing scripts without a signal setting: {' '.join(unset) or 'none'}")
+           f"routing scripts without a signal setting: {' '.join(unset) or 'none'}"
+           + (f"; {level} is routed by {' '.join(borrowed)}" if borrowed else ""))
 
     # scan chains through the scan flops and the lanes' own segments
     lane_segments = None
     for lane_db in ("place.def", "place.odb"):
-        lane_path = os.path.join(ROOT, "build", "vtx_lane", lane_db)
+        lane_path = os.path.join(lane_build, lane_db)
         if lanes and os.path.exists(lane_path):
             lane_components, lane_nets = read_def(def_from_odb(lane_path) if lane_db.endswith(".odb") else lane_path)[2::2]
             lane_segments = lane_scan_segments(lane_components, masters, lane_nets)
             break
-    lengths, heads = trace_chains(components, masters, nets, lane_segments or {})
+    lengths, heads, passed = trace_chains(components, masters, nets, lane_segments or {})
     if not any(c[0].startswith("sg13g2_sdf") for c in components.values()):
         result("scan chains", False, "no scan flops in the design")
     elif lanes and lane_segments is None:
@@ -411,6 +505,25 @@ def main():
         result("scan chains", len(lengths) == SCAN_CHAINS and spread <= SCAN_SPREAD,
                f"{len(lengths)} chains of {' '.join(str(n) for n in sorted(lengths))} flops (lanes' segments included), "
                f"spread {100 * spread:.1f}% against {100 * SCAN_SPREAD:.0f}%")
+
+    # one segment of every lane on each chain
+    if lanes and lane_segments is not None:
+        inputs = {f"scan_in{index}" for index in lane_segments}
+        used = sorted(segment for through in passed for segment in through)
+        unknown = sorted({pin for _, pin in used if pin not in inputs})
+        twice = sorted({segment for segment in used if used.count(segment) > 1})
+        unused = sorted({(lane, pin) for lane in lanes for pin in inputs} - set(used))
+        mixed = [index for index, through in enumerate(passed)
+                 if sorted(lane for lane, _ in through) != sorted(lanes) or len({pin for _, pin in through}) != 1]
+        problems = ([f"unknown segment {pin}" for pin in unknown] + [f"{lane}/{pin} twice" for lane, pin in twice]
+                    + [f"{lane}/{pin} on no chain" for lane, pin in unused]
+                    + [f"a chain of {lengths[index]} flops passes "
+                       f"{' '.join(f'{lane}/{pin}' for lane, pin in passed[index]) or 'no lane'}" for index in mixed])
+        result("lane segments", len(lane_segments) == SCAN_CHAINS and not problems,
+               f"{len(lanes)} lanes of {len(lane_segments)} segments "
+               f"({' '.join(str(lane_segments[index]) for index in sorted(lane_segments))} flops), "
+               f"segments on each chain {' '.join(str(len(through)) for through in passed)}; "
+               f"{', '.join(problems[:4]) or 'each chain passes one segment of every lane'}")
 
     print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")
     return 1 if failures else 0

@@ -16,6 +16,8 @@ from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tests"))
+from check_floorplan import PAD_TABLES, rules_scripts  # noqa: E402
 CHECKS = ["four-state-rtl", "four-state-gates", "bist-sim", "scan-shift-lane", "scan-shift-flush", "scan-shift-chip",
           "flat-timing", "flat-timing-signoff", "port-skew-lane", "port-skew-chip", "sram-path-levels", "pad-ring", "layer-settings", "min-area",
           "clock-tree", "lane-views", "lane-views-coupling", "handoff-figure"]
@@ -523,21 +525,37 @@ def pad_ring(folder, args):
         text = pattern.sub(lambda match: f"{head}{x} {y}{tail}", text)
     target = folder / "final.def"
     target.write_text(text)
-    return {"input": f"u_pad_frame_ready and its bond pad moved {step:g} um along their edge (copy of the DEF)",
-            "command": ["python3", "tests/check_floorplan.py", target, "--level", args.level],
-            "words": ["FAIL pad positions: centres off the table: u_pad_frame_ready at", "check_floorplan: FAIL"]}
+    table = PAD_TABLES.get(args.level, "doc/pads.rst")
+    return {"input": f"u_pad_frame_ready and its bond pad moved {step:g} um along their edge (copy of the DEF), "
+                     f"against the pad table {table}",
+            "command": ["python3", "tests/check_floorplan.py", target, "--level", args.level, "--lane", args.lane],
+            "words": [f"in the pad table ({table})", "FAIL pad positions: centres off the table: u_pad_frame_ready at",
+                      "check_floorplan: FAIL"]}
+
+
+def routing_script(level):
+    """The chip routing script to fault: the route.tcl that the level's own
+    rules run where it has rules, and the chip's otherwise."""
+    if not (ROOT / "flow" / level / "rules.mk").is_file():
+        return "vtx_chip/route.tcl", "the chip's routing script"
+    named = [f"{folder}/{name}" for folder, name in rules_scripts(ROOT / "flow", level) if name == "route.tcl"]
+    if len(named) != 1:
+        raise FaultError(f"flow/{level}/rules.mk runs {len(named)} route.tcl scripts, expected one")
+    return named[0], f"the routing script that the rules of {level} run"
 
 
 def layer_settings(folder, args):
     flow = folder / "flow"
     shutil.copytree(ROOT / "flow", flow)
-    script = flow / "vtx_chip" / "route.tcl"
+    name, which = routing_script(args.level)
+    script = flow / name
     script.write_text(replace_once(script.read_text(), "set_routing_layers -signal Metal2-Metal5 ",
-                                   "set_routing_layers -signal Metal2-TopMetal1 ", "flow/vtx_chip/route.tcl"))
-    return {"input": "a copy of the flow whose chip routing script lets signals reach TopMetal1",
+                                   "set_routing_layers -signal Metal2-TopMetal1 ", f"flow/{name}"))
+    return {"input": f"a copy of the flow in which {which}, {name}, lets signals reach TopMetal1",
             "command": ["python3", "tests/check_floorplan.py", args.chip / "final.def", "--flow", flow,
-                        "--level", args.level],
-            "words": ["FAIL layer settings:", "vtx_chip/route.tcl -signal TopMetal1", "check_floorplan: FAIL"]}
+                        "--level", args.level, "--lane", args.lane],
+            "words": ["FAIL layer settings:", f"{name} -signal TopMetal1", "check_floorplan: FAIL"]
+            + ([f"{args.level} is routed by "] if (ROOT / "flow" / args.level / "rules.mk").is_file() else [])}
 
 
 SCE_TIE_LOW = """\
