@@ -86,10 +86,11 @@ foreach inst $lane_order {
 }
 
 # strip B: histogram banks from the left edge over the bank pipelines, leaving the free column
-# The band under the banks is 26 rows taller than the two-lane chip's, which keeps band 2 at
-# the two-lane height. The third lane's pair bus crosses under the banks to the free column,
-# and at 19 rows the band overflowed at global routing (run T1).
-set bank_pipelines [expr {45 * $row_height}]
+# The third lane takes the part of band 1 that holds the bank pipelines of the two-lane
+# chip, so they move into a band of 70 rows under the banks, which also carries the third
+# lane's pair bus to the free column. At 19 rows that band overflowed at global routing (run
+# T1), and at 45 rows bank 2's pipeline spread over its bank and missed setup by 2.4 ns (T2).
+set bank_pipelines [expr {70 * $row_height}]
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set strip_b [expr {$core_bottom + ceil(($io_row + $lane_height + $bank_pipelines) / $row_height) * $row_height}]
 set x $core_left
