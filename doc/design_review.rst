@@ -11,7 +11,8 @@ review of the plan for release 1.3, whose lane views time like the layout.
 V7 and V8 were found later, by reading the worst paths of the views check on
 run C19, and V9 to V12 by reading the clean rebuild C22 and the chip builds
 C23 and C24. E1 to E5 come from the review of the plan for release 1.4, the
-frame loss flag made as a functional ECO on release 1.3's layout.
+frame loss flag made as a functional ECO on release 1.3's layout, and D1 to D5
+from the review of the plan for release 1.5, the three-lane derivative.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +402,52 @@ frame loss flag made as a functional ECO on release 1.3's layout.
        from the RTL patch, lands in a commit of its own before it, and is
        seen failing on release 1.3's RTL and layout netlists.
      - ``runs/eco1.rst`` (overload, spi and frameloss fail on release 1.3);
-       the patch is not yet among the files that ``signoff lock`` compares,
-       whose list the project does not keep, so a later change to it would
-       pass the lock check unseen (listed in the README)
+       since release 1.5 the patch and its cases are among the files that
+       ``signoff lock`` compares
+   * - D1
+     - The locked ``overload`` and ``hot bank words`` traffic is sized to
+       two lanes. At three lanes nothing is shed and the hot bank rate sits
+       on its bar, so bench, gate simulation and mutants would fail.
+     - high
+     - The derivative has its own overload and hot bank cases, made by the
+       case generator with the lane count as a setting, apart from its
+       sources and in a commit before any layout. The locked failures are
+       recorded.
+     - run T0 (``runs/chip3.rst``): overload fails with the locked cases and
+       hot bank words reads 7.5003; the derivative's cases pass, and fail on
+       a copy with shedding disabled and on the two-lane sources
+   * - D2
+     - The chip's pads script spreads the bottom row to 131 um on a wider
+       die, off the hybrid's 120 um fingers, and the floorplan check only
+       asks for an even pitch.
+     - high
+     - The derivative's pads script keeps 120 um, centred. The floorplan
+       check requires 120 um on both parts, from each part's pad table.
+     - CI floorplan checks of both parts and the pad-ring own check
+   * - D3
+     - The chip's floorplan script fixes the two-lane outline, so reuse
+       through build-folder settings would place three lanes at 62%
+       starting utilization.
+     - high
+     - The derivative has its own floorplan, pad and macro scripts and its
+       own frozen outline, from the same rules.
+     - runs T1 to T3 (``runs/chip3.rst``) and the floorplan check
+   * - D4
+     - The own checks and the hand-off map every chip folder but the ECO's
+       to the base chip's stamps, and the pad check looks up scripts and pad
+       table by level.
+     - medium
+     - Stamps follow the chip folder for all three chip levels, and the pad
+       check reads the derivative's pad table and the chip scripts that its
+       rules run.
+     - ``make -n own-checks-chip3`` names nothing of the base chip;
+       ``make own-checks-chip3`` and ``make own-faults-chip3``
+   * - D5
+     - Any Makefile change breaks a ``git diff`` proof that release 1.4 is
+       untouched, and a run of all four levels takes about 5.4 hours.
+     - medium
+     - The derivative's rules are in a file of their own. The proof is equal
+       stage-input digests and ``make -n`` output, and the release run
+       builds the lane and the derivative (``SIGNOFF_LEVELS``).
+     - the release record of 1.5 (``runs/clean_rebuild.rst``): 24 digests
+       and 180 lines of ``make -n`` equal to those of c7d4426

@@ -110,7 +110,8 @@ Heights are measured from the bottom of the core and add up to the core height.
 
 Band 2 takes what is left over. The floorplan script stops if it would be
 lower than 150 um. A third lane, if LANES is 3, goes in band 1 left of lane 0,
-because the free column feeds lanes 0 and 1 first.
+because the free column feeds lanes 0 and 1 first. The three-lane derivative
+below does so.
 
 Macros
 ------
@@ -355,9 +356,99 @@ it to this document and the pad table: utilization from 48 to 56%, aspect from
 2.2 to 2.8, every macro fixed in the core, strip A flush with the top, strip B
 in one row from the left edge with a free column of 300 um at least, R0 with
 logic below each SRAM, no cell in the 10 um keep-outs, every pad on its edge
-in the table's order at the table's centre, one bottom pitch, no core supply
+in the table's order at the table's centre, a bottom pitch of exactly 120 um with the row centred on the die, no core supply
 pad on the bottom, one bond pad for each pad, no signal wire above Metal5 and
 Metal5 as the top signal layer in the flow and the limits, and four scan
 chains within 5% of each other in length. A chain is traced from scan flop to
 scan flop through buffers, and a lane counts with the length of its own segment,
 which the check traces in the lane's placed database.
+
+Three-lane derivative
+---------------------
+
+The derivative ``vtx_chip3`` places three lanes and keeps every other rule of
+this document. Its floorplan, pad and macro scripts are
+``flow/vtx_chip3/floorplan.tcl``, ``pads.tcl`` and ``macros.tcl``, and its
+outline follows the same rules from its own netlist.
+
+.. list-table:: Outline of the derivative (LANES = 3)
+   :header-rows: 1
+
+   * - Item
+     - Area or size
+   * - Standard cells, synthesis buffers included
+     - 730,441 um2
+   * - SRAMs and three lanes
+     - 1,856,698 um2
+   * - Core at 52%
+     - 4,975,267 um2
+   * - Core width, sqrt(2.5 x area) = 3,526.8, rounded up
+     - 3,528.00 um
+   * - Core height, area / width = 1,410.2, rounded up to 374 rows
+     - 1,413.72 um
+   * - Die
+     - 4,248 x 2,140 um
+
+The outline is frozen at these figures. The cell area is the one that the
+floorplan measures on the derivative's netlist, with clock gates. The
+two-lane outline was frozen earlier on a netlist without clock gates, so the
+derivative's core is 14% larger although its cells grew by 6%.
+
+The bottom pad row keeps the two-lane part's pitch of 120 um, to which the
+hybrid's bond fingers are matched, and is centred on the die with I/O fillers
+at both ends. The other edges are cut into equal slots as above, which gives
+166 um on the left, 400 um on the top and 214 um on the right.
+
+The third lane covers the part of band 1 where the two-lane chip keeps the
+bank pipelines, under banks 0 to 2. The pipelines therefore move into a band
+of 70 rows between the lanes and strip B, which also carries the third lane's
+pair bus under the banks to the free column. Band 2 is lower than in the
+two-lane chip.
+
+.. list-table:: Bands of the derivative
+   :header-rows: 1
+
+   * - Band
+     - From (um)
+     - To (um)
+     - Height (um)
+   * - I/O row
+     - 0
+     - 90.72
+     - 90.72 (24 rows)
+   * - Band 1
+     - 90.72
+     - 551.88
+     - 461.16
+   * - Bank pipelines
+     - 551.88
+     - 820.26
+     - 268.38 (70 rows, rounded up to 217 rows from the base)
+   * - Strip B
+     - 820.26
+     - 1,011.60
+     - 191.34
+   * - Band 2
+     - 1,011.60
+     - 1,276.75
+     - 265.15
+   * - Strip A
+     - 1,276.75
+     - 1,413.72
+     - 136.97
+
+.. list-table:: Macro positions of the derivative (origin in die coordinates)
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+   * - ``u_win0``, ``u_win1``, ``u_trk``
+     - 360.00, 1,731.36 and 3,103.20 at y 1,639.63 (``u_trk`` at 1,657.82)
+   * - ``u_bank0`` to ``u_bank3``
+     - 360.00, 816.48, 1,272.96, 1,729.92 at y 1,183.14
+   * - ``g_lane[2].u_lane``, ``g_lane[0].u_lane``, ``g_lane[1].u_lane``
+     - 1,092.48, 2,037.60, 2,982.72 at y 453.60
+
+A band of 19 rows under the banks overflowed at global routing with the
+third lane's pair bus, and one of 45 rows left bank 2's pipeline spread over
+its bank (runs T1 and T2 of the derivative's run record).

@@ -84,11 +84,22 @@ Building
      - ``flow/vtx_chip_eco1/report.tcl``, and the stream outputs of the ECO
        chip one corner a session
      - ``reports/new_nets.txt``, ``reports/stream_*.txt``
+   * - ``chip3-source``
+     - copies the sources as ``eco1-source`` does, applies the same patches
+       and the derivative's case generator patch, sets ``LANES`` to 3 in the
+       copy's package and puts the derivative's cases in
+     - ``build/chip3/`` and ``build/chip3/design.json``
+   * - ``synth-chip3`` to ``gds-chip3``
+     - ``flow/synth.tcl`` on the copy, ``flow/vtx_chip3/floorplan.tcl``
+       (with its ``pads.tcl`` and ``macros.tcl``), then the chip's
+       ``pdn.tcl`` to ``finish.tcl`` and the GDS scripts on
+       ``build/vtx_chip3``
+     - ``build/vtx_chip3/``, as for the base chip
    * - ``own-checks``
      - the project's own checks (``own-four-state-rtl`` and the rest), on
-       the chip level that ``OWN_LEVEL`` names (``own-checks-eco1`` for the
-       ECO chip)
-     - ``build/own/``, ``build/own_eco1/``
+       the chip level that ``OWN_LEVEL`` names (``own-checks-eco1`` and
+       ``own-checks-chip3`` for the ECO chip and the derivative)
+     - ``build/own/``, ``build/own_eco1/``, ``build/own_chip3/``
    * - ``check-floorplan``
      - ``tests/check_floorplan.py`` on the placed chip, after ``place-chip``
      - its verdict on the console
@@ -99,10 +110,11 @@ Building
      - ``signoff run --early`` on the placed lane and the synthesized chip
      - ``build/signoff/vtx_lane.early``, ``build/signoff/vtx_chip.early``
    * - ``signoff``
-     - the lane, the base chip and the ECO chip to GDS, ``signoff run`` on
-       each, then the own checks on both chip databases
-     - ``build/signoff/vtx_lane``, ``vtx_chip``, ``vtx_chip_eco1``,
-       ``build/own/``, ``build/own_eco1/``
+     - the levels of ``SIGNOFF_LEVELS`` (lane, base chip, ECO chip and
+       derivative unless set) to GDS, ``signoff run`` on each, then the own
+       checks on each chip database among them
+     - ``build/signoff/LEVEL``, ``build/own/``, ``build/own_eco1/``,
+       ``build/own_chip3/``
    * - ``clean``
      - removes both levels' build folders
      -
@@ -579,6 +591,33 @@ chip's configuration with the patched copy's files and bench, the same
 limits, a ``[frozen]`` table against the base ``final.odb`` (ports, pins,
 pin order, outline, placement and clock tree kept, the two new clock sinks
 excepted) and two goals: at most 100 cells added and 500 nets rerouted.
+
+Three-lane derivative
+---------------------
+
+The derivative ``vtx_chip3`` is release 1.4's function with three lanes. Its
+rules are in ``flow/vtx_chip3/rules.mk``, which the Makefile includes, so the
+base chip's and the ECO chip's rules, stage-input digests and commands stay
+as release 1.4 built them (``tests/base_unchanged.sh`` compares two
+checkouts). The copy of the sources sets ``LANES`` to 3 in its package, and
+its bench is the locked bench with release 1.4's test patch. That patch names
+the ECO's case folder, so the copy's bench reads its cases from its own
+folder, the one line that differs. The derivative's own overload and hot
+bank cases replace the two-lane ones there, and every other run takes the
+locked cases.
+
+Its floorplan, pad and macro scripts are its own (floorplan document, Three-lane
+derivative). The power grid, placement, scan, clock tree, routing, ECO and
+finishing are the chip's scripts, run with ``CHIP_BUILD=build/vtx_chip3``,
+and the GDS, seal ring and fill are the chip's as well. The placed lanes are
+release 1.3's lane, unchanged. The power grid script is not sized by lane
+count: its straps cover the core at one pitch, and the lanes join them from
+TopMetal2 wherever they lie.
+
+Sign-off of the derivative (``signoff/vtx_chip3.toml``) is the chip's
+configuration with the derivative's files, design and limits, nothing else
+changed. Its limits are the chip's with the throughput goal at 8.3 M
+tracks/s and the die area at most 9,700,000 um2.
 
 CI checks
 ---------

@@ -541,3 +541,43 @@ router's checker where the run reached routing.
      - databases, round report and routed picture byte for byte E1's; SIGNOFF PASS, 32 passed (DRC 5,383 s, goals 7 of 7, record 19 of 19, frozen 7 of 7); own checks 0 of 14 failed; release run SIGNOFF PASS, 32 passed (1,638 s); hand-off check PASS, within 4 fs
      - 901,457 um2 of cells, 53.8%; 65.04 mW
      - clean rebuilds
+   * - T0
+     - ``vtx_chip3``
+     - RTL: ``signoff run --only lock,design,bench`` with the locked cases, then with the derivative's cases and mutants and coverage
+     -
+     -
+     -
+     -
+     - locked cases: overload fails (no track shed), hot bank words 7.5003 M tracks/s; derivative's cases: 12 of 12 runs pass, ``workload`` 8.3343 M tracks/s with none shed, mutants 28 of 30 and 19 of 20, coverage 99.02% and 98.56%
+     - 662,373 um2 of top cells, 32,436 cells
+     - derivative
+   * - T1
+     - ``vtx_chip3``
+     - placement, the chip's macro plan with the third lane and a 19-row band under the banks
+     - +0.154 after repair; -13.656 at global route
+     - 0.000; -416.5
+     -
+     - 670
+     -
+     - 4,248 x 2,140 um die
+     - derivative
+   * - T2
+     - ``vtx_chip3``
+     - global route in the route stage, band of 45 rows
+     - -2.426 after repair
+     - -14.724
+     - -0.222 (fast)
+     - 0
+     -
+     -
+     - derivative
+   * - T3
+     - ``vtx_chip3``
+     - global route in the route stage, band of 70 rows; stopped there
+     - +0.163 after repair
+     - 0.000
+     - +0.049 (fast)
+     - 0
+     -
+     - 2,822,857 um2 at global route, 57%
+     - derivative
