@@ -52,7 +52,7 @@ CHIP3_ECO := $(call stamp,$(CHIP3),eco,$(CHIP3_ECO_ID))
 CHIP3_FINAL := $(call stamp,$(CHIP3),final,$(CHIP3_FINAL_ID))
 CHIP3_GDS := $(call stamp,$(CHIP3),gds,$(CHIP3_GDS_ID))
 
-.PHONY: chip3-source synth-chip3 floorplan-chip3 place-chip3 cts-chip3 route-chip3 eco-chip3 final-chip3 gds-chip3 \
+.PHONY: bank-proof-chip3 chip3-source synth-chip3 floorplan-chip3 place-chip3 cts-chip3 route-chip3 eco-chip3 final-chip3 gds-chip3 \
     early-chip3 signoff-chip3 check-floorplan-chip3 stream-chip3 own-checks-chip3 own-faults-chip3
 chip3-source: $(CHIP3_SOURCE_STAMP)
 synth-chip3: $(CHIP3_SYNTH)
@@ -173,3 +173,13 @@ own-checks-chip3:
 
 own-faults-chip3:
 	$(MAKE) --no-print-directory own-faults OWN_LEVEL=vtx_chip3 OWN_CHIP=$(CHIP3) OWN_OUT=build/own_chip3
+
+# the bounded proofs on the derivative's sources, whose package sets LANES
+bank-proof-chip3: $(CHIP3_SOURCE_STAMP)
+	mkdir -p build/formal_chip3
+	for proof in $(PROOFS); do \
+	    sed 's#^rtl/#$(CHIP3_SOURCE)/rtl/#' tests/formal/$$proof.sby > build/formal_chip3/$$proof.sby; \
+	    grep -q '^$(CHIP3_SOURCE)/rtl/' build/formal_chip3/$$proof.sby || exit 1; \
+	    ! grep -q '^rtl/' build/formal_chip3/$$proof.sby || exit 1; \
+	    sby -f build/formal_chip3/$$proof.sby -d build/formal_chip3/$$proof || exit 1; \
+	done
