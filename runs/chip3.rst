@@ -52,11 +52,14 @@ counted 341, model 0").
      - not run
      - 99.02%, 98.56%
 
-The three survivors are the ones of release 1.4: ``u_mbist.pass`` never
-reset, ``scan_en`` inverted at a read gate's test enable, and a lane's
-``valid[6]`` stuck at 1 in the parallel test. The first and the last are
-answered by the proofs ``vtx_mbist_pass`` and ``vtx_lane_parallel``; the
-second is held by the scan-shift simulation.
+The three survivors are the ones of release 1.4 (numbered 4, 24 and 98
+there): ``u_mbist.pass`` never reset, ``scan_en`` inverted at bank 2's read
+gate, and lane 0's ``valid[6]`` stuck at 1 in the parallel test. They are
+answered by the proofs ``vtx_mbist_pass``, ``vtx_hist_bank_read`` and
+``vtx_lane_parallel`` (chip mutants record). ``make bank-proof-chip3`` runs
+all eleven proofs on the derivative's sources, whose package sets ``LANES``
+to 3, and all pass (33 s), the spill-queue credit proof under three lanes'
+arrivals among them.
 
 Synthesis
 ---------
@@ -174,3 +177,22 @@ The worst T3 path at global routing runs from bank 3's ``port_busy`` to the
 clock gates of its spill queue, as in the chip::
 
     u_core.g_hist[3].u_hist.port_busy -> _62019_/GATE    +0.163 ns
+
+The new deep logic is the crossbar's three-way merge, which feeds each bank's
+``in_tag_match`` and ``in_sum`` registers, and the scheduler's third issue
+slot. At placement's global-route estimate the merge into bank 1 was T3's
+worst endpoint (``in_tag_match``, -0.184 ns, one of three late endpoints). On
+T3's global-route database, read with placement estimates and ideal clocks
+after the route stage's repair, the worst of each was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Slack (ns)
+   * - ``u_core.g_hist[0].u_hist.in_sum_hi[2]``
+     - +0.744
+   * - ``u_core.g_hist[1].u_hist.in_tag_match``
+     - +0.944
+   * - ``u_core.u_sched.recent_life[14]``
+     - +1.089
