@@ -3,7 +3,8 @@
 # with LANES set to 3 in the copy's package, and the bench takes the
 # derivative's overload and hot bank cases in place of the two-lane ones. Its
 # own floorplan, pad and macro scripts lie in flow/vtx_chip3/; the later stages
-# run the chip's scripts on its build folder. Included by the Makefile, whose
+# run the chip's scripts on its build folder, the tree stage with a step of
+# its own after the chip's. Included by the Makefile, whose
 # lane, chip and ECO rules it leaves as they are.
 CHIP3 := build/vtx_chip3
 CHIP3_SOURCE := build/chip3
@@ -22,7 +23,8 @@ CHIP3_FLOORPLAN_ID := $(call digest,$(CHIP3_SYNTH_ID) $(LANE_VIEWS_ID),flow/vtx_
 CHIP3_PDN_ID := $(call digest,$(CHIP3_FLOORPLAN_ID),flow/vtx_chip/pdn.tcl)
 CHIP3_PLACE_ID := $(call digest,$(CHIP3_PDN_ID),flow/vtx_chip/place.tcl flow/vtx_chip/libs.tcl \
     flow/lib/scan_stitch.tcl flow/lib/gate_clusters.tcl constraints/func.sdc)
-CHIP3_CTS_ID := $(call digest,$(CHIP3_PLACE_ID),flow/vtx_chip/cts.tcl flow/lib/gated_tree.tcl $(CHIP_ROUTE_SETUP))
+CHIP3_CTS_ID := $(call digest,$(CHIP3_PLACE_ID),flow/vtx_chip3/cts.tcl flow/vtx_chip/cts.tcl flow/lib/gated_tree.tcl \
+    $(CHIP_ROUTE_SETUP))
 CHIP3_ROUTE_ID := $(call digest,$(CHIP3_CTS_ID),flow/vtx_chip/route.tcl $(CHIP_ROUTE_SETUP))
 CHIP3_ECO_ID := $(call digest,$(CHIP3_ROUTE_ID) $(ECO_ROUNDS),flow/vtx_chip/extract.tcl flow/vtx_chip/eco.tcl \
     $(CHIP_ROUTE_SETUP))
@@ -111,7 +113,7 @@ $(CHIP3_PLACE): | $(CHIP3_PDN)
 
 $(CHIP3_CTS): | $(CHIP3_PLACE)
 	$(begin)
-	CHIP_BUILD=$(CHIP3) $(OPENROAD) flow/vtx_chip/cts.tcl > $(CHIP3)/logs/cts.log
+	CHIP_BUILD=$(CHIP3) $(OPENROAD) flow/vtx_chip3/cts.tcl > $(CHIP3)/logs/cts.log
 	$(finish)
 
 $(CHIP3_ROUTE): | $(CHIP3_CTS)
