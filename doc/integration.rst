@@ -795,6 +795,63 @@ counted only.
 
 Both levels pass.
 
+Three-lane part
+---------------
+
+The three-lane part (``vtx_chip3``) has the same pads, registers, modes,
+constraints and stream as the two-lane part, and ``ID`` and ``REVISION`` read
+the same (interface document, Two-lane and three-lane parts). It is built on
+a 4,248 x 2,140 um die with a 3,528 x 1,413.72 um core. Its bottom pad row
+has the same order and the same 120 um pitch, centred on the wider die, so
+the hybrid's bond fingers fit both parts, but every pad lies at a position of
+its own (pad table document, Three-lane derivative). At the link's full rate
+it accepts every track (8.3343 M tracks/s in the bench run ``workload``),
+where the two-lane part sheds about one in ten.
+
+``make handoff HANDOFF_CHIP_LEVEL=vtx_chip3 HANDOFF_OUT=build/handoff_chip3``
+writes its views under the names of the two-lane part's (``vtx_chip.gds`` and
+the rest) into their own folder, with the lane's views beside them, and
+``make handoff-check`` with the same two settings and
+``HANDOFF_CHECK_OUT=build/handoff_check_chip3`` reads them back against the
+part's sign-off. The lane is the same block in both parts.
+
+.. list-table:: Figures of the three-lane part (run T4 and lane L22)
+   :header-rows: 1
+
+   * - Figure
+     - Three lanes (T4)
+     - Two lanes (release 1.4, E3)
+   * - Setup, worst over modes and corners
+     - +0.057 ns
+     - +0.115 ns
+   * - Hold, worst over modes and corners
+     - +0.007 ns
+     - +0.046 ns
+   * - Power, ``func`` workload at the typical corner
+     - 78.99 mW
+     - 65.04 mW
+   * - Static IR drop, worst rail
+     - 0.487%
+     - 0.478%
+   * - Clock slew, worst
+     - 107 ps
+     - 109 ps
+   * - Port register skew, ``clk`` in ``shift`` at the slow corner
+     - 1.843 ns, over the 1.2 ns allowed
+     - 1.102 ns
+   * - Scan chains
+     - 3,359 to 3,362 flops, each through one segment of every lane
+     - 2,824 to 2,829 flops
+   * - Output stream, setup and hold at the slow corner
+     - +3.405 ns and +5.285 ns
+     - +3.925 ns and +4.614 ns
+
+The three-lane part is not signed off. Run T4 passed every sign-off check but
+the port register skew of ``clk`` in ``shift`` mode and the record of its
+figures, and the layout that mends the skew (run T5) is not finished
+(derivative run record). Its power is higher than the two-lane part's by the
+third lane and by the tracks that it no longer sheds.
+
 Known limitations
 -----------------
 
@@ -855,6 +912,8 @@ Building
      - the lane to its GDS, LEF and Liberty views
    * - ``make gds-chip``
      - the chip to its sealed and filled GDS, the lane's views first
+   * - ``make gds-chip3``
+     - the three-lane part to its sealed and filled GDS in ``build/vtx_chip3``
    * - ``make handoff``
      - the hand-off views of both levels in ``build/handoff``
    * - ``python3 tests/handoff_check.py``

@@ -769,3 +769,40 @@ revision 0, the release 1.3 part. Everything else is the same in both.
 Readout software can tell the two parts apart by reading ``REVISION``. On a
 revision 0 part a lost cluster shows only in ``QUEUE_DROP`` and
 ``FIFO_DROP``, which cannot be tied to a frame.
+
+Two-lane and three-lane parts
+-----------------------------
+
+Revision 1 is built with two geometry lanes (release 1.4) and with three
+(``vtx_chip3``, release 1.5). Every pad, register, reset value, mode and the
+stream format are the same in both, and ``ID`` and ``REVISION`` read the same,
+so software cannot tell the parts apart by register. The scheduler spreads the
+pairs of a track over the lanes, so a track with eight partners takes 16 core
+cycles on the two-lane part and 12 on the three-lane part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Two lanes
+     - Three lanes
+   * - Tracks of eight partners per us
+     - 7.5
+     - 10
+   * - Link at full rate (six clusters a track, 8.33 M tracks/s)
+     - about one track in ten shed
+     - every track accepted
+   * - Die
+     - 4,020 x 2,045 um
+     - 4,248 x 2,140 um
+   * - Pad positions
+     - pad table of the two-lane part
+     - pad table of the three-lane part; the bottom row has the same 120 um
+       pitch, centred
+   * - Workload power at the typical corner
+     - 65.04 mW
+     - 78.99 mW
+
+Beyond the link's rate the three-lane part also sheds whole tracks, counted in
+``SHED`` and flagged in the frame header.
+

@@ -196,3 +196,158 @@ after the route stage's repair, the worst of each was:
      - +0.944
    * - ``u_core.u_sched.recent_life[14]``
      - +1.089
+
+Clean-checkout build (runs L22 and T4)
+--------------------------------------
+
+``make -j2 signoff SIGNOFF_LEVELS="vtx_lane vtx_chip3"`` ran in a fresh clone
+of ``12fe9b1`` (T3's scripts) with an empty build folder. The lane (L22)
+rebuilt L21 byte for byte (final database, DEF, netlist, LEF and the three
+views) and passed sign-off with 28 checks. The derivative's placed and tree
+databases are byte for byte T3's. The route stage took 34 minutes, and the
+ECO stage two rounds:
+
+.. list-table:: Extracted ``func`` slack of the ECO rounds (ns)
+   :header-rows: 1
+
+   * - Database
+     - Setup (slow)
+     - Hold (fast)
+   * - ``route.odb``
+     - -0.208
+     - +0.013
+   * - round 1
+     - -0.003
+     - -0.061
+   * - round 2 (final)
+     - +0.057
+     - +0.007
+
+The routed database's worst path was a recovery check from the pipeline
+reset tree (``u_reset.pipe_run``) to bank 2's pipeline, through a chain of
+``buf_1`` fanout buffers. ``make stream-chip3`` passed (setup +3.405 ns slow,
++4.218 ns fast, hold +5.285 ns and +5.908 ns).
+
+``signoff run --release`` gave SIGNOFF FAIL with 29 checks passed, DRC (1,408
+s in release mode) and LVS among them, and two failed:
+
+::
+
+    fail port_skew/shift/slow_1p08V_125C/clk: 1.8428 ns (at most 1.2),
+      u_core.u_link_rx.fall_data[5]$_DFF_NN0_/CLK at 5.214, mean 3.371;
+      491 of 9041 port registers over
+    error run: runs/signoff.csv has no row for vtx_chip3
+
+The second needs a ``--record`` run on the final layout. The first is a
+fault of the layout. In shift mode the link capture registers, the crossing
+FIFO's write side and the rx synchronizers take ``clk`` through the rx clock
+mux, whose test input the tree builder hung on a leaf of the clk tree. They
+therefore see the whole clk tree and then the rx tree::
+
+    clkbuf_leaf_283_clk_in/X (sg13g2_buf_4)        24.268
+    u_core.u_rx_clock_mux.u_mux/X (sg13g2_mux2_2)  24.557
+    ...
+    u_core.u_link_rx.fall_data[5]/CLK              25.514
+
+The two-lane chip has the same structure and passed with 1.102 ns (C30); the
+larger die lengthens both trees. The own port-skew check passed T4, because
+it takes the mean over each clock's port registers and not over every scan
+flop, so it does not stand in for this item.
+
+The full sign-off in ``make -j2 signoff`` gave the same verdict, with DRC
+(main and extra rules, density) passing in 5,710 s and LVS matching. The own
+checks that followed on T4 failed two of 14:
+
+::
+
+    FAIL utilization: 56.7% of the core (cells 970357 um2, macros 1856698 um2), allowed 48 to 56%
+    FAIL gated-to-free pessimism in lower centre is 0.316 ns at clock gate _61943__copy1
+      (9 of 166 gates of the region over the bound of 0.300 ns)
+
+The other twelve passed: flat timing, the lane views (-0.094 to +0.008 ns
+against the bound of -0.150 to +0.020), scan shift through all 13,445 flops,
+BIST from SPI and four-state simulation on the layout netlist, port skew by
+the own check's rule, SRAM path depth, minimum area, and the SRAM lead (least
+0.775 ns at ``u_win0``).
+
+.. list-table:: Sign-off figures of T4 (release run)
+   :header-rows: 1
+
+   * - Figure
+     - T4
+     - Two lanes (E3)
+   * - Setup, hold (worst over modes and corners, ns)
+     - +0.057, +0.007
+     - +0.115, +0.046
+   * - ``power_mw``
+     - 78.99
+     - 65.04
+   * - IR drop, worst
+     - 0.487%
+     - 0.478%
+   * - Clock slew
+     - 107 ps
+     - 109 ps
+   * - Die area, utilization
+     - 9,090,720 um2, 56.7%
+     - 8,220,900 um2, 53.8%
+   * - Cell area
+     - 970,357 um2
+     - 901,457 um2
+
+Shift-mode test clocks (run T5)
+-------------------------------
+
+``flow/vtx_chip3/cts.tcl`` runs the chip's tree stage and then feeds the test
+input of each clock mux (rx and SPI) through ``sg13g2_buf_8`` stages, one for
+every 400 um, from the first trunk net that puts the mux's rising-edge
+registers about 0.2 ns after the clk register mean. The first stage stands at
+the trunk buffer, because a first try with the buffer beside the mux hung a
+1.3 mm wire on a level-1 trunk net and cost 0.15 ns of func hold at the tree
+stage. T5 ran in the development build from T3's placement.
+
+.. list-table:: Tree stage, slow corner, placement estimates
+   :header-rows: 1
+
+   * - Figure
+     - T4
+     - T5
+   * - rx mux test input arrival (ns)
+     - 3.431
+     - 2.076 (three stages from ``clknet_1_0_2``, 892 um)
+   * - SPI mux test input arrival (ns)
+     - 3.088
+     - 2.862 (one stage, 102 um)
+   * - func setup, hold after the stage (ns)
+     - +0.105, +0.050
+     - +0.112, +0.047
+
+Global routing in the route stage kept no overflow (+0.174 ns setup, +0.041
+ns hold), and the routed database extracted at +0.084 ns setup and +0.021 ns
+hold. On it the mux output in shift mode moved from 24.557 to 23.054 ns, but
+the falling-edge link capture registers still arrive at 5.197 ns against a
+mean of 3.467 ns, because their branch ends in an ``sg13g2_inv_1`` (0.667 ns)
+and a split buffer (0.617 ns) that only the ECO's repair sizes up (to
+``sg13g2_inv_8``, 0.192 ns, in T4). Measured on rising-edge registers, the
+stage's aim leaves that branch about 1.0 ns over the mean even when sized,
+which is too close to the 1.2 ns allowed.
+
+The ECO's first round gave -0.051 ns setup and -0.046 ns hold, and the
+second stopped in the chip's ``eco.tcl`` during the shift-mode slew repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'fanout7/X' and net 'net7' at grid (1796400, 1119600): found route to 1
+      pins, expected 8
+
+so T5 has no final database. Both faults are open: the stage's aim has to
+include the falling-edge branch (or size its inverter at the tree stage), and
+the ECO's second round has to survive a net whose global route the first
+round left incomplete.
+
+A trial of the tree stage that sized the two clock inverters to
+``sg13g2_inv_8`` first and read each mux's tree over every register, the
+inverted ones included, fed the rx test input from the root (1,874 um, five
+stages) and the SPI one from ``clknet_1_1_2``. With the unrepaired buffers
+of the tree stage in that reading, it put the SPI registers 1.28 ns before
+the clk register mean (placement estimates), so it was set aside, and the
+tree stage stays as in T5.

@@ -581,3 +581,33 @@ router's checker where the run reached routing.
      -
      - 2,822,857 um2 at global route, 57%
      - derivative
+   * - L22
+     - ``vtx_lane``
+     - release 1.5: ``make -j2 signoff SIGNOFF_LEVELS="vtx_lane vtx_chip3"`` of ``12fe9b1`` in a fresh clone with an empty build folder
+     - +0.358 (all modes and corners)
+     - 0.000
+     - +0.056
+     - 0
+     - final database, DEF, netlist, LEF and views byte for byte L21's; SIGNOFF PASS, 28 passed
+     - 212,261 um2 of cells; 12.05 mW
+     - clean rebuilds
+   * - T4
+     - ``vtx_chip3``
+     - release 1.5: the derivative in the same ``make -j2 signoff``; release run, ``make stream-chip3``, hand-off views
+     - +0.057 (sign-off, every mode and corner)
+     - 0.000
+     - +0.007 (sign-off, fast)
+     - 0
+     - SIGNOFF FAIL, 29 passed (DRC 5,710 s, LVS, goals 5 of 5); failed clocks (port skew of ``clk`` in ``shift``, 1.843 ns against 1.2) and record; release run the same (1,822 s); own checks 12 of 14 (utilization 56.7% against the floorplan check's 56%, gated-to-free pessimism 0.316 ns against 0.300)
+     - 970,357 um2 of cells, 56.7%; 78.99 mW
+     - derivative
+   * - T5
+     - ``vtx_chip3``
+     - tree stage with the clock muxes' test inputs fed from the trunk, from T3's placement, to the ECO
+     - +0.084 extracted on the routed database
+     - 
+     - +0.021 (fast)
+     - 0
+     - ECO round 1 -0.051 setup and -0.046 hold; round 2 stopped with RSZ-0074 in the chip's ECO script; no final database
+     - 
+     - derivative

@@ -17,6 +17,19 @@ in the clock crossing, and the read-only `REVISION` register (0x06) reads
 the ECO chip (`vtx_chip_eco1`) is release 1.3's chip with 17 cells added, none
 moved, removed or resized, and 181 nets rerouted.
 
+Release 1.5 adds a three-lane derivative, `vtx_chip3`: release 1.4's
+function with three geometry lanes, in an outline of its own, which accepts
+every track at the link's full rate (8.3343 M tracks/s in the bench run
+`workload`, none shed). It is **not signed off**. Its clean-checkout build
+(runs L22 and T4, commit `12fe9b1`) passed every sign-off check, DRC and LVS
+among them, but the port register skew of `clk` in `shift` mode (1.843 ns
+against 1.2) and the record of its figures, which needs a finished layout.
+The tree-stage change that mends the skew (run T5, commit `208dd2a`) reached
+routing, and its ECO stopped in its second round. The two-lane part stays as
+released: release 1.4's stage-input digests and the commands that make
+prints for its layouts and sign-offs are those of `c7d4426`
+(`tests/base_unchanged.sh`).
+
 Release 1.4 is commit `c7d4426` and is **signed off**: runs L21, C30 and E3
 built it with `make -j2 signoff` from a clean checkout with an empty build
 folder. The geometry lane (`vtx_lane`), release 1.3's chip (`vtx_chip`) and
@@ -40,36 +53,38 @@ the base of the ECO. Releases 1.2 (commit `e934867`) and 1.1 (commit
 
 ## Targets and results
 
-Release 1.4's figures are those of the ECO chip from its clean-checkout
+The derivative's figures come from its clean-checkout build (runs L22 and
+T4), which missed one sign-off item and is not signed off. Release 1.4's
+figures are those of the ECO chip from its clean-checkout
 build (runs L21 and E3) and release 1.3's come from its own (runs L19 and
 C28), unless a cell names another run. Every figure of E3's sign-off report
 equals run E1's, on which the ECO was developed, and C30 rebuilt C28 byte for
 byte.
 
-| Target | Specification | Release 1.4, ECO chip (L21, E3) | Release 1.3 (L19, C28) |
-|---|---|---|---|
-| Throughput at 2 lanes | 7.5 M tracks/s at least | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`) | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) |
-| Lanes | 2 or 3 | 2 | 2 |
-| Cells | about 32,000 (estimate) | release 1.3's layout with 17 cells added; the patched RTL synthesizes to 31,078 top cells | 55,931 after synthesis without buffers: top 31,187, lane 12,372 each |
-| Core clock, slow corner, func | 8.333 ns, WNS 0 | chip +0.115 ns, lane +0.358 ns (the lane is release 1.3's) | chip +0.123 ns, lane +0.358 ns, worst over every mode and corner |
-| Hold, every corner | met | chip +0.046 ns (`shift`, fast), lane +0.056 ns | chip +0.047 ns (`shift`, fast), lane +0.056 ns |
-| Lane views against flat timing | the project's bound: -0.150 to +0.020 ns at every lane pin | -0.008 to +0.009 ns (`make own-checks-eco1`) | -0.008 to +0.009 ns (`make own-lane-views`) |
-| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.925 ns (slow), hold +4.614 ns (slow) (`make stream-eco1`) | setup +3.926 ns (slow), hold +4.621 ns (slow), one corner a session (`make stream-chip`) |
-| Starting utilization | 52% | 53.8% routed | 52% after placement, 53.8% routed |
-| Core aspect | about 2.5:1 | the same | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 |
-| Scan | four chains within 5% | 2,824, 2,829, 2,828 and 2,827 flops, 0.18% apart; flushed at gate level; the two new registers in chain 1 | 2,824, 2,827, 2,828 and 2,827 flops, lane segments included, 0.14% apart; flushed at gate level (`make own-scan-shift-chip`); every clock gate's test input on the scan enable (`make own-clock-tree`) |
-| Bottom pad edge | inherited order, 28 pads | the same (`make own-checks-eco1`) | in order at a 120 um pitch (`make own-pad-ring`) |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 on the patched RTL; 14 of 16 hand mutants of the changed lines caught, and one of the two survivors answered by a better test, the other unobservable (`runs/eco1.rst`) | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20; the survivors change nothing at the pads, which `make bank-proof` proves |
-| Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | 99.0% lines, 98.4% branches |
-| Power, `func` workload at the typical corner | at most 100 mW | 65.04 mW | 65.03 mW (lane 12.05 mW) |
-| Static IR drop | 2.5% (top), 0.5% (lane) | 0.478% (VDD) and 0.234% (VSS) | chip 0.478% (VDD) and 0.234% (VSS) with the supply pads as sources, lane 0.059% |
-| Port register skew | within the period's share | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2 | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2, at the slow corner; every clock and mode met |
-| SRAM clock lead | 0.5 ns before the register mean (release 1.3's aim) | least 0.590 ns at `u_bank1` | least 0.590 ns at `u_bank1` (`make own-clock-tree`, slow, final extracted database) |
-| Clock slew | 150 ps (typical corner) | at most 109 ps | at most 109 ps |
-| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 |
-| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (4,688 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run |
-| Frame loss flag and `REVISION` | revision 1 of the interface | bench run `frameloss` and every header of every run; release 1.3 fails `overload`, `spi` and `frameloss` | revision 0 |
-| ECO size | at most 100 cells added and 500 nets rerouted | 17 cells added, none removed, resized or moved, 181 nets rerouted | |
+| Target | Specification | Release 1.5, three-lane derivative (L22, T4; not signed off) | Release 1.4, ECO chip (L21, E3) | Release 1.3 (L19, C28) |
+|---|---|---|---|---|
+| Throughput | 7.5 M tracks/s at least at two lanes, 8.3 at three | 8.3343 M tracks/s with none shed (bench run `workload` on the derivative's RTL; its goal is 8.3) | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`) | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) |
+| Lanes | 2 or 3 | 3 | 2 | 2 |
+| Cells | about 32,000 (estimate) | 32,436 top cells after synthesis without buffers (two lanes: 31,189) | release 1.3's layout with 17 cells added; the patched RTL synthesizes to 31,078 top cells | 55,931 after synthesis without buffers: top 31,187, lane 12,372 each |
+| Core clock, slow corner, func | 8.333 ns, WNS 0 | +0.057 ns (T4, every mode and corner) | chip +0.115 ns, lane +0.358 ns (the lane is release 1.3's) | chip +0.123 ns, lane +0.358 ns, worst over every mode and corner |
+| Hold, every corner | met | +0.007 ns (T4, fast) | chip +0.046 ns (`shift`, fast), lane +0.056 ns | chip +0.047 ns (`shift`, fast), lane +0.056 ns |
+| Lane views against flat timing | the project's bound: -0.150 to +0.020 ns at every lane pin | -0.094 to +0.008 ns (`make own-checks-chip3` on T4) | -0.008 to +0.009 ns (`make own-checks-eco1`) | -0.008 to +0.009 ns (`make own-lane-views`) |
+| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.405 ns (slow), hold +5.285 ns (slow) (`make stream-chip3`) | setup +3.925 ns (slow), hold +4.614 ns (slow) (`make stream-eco1`) | setup +3.926 ns (slow), hold +4.621 ns (slow), one corner a session (`make stream-chip`) |
+| Starting utilization | 52% | 52% over cells, SRAMs and three lanes; 56.7% routed | 53.8% routed | 52% after placement, 53.8% routed |
+| Core aspect | about 2.5:1 | 3,528 x 1,413.72 um, 2.50:1; die 9,090,720 um2 against at most 9,700,000 | the same | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 |
+| Scan | four chains within 5% | 3,359 to 3,362 flops, each chain through one segment of every lane, 0.09% apart; flushed at gate level | 2,824, 2,829, 2,828 and 2,827 flops, 0.18% apart; flushed at gate level; the two new registers in chain 1 | 2,824, 2,827, 2,828 and 2,827 flops, lane segments included, 0.14% apart; flushed at gate level (`make own-scan-shift-chip`); every clock gate's test input on the scan enable (`make own-clock-tree`) |
+| Bottom pad edge | inherited order, 28 pads | inherited order at exactly 120 um, centred on the wider die (`make check-floorplan-chip3`) | the same (`make own-checks-eco1`) | in order at a 120 um pitch (`make own-pad-ring`) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 on the derivative's RTL; the survivors answered by the proofs, which pass on its sources | 28 of 30, 18 of 20 on the patched RTL; 14 of 16 hand mutants of the changed lines caught, and one of the two survivors answered by a better test, the other unobservable (`runs/eco1.rst`) | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20; the survivors change nothing at the pads, which `make bank-proof` proves |
+| Coverage | 90% lines and branches | 99.0% lines, 98.6% branches | 99.0% lines, 98.4% branches | 99.0% lines, 98.4% branches |
+| Power, `func` workload at the typical corner | at most 100 mW | 78.99 mW | 65.04 mW | 65.03 mW (lane 12.05 mW) |
+| Static IR drop | 2.5% (top), 0.5% (lane) | 0.487% (worst rail) | 0.478% (VDD) and 0.234% (VSS) | chip 0.478% (VDD) and 0.234% (VSS) with the supply pads as sources, lane 0.059% |
+| Port register skew | within the period's share | **missed**: `clk` in `shift` 1.843 ns against 1.2 (T4); every other clock and mode met | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2 | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2, at the slow corner; every clock and mode met |
+| SRAM clock lead | 0.5 ns before the register mean (release 1.3's aim) | least 0.775 ns at `u_win0` (T4) | least 0.590 ns at `u_bank1` | least 0.590 ns at `u_bank1` (`make own-clock-tree`, slow, final extracted database) |
+| Clock slew | 150 ps (typical corner) | at most 107 ps | at most 109 ps | at most 109 ps |
+| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 |
+| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (5,710 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (4,688 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run |
+| Frame loss flag and `REVISION` | revision 1 of the interface | release 1.4's | bench run `frameloss` and every header of every run; release 1.3 fails `overload`, `spi` and `frameloss` | revision 0 |
+| ECO size | at most 100 cells added and 500 nets rerouted |  | 17 cells added, none removed, resized or moved, 181 nets rerouted | |
 
 Figures that involve SRAM timing use the kit's Liberty models of the macros.
 The lane's timing at the chip level comes from its own views. Flat timing of
@@ -89,8 +104,9 @@ group's equals sign-off's.
 | `tb/`, `tests/` | self-checking chip testbench, case generator and generated cases |
 | `model/` | Python reference model, bit-exact from clusters to histogram |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist`, and for the lane |
-| `flow/` | Yosys synthesis and the OpenROAD stage scripts of both levels, and the ECO scripts of release 1.4 (`flow/vtx_chip_eco1`) |
+| `flow/` | Yosys synthesis and the OpenROAD stage scripts of both levels, the ECO scripts of release 1.4 (`flow/vtx_chip_eco1`), and the derivative's rules, floorplan, pad, macro and tree scripts (`flow/vtx_chip3`) |
 | `eco/` | release 1.4's RTL and test patches, its generated cases and the patched copy's design description |
+| `variants/` | the three-lane derivative's design description, case generator patch and generated cases (`variants/vtx_chip3`) |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, integration notes, implementation flow, unit sections, floorplan, pad table, design review |
 | `runs/` | runs table, run records and layout pictures |
@@ -104,16 +120,18 @@ not contain.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: bank testbench, chip bench with mutants and coverage, the lane through placement with its checks, early sign-off of both levels, the floorplan check, and release 1.4's patched bench and early sign-off |
+| `bash .ci/run` | the test command: bank testbench, chip bench with mutants and coverage, the lane through placement with its checks, early sign-off of both levels, the floorplan check, release 1.4's patched bench and early sign-off, and the derivative's bench, early sign-off, proofs and floorplan check |
 | `make route-lane`, `make views-lane` | the lane through routing, or to its GDS and timing views |
 | `make place-chip`, `make final-chip`, `make gds-chip` | the chip through placement, through ECO and extraction, or to its sealed and filled GDS |
 | `make eco1-source`, `make gds-eco1` | release 1.4's patched sources in `build/eco1`, and the ECO chip from release 1.3's final database to its sealed and filled GDS; `make report-eco1` and `make stream-eco1` report its new nets and its stream outputs |
+| `make chip3-source`, `make place-chip3`, `make gds-chip3` | the three-lane derivative's sources in `build/chip3`, and the derivative through placement or to its sealed and filled GDS in `build/vtx_chip3`; `make bank-proof-chip3`, `make stream-chip3`, `make own-checks-chip3` and `make own-faults-chip3` prove, report and check it |
 | `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI on RTL and on the layout netlists, scan shift through every chain, flat timing held to sign-off's slacks, the lane views against flat timing, port register skew, SRAM path depth, pad ring, minimum metal area of the whole GDS, the clock tree and the SRAM clock lead |
 | `make own-checks-eco1` | the same checks on the ECO chip `vtx_chip_eco1`, with its patched RTL, netlists, database and sign-off report, into `build/own_eco1`; `OWN_LEVEL`, `OWN_CHIP` and `OWN_OUT` select any chip level for `make own-checks` and `make own-faults` |
-| `make -j2 signoff` | the lane, the base chip and the ECO chip from a clean checkout to GDS, `signoff run` on each (the lane's beside the chips' flow), then the own checks on both chip databases; it exits 0 only on SIGNOFF PASS at all three levels with every own check passing |
+| `make -j2 signoff` | the lane, the base chip, the ECO chip and the derivative from a clean checkout to GDS, `signoff run` on each (the lane's beside the chips' flow), then the own checks on each chip database; it exits 0 only on SIGNOFF PASS at every level with every own check passing. `SIGNOFF_LEVELS` chooses the levels, for example `make -j2 signoff SIGNOFF_LEVELS="vtx_lane vtx_chip3"` |
 | `make stream-chip` | the stream outputs' setup and hold at each corner in a session of its own |
-| `make handoff`, `make handoff-check` | the hand-off views of the lane and of the shipped chip level (`HANDOFF_CHIP_LEVEL`, the ECO chip by default, its views still named `vtx_chip`) into `build/handoff`, and their read-back in OpenSTA, each worst slack held to that level's sign-off within 1 ps |
+| `make handoff`, `make handoff-check` | the hand-off views of the lane and of the shipped chip level (`HANDOFF_CHIP_LEVEL`, the ECO chip by default, its views still named `vtx_chip`) into `build/handoff`, and their read-back in OpenSTA, each worst slack held to that level's sign-off within 1 ps; for the derivative, `HANDOFF_CHIP_LEVEL=vtx_chip3 HANDOFF_OUT=build/handoff_chip3` (and `HANDOFF_CHECK_OUT=build/handoff_check_chip3` for the check) |
 | `make own-faults`, `make own-faults-eco1` | each own check against a copy of its input with one defect, which it must reject, on the base or the ECO chip; on the shipped level the hand-off check is also given a sign-off figure 2 ps better |
+| `tests/base_unchanged.sh REFERENCE CHECKOUT` | compares two clean checkouts' stage-input digests of the lane, the chip and the ECO chip and their `make -n gds-chip gds-eco1 signoff-chip signoff-eco1`, which shows that a later commit leaves release 1.4 as built |
 | `make bank-proof` | the k-induction proofs of the histogram bank, the BIST controller, the lane and the even track slopes from the link to the lanes |
 
 `build/` holds every output and is never committed. A stage reruns only when
@@ -129,6 +147,12 @@ The RTL is frozen. A later change needs a reason from a report, a review
 finding or a failing test, and reaches the layout as an ECO, as release 1.4
 does. `signoff/pending` is empty, as it was when releases 1.2, 1.3 and 1.4
 were signed off.
+
+Release 1.5, the three-lane derivative, is not signed off: its clean-checkout
+run T4 failed the port register skew of `clk` in `shift` mode and the record,
+and the layout that mends the skew is unfinished (Release 1.5). Neither item
+belongs in `signoff/pending`, which stays empty: the first is a fault of the
+layout and the second follows a finished one.
 
 Sign-off runs of release 1.4, from one clean checkout of `c7d4426`
 (`runs/clean_rebuild.rst`):
@@ -238,6 +262,86 @@ Listed weaknesses (release 1.3, which release 1.4 keeps):
   the lane outputs, where it followed the wire loosely
   (`runs/lane_views.rst`). They are left as built, since a change to a stage
   script rebuilds the chip from that stage.
+
+## Release 1.5
+
+Release 1.5 is the three-lane derivative `vtx_chip3`, a second product beside
+the two-lane part, which stays as released. It is not signed off yet (Status).
+What it is:
+
+- Release 1.4's function (revision 1 of the interface) with `LANES` set to 3
+  in a copy of the sources (`make chip3-source`, `build/chip3`). Pads, their
+  order, registers, `ID`, `REVISION`, the stream, clocks, modes and port
+  budgets are the two-lane part's, so software cannot tell the parts apart by
+  register (doc/interface.rst, Two-lane and three-lane parts). At the link's
+  full rate it accepts every track; beyond it, it sheds whole tracks, counted
+  and flagged.
+- The bench is the locked bench with release 1.4's test patch. Two locked
+  runs are sized to two lanes: with them the derivative fails `overload` (no
+  track shed) and reads 7.5003 M tracks/s in the hot bank words window. Its
+  own `overload` and `hotbank` cases, made by the case generator with
+  `--lanes 3` (`variants/vtx_chip3`), pass and fail on a copy with shedding
+  disabled and on the two-lane sources. The copy's bench reads its cases
+  from its own folder, the one line in which it differs from the ECO's bench
+  copy.
+- Its outline follows the chip's rules from its own netlist (730,441 um2 of
+  cells): a 3,528 x 1,413.72 um core on a 4,248 x 2,140 um die. The bottom pad
+  row keeps the inherited order at exactly 120 um, centred, and the other
+  edges have pitches of their own (doc/pads.rst, Three-lane derivative). The
+  third lane stands left of lane 0, and the bank pipelines, which it displaces
+  from band 1, lie in a 70-row band under the banks (doc/floorplan.rst,
+  Three-lane derivative; runs T1 to T3 in `runs/chip3.rst`).
+- `flow/vtx_chip3` holds its rules (included by the Makefile), floorplan, pad
+  and macro scripts and a tree stage that runs the chip's and then feeds the
+  clock muxes' test inputs from the trunk. The other stages are the chip's
+  scripts on `build/vtx_chip3`. `signoff/vtx_chip3.toml` is the chip's
+  configuration with the derivative's files, design and limits.
+
+Build: `make gds-chip3` from a clean checkout, then
+`make signoff SIGNOFF_LEVELS="vtx_lane vtx_chip3"`. The two-lane part is
+built by `make gds-eco1` as before.
+
+Runs of release 1.5 (`runs/chip3.rst`, `runs/runs.rst`):
+
+| Run | Command | Result |
+|---|---|---|
+| T0 | `signoff run --only lock,design,bench,mutants,coverage` on the derivative's RTL | with the locked cases `overload` fails; with the derivative's cases 12 of 12 runs pass, `workload` 8.3343 M tracks/s with none shed, mutants 28 of 30 and 19 of 20, coverage 99.02% and 98.56% |
+| | `make bank-proof-chip3` | the eleven proofs pass on the derivative's sources (33 s) |
+| T1 to T3 | placement and global routing of three macro plans | T3 (70-row bank pipeline band): no overflow, +0.163 ns setup and +0.049 ns hold at global routing after repair |
+| L22, T4 | `make -j2 signoff SIGNOFF_LEVELS="vtx_lane vtx_chip3"` in a fresh clone of `12fe9b1` | lane SIGNOFF PASS, 28 passed, every database and view byte for byte L21's; derivative SIGNOFF FAIL, 29 passed (DRC 5,710 s, LVS, goals 5 of 5), failed clocks (port skew of `clk` in `shift`, 1.843 ns against 1.2) and record (no recorded figures) |
+| T4 | `signoff run --release` | SIGNOFF FAIL, 29 passed, the same two items failed (1,822 s, `-j 6`) |
+| T4 | `make own-checks-chip3` in the same `make -j2 signoff` | 12 of 14 passed (flat timing, lane views within -0.094 and +0.008 ns, scan shift through 13,445 flops, BIST from SPI and four-state on the layout netlist, port skew, SRAM lead 0.775 ns at least); failed: the pad-ring check's utilization (56.7% routed against its 48 to 56%) and the clock-tree check's gated-to-free OCV pessimism (up to 0.316 ns against 0.300, 12 gates in three regions) |
+| T4 | `make stream-chip3`, `make handoff` with the derivative's level | stream PASS (setup +3.405 ns, hold +5.285 ns at slow); views written (143 s) |
+| T5 | `make gds-chip3` with the tree-stage change, from T3's placement | routed (+0.084 ns setup, +0.021 ns hold extracted); the ECO's second round stopped with RSZ-0074 in the chip's `eco.tcl`, so no final database |
+| | `bash .ci/run` in a fresh clone of `208dd2a`, empty home folder | 13 passed, 0 failed (1,025 s) |
+
+Open:
+
+- Port register skew of `clk` in `shift` mode. The tree stage's aim is read
+  at the rising-edge registers, and the falling-edge link capture registers
+  sit behind an inverter and a split buffer that only the ECO sizes, about
+  1.0 ns over the mean even when sized (T5). The aim must take that branch
+  in, or the tree stage must size it.
+- The ECO's second round on T5 stopped in the shift-mode slew repair of the
+  chip's `eco.tcl` (RSZ-0074 on a net whose global route the first round
+  left incomplete). The chip's script is release 1.4's stage input and stays
+  unchanged, so the derivative needs a way round it of its own.
+- Two own checks failed on T4: the floorplan check holds the routed
+  utilization to 48 to 56% and T4 routed at 56.7%, and the clock-tree check
+  found 12 clock gates whose gated branch and free branch part 0.302 to
+  0.316 ns apart in OCV pessimism, against 0.300.
+- The recorded figures (`signoff run --record`), the release run, the
+  hand-off check and `make own-faults-chip3` wait for a finished layout, and
+  the release needs one clean-checkout run of lane and derivative.
+- Listed weaknesses: the derivative's `overload` case runs with the window
+  settings changed from their defaults, because the staging that fills the
+  scheduler queue needs them, and it sheds only one or two tracks a group;
+  the hot bank bar of 7.5 does not tell two lanes from three, which only the
+  exact counter checks do; the own port-skew check takes its mean over each
+  clock's port registers, passed T4 where sign-off failed, and does not
+  stand in for sign-off's item; the lane views read up to 0.094 ns less slack
+  than flat timing at a lane pin on T4 (bound 0.150), against 0.008 on the
+  two-lane part.
 
 ## Release 1.4
 
