@@ -270,6 +270,12 @@ BIST from SPI and four-state simulation on the layout netlist, port skew by
 the own check's rule, SRAM path depth, minimum area, and the SRAM lead (least
 0.775 ns at ``u_win0``).
 
+.. image:: vtx_chip3_route_t4.png
+   :alt: vtx_chip3 after routing, run T4
+
+The routed picture (``flow/lib/render_layout.py`` on T4's final DEF) shows the
+third lane's pair bus and the crossbar on Metal5 in the band under the banks.
+
 .. list-table:: Sign-off figures of T4 (release run)
    :header-rows: 1
 

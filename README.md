@@ -51,6 +51,8 @@ the base of the ECO. Releases 1.2 (commit `e934867`) and 1.1 (commit
 
 ![vtx_chip_eco1 of release 1.4 after routing, run E1 (run E3's picture is byte for byte the same)](runs/vtx_chip_route_e1.png)
 
+![vtx_chip3, the three-lane derivative of release 1.5, after routing, run T4 (not signed off)](runs/vtx_chip3_route_t4.png)
+
 ## Targets and results
 
 The derivative's figures come from its clean-checkout build (runs L22 and
