@@ -4,8 +4,9 @@
 # derivative's overload and hot bank cases in place of the two-lane ones. Its
 # own floorplan, pad and macro scripts lie in flow/vtx_chip3/; the later stages
 # run the chip's scripts on its build folder, the tree stage with a step of
-# its own after the chip's. Included by the Makefile, whose
-# lane, chip and ECO rules it leaves as they are.
+# its own after the chip's and the ECO through a wrapper of the chip's script.
+# Included by the Makefile, whose lane, chip and ECO rules it leaves as they
+# are.
 CHIP3 := build/vtx_chip3
 CHIP3_SOURCE := build/chip3
 CHIP3_LANES := 3
@@ -26,8 +27,8 @@ CHIP3_PLACE_ID := $(call digest,$(CHIP3_PDN_ID),flow/vtx_chip/place.tcl flow/vtx
 CHIP3_CTS_ID := $(call digest,$(CHIP3_PLACE_ID),flow/vtx_chip3/cts.tcl flow/vtx_chip/cts.tcl flow/lib/gated_tree.tcl \
     $(CHIP_ROUTE_SETUP))
 CHIP3_ROUTE_ID := $(call digest,$(CHIP3_CTS_ID),flow/vtx_chip/route.tcl $(CHIP_ROUTE_SETUP))
-CHIP3_ECO_ID := $(call digest,$(CHIP3_ROUTE_ID) $(ECO_ROUNDS),flow/vtx_chip/extract.tcl flow/vtx_chip/eco.tcl \
-    $(CHIP_ROUTE_SETUP))
+CHIP3_ECO_ID := $(call digest,$(CHIP3_ROUTE_ID) $(ECO_ROUNDS),flow/vtx_chip/extract.tcl flow/vtx_chip3/eco.tcl \
+    flow/vtx_chip/eco.tcl $(CHIP_ROUTE_SETUP))
 CHIP3_FINAL_ID := $(call digest,$(CHIP3_ECO_ID),flow/vtx_chip/finish.tcl $(CHIP_ROUTE_SETUP))
 CHIP3_GDS_ID := $(call digest,$(CHIP3_FINAL_ID) $(LANE_FINAL_ID),flow/lib/stream_chip_gds.py flow/lib/seal_fill.py \
     flow/lib/bondpad_70x70.lef)
@@ -121,13 +122,14 @@ $(CHIP3_ROUTE): | $(CHIP3_CTS)
 	CHIP_BUILD=$(CHIP3) $(OPENROAD) flow/vtx_chip/route.tcl > $(CHIP3)/logs/route.log
 	$(finish)
 
-# The chip's ECO rounds and GDS, written out again so that the chip's own
-# recipes stay as release 1.4 built them; CHIP_BUILD is the derivative's folder.
+# The chip's ECO rounds, through a wrapper of the chip's ECO script, and its
+# GDS, written out again so that the chip's own recipes stay as release 1.4
+# built them; CHIP_BUILD is the derivative's folder.
 $(CHIP3_ECO): export CHIP_BUILD = $(CHIP3)
 $(CHIP3_ECO): | $(CHIP3_ROUTE)
 	$(begin)
 	ECO_FROM=route $(OPENROAD) flow/vtx_chip/extract.tcl > $(CHIP3)/logs/extract.log
-	ECO_FROM=route $(OPENROAD) flow/vtx_chip/eco.tcl > $(CHIP3)/logs/eco.log
+	ECO_FROM=route $(OPENROAD) flow/vtx_chip3/eco.tcl > $(CHIP3)/logs/eco.log
 	for round in $$(seq 2 $$(( $(ECO_ROUNDS) + 1 ))); do \
 	    rm -f $(CHIP3)/reports/eco_slack.txt; \
 	    ECO_FROM=eco $(OPENROAD) flow/vtx_chip/extract.tcl > $(CHIP3)/logs/extract_$$round.log; \
@@ -137,7 +139,7 @@ $(CHIP3_ECO): | $(CHIP3_ROUTE)
 	    if [ $$round -gt $(ECO_ROUNDS) ]; then \
 	        echo "extracted slack still negative after $(ECO_ROUNDS) ECO rounds:"; cat $(CHIP3)/reports/eco_slack.txt; exit 1; \
 	    fi; \
-	    ECO_FROM=eco $(OPENROAD) flow/vtx_chip/eco.tcl > $(CHIP3)/logs/eco_$$round.log; \
+	    ECO_FROM=eco $(OPENROAD) flow/vtx_chip3/eco.tcl > $(CHIP3)/logs/eco_$$round.log; \
 	done
 	$(finish)
 
