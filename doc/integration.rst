@@ -848,8 +848,8 @@ part's sign-off. The lane is the same block in both parts.
 
 The three-lane part is not signed off. Run T4 passed every sign-off check but
 the port register skew of ``clk`` in ``shift`` mode and the record of its
-figures, and the layout that mends the skew (run T5) is not finished
-(derivative run record). Its power is higher than the two-lane part's by the
+figures. The layout that mends the skew (run T5, 0.788 ns) has passed
+sign-off's clock, electrical and slack checks only (derivative run record). Its power is higher than the two-lane part's by the
 third lane and by the tracks that it no longer sheds.
 
 Known limitations

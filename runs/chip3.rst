@@ -345,10 +345,20 @@ second stopped in the chip's ``eco.tcl`` during the shift-mode slew repair::
       'fanout7/X' and net 'net7' at grid (1796400, 1119600): found route to 1
       pins, expected 8
 
-so T5 has no final database. Both faults are open: the stage's aim has to
-include the falling-edge branch (or size its inverter at the tree stage), and
-the ECO's second round has to survive a net whose global route the first
-round left incomplete.
+``net7`` is an ordinary net of eight ``a21oi`` loads beside bank 3, and its
+global route in the ECO session reached one of them. The derivative now runs
+the chip's ECO script through ``flow/vtx_chip3/eco.tcl``, which skips that
+repair for the round with a note when it stops on RSZ-0074 and fails on any
+other error. Repeated by hand on T5's first-round database, the second round
+finished and extracted at +0.077 ns setup and +0.051 ns hold, so the ECO
+stage would have ended there. The chip's finish script and GDS scripts were
+then run by hand on it (T5 final).
+
+On T5's final database, read in shift mode at the slow corner with its
+extracted wires, every register's clock now lies within 0.83 ns of the mean
+of 3.471 ns: the latest are bank 2's merge table registers at 4.299 ns, and
+the link capture registers, whose inverter the ECO sized as in T4, no longer
+stand out. The SRAM clock pins lead by up to 0.94 ns, as they are built to.
 
 A trial of the tree stage that sized the two clock inverters to
 ``sg13g2_inv_8`` first and read each mux's tree over every register, the

@@ -608,6 +608,6 @@ router's checker where the run reached routing.
      - 
      - +0.021 (fast)
      - 0
-     - ECO round 1 -0.051 setup and -0.046 hold; round 2 stopped with RSZ-0074 in the chip's ECO script; no final database
+     - ECO round 1 -0.051 setup and -0.046 hold; round 2 stopped with RSZ-0074 in the chip's ECO script, and through the derivative's wrapper, by hand, extracted +0.077 and +0.051; ``signoff run --only clocks,electrical,slack`` on the final database: 3 passed, port skew of ``clk`` in ``shift`` 0.788 ns
      - 
      - derivative

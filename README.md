@@ -24,8 +24,10 @@ every track at the link's full rate (8.3343 M tracks/s in the bench run
 (runs L22 and T4, commit `12fe9b1`) passed every sign-off check, DRC and LVS
 among them, but the port register skew of `clk` in `shift` mode (1.843 ns
 against 1.2) and the record of its figures, which needs a finished layout.
-The tree-stage change that mends the skew (run T5, commit `208dd2a`) reached
-routing, and its ECO stopped in its second round. The two-lane part stays as
+The tree-stage change that mends the skew (run T5, commits `208dd2a` and
+`612206e`) gave a layout on which sign-off's clocks, electrical and slack
+checks pass (port skew 0.788 ns against 1.2); its full sign-off and the
+release's clean-checkout run are still to come. The two-lane part stays as
 released: release 1.4's stage-input digests and the commands that make
 prints for its layouts and sign-offs are those of `c7d4426`
 (`tests/base_unchanged.sh`).
@@ -151,8 +153,9 @@ does. `signoff/pending` is empty, as it was when releases 1.2, 1.3 and 1.4
 were signed off.
 
 Release 1.5, the three-lane derivative, is not signed off: its clean-checkout
-run T4 failed the port register skew of `clk` in `shift` mode and the record,
-and the layout that mends the skew is unfinished (Release 1.5). Neither item
+run T4 failed the port register skew of `clk` in `shift` mode and the record.
+The layout that mends the skew (T5) passes sign-off's timing checks but has
+not had a full sign-off or a clean-checkout run (Release 1.5). Neither item
 belongs in `signoff/pending`, which stays empty: the first is a fault of the
 layout and the second follows a finished one.
 
@@ -314,20 +317,21 @@ Runs of release 1.5 (`runs/chip3.rst`, `runs/runs.rst`):
 | T4 | `signoff run --release` | SIGNOFF FAIL, 29 passed, the same two items failed (1,822 s, `-j 6`) |
 | T4 | `make own-checks-chip3` in the same `make -j2 signoff` | 12 of 14 passed (flat timing, lane views within -0.094 and +0.008 ns, scan shift through 13,445 flops, BIST from SPI and four-state on the layout netlist, port skew, SRAM lead 0.775 ns at least); failed: the pad-ring check's utilization (56.7% routed against its 48 to 56%) and the clock-tree check's gated-to-free OCV pessimism (up to 0.316 ns against 0.300, 12 gates in three regions) |
 | T4 | `make stream-chip3`, `make handoff` with the derivative's level | stream PASS (setup +3.405 ns, hold +5.285 ns at slow); views written (143 s) |
-| T5 | `make gds-chip3` with the tree-stage change, from T3's placement | routed (+0.084 ns setup, +0.021 ns hold extracted); the ECO's second round stopped with RSZ-0074 in the chip's `eco.tcl`, so no final database |
+| T5 | `make gds-chip3` with the tree-stage change, from T3's placement | routed (+0.084 ns setup, +0.021 ns hold extracted); the ECO's second round stopped with RSZ-0074 in the chip's `eco.tcl` |
+| T5 | the second ECO round through `flow/vtx_chip3/eco.tcl`, then the chip's finish and GDS scripts, by hand | extracted +0.077 ns setup, +0.051 ns hold; `signoff run --only clocks,electrical,slack`: 3 passed (port skew of `clk` in `shift` 0.788 ns against 1.2, clock slew 105 ps, setup +0.077 ns, hold +0.050 ns) |
 | | `bash .ci/run` in a fresh clone of `208dd2a`, empty home folder | 13 passed, 0 failed (1,025 s) |
 
 Open:
 
-- Port register skew of `clk` in `shift` mode. The tree stage's aim is read
-  at the rising-edge registers, and the falling-edge link capture registers
-  sit behind an inverter and a split buffer that only the ECO sizes, about
-  1.0 ns over the mean even when sized (T5). The aim must take that branch
-  in, or the tree stage must size it.
-- The ECO's second round on T5 stopped in the shift-mode slew repair of the
-  chip's `eco.tcl` (RSZ-0074 on a net whose global route the first round
-  left incomplete). The chip's script is release 1.4's stage input and stays
-  unchanged, so the derivative needs a way round it of its own.
+- The port register skew of `clk` in `shift` mode, which T4 missed, passes
+  on T5's final database (0.788 ns), but T5 was finished by hand and has had
+  only sign-off's clocks, electrical and slack checks.
+- In T5's second ECO round the chip's `eco.tcl` stopped in its shift-mode
+  slew repair (RSZ-0074, a net whose global route the first round left
+  incomplete). The derivative's wrapper skips that repair for the round and
+  goes on, so a round can end with shift-mode slew unrepaired; the next
+  round's extraction checks only setup and hold, and sign-off's electrical
+  check is what judges it (it passed on T5).
 - Two own checks failed on T4: the floorplan check holds the routed
   utilization to 48 to 56% and T4 routed at 56.7%, and the clock-tree check
   found 12 clock gates whose gated branch and free branch part 0.302 to
