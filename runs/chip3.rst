@@ -367,3 +367,12 @@ stages) and the SPI one from ``clknet_1_1_2``. With the unrepaired buffers
 of the tree stage in that reading, it put the SPI registers 1.28 ns before
 the clk register mean (placement estimates), so it was set aside, and the
 tree stage stays as in T5.
+
+``signoff run --record`` over the function, logic, timing and layout groups
+on T5's final database passed all 25 checks that it ran and wrote the
+derivative's rows of ``runs/signoff.csv`` (setup +0.076707 ns, hold +0.049501
+ns, ``power_mw`` 79.08 with each lane at the 12.05 mW of L22's run,
+8.3343 M tracks/s). DRC and LVS were not run on T5. On T5 the own checks
+still fail the same two items as on T4 (routed utilization 56.7%,
+gated-to-free pessimism up to 0.317 ns); the others were not run on it.
+

@@ -319,6 +319,7 @@ Runs of release 1.5 (`runs/chip3.rst`, `runs/runs.rst`):
 | T4 | `make stream-chip3`, `make handoff` with the derivative's level | stream PASS (setup +3.405 ns, hold +5.285 ns at slow); views written (143 s) |
 | T5 | `make gds-chip3` with the tree-stage change, from T3's placement | routed (+0.084 ns setup, +0.021 ns hold extracted); the ECO's second round stopped with RSZ-0074 in the chip's `eco.tcl` |
 | T5 | the second ECO round through `flow/vtx_chip3/eco.tcl`, then the chip's finish and GDS scripts, by hand | extracted +0.077 ns setup, +0.051 ns hold; `signoff run --only clocks,electrical,slack`: 3 passed (port skew of `clk` in `shift` 0.788 ns against 1.2, clock slew 105 ps, setup +0.077 ns, hold +0.050 ns) |
+| T5 | `signoff run --record --only function,logic,timing,layout` | 25 passed; the derivative's rows of `runs/signoff.csv` written (setup +0.077 ns, hold +0.050 ns, `power_mw` 79.08) |
 | | `bash .ci/run` in a fresh clone of `208dd2a`, empty home folder | 13 passed, 0 failed (1,025 s) |
 
 Open:
