@@ -337,9 +337,10 @@ Open:
   utilization to 48 to 56% and T4 routed at 56.7%, and the clock-tree check
   found 12 clock gates whose gated branch and free branch part 0.302 to
   0.316 ns apart in OCV pessimism, against 0.300.
-- The recorded figures (`signoff run --record`), the release run, the
-  hand-off check and `make own-faults-chip3` wait for a finished layout, and
-  the release needs one clean-checkout run of lane and derivative.
+- The figures are recorded from T5, which was finished by hand. A full
+  sign-off of a layout that make builds from these scripts, the release run,
+  the hand-off check and `make own-faults-chip3` are still to run, and the
+  release needs one clean-checkout run of lane and derivative.
 - Listed weaknesses: the derivative's `overload` case runs with the window
   settings changed from their defaults, because the staging that fills the
   scheduler queue needs them, and it sheds only one or two tracks a group;
