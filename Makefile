@@ -385,6 +385,9 @@ signoff-eco1: $(ECO1_GDS)
 # Release 1.5: the three-lane derivative
 include flow/vtx_chip3/rules.mk
 
+# Release 1.5: the frame-end mend on the two-lane part, as a second ECO
+include flow/vtx_chip_eco2/rules.mk
+
 # hand-off views of both levels, from their final databases
 HANDOFF_OUT ?= build/handoff
 HANDOFF_OPENROAD := openroad -no_splash -threads 4 -exit
@@ -421,7 +424,7 @@ done
 endef
 
 # shipped chip level
-HANDOFF_CHIP_LEVEL ?= vtx_chip_eco1
+HANDOFF_CHIP_LEVEL ?= vtx_chip_eco2
 HANDOFF_CHIP ?= build/$(HANDOFF_CHIP_LEVEL)
 HANDOFF_CONFIG ?= signoff/$(HANDOFF_CHIP_LEVEL).toml
 HANDOFF_SIGNOFF ?= build/signoff/$(HANDOFF_CHIP_LEVEL)
@@ -491,11 +494,13 @@ OWN_DESIGN ?= $(call toml_design,$(OWN_CONFIG))
 
 # The stamps follow the build folder, so that the ECO's folder brings in its
 # flow and any other folder the base chip's.
-chip_stamp = $(if $(filter $(ECO1),$(1)),$(ECO1_$(2)),$(if $(filter $(CHIP3),$(1)),$(CHIP3_$(2)),$(CHIP_$(2))))
+chip_stamp = $(if $(filter $(ECO1),$(1)),$(ECO1_$(2)),$(if $(filter $(ECO2),$(1)),$(ECO2_$(2)),$(if \
+    $(filter $(CHIP3),$(1)),$(CHIP3_$(2)),$(CHIP_$(2)))))
 OWN_FINAL = $(call chip_stamp,$(OWN_CHIP),FINAL)
 OWN_GDS = $(call chip_stamp,$(OWN_CHIP),GDS)
 OWN_SOURCE = $(if $(filter $(ECO1_SOURCE)/%,$(OWN_DESIGN)),$(ECO1_SOURCE_STAMP),$(if \
-    $(filter $(CHIP3_SOURCE)/%,$(OWN_DESIGN)),$(CHIP3_SOURCE_STAMP)))
+    $(filter $(ECO2_SOURCE)/%,$(OWN_DESIGN)),$(ECO2_SOURCE_STAMP),$(if \
+    $(filter $(CHIP3_SOURCE)/%,$(OWN_DESIGN)),$(CHIP3_SOURCE_STAMP))))
 
 .PHONY: own-checks-eco1 own-faults-eco1
 
@@ -512,10 +517,10 @@ signoff-chip: $(CHIP_GDS)
 	rc=0; $(SIGNOFF) run -j $(THREADS) signoff/vtx_chip.toml --out build/signoff/vtx_chip || rc=$$?; \
 	echo $$rc > build/signoff/vtx_chip.status
 
-# The levels that make signoff builds and judges, all four unless set; own
+# The levels that make signoff builds and judges, all five unless set; own
 # checks follow on each chip level among them. SIGNOFF OPEN exits 0 as well,
 # so each level's verdict is read from its report.
-SIGNOFF_LEVELS ?= vtx_lane vtx_chip vtx_chip_eco1 vtx_chip3
+SIGNOFF_LEVELS ?= vtx_lane vtx_chip vtx_chip_eco1 vtx_chip_eco2 vtx_chip3
 level_target = $(patsubst vtx_%,%,$(patsubst vtx_chip_%,%,$(1)))
 SIGNOFF_CHIPS := $(filter-out vtx_lane,$(SIGNOFF_LEVELS))
 signoff: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(call level_target,$(level)))
@@ -607,4 +612,4 @@ own-min-area: $(OWN_GDS)
 	$(PYTHON_EXE) tests/min_area.py $(OWN_CHIP)/final.gds --out $(OWN_OUT)/min_area
 
 clean:
-	rm -rf $(LANE) $(CHIP) $(ECO1) $(ECO1_SOURCE) build/ci build/signoff
+	rm -rf $(LANE) $(CHIP) $(ECO1) $(ECO1_SOURCE) $(ECO2) $(ECO2_SOURCE) $(CHIP3) $(CHIP3_SOURCE) build/ci build/signoff

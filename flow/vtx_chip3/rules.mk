@@ -10,10 +10,12 @@
 CHIP3 := build/vtx_chip3
 CHIP3_SOURCE := build/chip3
 CHIP3_LANES := 3
-CHIP3_PATCHES := eco/frame_loss/rtl.patch eco/frame_loss/bench.patch
+CHIP3_PATCHES := eco/frame_loss/rtl.patch eco/frame_loss/bench.patch eco/frame_ready/rtl.patch \
+    $(wildcard eco/frame_ready/bench.patch)
 CHIP3_FILES := $(patsubst rtl/%,$(CHIP3_SOURCE)/rtl/%,$(CHIP_FILES))
 CHIP3_CASES := $(wildcard variants/vtx_chip3/cases/*.hex)
-CHIP3_RTL_ID := $(call digest,LANES=$(CHIP3_LANES) $(CHIP_FILES),$(CHIP_FILES) eco/frame_loss/rtl.patch)
+CHIP3_RTL_ID := $(call digest,LANES=$(CHIP3_LANES) $(CHIP_FILES),$(CHIP_FILES) eco/frame_loss/rtl.patch \
+    eco/frame_ready/rtl.patch)
 CHIP3_SOURCE_ID := $(call digest,$(CHIP3_SOURCE) $(CHIP3_RTL_ID),tb/vtx_chip_tb.sv $(wildcard model/*.py) \
     tests/gen_cases.py $(wildcard tests/cases/*.hex) $(CHIP3_PATCHES) $(wildcard eco/frame_loss/cases/*.hex) \
     $(wildcard variants/vtx_chip3/*.patch) $(CHIP3_CASES) variants/vtx_chip3/design.json flow/vtx_chip3/rules.mk)
