@@ -332,7 +332,10 @@ count lost to clipping, and a bin that reaches exactly 0xFFFF does not set
 it.
 
 ``frame_done`` is high for the one cycle that starts at the edge where
-``tx_valid_out`` falls after the last byte.
+``tx_valid_out`` falls after the last byte. It and the register that marks
+the last byte are reset by ``rst_chip_n``, as the pad registers are, so a
+pipeline reset or BIST start that comes after the last byte has been loaded
+still lets the frame be signalled.
 
 Output timing
 -------------

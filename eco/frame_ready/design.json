@@ -72,10 +72,9 @@
       "+test=overload",
       "+test=saturation",
       "+test=bist",
-      "+test=resets",
+      "+test=resets +frameend",
       "+test=spi",
-      "+test=frameloss",
-      "+test=frameend"
+      "+test=frameloss"
     ]
   },
   "spec": "doc/specification.rst",

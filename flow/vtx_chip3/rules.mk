@@ -1,17 +1,17 @@
 # Release 1.5: vtx_chip3, the three-lane derivative. Its sources are release
 # 1.4's (the frame-loss patches on a copy of rtl/, tb/, model/ and the cases)
-# with LANES set to 3 in the copy's package, and the bench takes the
-# derivative's overload and hot bank cases in place of the two-lane ones. Its
-# own floorplan, pad and macro scripts lie in flow/vtx_chip3/; the later stages
-# run the chip's scripts on its build folder, the tree stage with a step of
-# its own after the chip's and the ECO through a wrapper of the chip's script.
-# Included by the Makefile, whose lane, chip and ECO rules it leaves as they
-# are.
+# with the frame-ready patches after them and LANES set to 3 in the copy's
+# package, and the bench takes the derivative's overload and hot bank cases
+# in place of the two-lane ones. Its own floorplan, pad and macro scripts lie
+# in flow/vtx_chip3/; the later stages run the chip's scripts on its build
+# folder, the tree stage with a step of its own after the chip's and the ECO
+# through a wrapper of the chip's script. Included by the Makefile, whose
+# lane, chip and ECO rules it leaves as they are.
 CHIP3 := build/vtx_chip3
 CHIP3_SOURCE := build/chip3
 CHIP3_LANES := 3
 CHIP3_PATCHES := eco/frame_loss/rtl.patch eco/frame_loss/bench.patch eco/frame_ready/rtl.patch \
-    $(wildcard eco/frame_ready/bench.patch)
+    eco/frame_ready/bench.patch
 CHIP3_FILES := $(patsubst rtl/%,$(CHIP3_SOURCE)/rtl/%,$(CHIP_FILES))
 CHIP3_CASES := $(wildcard variants/vtx_chip3/cases/*.hex)
 CHIP3_RTL_ID := $(call digest,LANES=$(CHIP3_LANES) $(CHIP_FILES),$(CHIP_FILES) eco/frame_loss/rtl.patch \

@@ -72,7 +72,7 @@
       "+test=overload",
       "+test=saturation",
       "+test=bist",
-      "+test=resets",
+      "+test=resets +frameend",
       "+test=spi",
       "+test=frameloss"
     ]
