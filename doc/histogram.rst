@@ -302,8 +302,13 @@ starts at most one pair in each ``LANE_INTERVAL`` cycles, so
 Each update is counted as if it spilled, so merging and the table only add
 margin. With every hit at one depth the table never spills on a tag, the
 spill queue stays below the limit and ``hist_room`` stays at 1, so the lanes
-are busy in every slot. Updates spread over several depths of one bank can
-spill and drop ``hist_room`` for a while. No update is lost then either.
+are busy in every slot. Under a sustained load that sends every hit to one
+bank at different words, that bank takes one update every two cycles less
+its readout, which is fewer than the lanes deliver. Its spill queue then
+holds ``hist_room`` at 0 for much of the time, and the scheduler sheds whole
+tracks for as long as the load lasts (about 7.0 M tracks/s accepted at two
+lanes and 6.2 M at three, run B1). No update is lost then either, and
+``BANK_OVERFLOW`` stays 0.
 
 Frames
 ------

@@ -805,8 +805,11 @@ a 4,248 x 2,140 um die with a 3,528 x 1,413.72 um core. Its bottom pad row
 has the same order and the same 120 um pitch, centred on the wider die, so
 the hybrid's bond fingers fit both parts, but every pad lies at a position of
 its own (pad table document, Three-lane derivative). At the link's full rate
-it accepts every track (8.3343 M tracks/s in the bench run ``workload``),
-where the two-lane part sheds about one in ten.
+it accepts every track while the hits spread over the banks or merge
+(8.3343 M tracks/s in the bench run ``workload``), where the two-lane part
+sheds about one in ten. When every pair is a hit in one bank at a different
+word, that bank limits both parts, to about 7.0 M tracks/s at two lanes and
+6.2 M at three (interface document, Two-lane and three-lane parts).
 
 ``make handoff HANDOFF_CHIP_LEVEL=vtx_chip3 HANDOFF_OUT=build/handoff_chip3``
 writes its views under the names of the two-lane part's (``vtx_chip.gds`` and

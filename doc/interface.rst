@@ -786,12 +786,16 @@ cycles on the two-lane part and 12 on the three-lane part.
    * - Item
      - Two lanes
      - Three lanes
-   * - Tracks of eight partners per us
+   * - Tracks of eight partners per us, hits spread over the banks or merged
      - 7.5
      - 10
-   * - Link at full rate (six clusters a track, 8.33 M tracks/s)
+   * - Link at full rate (six clusters a track, 8.33 M tracks/s), hits spread
+       over the banks or merged
      - about one track in ten shed
      - every track accepted
+   * - Link at full rate, every pair a hit in one bank at a different word
+     - about 7.0 M tracks/s accepted, 16% shed
+     - about 6.2 M tracks/s accepted, 25% shed
    * - Die
      - 4,020 x 2,045 um
      - 4,248 x 2,140 um
@@ -803,6 +807,9 @@ cycles on the two-lane part and 12 on the three-lane part.
      - 65.04 mW
      - 78.99 mW
 
-Beyond the link's rate the three-lane part also sheds whole tracks, counted in
-``SHED`` and flagged in the frame header.
+A bank takes one update that it cannot merge every two cycles, less its
+readout, so a load that sends every hit to one bank at different words is
+held to that bank's rate (figures of ``tests/bank_load.py``, run B1). Beyond
+the link's rate, and under such a load, the three-lane part also sheds whole
+tracks, counted in ``SHED`` and flagged in the frame header.
 

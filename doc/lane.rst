@@ -247,18 +247,23 @@ upstream of station 0, in cubic bins of 256 by 256 by 128 units.
 
 The lane registers its configuration inputs every cycle and uses them at
 different points of its pipeline. A pair inside the lane while a register
-changes may see either value in each test.
+changes may see either value at each use, so the x, y and depth bins of one
+pair can follow different values.
 
 Precision
 ---------
 
 The scaled terms and the 12-bit divisor limit the precision, not the
 rounding of the result. For tracks from a common vertex between 500 and 8,000
-units upstream, with slopes up to 120 and position noise of 2 units, the
-midpoint is within 1.3 units of the floating-point result in x and y and
-within 5 units in z whenever ``G`` is at least 64. Nearly parallel pairs
-(``G`` below 64) can be off by up to about 65 units in z, which is well below
-the spread that the slope resolution gives them.
+units upstream, with slopes up to 120, position noise of 2 units and ``G`` of
+at least 64, the midpoint of 999 pairs in 1,000 is within 0.8 units of the
+floating-point result in x and y and within 3.5 units in z. The scaling of
+``k``, ``m1`` and ``m2`` by 2^-5 costs the least parallel of these pairs
+more. Over four million random pairs the largest errors were 2.9 units in x
+and y and 13.3 units in z (``tests/lane_precision.py``, run P1), and no
+bound is proved. Nearly parallel pairs (``G`` below 64) can be off by up to
+about 65 units in z, which is well below the spread that the slope
+resolution gives them.
 
 Worked example
 --------------

@@ -19,8 +19,11 @@ moved, removed or resized, and 181 nets rerouted.
 
 Release 1.5 adds a three-lane derivative, `vtx_chip3`: release 1.4's
 function with three geometry lanes, in an outline of its own, which accepts
-every track at the link's full rate (8.3343 M tracks/s in the bench run
-`workload`, none shed). It is **not signed off**. Its clean-checkout build
+every track at the link's full rate while the hits spread over the banks or
+merge (8.3343 M tracks/s in the bench run `workload`, none shed). When every
+pair is a hit in one bank at a different word, that bank holds the two-lane
+part to about 7.0 M tracks/s and the three-lane part to about 6.2 M (run
+B1). It is **not signed off**. Its clean-checkout build
 (runs L22 and T4, commit `12fe9b1`) passed every sign-off check, DRC and LVS
 among them, but the port register skew of `clk` in `shift` mode (1.843 ns
 against 1.2) and the record of its figures, which needs a finished layout.
@@ -67,7 +70,7 @@ byte.
 
 | Target | Specification | Release 1.5, three-lane derivative (L22, T4; not signed off) | Release 1.4, ECO chip (L21, E3) | Release 1.3 (L19, C28) |
 |---|---|---|---|---|
-| Throughput | 7.5 M tracks/s at least at two lanes, 8.3 at three | 8.3343 M tracks/s with none shed (bench run `workload` on the derivative's RTL; its goal is 8.3) | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`) | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) |
+| Throughput | 7.5 M tracks/s at least at two lanes, 8.3 at three | 8.3343 M tracks/s with none shed (bench run `workload` on the derivative's RTL; its goal is 8.3) while the hits spread over the banks or merge; about 6.2 M with every pair a hit in one bank at a different word (run B1) | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`); about 7.0 M with every pair a hit in one bank at a different word (run B1) | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) |
 | Lanes | 2 or 3 | 3 | 2 | 2 |
 | Cells | about 32,000 (estimate) | 32,436 top cells after synthesis without buffers (two lanes: 31,189) | release 1.3's layout with 17 cells added; the patched RTL synthesizes to 31,078 top cells | 55,931 after synthesis without buffers: top 31,187, lane 12,372 each |
 | Core clock, slow corner, func | 8.333 ns, WNS 0 | +0.057 ns (T4, every mode and corner) | chip +0.115 ns, lane +0.358 ns (the lane is release 1.3's) | chip +0.123 ns, lane +0.358 ns, worst over every mode and corner |
@@ -279,8 +282,9 @@ What it is:
   order, registers, `ID`, `REVISION`, the stream, clocks, modes and port
   budgets are the two-lane part's, so software cannot tell the parts apart by
   register (doc/interface.rst, Two-lane and three-lane parts). At the link's
-  full rate it accepts every track; beyond it, it sheds whole tracks, counted
-  and flagged.
+  full rate it accepts every track while the hits spread over the banks or
+  merge; beyond it, or when every pair hits one bank at a different word, it
+  sheds whole tracks, counted and flagged.
 - The bench is the locked bench with release 1.4's test patch. Two locked
   runs are sized to two lanes: with them the derivative fails `overload` (no
   track shed) and reads 7.5003 M tracks/s in the hot bank words window. Its
