@@ -84,10 +84,20 @@ Building
      - ``flow/vtx_chip_eco1/report.tcl``, and the stream outputs of the ECO
        chip one corner a session
      - ``reports/new_nets.txt``, ``reports/stream_*.txt``
+   * - ``eco2-source``, ``synth-eco2``
+     - copies the sources as ``eco1-source`` does, applies the patches of
+       ``eco/frame_loss`` and then those of ``eco/frame_ready``, and
+       synthesizes the copy
+     - ``build/eco2/``, ``build/vtx_chip_eco2/synth.v``
+   * - ``edit-eco2`` to ``gds-eco2``
+     - ``flow/vtx_chip_eco2/edit.tcl`` on the ECO chip's ``final.odb``, then
+       the rounds, final stage and GDS of the first ECO on
+       ``build/vtx_chip_eco2``
+     - ``build/vtx_chip_eco2/``, as for the ECO chip
    * - ``chip3-source``
-     - copies the sources as ``eco1-source`` does, applies the same patches
-       and the derivative's case generator patch, sets ``LANES`` to 3 in the
-       copy's package and puts the derivative's cases in
+     - copies the sources as ``eco1-source`` does, applies the patches of
+       both ECOs and the derivative's case generator patch, sets ``LANES``
+       to 3 in the copy's package and puts the derivative's cases in
      - ``build/chip3/`` and ``build/chip3/design.json``
    * - ``synth-chip3`` to ``gds-chip3``
      - ``flow/synth.tcl`` on the copy, ``flow/vtx_chip3/floorplan.tcl``
@@ -97,9 +107,11 @@ Building
      - ``build/vtx_chip3/``, as for the base chip
    * - ``own-checks``
      - the project's own checks (``own-four-state-rtl`` and the rest), on
-       the chip level that ``OWN_LEVEL`` names (``own-checks-eco1`` and
-       ``own-checks-chip3`` for the ECO chip and the derivative)
-     - ``build/own/``, ``build/own_eco1/``, ``build/own_chip3/``
+       the chip level that ``OWN_LEVEL`` names (``own-checks-eco1``,
+       ``own-checks-eco2`` and ``own-checks-chip3`` for the ECO chips and
+       the derivative)
+     - ``build/own/``, ``build/own_eco1/``, ``build/own_eco2/``,
+       ``build/own_chip3/``
    * - ``check-floorplan``
      - ``tests/check_floorplan.py`` on the placed chip, after ``place-chip``
      - its verdict on the console
@@ -110,11 +122,11 @@ Building
      - ``signoff run --early`` on the placed lane and the synthesized chip
      - ``build/signoff/vtx_lane.early``, ``build/signoff/vtx_chip.early``
    * - ``signoff``
-     - the levels of ``SIGNOFF_LEVELS`` (lane, base chip, ECO chip and
+     - the levels of ``SIGNOFF_LEVELS`` (lane, base chip, both ECO chips and
        derivative unless set) to GDS, ``signoff run`` on each, then the own
        checks on each chip database among them
      - ``build/signoff/LEVEL``, ``build/own/``, ``build/own_eco1/``,
-       ``build/own_chip3/``
+       ``build/own_eco2/``, ``build/own_chip3/``
    * - ``clean``
      - removes both levels' build folders
      -
@@ -592,19 +604,45 @@ limits, a ``[frozen]`` table against the base ``final.odb`` (ports, pins,
 pin order, outline, placement and clock tree kept, the two new clock sinks
 excepted) and two goals: at most 100 cells added and 500 nets rerouted.
 
+Second functional ECO
+---------------------
+
+The frame end of release 1.5 reaches the two-lane part as a second ECO
+(``vtx_chip_eco2``) on the ECO chip's signed-off ``final.odb``, whose
+sources, scripts and stage-input digests stay as release 1.4 built them. The
+patches in ``eco/frame_ready`` follow those of ``eco/frame_loss`` in a copy
+of the sources in ``build/eco2``, and the copy's synthesis is the
+equivalence reference. The change moves ``last_out`` and ``frame_done`` of
+the output stream from the pipeline reset to the chip reset, so the netlist
+edit (``flow/vtx_chip_eco2/edit.tcl``) adds no cell. It checks that both
+registers are on the pipeline reset's tree and that the chip reset's tree is
+another, then connects each register's ``RESET_B`` to the net of the chip
+reset's tree with room for one more load nearest to it, and routes the nets
+that it touched again. The marks of the first ECO's cells are taken off
+first, so that a repair round may touch only cells of the second. The
+rounds, the final stage, the GDS, its seal ring and its fill are the first
+ECO's and the base chip's scripts on ``build/vtx_chip_eco2``.
+
+Sign-off of the second ECO chip (``signoff/vtx_chip_eco2.toml``) is the ECO
+chip's configuration with the second copy's files and bench, the same
+limits, a ``[frozen]`` table against the ECO chip's ``final.odb`` (ports,
+pins, pin order, outline, placement and clock tree kept, nothing excepted)
+and the same two goals.
+
 Three-lane derivative
 ---------------------
 
-The derivative ``vtx_chip3`` is release 1.4's function with three lanes. Its
-rules are in ``flow/vtx_chip3/rules.mk``, which the Makefile includes, so the
-base chip's and the ECO chip's rules, stage-input digests and commands stay
-as release 1.4 built them (``tests/base_unchanged.sh`` compares two
-checkouts). The copy of the sources sets ``LANES`` to 3 in its package, and
-its bench is the locked bench with release 1.4's test patch. That patch names
-the ECO's case folder, so the copy's bench reads its cases from its own
-folder, the one line that differs. The derivative's own overload and hot
-bank cases replace the two-lane ones there, and every other run takes the
-locked cases.
+The derivative ``vtx_chip3`` is release 1.4's function with three lanes and
+the frame end of release 1.5. Its rules are in ``flow/vtx_chip3/rules.mk``,
+which the Makefile includes, so the base chip's and the ECO chip's rules,
+stage-input digests and commands stay as release 1.4 built them
+(``tests/base_unchanged.sh`` compares two checkouts). The copy of the
+sources sets ``LANES`` to 3 in its package, and its bench is the locked
+bench with the test patches of both ECOs. The first of them names the
+ECO's case folder, so the copy's bench reads its cases from its own folder,
+the one line that differs. The second ECO's copy does the same. The
+derivative's own overload and hot bank cases replace the two-lane ones
+there, and every other run takes the locked cases.
 
 Its floorplan, pad and macro scripts are its own (floorplan document, Three-lane
 derivative). The power grid, placement, scan, clock tree, routing, ECO and

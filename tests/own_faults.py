@@ -535,10 +535,17 @@ def pad_ring(folder, args):
 
 def routing_script(level):
     """The chip routing script to fault: the route.tcl that the level's own
-    rules run where it has rules, and the chip's otherwise."""
+    rules run where it has rules, an ECO level's own routing script where
+    those run none, and the chip's otherwise."""
     if not (ROOT / "flow" / level / "rules.mk").is_file():
         return "vtx_chip/route.tcl", "the chip's routing script"
     named = [f"{folder}/{name}" for folder, name in rules_scripts(ROOT / "flow", level) if name == "route.tcl"]
+    if not named:
+        # an ECO level routes in its own edit script
+        own = sorted(f"{level}/{path.name}" for path in (ROOT / "flow" / level).glob("*.tcl")
+                     if "set_routing_layers -signal Metal2-Metal5 " in path.read_text())
+        if len(own) == 1:
+            return own[0], f"the routing script of the ECO {level}"
     if len(named) != 1:
         raise FaultError(f"flow/{level}/rules.mk runs {len(named)} route.tcl scripts, expected one")
     return named[0], f"the routing script that the rules of {level} run"
