@@ -132,8 +132,8 @@ max = 100.0
 # from the pipeline reset to the chip reset.
 [frozen]
 start = "build/vtx_chip_eco1/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the frame end registers change only their reset net; no cell is added, removed, resized or moved"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "the frame end registers change only their reset net, so the change is in the metal and vias alone; no cell is added, removed, resized or moved"
 
 [[goal]]
 figure = "cells_added"
