@@ -50,6 +50,23 @@ vtx_chip_eco1,setup_slack_ns,0.115419
 vtx_chip_eco1,synth_cells,39140
 vtx_chip_eco1,timed_endpoints,81442
 vtx_chip_eco1,wire_length_um,3.09046e+06
+vtx_chip_eco2,bench_lane_occupancy_pct,100
+vtx_chip_eco2,bench_pairs_per_us,60.0024
+vtx_chip_eco2,bench_tracks_per_us,7.5003
+vtx_chip_eco2,cell_area_um2,901457
+vtx_chip_eco2,core_area_um2,4.35343e+06
+vtx_chip_eco2,die_area_um2,8.2209e+06
+vtx_chip_eco2,excepted_endpoints,1030
+vtx_chip_eco2,exceptions,18
+vtx_chip_eco2,hold_slack_ns,0.046536
+vtx_chip_eco2,max_delays_ns,8.333
+vtx_chip_eco2,multicycles,3
+vtx_chip_eco2,period_ns,8.333
+vtx_chip_eco2,power_mw,65.0397
+vtx_chip_eco2,setup_slack_ns,0.116256
+vtx_chip_eco2,synth_cells,39222
+vtx_chip_eco2,timed_endpoints,81442
+vtx_chip_eco2,wire_length_um,3.09053e+06
 vtx_lane,bench_lane_occupancy_pct,100
 vtx_lane,bench_pairs_per_us,60.0024
 vtx_lane,bench_tracks_per_us,7.5003

@@ -127,17 +127,18 @@ not contain.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: bank testbench, chip bench with mutants and coverage, the lane through placement with its checks, early sign-off of both levels, the floorplan check, release 1.4's patched bench and early sign-off, and the derivative's bench, early sign-off, proofs and floorplan check |
+| `bash .ci/run` | the test command: bank testbench, chip bench with mutants and coverage, the lane through placement with its checks, early sign-off of both levels, the floorplan check, the patched bench and early sign-off of both ECO chips, and the derivative's bench, early sign-off, proofs and floorplan check |
 | `make route-lane`, `make views-lane` | the lane through routing, or to its GDS and timing views |
 | `make place-chip`, `make final-chip`, `make gds-chip` | the chip through placement, through ECO and extraction, or to its sealed and filled GDS |
 | `make eco1-source`, `make gds-eco1` | release 1.4's patched sources in `build/eco1`, and the ECO chip from release 1.3's final database to its sealed and filled GDS; `make report-eco1` and `make stream-eco1` report its new nets and its stream outputs |
+| `make eco2-source`, `make gds-eco2` | release 1.5's patched sources in `build/eco2` (both ECOs' patches), and the second ECO chip `vtx_chip_eco2` from the ECO chip's final database to its sealed and filled GDS; `make stream-eco2`, `make own-checks-eco2` and `make own-faults-eco2` report and check it |
 | `make chip3-source`, `make place-chip3`, `make gds-chip3` | the three-lane derivative's sources in `build/chip3`, and the derivative through placement or to its sealed and filled GDS in `build/vtx_chip3`; `make bank-proof-chip3`, `make stream-chip3`, `make own-checks-chip3` and `make own-faults-chip3` prove, report and check it |
 | `make own-checks` | the project's own checks: four-state simulation of RTL and netlists, memory BIST from SPI on RTL and on the layout netlists, scan shift through every chain, flat timing held to sign-off's slacks, the lane views against flat timing, port register skew, SRAM path depth, pad ring, minimum metal area of the whole GDS, the clock tree and the SRAM clock lead |
 | `make own-checks-eco1` | the same checks on the ECO chip `vtx_chip_eco1`, with its patched RTL, netlists, database and sign-off report, into `build/own_eco1`; `OWN_LEVEL`, `OWN_CHIP` and `OWN_OUT` select any chip level for `make own-checks` and `make own-faults` |
-| `make -j2 signoff` | the lane, the base chip, the ECO chip and the derivative from a clean checkout to GDS, `signoff run` on each (the lane's beside the chips' flow), then the own checks on each chip database; it exits 0 only on SIGNOFF PASS at every level with every own check passing. `SIGNOFF_LEVELS` chooses the levels, for example `make -j2 signoff SIGNOFF_LEVELS="vtx_lane vtx_chip3"` |
+| `make -j2 signoff` | the lane, the base chip, both ECO chips and the derivative from a clean checkout to GDS, `signoff run` on each (the lane's beside the chips' flow), then the own checks on each chip database; it exits 0 only on SIGNOFF PASS at every level with every own check passing. `SIGNOFF_LEVELS` chooses the levels, for example `make -j2 signoff SIGNOFF_LEVELS="vtx_lane vtx_chip3"` |
 | `make stream-chip` | the stream outputs' setup and hold at each corner in a session of its own |
-| `make handoff`, `make handoff-check` | the hand-off views of the lane and of the shipped chip level (`HANDOFF_CHIP_LEVEL`, the ECO chip by default, its views still named `vtx_chip`) into `build/handoff`, and their read-back in OpenSTA, each worst slack held to that level's sign-off within 1 ps; for the derivative, `HANDOFF_CHIP_LEVEL=vtx_chip3 HANDOFF_OUT=build/handoff_chip3` (and `HANDOFF_CHECK_OUT=build/handoff_check_chip3` for the check) |
-| `make own-faults`, `make own-faults-eco1` | each own check against a copy of its input with one defect, which it must reject, on the base or the ECO chip; on the shipped level the hand-off check is also given a sign-off figure 2 ps better |
+| `make handoff`, `make handoff-check` | the hand-off views of the lane and of the shipped chip level (`HANDOFF_CHIP_LEVEL`, the second ECO chip by default, its views still named `vtx_chip`) into `build/handoff`, and their read-back in OpenSTA, each worst slack held to that level's sign-off within 1 ps; for the derivative, `HANDOFF_CHIP_LEVEL=vtx_chip3 HANDOFF_OUT=build/handoff_chip3` (and `HANDOFF_CHECK_OUT=build/handoff_check_chip3` for the check) |
+| `make own-faults`, `make own-faults-eco1` | each own check against a copy of its input with one defect, which it must reject, on the base or an ECO chip; on the shipped level the hand-off check is also given a sign-off figure 2 ps better |
 | `tests/base_unchanged.sh REFERENCE CHECKOUT` | compares two clean checkouts' stage-input digests of the lane, the chip and the ECO chip and their `make -n gds-chip gds-eco1 signoff-chip signoff-eco1`, which shows that a later commit leaves release 1.4 as built |
 | `make bank-proof` | the k-induction proofs of the histogram bank, the BIST controller, the lane and the even track slopes from the link to the lanes |
 
