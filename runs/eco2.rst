@@ -164,3 +164,12 @@ Sign-off counts 93 nets whose wires differ from the ECO chip's, where the
 edit destroyed four. The detailed router's repair of the new wires moved
 some of their neighbours, which the frozen base layers allow.
 
+
+``signoff run --release`` (6 cores, about 1,790 s) then gave SIGNOFF PASS
+with 32 items passed, the record check comparing all 19 of its figures with
+the rows just written. On the same build ``make own-checks-eco2`` failed 0
+of 14 own checks (least SRAM clock lead 0.590 ns at ``u_bank1``, worst
+gated-to-free pessimism 0.281 ns), ``make own-faults-eco2`` saw all 18 bad
+inputs rejected (322 s), the layer-settings fault on a copy of the edit
+script among them, and ``make handoff handoff-check`` wrote the second ECO
+chip's views and held every worst slack to sign-off's (126 s and 74 s).
