@@ -376,3 +376,116 @@ ns, ``power_mw`` 79.08 with each lane at the 12.05 mW of L22's run,
 still fail the same two items as on T4 (routed utilization 56.7%,
 gated-to-free pessimism up to 0.317 ns); the others were not run on it.
 
+
+Frame end and slow drivers (run T6)
+-----------------------------------
+
+Run T6 built the derivative with the frame-end mend of release 1.5
+(``eco/frame_ready``) in its copy, with ``make gds-chip3`` from an empty
+build folder, on the lane of run L23 (byte for byte L21's figures, SIGNOFF
+PASS with 28 items). The mend puts two registers of the output stream on the
+chip reset, so synthesis gave 32,434 top cells against T4's 32,436, and the
+placement, the tree and the routes all differ from T3's. The tree stage fed
+the rx test input at 1.675 ns and the SPI one at 2.700 ns. Global routing
+had no overflow and ended at -0.232 ns setup and +0.050 ns hold after
+repair, against T3's +0.163 ns.
+
+The extracted routed database read -0.509 ns. Every ECO round then met
+the same path in bank 2, from ``upd_valid[1]`` to ``in_sum_lo[2]``, whose
+``_48334_`` (``sg13g2_nand3_1``, a cell that the kit has in one size only)
+drove 112 fF of wire::
+
+     1    0.112    1.519    1.281    9.028 v _48334_/Y (sg13g2_nand3_1)
+
+Sizing cannot mend that driver, the slew limit is 2.5 ns, so repair_design
+passed it, and setup repair reported ``makeBufferedNet failed`` on the
+path's other drivers and resized or swapped elsewhere. The rounds crept:
+
+.. list-table:: ECO rounds, extracted, slow setup and fast hold (ns)
+   :header-rows: 1
+
+   * - After
+     - First attempt
+     - With the slow-driver buffers
+   * - routing
+     - -0.509, +0.013
+     - -0.509, +0.013
+   * - round 1
+     - -0.151, -0.043
+     - +0.230, -0.023
+   * - round 2
+     - -0.069, +0.048
+     - +0.231, +0.048 (stage ends)
+   * - round 3
+     - -0.004, +0.048
+     -
+   * - round 4
+     - -0.009, +0.048
+     -
+
+The first attempt stopped at the end of its fifth round, when the
+derivative's ECO wrapper was rewritten while that round's session was still
+reading it. The wrapper now buffers, before the first repair of each round,
+every logic cell output that slews more than 1.0 ns at the slow corner on
+the extracted wires with less than 0.3 ns of setup slack. Round 1 put a
+``buf_8`` beside 12 such drivers (``a221oi_1``, ``nand3_1``, ``a21oi_1`` and
+one ``inv_1``, 1.1 to 2.1 ns of slew) and rerouted 303 nets, and round 2
+found none and mended hold. The final stage and GDS followed (ECO 21
+minutes, GDS 14).
+
+``signoff run --record`` on T6's final database (8 cores, beside the second
+ECO chip's sign-off) gave SIGNOFF PASS with 30 items passed, the record
+check not compared, because that run renewed the derivative's rows of
+``runs/signoff.csv`` that T5 had written.
+
+.. code-block:: text
+
+   PASS  clocks       27 of 27 items passed, 529 s
+   PASS  lvs          27 of 27 items passed, 1176 s
+   PASS  drc          3 of 3 items passed, 4870 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS vtx_chip3: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: T4 against T6
+   :header-rows: 1
+
+   * - Figure
+     - T4
+     - T6
+   * - Setup, every mode and corner (ns)
+     - +0.057
+     - +0.231
+   * - Hold, every mode and corner (ns)
+     - +0.007
+     - +0.048
+   * - Port register skew, worst (ns)
+     - 1.843 (``clk`` in ``shift``, over 1.2)
+     - 0.590
+   * - Clock slew, worst (ps)
+     - 107
+     - 125
+   * - ``power_mw``
+     - 78.99
+     - 78.79
+   * - Static IR drop, worst rail
+     - 0.487%
+     - 0.486%
+   * - Mutants, all and control
+     - 28 of 30, 19 of 20 (T0)
+     - 28 of 30, 18 of 20
+   * - Line and branch coverage
+     - 99.02%, 98.56% (T0)
+     - 99.35%, 98.99%
+   * - Routed utilization
+     - 56.7%
+     - 56.6%
+   * - Stream setup and hold, slow (ns)
+     - +3.405, +5.285
+     - +3.471, +5.114
+
+Before the sign-off, the own checks that do not read its report were run on
+T6 one by one. All passed but the pad-ring check's utilization (56.6%
+routed against its bound of 48 to 56%). The clock-tree check, which failed
+on T4 and T5, passed: the worst gated-to-free pessimism is 0.286 ns against
+0.300, and the SRAM clock pins lead the register mean by 0.611 ns at least
+(``u_win0``). The lane views lie within -0.021 and +0.010 ns of flat timing.

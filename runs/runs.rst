@@ -611,3 +611,43 @@ router's checker where the run reached routing.
      - ECO round 1 -0.051 setup and -0.046 hold; round 2 stopped with RSZ-0074 in the chip's ECO script, and through the derivative's wrapper, by hand, extracted +0.077 and +0.051; ``signoff run --only clocks,electrical,slack`` on the final database: 3 passed, port skew of ``clk`` in ``shift`` 0.788 ns
      - 
      - derivative
+   * - L23
+     - ``vtx_lane``
+     - release 1.5: ``make gds-eco1`` and ``make signoff-lane`` from an empty build folder, on the stage inputs of ``c7d4426``
+     - +0.358 (all modes and corners)
+     - 0.000
+     - +0.056
+     - 0
+     - SIGNOFF PASS, 28 passed; every recorded figure L21's
+     - 212,261 um2 of cells; 12.05 mW
+     - frame end ECO
+   * - C31
+     - ``vtx_chip``
+     - release 1.3's chip in the same make, to its final database
+     - +0.1225 extracted after two ECO rounds
+     - 
+     - +0.0509
+     - 0
+     - route stage +0.090, as C30
+     - 
+     - frame end ECO
+   * - E4
+     - ``vtx_chip_eco1``
+     - release 1.4's ECO chip in the same make, to its GDS
+     - +0.1154
+     - 
+     - +0.0465 (``shift``, fast)
+     - 
+     - one round, as E3
+     - 
+     - frame end ECO
+   * - F1
+     - ``vtx_chip_eco2``
+     - release 1.5: the frame end ECO on E4, ``make gds-eco2``, ``signoff run --record``, ``signoff run --release``
+     - +0.116 (all modes and corners)
+     - 0.000
+     - +0.047 (``shift``, fast)
+     - 
+     - SIGNOFF PASS, 31 passed (32 in the release run); DRC clean (3,876 s); no cell added, 93 nets rerouted
+     - 901,457 um2 of cells, 53.8%; 65.04 mW
+     - frame end ECO
