@@ -818,42 +818,42 @@ the rest) into their own folder, with the lane's views beside them, and
 ``HANDOFF_CHECK_OUT=build/handoff_check_chip3`` reads them back against the
 part's sign-off. The lane is the same block in both parts.
 
-.. list-table:: Figures of the three-lane part (run T4 and lane L22)
+.. list-table:: Figures of the three-lane part (run T6) and the two-lane part (run F1), lane L23
    :header-rows: 1
 
    * - Figure
-     - Three lanes (T4)
-     - Two lanes (release 1.4, E3)
+     - Three lanes (T6)
+     - Two lanes (F1)
    * - Setup, worst over modes and corners
-     - +0.057 ns
-     - +0.115 ns
+     - +0.231 ns
+     - +0.116 ns
    * - Hold, worst over modes and corners
-     - +0.007 ns
-     - +0.046 ns
+     - +0.048 ns
+     - +0.047 ns
    * - Power, ``func`` workload at the typical corner
-     - 78.99 mW
+     - 78.79 mW
      - 65.04 mW
    * - Static IR drop, worst rail
-     - 0.487%
+     - 0.486%
      - 0.478%
    * - Clock slew, worst
-     - 107 ps
+     - 125 ps
      - 109 ps
-   * - Port register skew, ``clk`` in ``shift`` at the slow corner
-     - 1.843 ns, over the 1.2 ns allowed
-     - 1.102 ns
+   * - Port register skew, worst over clocks and modes
+     - 0.590 ns
+     - 1.102 ns (``clk`` in ``shift``, 1.2 ns allowed)
    * - Scan chains
      - 3,359 to 3,362 flops, each through one segment of every lane
      - 2,824 to 2,829 flops
    * - Output stream, setup and hold at the slow corner
-     - +3.405 ns and +5.285 ns
-     - +3.925 ns and +4.614 ns
+     - +3.471 ns and +5.114 ns
+     - +3.924 ns and +4.615 ns
 
-The three-lane part is not signed off. Run T4 passed every sign-off check but
-the port register skew of ``clk`` in ``shift`` mode and the record of its
-figures. The layout that mends the skew (run T5, 0.788 ns) has passed
-sign-off's clock, electrical and slack checks only (derivative run record). Its power is higher than the two-lane part's by the
-third lane and by the tracks that it no longer sheds.
+Both parts passed sign-off in these runs, which were made in the
+development checkout and are not yet repeated from a clean one, so release
+1.5 is not signed off. The three-lane part's power is
+higher than the two-lane part's by the third lane and by the tracks that it
+no longer sheds.
 
 Known limitations
 -----------------

@@ -805,7 +805,7 @@ cycles on the two-lane part and 12 on the three-lane part.
        pitch, centred
    * - Workload power at the typical corner
      - 65.04 mW
-     - 78.99 mW
+     - 78.79 mW
 
 A bank takes one update that it cannot merge every two cycles, less its
 readout, so a load that sends every hit to one bank at different words is

@@ -489,3 +489,7 @@ routed against its bound of 48 to 56%). The clock-tree check, which failed
 on T4 and T5, passed: the worst gated-to-free pessimism is 0.286 ns against
 0.300, and the SRAM clock pins lead the register mean by 0.611 ns at least
 (``u_win0``). The lane views lie within -0.021 and +0.010 ns of flat timing.
+
+The routed picture of T6 (``runs/vtx_chip3_route_t6.png``, drawn by
+``flow/lib/render_layout.py`` from its final DEF) shows Metal5 densest in
+the band between the lower SRAM strip and the lanes.

@@ -651,3 +651,33 @@ router's checker where the run reached routing.
      - SIGNOFF PASS, 31 passed (32 in the release run); DRC clean (3,876 s); no cell added, 93 nets rerouted
      - 901,457 um2 of cells, 53.8%; 65.04 mW
      - frame end ECO
+   * - T6
+     - ``vtx_chip3``
+     - release 1.5: the derivative with the frame-end mend, ``make gds-chip3`` from an empty build folder, ``signoff run --record``, ``signoff run --release``
+     - +0.231 (all modes and corners; -0.232 at global route, -0.509 extracted after routing)
+     - 0.000
+     - +0.048 (fast)
+     - 0
+     - SIGNOFF PASS, 30 passed; DRC clean (4,870 s); ECO two rounds with 12 slow-driver buffers, after a first attempt that crept to -0.009 over four rounds
+     - 966,921 um2 of cells, 56.6%; 78.79 mW
+     - derivative
+   * - P1
+     - lane model
+     - ``tests/lane_precision.py``, four million random pairs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 99.9% within 0.8 units in x and y and 3.5 in z, worst 2.9 and 13.3
+     - lane precision
+   * - B1
+     - both parts, RTL
+     - bench ``workload`` run on the one-bank cases of ``tests/bank_load.py``, four orders each
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6.94 to 7.00 M tracks/s at two lanes, 6.22 to 6.26 at three
+     - bank load
