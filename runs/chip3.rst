@@ -493,3 +493,11 @@ on T4 and T5, passed: the worst gated-to-free pessimism is 0.286 ns against
 The routed picture of T6 (``runs/vtx_chip3_route_t6.png``, drawn by
 ``flow/lib/render_layout.py`` from its final DEF) shows Metal5 densest in
 the band between the lower SRAM strip and the lanes.
+
+``signoff run --release`` (6 cores, about 1,960 s) then gave SIGNOFF PASS
+with 31 items passed, the record check comparing all 19 figures with the
+renewed rows. On the same build ``make own-checks-chip3`` failed 1 of 14,
+the pad-ring check's utilization, ``make own-faults-chip3`` (with the
+derivative's hand-off views) saw all 18 bad inputs rejected (349 s), and
+``make handoff`` and ``make handoff-check`` with the derivative's level
+passed.

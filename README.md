@@ -23,17 +23,21 @@ every track at the link's full rate while the hits spread over the banks or
 merge (8.3343 M tracks/s in the bench run `workload`, none shed). When every
 pair is a hit in one bank at a different word, that bank holds the two-lane
 part to about 7.0 M tracks/s and the three-lane part to about 6.2 M (run
-B1). It is **not signed off**. Its clean-checkout build
-(runs L22 and T4, commit `12fe9b1`) passed every sign-off check, DRC and LVS
-among them, but the port register skew of `clk` in `shift` mode (1.843 ns
-against 1.2) and the record of its figures, which needs a finished layout.
-The tree-stage change that mends the skew (run T5, commits `208dd2a` and
-`612206e`) gave a layout on which sign-off's clocks, electrical and slack
-checks pass (port skew 0.788 ns against 1.2); its full sign-off and the
-release's clean-checkout run are still to come. The two-lane part stays as
-released: release 1.4's stage-input digests and the commands that make
-prints for its layouts and sign-offs are those of `c7d4426`
-(`tests/base_unchanged.sh`).
+B1). Release 1.5 also mends the frame end in both parts: a pipeline reset or
+BIST start that met a frame after its last byte had been loaded into the pad
+register left `frame_ready` low for a frame that left `tx_data` complete.
+The two-lane part takes the mend as a second functional ECO,
+`vtx_chip_eco2`, on release 1.4's signed-off ECO chip, which moves two reset
+pins and adds no cell (run F1). The derivative takes it in a new layout (run
+T6). Release 1.5 is **not signed off**. The second ECO chip (run F1) and the
+derivative (run T6) each gave SIGNOFF PASS, in the sign-off run and in the
+release run, but they were built by make from an empty build folder in the
+development checkout, not from a clean checkout, and one own check fails on
+the derivative: the floorplan check's routed utilization, 56.6% against its
+bound of 48 to 56%. The base chip and the
+first ECO chip stay as released: release 1.4's stage-input digests and the
+commands that make prints for its layouts and sign-offs are those of
+`c7d4426` (`tests/base_unchanged.sh`).
 
 Release 1.4 is commit `c7d4426` and is **signed off**: runs L21, C30 and E3
 built it with `make -j2 signoff` from a clean checkout with an empty build
@@ -56,42 +60,44 @@ the base of the ECO. Releases 1.2 (commit `e934867`) and 1.1 (commit
 
 ![vtx_chip_eco1 of release 1.4 after routing, run E1 (run E3's picture is byte for byte the same)](runs/vtx_chip_route_e1.png)
 
-![vtx_chip3, the three-lane derivative of release 1.5, after routing, run T4 (not signed off)](runs/vtx_chip3_route_t4.png)
+![vtx_chip3, the three-lane derivative of release 1.5, after routing, run T6 (Metal5 and the top metals shown)](runs/vtx_chip3_route_t6.png)
 
 ## Targets and results
 
-The derivative's figures come from its clean-checkout build (runs L22 and
-T4), which missed one sign-off item and is not signed off. Release 1.4's
+Release 1.5's figures come from its runs L23, F1 and T6, built by make from
+an empty build folder in the development checkout, which passed sign-off
+and its release bars but are not signed off (Status). Release 1.4's
 figures are those of the ECO chip from its clean-checkout
 build (runs L21 and E3) and release 1.3's come from its own (runs L19 and
 C28), unless a cell names another run. Every figure of E3's sign-off report
 equals run E1's, on which the ECO was developed, and C30 rebuilt C28 byte for
 byte.
 
-| Target | Specification | Release 1.5, three-lane derivative (L22, T4; not signed off) | Release 1.4, ECO chip (L21, E3) | Release 1.3 (L19, C28) |
-|---|---|---|---|---|
-| Throughput | 7.5 M tracks/s at least at two lanes, 8.3 at three | 8.3343 M tracks/s with none shed (bench run `workload` on the derivative's RTL; its goal is 8.3) while the hits spread over the banks or merge; about 6.2 M with every pair a hit in one bank at a different word (run B1) | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`); about 7.0 M with every pair a hit in one bank at a different word (run B1) | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) |
-| Lanes | 2 or 3 | 3 | 2 | 2 |
-| Cells | about 32,000 (estimate) | 32,436 top cells after synthesis without buffers (two lanes: 31,189) | release 1.3's layout with 17 cells added; the patched RTL synthesizes to 31,078 top cells | 55,931 after synthesis without buffers: top 31,187, lane 12,372 each |
-| Core clock, slow corner, func | 8.333 ns, WNS 0 | +0.057 ns (T4, every mode and corner) | chip +0.115 ns, lane +0.358 ns (the lane is release 1.3's) | chip +0.123 ns, lane +0.358 ns, worst over every mode and corner |
-| Hold, every corner | met | +0.007 ns (T4, fast) | chip +0.046 ns (`shift`, fast), lane +0.056 ns | chip +0.047 ns (`shift`, fast), lane +0.056 ns |
-| Lane views against flat timing | the project's bound: -0.150 to +0.020 ns at every lane pin | -0.094 to +0.008 ns (`make own-checks-chip3` on T4) | -0.008 to +0.009 ns (`make own-checks-eco1`) | -0.008 to +0.009 ns (`make own-lane-views`) |
-| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.405 ns (slow), hold +5.285 ns (slow) (`make stream-chip3`) | setup +3.925 ns (slow), hold +4.614 ns (slow) (`make stream-eco1`) | setup +3.926 ns (slow), hold +4.621 ns (slow), one corner a session (`make stream-chip`) |
-| Starting utilization | 52% | 52% over cells, SRAMs and three lanes; 56.7% routed | 53.8% routed | 52% after placement, 53.8% routed |
-| Core aspect | about 2.5:1 | 3,528 x 1,413.72 um, 2.50:1; die 9,090,720 um2 against at most 9,700,000 | the same | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 |
-| Scan | four chains within 5% | 3,359 to 3,362 flops, each chain through one segment of every lane, 0.09% apart; flushed at gate level | 2,824, 2,829, 2,828 and 2,827 flops, 0.18% apart; flushed at gate level; the two new registers in chain 1 | 2,824, 2,827, 2,828 and 2,827 flops, lane segments included, 0.14% apart; flushed at gate level (`make own-scan-shift-chip`); every clock gate's test input on the scan enable (`make own-clock-tree`) |
-| Bottom pad edge | inherited order, 28 pads | inherited order at exactly 120 um, centred on the wider die (`make check-floorplan-chip3`) | the same (`make own-checks-eco1`) | in order at a 120 um pitch (`make own-pad-ring`) |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 on the derivative's RTL; the survivors answered by the proofs, which pass on its sources | 28 of 30, 18 of 20 on the patched RTL; 14 of 16 hand mutants of the changed lines caught, and one of the two survivors answered by a better test, the other unobservable (`runs/eco1.rst`) | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20; the survivors change nothing at the pads, which `make bank-proof` proves |
-| Coverage | 90% lines and branches | 99.0% lines, 98.6% branches | 99.0% lines, 98.4% branches | 99.0% lines, 98.4% branches |
-| Power, `func` workload at the typical corner | at most 100 mW | 78.99 mW | 65.04 mW | 65.03 mW (lane 12.05 mW) |
-| Static IR drop | 2.5% (top), 0.5% (lane) | 0.487% (worst rail) | 0.478% (VDD) and 0.234% (VSS) | chip 0.478% (VDD) and 0.234% (VSS) with the supply pads as sources, lane 0.059% |
-| Port register skew | within the period's share | **missed**: `clk` in `shift` 1.843 ns against 1.2 (T4); every other clock and mode met | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2 | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2, at the slow corner; every clock and mode met |
-| SRAM clock lead | 0.5 ns before the register mean (release 1.3's aim) | least 0.775 ns at `u_win0` (T4) | least 0.590 ns at `u_bank1` | least 0.590 ns at `u_bank1` (`make own-clock-tree`, slow, final extracted database) |
-| Clock slew | 150 ps (typical corner) | at most 107 ps | at most 109 ps | at most 109 ps |
-| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 |
-| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (5,710 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (4,688 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run |
-| Frame loss flag and `REVISION` | revision 1 of the interface | release 1.4's | bench run `frameloss` and every header of every run; release 1.3 fails `overload`, `spi` and `frameloss` | revision 0 |
-| ECO size | at most 100 cells added and 500 nets rerouted |  | 17 cells added, none removed, resized or moved, 181 nets rerouted | |
+| Target | Specification | Release 1.5, three-lane derivative (L23, T6) | Release 1.5, two-lane part: second ECO chip (L23, F1) | Release 1.4, ECO chip (L21, E3) | Release 1.3 (L19, C28) |
+|---|---|---|---|---|---|
+| Throughput | 7.5 M tracks/s at least at two lanes, 8.3 at three | 8.3343 M tracks/s with none shed (bench run `workload` on the derivative's RTL; its goal is 8.3) while the hits spread over the banks or merge; about 6.2 M with every pair a hit in one bank at a different word (run B1) | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`); about 7.0 M with every pair a hit in one bank at a different word (run B1) | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`); about 7.0 M with every pair a hit in one bank at a different word (run B1) | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) |
+| Lanes | 2 or 3 | 3 | 2 | 2 | 2 |
+| Cells | about 32,000 (estimate) | 32,434 top cells after synthesis without buffers (two lanes: 31,152) | release 1.4's ECO chip with no cell added; the patched RTL synthesizes to 31,152 top cells | release 1.3's layout with 17 cells added; the patched RTL synthesizes to 31,078 top cells | 55,931 after synthesis without buffers: top 31,187, lane 12,372 each |
+| Core clock, slow corner, func | 8.333 ns, WNS 0 | +0.231 ns (T6, every mode and corner) | chip +0.116 ns, lane +0.358 ns | chip +0.115 ns, lane +0.358 ns (the lane is release 1.3's) | chip +0.123 ns, lane +0.358 ns, worst over every mode and corner |
+| Hold, every corner | met | +0.048 ns (T6, fast) | chip +0.047 ns (`shift`, fast), lane +0.056 ns | chip +0.046 ns (`shift`, fast), lane +0.056 ns | chip +0.047 ns (`shift`, fast), lane +0.056 ns |
+| Lane views against flat timing | the project's bound: -0.150 to +0.020 ns at every lane pin | -0.021 to +0.010 ns (T6) | -0.008 to +0.009 ns (`make own-checks-eco2`) | -0.008 to +0.009 ns (`make own-checks-eco1`) | -0.008 to +0.009 ns (`make own-lane-views`) |
+| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.471 ns (slow), hold +5.114 ns (slow) (`make stream-chip3`) | setup +3.924 ns (slow), hold +4.615 ns (slow) (`make stream-eco2`) | setup +3.925 ns (slow), hold +4.614 ns (slow) (`make stream-eco1`) | setup +3.926 ns (slow), hold +4.621 ns (slow), one corner a session (`make stream-chip`) |
+| Starting utilization | 52% | 52% over cells, SRAMs and three lanes; **56.6% routed, over the floorplan check's 56%** | 53.8% routed | 53.8% routed | 52% after placement, 53.8% routed |
+| Core aspect | about 2.5:1 | 3,528 x 1,413.72 um, 2.50:1; die 9,090,720 um2 against at most 9,700,000 | the same as release 1.4 | the same | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 |
+| Scan | four chains within 5% | 3,359 to 3,362 flops, each chain through one segment of every lane, 0.09% apart; flushed at gate level | release 1.4's chains | 2,824, 2,829, 2,828 and 2,827 flops, 0.18% apart; flushed at gate level; the two new registers in chain 1 | 2,824, 2,827, 2,828 and 2,827 flops, lane segments included, 0.14% apart; flushed at gate level (`make own-scan-shift-chip`); every clock gate's test input on the scan enable (`make own-clock-tree`) |
+| Bottom pad edge | inherited order, 28 pads | inherited order at exactly 120 um, centred on the wider die (`make check-floorplan-chip3`) | the same (`make own-checks-eco2`) | the same (`make own-checks-eco1`) | in order at a 120 um pitch (`make own-pad-ring`) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 on the derivative's RTL; the survivors answered by the proofs, which pass on its sources | 28 of 30, 18 of 20 on the patched RTL | 28 of 30, 18 of 20 on the patched RTL; 14 of 16 hand mutants of the changed lines caught, and one of the two survivors answered by a better test, the other unobservable (`runs/eco1.rst`) | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20; the survivors change nothing at the pads, which `make bank-proof` proves |
+| Coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 98.8% branches | 99.0% lines, 98.4% branches | 99.0% lines, 98.4% branches |
+| Power, `func` workload at the typical corner | at most 100 mW | 78.79 mW | 65.04 mW | 65.04 mW | 65.03 mW (lane 12.05 mW) |
+| Static IR drop | 2.5% (top), 0.5% (lane) | 0.486% (worst rail) | 0.478% (worst rail) | 0.478% (VDD) and 0.234% (VSS) | chip 0.478% (VDD) and 0.234% (VSS) with the supply pads as sources, lane 0.059% |
+| Port register skew | within the period's share | worst 0.590 ns; every clock and mode met (T6) | `clk` in `shift` 1.102 ns against 1.2, worst of every clock and mode | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2 | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2, at the slow corner; every clock and mode met |
+| SRAM clock lead | 0.5 ns before the register mean (release 1.3's aim) | least 0.611 ns at `u_win0` (T6) | least 0.590 ns at `u_bank1` | least 0.590 ns at `u_bank1` | least 0.590 ns at `u_bank1` (`make own-clock-tree`, slow, final extracted database) |
+| Clock slew | 150 ps (typical corner) | at most 125 ps | at most 109 ps | at most 109 ps | at most 109 ps |
+| Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 |
+| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (4,870 s) | seal ring and fill in, LVS matches, and the kit deck finds nothing outside the lanes (3,876 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (4,688 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run |
+| Frame loss flag and `REVISION` | revision 1 of the interface | release 1.4's | release 1.4's | bench run `frameloss` and every header of every run; release 1.3 fails `overload`, `spi` and `frameloss` | revision 0 |
+| ECO size | at most 100 cells added and 500 nets rerouted |  | no cell added, removed, resized or moved, 93 nets rerouted, the base layers frozen (against the ECO chip) | 17 cells added, none removed, resized or moved, 181 nets rerouted | |
+| Frame end | `frame_ready` for every complete frame | the mend in the copy; bench sweep of `pipe_reset` and BIST start over the frame end | the mend as the second ECO; the same sweep, which fails on release 1.4 | **missed**: a frame that a reset meets 1 to 3 cycles before its end leaves complete with no `frame_ready` (the sweep fails) | the same |
 
 Figures that involve SRAM timing use the kit's Liberty models of the macros.
 The lane's timing at the chip level comes from its own views. Flat timing of
@@ -152,16 +158,21 @@ figures and the same routed picture).
 ## Status
 
 The RTL is frozen. A later change needs a reason from a report, a review
-finding or a failing test, and reaches the layout as an ECO, as release 1.4
-does. `signoff/pending` is empty, as it was when releases 1.2, 1.3 and 1.4
-were signed off.
+finding or a failing test, and reaches the layout as an ECO, as releases 1.4
+and 1.5 do on the two-lane part. `signoff/pending` is empty, as it was when
+releases 1.2, 1.3 and 1.4 were signed off.
 
-Release 1.5, the three-lane derivative, is not signed off: its clean-checkout
-run T4 failed the port register skew of `clk` in `shift` mode and the record.
-The layout that mends the skew (T5) passes sign-off's timing checks but has
-not had a full sign-off or a clean-checkout run (Release 1.5). Neither item
-belongs in `signoff/pending`, which stays empty: the first is a fault of the
-layout and the second follows a finished one.
+Release 1.5 is not signed off. Its runs (L23, C31, E4, F1 and T6, Release
+1.5) were built by make from an empty build folder, on stage inputs that
+are committed, but in the development checkout rather than in a clean one.
+Sign-off gave SIGNOFF PASS on the lane, on the second ECO chip and on the
+derivative, and the release bars passed on both chip levels. Every own check
+passed on the second ECO chip, and all but one on the derivative, whose
+routed utilization (56.6%) lies over the floorplan check's bound of 48 to
+56%. The specification's starting utilization of 52% is met at placement,
+which CI checks. Neither item belongs in `signoff/pending`, which stays
+empty: the first is a run still to make, and the second is the project's
+own bound, not a limit of the specification.
 
 Sign-off runs of release 1.4, from one clean checkout of `c7d4426`
 (`runs/clean_rebuild.rst`):
@@ -275,86 +286,119 @@ Listed weaknesses (release 1.3, which release 1.4 keeps):
 ## Release 1.5
 
 Release 1.5 is the three-lane derivative `vtx_chip3`, a second product beside
-the two-lane part, which stays as released. It is not signed off yet (Status).
-What it is:
+the two-lane part, and the frame-end mend in both parts. It is not signed off
+(Status). What it is:
 
-- Release 1.4's function (revision 1 of the interface) with `LANES` set to 3
-  in a copy of the sources (`make chip3-source`, `build/chip3`). Pads, their
-  order, registers, `ID`, `REVISION`, the stream, clocks, modes and port
-  budgets are the two-lane part's, so software cannot tell the parts apart by
-  register (doc/interface.rst, Two-lane and three-lane parts). At the link's
-  full rate it accepts every track while the hits spread over the banks or
-  merge; beyond it, or when every pair hits one bank at a different word, it
-  sheds whole tracks, counted and flagged.
-- The bench is the locked bench with release 1.4's test patch. Two locked
-  runs are sized to two lanes: with them the derivative fails `overload` (no
-  track shed) and reads 7.5003 M tracks/s in the hot bank words window. Its
-  own `overload` and `hotbank` cases, made by the case generator with
-  `--lanes 3` (`variants/vtx_chip3`), pass and fail on a copy with shedding
-  disabled and on the two-lane sources. The copy's bench reads its cases
-  from its own folder, the one line in which it differs from the ECO's bench
-  copy.
-- Its outline follows the chip's rules from its own netlist (730,441 um2 of
-  cells): a 3,528 x 1,413.72 um core on a 4,248 x 2,140 um die. The bottom pad
-  row keeps the inherited order at exactly 120 um, centred, and the other
-  edges have pitches of their own (doc/pads.rst, Three-lane derivative). The
-  third lane stands left of lane 0, and the bank pipelines, which it displaces
-  from band 1, lie in a 70-row band under the banks (doc/floorplan.rst,
-  Three-lane derivative; runs T1 to T3 in `runs/chip3.rst`).
-- `flow/vtx_chip3` holds its rules (included by the Makefile), floorplan, pad
-  and macro scripts and a tree stage that runs the chip's and then feeds the
-  clock muxes' test inputs from the trunk. The other stages are the chip's
-  scripts on `build/vtx_chip3`. `signoff/vtx_chip3.toml` is the chip's
-  configuration with the derivative's files, design and limits.
+- Frame end, both parts. A pipeline reset (`CONTROL.pipe_reset` or a BIST
+  start) that came between the edge that loads a frame's last byte into the
+  pad register and the next byte edge cleared `last_out`, so `frame_ready`
+  stayed low for a frame that left `tx_data` complete, in three cycles of
+  every frame. `last_out` and `frame_done` are now reset with the pad
+  registers (`eco/frame_ready/rtl.patch`, after release 1.4's patch). The
+  test patch `eco/frame_ready/bench.patch` sweeps both resets over every core
+  cycle from 15 before a frame's end to 2 after it, in the resets run
+  (`+test=resets +frameend`, since the bench holds twelve runs at most). It
+  fails on release 1.4's sources (a complete frame with `frame_ready` low at
+  three points of each kind) and passes on both mended parts (`runs/eco2.rst`).
+- Two-lane part. The mend is a second functional ECO, `vtx_chip_eco2`, on
+  release 1.4's signed-off ECO chip (`flow/vtx_chip_eco2`, `make gds-eco2`).
+  The edit moves the two registers' `RESET_B` to nets of the chip reset's
+  tree and adds no cell, so the change lies in the metal and vias alone, and
+  `signoff/vtx_chip_eco2.toml` keeps the first ECO's limits with a frozen
+  table that holds the base layers. Release 1.4's lane, base chip, ECO chip,
+  their stage inputs and their commands stay as `c7d4426` built them
+  (`tests/base_unchanged.sh`).
+- Three-lane derivative. Release 1.4's function with the frame-end mend and
+  `LANES` set to 3 in a copy of the sources (`make chip3-source`,
+  `build/chip3`). Pads, their order, registers, `ID`, `REVISION`, the stream,
+  clocks, modes and port budgets are the two-lane part's, so software cannot
+  tell the parts apart by register (interface document, Two-lane and
+  three-lane parts). At the link's full rate it accepts every track while the
+  hits spread over the banks or merge; beyond it, or when every pair hits one
+  bank at a different word, it sheds whole tracks, counted and flagged.
+- The derivative's bench is the locked bench with both test patches. Two
+  locked runs are sized to two lanes: with them the derivative fails
+  `overload` (no track shed) and reads 7.5003 M tracks/s in the hot bank
+  words window. Its own `overload` and `hotbank` cases, made by the case
+  generator with `--lanes 3` (`variants/vtx_chip3`), pass and fail on a copy
+  with shedding disabled and on the two-lane sources. The copies' benches
+  read their cases from their own folders, the one line in which each
+  differs from the first ECO's bench copy.
+- The derivative's outline follows the chip's rules from its own netlist
+  (730,441 um2 of cells): a 3,528 x 1,413.72 um core on a 4,248 x 2,140 um
+  die. The bottom pad row keeps the inherited order at exactly 120 um,
+  centred, and the other edges have pitches of their own (pad table document,
+  Three-lane derivative). The third lane stands left of lane 0, and the bank
+  pipelines, which it displaces from band 1, lie in a 70-row band under the
+  banks (floorplan document, Three-lane derivative; runs T1 to T3).
+- `flow/vtx_chip3` holds the derivative's rules (included by the Makefile),
+  floorplan, pad and macro scripts, a tree stage that runs the chip's and
+  then feeds the clock muxes' test inputs from the trunk, and an ECO wrapper
+  that buffers slow drivers on near-critical paths and goes on past RSZ-0074
+  in the shift-mode repair. The other stages are the chip's scripts on
+  `build/vtx_chip3`. `signoff/vtx_chip3.toml` is the chip's configuration
+  with the derivative's files, design and limits.
 
-Build: `make gds-chip3` from a clean checkout, then
-`make signoff SIGNOFF_LEVELS="vtx_lane vtx_chip3"`. The two-lane part is
-built by `make gds-eco1` as before.
+Build: `make -j2 signoff SIGNOFF_LEVELS="vtx_lane vtx_chip_eco2 vtx_chip3"`
+from a clean checkout builds and judges both parts of release 1.5, the base
+chip and the first ECO chip on the way.
 
-Runs of release 1.5 (`runs/chip3.rst`, `runs/runs.rst`):
+Runs of release 1.5 (`runs/eco2.rst`, `runs/chip3.rst`, `runs/runs.rst`):
 
 | Run | Command | Result |
 |---|---|---|
-| T0 | `signoff run --only lock,design,bench,mutants,coverage` on the derivative's RTL | with the locked cases `overload` fails; with the derivative's cases 12 of 12 runs pass, `workload` 8.3343 M tracks/s with none shed, mutants 28 of 30 and 19 of 20, coverage 99.02% and 98.56% |
+| T0 | `signoff run --only lock,design,bench,mutants,coverage` on the derivative's RTL before the frame-end mend | with the locked cases `overload` fails; with the derivative's cases 12 of 12 runs pass, `workload` 8.3343 M tracks/s with none shed, mutants 28 of 30 and 19 of 20, coverage 99.02% and 98.56% |
 | | `make bank-proof-chip3` | the eleven proofs pass on the derivative's sources (33 s) |
 | T1 to T3 | placement and global routing of three macro plans | T3 (70-row bank pipeline band): no overflow, +0.163 ns setup and +0.049 ns hold at global routing after repair |
-| L22, T4 | `make -j2 signoff SIGNOFF_LEVELS="vtx_lane vtx_chip3"` in a fresh clone of `12fe9b1` | lane SIGNOFF PASS, 28 passed, every database and view byte for byte L21's; derivative SIGNOFF FAIL, 29 passed (DRC 5,710 s, LVS, goals 5 of 5), failed clocks (port skew of `clk` in `shift`, 1.843 ns against 1.2) and record (no recorded figures) |
-| T4 | `signoff run --release` | SIGNOFF FAIL, 29 passed, the same two items failed (1,822 s, `-j 6`) |
-| T4 | `make own-checks-chip3` in the same `make -j2 signoff` | 12 of 14 passed (flat timing, lane views within -0.094 and +0.008 ns, scan shift through 13,445 flops, BIST from SPI and four-state on the layout netlist, port skew, SRAM lead 0.775 ns at least); failed: the pad-ring check's utilization (56.7% routed against its 48 to 56%) and the clock-tree check's gated-to-free OCV pessimism (up to 0.316 ns against 0.300, 12 gates in three regions) |
-| T4 | `make stream-chip3`, `make handoff` with the derivative's level | stream PASS (setup +3.405 ns, hold +5.285 ns at slow); views written (143 s) |
-| T5 | `make gds-chip3` with the tree-stage change, from T3's placement | routed (+0.084 ns setup, +0.021 ns hold extracted); the ECO's second round stopped with RSZ-0074 in the chip's `eco.tcl` |
-| T5 | the second ECO round through `flow/vtx_chip3/eco.tcl`, then the chip's finish and GDS scripts, by hand | extracted +0.077 ns setup, +0.051 ns hold; `signoff run --only clocks,electrical,slack`: 3 passed (port skew of `clk` in `shift` 0.788 ns against 1.2, clock slew 105 ps, setup +0.077 ns, hold +0.050 ns) |
-| T5 | `signoff run --record --only function,logic,timing,layout` | 25 passed; the derivative's rows of `runs/signoff.csv` written (setup +0.077 ns, hold +0.050 ns, `power_mw` 79.08) |
-| | `bash .ci/run` in a fresh clone of `208dd2a`, empty home folder | 13 passed, 0 failed (1,025 s) |
+| L22, T4 | `make -j2 signoff SIGNOFF_LEVELS="vtx_lane vtx_chip3"` in a fresh clone of `12fe9b1` | lane SIGNOFF PASS, 28 passed, every database and view byte for byte L21's; derivative SIGNOFF FAIL, 29 passed (DRC 5,710 s), failed clocks (port skew of `clk` in `shift`, 1.843 ns against 1.2) and record |
+| T5 | the tree stage feeds the clock muxes' test inputs from the trunk, finished by hand | port skew of `clk` in `shift` 0.788 ns against 1.2 (`signoff run --only clocks,electrical,slack`) |
+| P1, B1 | `tests/lane_precision.py`, `tests/bank_load.py` with the bench | the lane's precision and the rate under a one-bank load (lane document, Precision; interface document, Two-lane and three-lane parts) |
+| L23, C31, E4 | `make gds-eco1` and `make signoff-lane` from an empty build folder on the stage inputs of `c7d4426` | lane SIGNOFF PASS, 28 passed (setup +0.358 ns, hold +0.056 ns, 12.05 mW); base chip's route +0.090 ns and ECO +0.1225 / +0.0509 ns after two rounds; ECO chip's round +0.1154 ns setup, +0.0465 ns hold in `shift`, each figure equal to L21's, C30's and E3's |
+| F1 | `make gds-eco2`, then `signoff run --record` | SIGNOFF PASS, 31 passed (DRC 3,876 s; frozen 7 of 7 with the base layers; goals 7 of 7, `power_mw` 65.04, `cells_added` 0, `nets_rerouted` 93); setup +0.116 ns, hold +0.047 ns |
+| F1 | `signoff run --release` | SIGNOFF PASS, 32 passed, record 19 of 19 (about 1,790 s, `-j 6`) |
+| F1 | `make own-checks-eco2`, `make own-faults-eco2`, `make handoff handoff-check`, `make stream-eco2` | own checks 0 of 14 failed (SRAM lead 0.590 ns at least, worst gated-to-free pessimism 0.281 ns); 18 of 18 bad inputs rejected (322 s); hand-off check PASS (126 s and 74 s); stream setup +3.924 ns, hold +4.615 ns (slow) |
+| T6 | `make gds-chip3` with the frame-end mend, from an empty build folder | global route -0.232 ns after repair, no overflow; extracted -0.509 ns after routing; ECO two rounds with 12 slow-driver buffers, +0.231 ns setup and +0.048 ns hold (a first attempt without them crept to -0.009 ns over four rounds) |
+| T6 | `signoff run --record` | SIGNOFF PASS, 30 passed (DRC 4,870 s, LVS, clocks 27 of 27 with the worst port register skew 0.590 ns, goals 5 of 5, `power_mw` 78.79); the derivative's rows of `runs/signoff.csv` renewed |
+| T6 | `signoff run --release` | SIGNOFF PASS, 31 passed, record 19 of 19 (about 1,960 s, `-j 6`) |
+| T6 | `make own-checks-chip3`, `make own-faults-chip3`, `make handoff handoff-check` with the derivative's level, `make stream-chip3` | own checks 13 of 14: failed the pad-ring check's routed utilization (56.6% against 48 to 56%); passed the clock tree (gated-to-free pessimism 0.286 ns, SRAM lead 0.611 ns at least), lane views (-0.021 to +0.010 ns), scan shift through 13,445 flops, port skew and the rest; 18 of 18 bad inputs rejected (349 s); hand-off check PASS; stream setup +3.471 ns, hold +5.114 ns (slow) |
+| | `bash .ci/run` in a fresh clone of `1ec4dd1`, empty home folder | 15 passed, 0 failed (905 s) |
 
 Open:
 
-- The port register skew of `clk` in `shift` mode, which T4 missed, passes
-  on T5's final database (0.788 ns), but T5 was finished by hand and has had
-  only sign-off's clocks, electrical and slack checks.
-- In T5's second ECO round the chip's `eco.tcl` stopped in its shift-mode
-  slew repair (RSZ-0074, a net whose global route the first round left
-  incomplete). The derivative's wrapper skips that repair for the round and
-  goes on, so a round can end with shift-mode slew unrepaired; the next
-  round's extraction checks only setup and hold, and sign-off's electrical
-  check is what judges it (it passed on T5).
-- Two own checks failed on T4: the floorplan check holds the routed
-  utilization to 48 to 56% and T4 routed at 56.7%, and the clock-tree check
-  found 12 clock gates whose gated branch and free branch part 0.302 to
-  0.316 ns apart in OCV pessimism, against 0.300.
-- The figures are recorded from T5, which was finished by hand. A full
-  sign-off of a layout that make builds from these scripts, the release run,
-  the hand-off check and `make own-faults-chip3` are still to run, and the
-  release needs one clean-checkout run of lane and derivative.
-- Listed weaknesses: the derivative's `overload` case runs with the window
-  settings changed from their defaults, because the staging that fills the
-  scheduler queue needs them, and it sheds only one or two tracks a group;
-  the hot bank bar of 7.5 does not tell two lanes from three, which only the
-  exact counter checks do; the own port-skew check takes its mean over each
-  clock's port registers, passed T4 where sign-off failed, and does not
-  stand in for sign-off's item; the lane views read up to 0.094 ns less slack
-  than flat timing at a lane pin on T4 (bound 0.150), against 0.008 on the
-  two-lane part.
+- The clean-checkout run: `make -j2 signoff SIGNOFF_LEVELS="vtx_lane
+  vtx_chip_eco2 vtx_chip3"` in a fresh clone of the commit that records these
+  runs, with an empty build folder, followed by the release runs, the
+  hand-off checks and the own faults of both parts. L23 to T6 were made on
+  the same stage inputs but in the development checkout.
+- The floorplan check holds the derivative's routed utilization to 48 to
+  56%, and T6 routed at 56.6% (T4 at 56.7%). The starting utilization that
+  the specification asks for, 52%, holds at placement.
+- The derivative's ECO wrapper buffers a logic cell output that slews more
+  than 1.0 ns with less than 0.3 ns of setup slack, because a `nand3_1`, a
+  cell with one size, held T6's worst path on a long wire through four
+  rounds. The two-lane chip's ECO has no such step, and the placement that
+  left that gate on 112 fF of wire was not changed.
+- The frame-end sweep labels each point by the write latency measured at
+  the pins and sweeps at one phase of `spi_sclk` against `clk`. It sends no
+  clusters, runs at `test_mode` 0 and 120 MHz only, and does not check that
+  a reset ends the frame within four core cycles. Each failing point counts
+  twice in the error count, once by the sweep and once by the bench's frame
+  monitor.
+- The bench's runs took 41 to 46 s together on the loaded machine, over the
+  40 s that sign-off asks for; sign-off notes it, and gatesim and mutants run
+  longer for it.
+- The lane's precision figures (run P1) are samples of random pairs; no
+  bound is proved. Under a one-bank load (run B1) the three-lane part accepts
+  fewer tracks than the two-lane part, and the cause was not traced past its
+  `hist_room` being low more often.
+- Listed weaknesses carried from T4: the derivative's `overload` case runs
+  with the window settings changed from their defaults and sheds only one or
+  two tracks a group; the hot bank bar of 7.5 does not tell two lanes from
+  three, which only the exact counter checks do; the own port-skew check
+  takes its mean over each clock's port registers and does not stand in for
+  sign-off's item. The T5 wrapper's RSZ-0074 skip can leave a round's
+  shift-mode slew unrepaired, which sign-off's electrical check judges (it
+  passed on T6).
 
 ## Release 1.4
 
