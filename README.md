@@ -361,7 +361,7 @@ Runs of release 1.5 (`runs/eco2.rst`, `runs/chip3.rst`, `runs/runs.rst`):
 | T6 | `signoff run --record` | SIGNOFF PASS, 30 passed (DRC 4,870 s, LVS, clocks 27 of 27 with the worst port register skew 0.590 ns, goals 5 of 5, `power_mw` 78.79); the derivative's rows of `runs/signoff.csv` renewed |
 | T6 | `signoff run --release` | SIGNOFF PASS, 31 passed, record 19 of 19 (about 1,960 s, `-j 6`) |
 | T6 | `make own-checks-chip3`, `make own-faults-chip3`, `make handoff handoff-check` with the derivative's level, `make stream-chip3` | own checks 13 of 14: failed the pad-ring check's routed utilization (56.6% against 48 to 56%); passed the clock tree (gated-to-free pessimism 0.286 ns, SRAM lead 0.611 ns at least), lane views (-0.021 to +0.010 ns), scan shift through 13,445 flops, port skew and the rest; 18 of 18 bad inputs rejected (349 s); hand-off check PASS; stream setup +3.471 ns, hold +5.114 ns (slow) |
-| | `bash .ci/run` in a fresh clone of `1ec4dd1`, empty home folder | 15 passed, 0 failed (905 s) |
+| | `bash .ci/run` in fresh clones of `1ec4dd1` and `0f5ce4d`, empty home folder | 15 passed, 0 failed (905 s and 961 s) |
 
 Open:
 
