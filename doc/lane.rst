@@ -256,8 +256,9 @@ Precision
 The scaled terms and the 12-bit divisor limit the precision, not the
 rounding of the result. For tracks from a common vertex between 500 and 8,000
 units upstream, with slopes up to 120, position noise of 2 units and ``G`` of
-at least 64, the midpoint of 999 pairs in 1,000 is within 0.8 units of the
-floating-point result in x and y and within 3.5 units in z. The scaling of
+at least 64 (vertex, slopes and noise drawn uniformly), in each coordinate
+apart, 999 pairs in 1,000 are within 0.8 units of the floating-point result in
+x and y and within 3.5 units in z. The scaling of
 ``k``, ``m1`` and ``m2`` by 2^-5 costs the least parallel of these pairs
 more. Over four million random pairs the largest errors were 2.9 units in x
 and y and 13.3 units in z (``tests/lane_precision.py``, run P1), and no

@@ -48,6 +48,10 @@ scaling.
      - 554, -579, -6775
      - 553.70, -581.14, -6784.71
 
-The lane section on precision now gives the 99.9% figures and this run's
+Each 99.9% figure is the quantile of one coordinate's error taken alone. The
+run does not count the pairs within all three figures at once, so the figures
+are not a share of whole midpoints. The lane section on precision gives them
+for each coordinate apart, with the way the pairs are drawn, and this run's
 largest errors in place of a bound of 1.3 units in x and y and 5 units in z,
-which these pairs exceed. The lane's arithmetic is unchanged.
+which these pairs exceed. Its earlier wording read the figures as a share of
+whole midpoints. The lane's arithmetic is unchanged.

@@ -669,7 +669,7 @@ router's checker where the run reached routing.
      - 
      - 
      - 
-     - 99.9% within 0.8 units in x and y and 3.5 in z, worst 2.9 and 13.3
+     - 99.9% within 0.8 units in x and y and 3.5 in z, each coordinate apart, worst 2.9 and 13.3
      - lane precision
    * - B1
      - both parts, RTL
