@@ -650,8 +650,20 @@ finishing are the chip's scripts, run with ``CHIP_BUILD=build/vtx_chip3``,
 and the GDS, seal ring and fill are the chip's as well. The tree stage adds
 a step after the chip's that feeds the clock muxes' test inputs from the
 trunk. The ECO runs the chip's script through ``flow/vtx_chip3/eco.tcl``,
-which adds three steps to each round:
+which adds five steps to each round:
 
+* Once the round's incremental global route has started, the registers on
+  ``spi_sclk`` or ``rx_clk`` that the stitch put right ahead of a lane's scan
+  segment are moved behind the register on ``clk`` that follows the
+  segment. The lane's timing view folds the lane's clock latency into its
+  scan arcs, and the crossing's maximum delay ignores clock latency, so the
+  view and flat timing would disagree by over a nanosecond at a scan pin
+  with such a neighbour.
+* At the same point, each memory read gate (``u_read_gate.u_icg``) that
+  hangs below a leaf buffer of the tree takes its clock from the leaf's
+  driver, where that drives fewer than 8 loads, and a leaf left without
+  loads is removed. The gate's own tree is three levels deep, so below a
+  leaf its registers arrive last on the clock.
 * Before the first repair, a ``buf_8`` is placed beside every logic cell
   output that slews more than 1.0 ns with less than 0.3 ns of setup slack.
 * A shift-mode repair that stops on an incomplete global route (RSZ-0074) is

@@ -818,20 +818,20 @@ the rest) into their own folder, with the lane's views beside them, and
 ``HANDOFF_CHECK_OUT=build/handoff_check_chip3`` reads them back against the
 part's sign-off. The lane is the same block in both parts.
 
-.. list-table:: Figures of the three-lane part (run T7, lane L24) and the two-lane part (run F1, lane L23)
+.. list-table:: Figures of the three-lane part (run T9, lane L24) and the two-lane part (run F1, lane L23)
    :header-rows: 1
 
    * - Figure
-     - Three lanes (T7)
+     - Three lanes (T9)
      - Two lanes (F1)
    * - Setup, worst over modes and corners
-     - +0.334 ns
+     - +0.346 ns
      - +0.116 ns
    * - Hold, worst over modes and corners
      - +0.051 ns
      - +0.047 ns
    * - Power, ``func`` workload at the typical corner
-     - 79.14 mW
+     - 79.12 mW
      - 65.04 mW
    * - Static IR drop, worst rail
      - 0.476%
@@ -840,13 +840,13 @@ part's sign-off. The lane is the same block in both parts.
      - 112 ps
      - 109 ps
    * - Port register skew, worst over clocks and modes
-     - 0.596 ns
+     - 0.541 ns (``rx_clk`` in ``func``, 0.6 ns allowed)
      - 1.102 ns (``clk`` in ``shift``, 1.2 ns allowed)
    * - Scan chains
      - 3,359 to 3,362 flops, each through one segment of every lane
      - 2,824 to 2,829 flops
    * - Output stream, setup and hold at the slow corner
-     - +3.456 ns and +5.350 ns
+     - +3.447 ns and +5.345 ns
      - +3.924 ns and +4.615 ns
 
 Both parts passed sign-off in these runs, which were made in the

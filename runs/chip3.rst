@@ -681,3 +681,160 @@ and CI) then gave SIGNOFF PASS with 31 items passed, the record check
 comparing all 19 figures with the renewed rows (setup +0.334 ns, hold
 +0.051 ns, ``power_mw`` 79.14, worst IR drop 0.476%, clock slew 112 ps,
 worst port register skew 0.596 ns).
+
+
+Lane scan order and memory read gates (runs T8 and T9)
+------------------------------------------------------
+
+Both of T7's own-check misses were mended by steps in the derivative's ECO
+wrapper, which act once, after the first round's incremental global route
+has started on T7's routed database. Each later round finds nothing left to
+do.
+
+The lane-view miss lay on a crossing bound. ``func`` and ``bist`` limit the
+paths between ``spi_sclk`` and ``clk`` with ``set_max_delay
+-ignore_clock_latency``. The lane's timing view folds the lane's own clock
+latency into the setup of ``scan_in``, and that bound drops clock latency,
+so the view counted the lane's insertion delay as slack that flat timing
+does not give. The path report at the slow corner with the view reads::
+
+    u_core.u_spi.hold_command[1]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)    0.000
+    u_core.g_lane[0].u_lane/scan_in[2] (vtx_lane)                     1.399   data arrival time
+                     8.333    8.333   max_delay
+                     0.633    8.966   library setup time
+
+The clock-tree miss lay below a leaf buffer that T7's tree placed between
+bank 1's and bank 2's read gates, 400 um apart, whose own trees are three
+levels deep. Their registers arrived at 4.06 ns against a register mean of
+3.45 ns, and carried the most OCV pessimism against the free registers of
+the upper left region.
+
+T8 was the first try. The wrapper moved lane 0's segment of chain 2 one
+place earlier, after ``u_core.req_valid`` on ``clk``, which left the SPI
+register after the segment, and it gave each memory read gate that hangs
+below a leaf the leaf's driver as its clock (five gates, one leaf removed).
+The clock-tree check then passed, with bank 1's and bank 2's read gates at
+3.07 to 3.09 ns and their registers at 3.74 to 3.76 ns. The lane views
+failed at the other end of the segment, where the view folds the same
+latency into the clock-to-output arc::
+
+   func   slow   setup  scan and reset  u_core.g_lane[0].u_lane/scan_out[2]   5.449   6.917  -1.468  FAIL (1 pins)
+   func   fast   setup  scan and reset  u_core.g_lane[0].u_lane/scan_out[2]   7.204   7.803  -0.598  FAIL (1 pins)
+
+T9 keeps the read-gate step and moves the registers off ``clk`` ahead of a
+segment to behind the register that follows it, so that the segment lies
+between registers on ``clk`` (``u_core.req_valid`` before it,
+``u_core.req_addr[0]`` after it, and ``u_core.u_spi.hold_command[1]`` after
+that). The sign-off entry for the old scan path into lane 0 was removed,
+since no such path remains. ``make gds-chip3`` reran the ECO stage and the
+GDS from T7's routed database:
+
+.. list-table:: ECO rounds of T9, extracted, slow setup and fast hold (ns)
+   :header-rows: 1
+
+   * - After
+     - Setup, hold
+     - Round's changes
+   * - routing (T7's)
+     - +0.012, +0.009
+     -
+   * - round 1
+     - +0.294, -0.081
+     - the wrapper's two new steps, 3 slow-driver buffers, 280 nets routed
+       again, the split clock net by the wrapper's routing step
+   * - round 2
+     - +0.347, -0.010
+     - 1 slow-driver buffer, 27 nets
+   * - round 3 (stage ends)
+     - +0.346, +0.051
+     - 24 nets
+
+The ECO took 33 minutes and the GDS 10, at 8 threads.
+
+.. image:: vtx_chip3_route_t9.png
+   :alt: vtx_chip3 after routing, run T9
+
+The routed picture (``flow/lib/render_layout.py`` on T9's final DEF) differs
+from T7's only in a few routed nets.
+
+``signoff run --record`` on T9's final database (8 cores, beside the own
+checks) gave SIGNOFF PASS with 30 items passed, with the lane's own run
+(L24) in the same build folder:
+
+.. code-block:: text
+
+   PASS  crossings    14 of 14 items passed, 79 s
+   PASS  slack        63 of 63 items passed, 127 s
+   PASS  clocks       27 of 27 items passed, 169 s
+   PASS  lvs          27 of 27 items passed, 1372 s
+   PASS  drc          3 of 3 items passed, 4835 s
+   SIGNOFF PASS vtx_chip3: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The crossings check passes without the entry for the old scan path. Sign-off
+takes the path from lane 0's ``scan_out[2]`` to the SPI register's scan input
+as a scan path of the chip's own registers. The run renewed the derivative's
+rows of ``runs/signoff.csv``.
+
+.. list-table:: Sign-off figures, T7 against T9
+   :header-rows: 1
+
+   * - Figure
+     - T7
+     - T9
+   * - Setup, every mode and corner (ns)
+     - +0.334
+     - +0.346
+   * - Hold, every mode and corner (ns)
+     - +0.051
+     - +0.051
+   * - Power, ``func`` workload, typical corner (mW)
+     - 79.14
+     - 79.12
+   * - Worst IR drop
+     - 0.476%
+     - 0.476%
+   * - Clock slew, typical corner (ps)
+     - 112
+     - 112
+   * - Cell area (um2)
+     - 969,336
+     - 969,365
+
+``signoff run --release`` (6 cores, about 2,100 s) then gave SIGNOFF PASS
+with 31 items passed and the record check 19 of 19. Its DRC took 1,245 s.
+The record run's DRC took 4,835 s, most of it in one rule deck that ran
+alone for over an hour while the own checks ran beside it.
+
+``make own-checks-chip3`` on T9 passed all 14 checks. Every lane pin lies
+within -0.025 and +0.007 ns of flat timing, in every mode and corner. The
+worst gated-to-free pessimism is 0.297 ns (``_62290__copy2``, lower left),
+the routed utilization 55.3%, and the SRAM clock pins lead the register
+mean by 0.687 ns at least (``u_bank1``). Scan shift passed through all 13,445
+flops in chains of 3,359 to 3,362.
+
+.. list-table:: Own-check figures, T7 against T9
+   :header-rows: 1
+
+   * - Figure
+     - T7
+     - T9
+   * - Lane views, view less flat slack (ns)
+     - -0.021 to +0.007, and +1.275 at lane 0's ``scan_in[2]``
+     - -0.025 to +0.007
+   * - Gated-to-free pessimism, worst (ns)
+     - 0.305 (``u_core.u_bank2.u_read_gate.u_icg``)
+     - 0.297 (``_62290__copy2``)
+   * - Bank 1 and bank 2 read gates, late CLK arrival (ns)
+     - 3.37
+     - 3.07 to 3.09
+   * - Clock skew over the registers (ns)
+     - 0.915
+     - 0.769
+   * - Own checks passed
+     - 12 of 14
+     - 14 of 14
+
+``make stream-chip3`` passed (setup +3.447 ns slow and +4.102 ns fast, hold
++5.345 ns and +5.940 ns), and ``make handoff`` and ``make handoff-check``
+with the derivative's level passed. ``make own-faults-chip3`` saw all 17 bad
+inputs rejected (454 s).

@@ -671,6 +671,26 @@ router's checker where the run reached routing.
      - SIGNOFF FAIL in the record run (crossings, then listed; LVS and levels before the lane's own run), SIGNOFF PASS, 31 passed, in the release run; own checks 12 of 14; DRC clean (7,490 s); ECO three rounds with 4 slow-driver buffers and one clock net routed again by the wrapper
      - 969,336 um2 of cells, 55.3%; 79.14 mW
      - derivative
+   * - T8
+     - ``vtx_chip3``
+     - the derivative's ECO wrapper with two new steps on T7's routed database, lane 0's segment of chain 2 moved one place earlier, ``make gds-chip3``
+     - +0.335 (extracted after the third ECO round)
+     - 
+     - +0.051 (fast)
+     - 
+     - ECO three rounds; own lane views failed at lane 0's ``scan_out[2]`` (-1.468 ns), clock tree passed (0.298 ns); sign-off run stopped
+     - 
+     - derivative
+   * - T9
+     - ``vtx_chip3``
+     - the registers off ``clk`` moved behind the register after the segment, ``make gds-chip3`` from T7's routed database, ``signoff run --record``, ``signoff run --release``
+     - +0.346 (all modes and corners)
+     - 0.000
+     - +0.051 (fast)
+     - 
+     - SIGNOFF PASS, 30 passed (31 in the release run); DRC clean (4,835 s); ECO three rounds; own checks 14 of 14
+     - 969,365 um2 of cells, 55.3%; 79.12 mW
+     - derivative
    * - P1
      - lane model
      - ``tests/lane_precision.py``, four million random pairs

@@ -19,20 +19,20 @@ vtx_chip,wire_length_um,3.08718e+06
 vtx_chip3,bench_lane_occupancy_pct,74.07
 vtx_chip3,bench_pairs_per_us,66.6657
 vtx_chip3,bench_tracks_per_us,8.3343
-vtx_chip3,cell_area_um2,969336
+vtx_chip3,cell_area_um2,969365
 vtx_chip3,core_area_um2,5.10953e+06
 vtx_chip3,die_area_um2,9.25788e+06
 vtx_chip3,excepted_endpoints,1086
 vtx_chip3,exceptions,18
-vtx_chip3,hold_slack_ns,0.050911
+vtx_chip3,hold_slack_ns,0.050978
 vtx_chip3,max_delays_ns,8.333
 vtx_chip3,multicycles,3
 vtx_chip3,period_ns,8.333
-vtx_chip3,power_mw,79.1383
-vtx_chip3,setup_slack_ns,0.334255
+vtx_chip3,power_mw,79.1195
+vtx_chip3,setup_slack_ns,0.346037
 vtx_chip3,synth_cells,40701
 vtx_chip3,timed_endpoints,87292
-vtx_chip3,wire_length_um,3.56507e+06
+vtx_chip3,wire_length_um,3.56401e+06
 vtx_chip_eco1,bench_lane_occupancy_pct,100
 vtx_chip_eco1,bench_pairs_per_us,60.0024
 vtx_chip_eco1,bench_tracks_per_us,7.5003

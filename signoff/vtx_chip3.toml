@@ -116,13 +116,6 @@ scheme = "other"
 from = ["u_core.u_reset.u_core_sync.stage2"]
 reason = "the core reset also clears the SPI registers, and is released while spi_sclk is stopped, because the first frame may start only 2 us after rst_n rises"
 
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_spi.hold_command[1]"]
-to = ["u_core.g_lane[*].u_lane.scan_in"]
-modes = ["func", "bist"]
-reason = "a scan path only: the stitch puts lane 0's segment of chain 2 after this SPI register, and the lane's first scan flop takes scan_in only while scan_en is high, which holds every register on clk in shift mode; scan_en is 0 in func and bist"
-
 # The track former registers the lowest set bit and the any-set flag of its
 # partner candidates beside their running OR, whose bits 0 and 3 are the same
 # values, and synthesis merges each pair.

@@ -104,4 +104,187 @@ proc design_is_routed {args} {
     return [chip_design_is_routed {*}$args]
 }
 
+# inputs on a net, antenna diodes aside
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# A scan input's source register, the net on which its link leaves the
+# source's other loads, and the pin on that net that leads to the input
+# through buffers of this link only.
+proc scan_link {sink} {
+    set iterm $sink
+    set branch ""
+    while {1} {
+        set net [$iterm getNet]
+        if {$branch eq "" && [llength [input_loads $net]] != 1} {
+            set branch $net
+            set first $iterm
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            if {$branch eq ""} {
+                set branch $net
+                set first $iterm
+            }
+            return [list $driver $branch $first]
+        }
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
+
+proc flop_clock {inst} {
+    set names {}
+    foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
+        lappend names [get_name $clock]
+    }
+    return $names
+}
+
+# The scan input that a register's output leads to, through buffers
+proc scan_successor {inst} {
+    set found {}
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [input_loads $net] {
+            set load [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" || ([[$load getMaster] getName] eq "vtx_lane" && [string match scan_in* $pin])} {
+                lappend found $iterm
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
+                lappend nets [[$load findITerm X] getNet]
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[$inst getName] leads to [llength $found] scan inputs"
+    }
+    return [lindex $found 0]
+}
+
+# The stitch joins a lane's segment after the nearest register, which can be
+# on spi_sclk or rx_clk. The lane's timing view folds the lane's clock latency
+# into its scan arcs, and the crossing's maximum delay ignores clock latency,
+# so at such a neighbour the view read 1.275 ns more slack than flat timing
+# (run T7). The registers off clk ahead of the segment move behind the
+# register that follows it, so that the segment lies between registers on clk.
+proc restitch_lane_scan {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach lane [$block getInsts] {
+        if {[[$lane getMaster] getName] ne "vtx_lane"} continue
+        for {set chain 0} {[$lane findITerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+            lassign [scan_link [$lane findITerm "scan_in\[$chain\]"]] last last_branch lane_first
+            if {$last eq "NULL"} continue
+            set flop [$last getInst]
+            if {[$flop findITerm SCD] eq "NULL" || [flop_clock $flop] eq "clk"} continue
+            set others [list [$flop getName]]
+            while {1} {
+                lassign [scan_link [$flop findITerm SCD]] source head_branch head_first
+                if {$source ne "NULL" && [[[$source getInst] getMaster] getName] eq "vtx_lane"} {
+                    set flop [$source getInst]
+                    break
+                }
+                if {$source eq "NULL" || [[$source getInst] findITerm SCD] eq "NULL"} {
+                    error "no register on clk ahead of [$lane getName]/scan_in\[$chain\]"
+                }
+                set flop [$source getInst]
+                if {[flop_clock $flop] eq "clk"} break
+                lappend others [$flop getName]
+            }
+
+            # the register after the segment, and the scan input after that
+            set output [[$lane findITerm "scan_out\[$chain\]"] getNet]
+            set next [input_loads $output]
+            if {[llength $next] != 1 || [llength [$output getBTerms]]} {
+                error "[$lane getName]/scan_out\[$chain\] does not lead to one scan input"
+            }
+            set follower [[lindex $next 0] getInst]
+            while {[regexp {^sg13g2_(buf|dlygate)} [[$follower getMaster] getName]]} {
+                set loads [input_loads [[$follower findITerm X] getNet]]
+                if {[llength $loads] != 1} {
+                    error "[$follower getName] after [$lane getName]/scan_out\[$chain\] has [llength $loads] loads"
+                }
+                set follower [[lindex $loads 0] getInst]
+            }
+            if {[$follower findITerm SCD] eq "NULL" || [flop_clock $follower] ne "clk"} {
+                error "[$lane getName]/scan_out\[$chain\] leads to [$follower getName], not a register on clk"
+            }
+            set after [scan_successor $follower]
+            lassign [scan_link $after] source after_branch after_first
+            if {[[$source getInst] getName] ne [$follower getName]
+                || [[[$after getInst] getMaster] getName] eq "vtx_lane"} {
+                error "[$follower getName] is not followed by a register"
+            }
+
+            $lane_first disconnect
+            $lane_first connect $head_branch
+            $head_first disconnect
+            $head_first connect $after_branch
+            $after_first disconnect
+            $after_first connect $last_branch
+            lappend nets [$head_branch getName] [$after_branch getName] [$last_branch getName]
+            puts "scan chain $chain: [llength $others] registers off clk ([join [lreverse $others] {, }]) moved\
+                from ahead of [$lane getName] to behind [$follower getName]"
+        }
+    }
+    return $nets
+}
+
+# The tree builder hangs a memory's read gate, whose own tree is three levels
+# deep, below a leaf buffer, so its registers arrive up to 0.6 ns after the
+# register mean (run T7) and carry the most OCV pessimism against the free
+# registers.
+# Such a gate takes its clock from the leaf's driver where that drives fewer
+# than 8 loads, and a leaf left without loads goes.
+proc lift_read_gates {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach gate [$block getInsts] {
+        if {![string match *.u_read_gate.u_icg [$gate getName]]} continue
+        set clock [$gate findITerm CLK]
+        set net [$clock getNet]
+        set leaf [[$net getFirstOutput] getInst]
+        if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+        set upstream [[$leaf findITerm A] getNet]
+        if {[llength [input_loads $upstream]] >= 8} continue
+        $clock disconnect
+        $clock connect $upstream
+        lappend nets [$upstream getName]
+        puts "clock gate [$gate getName] moved from [$leaf getName] to [$upstream getName]"
+        if {[llength [input_loads $net]] == 0} {
+            set name [$leaf getName]
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $net
+            puts "leaf $name removed"
+        } else {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+# both edits follow the start of the incremental global route, which then
+# routes the reconnected nets again
+rename global_route chip_global_route
+proc global_route {args} {
+    set result [chip_global_route {*}$args]
+    if {"-start_incremental" in $args} {
+        set block [ord::get_db_block]
+        foreach name [concat [restitch_lane_scan] [lift_read_gates]] {
+            if {$name ni $::clock_nets && [$block findNet $name] ne "NULL"} {
+                lappend ::clock_nets $name
+            }
+        }
+    }
+    return $result
+}
+
 source [file dirname [info script]]/../vtx_chip/eco.tcl

@@ -29,13 +29,11 @@ register left `frame_ready` low for a frame that left `tx_data` complete.
 The two-lane part takes the mend as a second functional ECO,
 `vtx_chip_eco2`, on release 1.4's signed-off ECO chip, which moves two reset
 pins and adds no cell (run F1). The derivative takes it in a new layout (run
-T7), whose outline is sized from its cells after scan replacement. Release
+T9), whose outline is sized from its cells after scan replacement. Release
 1.5 is **not signed off**. The second ECO chip (run F1) and the derivative
-(run T7) each gave SIGNOFF PASS in the release run, but they were built by
-make from an empty build folder in the development checkout, not from a
-clean checkout, and two own checks fail on the derivative: the lane views
-differ from flat timing by 1.275 ns at one scan input, and one clock gate's
-OCV pessimism is 0.305 ns against 0.300 (Status). The base chip and the
+(run T9) each gave SIGNOFF PASS in the release run, and every own check
+passed on both, but they were built by make from an empty build folder in
+the development checkout, not from a clean checkout (Status). The base chip and the
 first ECO chip stay as released: release 1.4's stage-input digests and the
 commands that make prints for its layouts and sign-offs are those of
 `c7d4426` (`tests/base_unchanged.sh`).
@@ -61,11 +59,11 @@ the base of the ECO. Releases 1.2 (commit `e934867`) and 1.1 (commit
 
 ![vtx_chip_eco1 of release 1.4 after routing, run E1 (run E3's picture is byte for byte the same)](runs/vtx_chip_route_e1.png)
 
-![vtx_chip3, the three-lane derivative of release 1.5, after routing, run T7 (Metal5 and the top metals shown)](runs/vtx_chip3_route_t7.png)
+![vtx_chip3, the three-lane derivative of release 1.5, after routing, run T9 (Metal5 and the top metals shown)](runs/vtx_chip3_route_t9.png)
 
 ## Targets and results
 
-Release 1.5's figures come from its runs L23, F1, L24 and T7, built by make
+Release 1.5's figures come from its runs L23, F1, L24 and T9, built by make
 from an empty build folder in the development checkout, which passed
 sign-off and its release bars but are not signed off (Status). Release 1.4's
 figures are those of the ECO chip from its clean-checkout
@@ -74,28 +72,28 @@ C28), unless a cell names another run. Every figure of E3's sign-off report
 equals run E1's, on which the ECO was developed, and C30 rebuilt C28 byte for
 byte.
 
-| Target | Specification | Release 1.5, three-lane derivative (L24, T7) | Release 1.5, two-lane part: second ECO chip (L23, F1) | Release 1.4, ECO chip (L21, E3) | Release 1.3 (L19, C28) |
+| Target | Specification | Release 1.5, three-lane derivative (L24, T9) | Release 1.5, two-lane part: second ECO chip (L23, F1) | Release 1.4, ECO chip (L21, E3) | Release 1.3 (L19, C28) |
 |---|---|---|---|---|---|
 | Throughput | 7.5 M tracks/s at least at two lanes, 8.3 at three | 8.3343 M tracks/s with none shed (bench run `workload` on the derivative's RTL; its goal is 8.3) while the hits spread over the banks or merge; about 6.2 M with every pair a hit in one bank at a different word (run B1) | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`); about 7.0 M with every pair a hit in one bank at a different word (run B1) | 7.5003 M tracks/s, 60.002 M pairs/s, 100% (bench run `workload`); about 7.0 M with every pair a hit in one bank at a different word (run B1) | 7.5003 M tracks/s, 60.002 M pairs/s, lanes 100% busy (bench run `workload`) |
 | Lanes | 2 or 3 | 3 | 2 | 2 | 2 |
 | Cells | about 32,000 (estimate) | 32,434 top cells after synthesis without buffers (two lanes: 31,152) | release 1.4's ECO chip with no cell added; the patched RTL synthesizes to 31,152 top cells | release 1.3's layout with 17 cells added; the patched RTL synthesizes to 31,078 top cells | 55,931 after synthesis without buffers: top 31,187, lane 12,372 each |
-| Core clock, slow corner, func | 8.333 ns, WNS 0 | +0.334 ns (T7, every mode and corner) | chip +0.116 ns, lane +0.358 ns | chip +0.115 ns, lane +0.358 ns (the lane is release 1.3's) | chip +0.123 ns, lane +0.358 ns, worst over every mode and corner |
-| Hold, every corner | met | +0.051 ns (T7, fast) | chip +0.047 ns (`shift`, fast), lane +0.056 ns | chip +0.046 ns (`shift`, fast), lane +0.056 ns | chip +0.047 ns (`shift`, fast), lane +0.056 ns |
-| Lane views against flat timing | the project's bound: -0.150 to +0.020 ns at every lane pin | -0.021 to +0.007 ns at every pin but one; **+1.275 ns at lane 0's `scan_in[2]`**, a scan-only path from an SPI register, in `func` and `bist` (slow; +0.524 ns fast) (T7) | -0.008 to +0.009 ns (`make own-checks-eco2`) | -0.008 to +0.009 ns (`make own-checks-eco1`) | -0.008 to +0.009 ns (`make own-lane-views`) |
-| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.456 ns (slow), hold +5.350 ns (slow) (`make stream-chip3`) | setup +3.924 ns (slow), hold +4.615 ns (slow) (`make stream-eco2`) | setup +3.925 ns (slow), hold +4.614 ns (slow) (`make stream-eco1`) | setup +3.926 ns (slow), hold +4.621 ns (slow), one corner a session (`make stream-chip`) |
+| Core clock, slow corner, func | 8.333 ns, WNS 0 | +0.346 ns (T9, every mode and corner) | chip +0.116 ns, lane +0.358 ns | chip +0.115 ns, lane +0.358 ns (the lane is release 1.3's) | chip +0.123 ns, lane +0.358 ns, worst over every mode and corner |
+| Hold, every corner | met | +0.051 ns (T9, fast) | chip +0.047 ns (`shift`, fast), lane +0.056 ns | chip +0.046 ns (`shift`, fast), lane +0.056 ns | chip +0.047 ns (`shift`, fast), lane +0.056 ns |
+| Lane views against flat timing | the project's bound: -0.150 to +0.020 ns at every lane pin | -0.025 to +0.007 ns (T9) | -0.008 to +0.009 ns (`make own-checks-eco2`) | -0.008 to +0.009 ns (`make own-checks-eco1`) | -0.008 to +0.009 ns (`make own-lane-views`) |
+| Output stream, func | 3.5 ns setup, 1.5 ns hold at the pins | setup +3.447 ns (slow), hold +5.345 ns (slow) (`make stream-chip3`) | setup +3.924 ns (slow), hold +4.615 ns (slow) (`make stream-eco2`) | setup +3.925 ns (slow), hold +4.614 ns (slow) (`make stream-eco1`) | setup +3.926 ns (slow), hold +4.621 ns (slow), one corner a session (`make stream-chip`) |
 | Starting utilization | 52% | 51.9% at the floorplan over the cells after scan replacement, SRAMs and three lanes; 54.1% placed, 55.3% routed | 53.8% routed | 53.8% routed | 52% after placement, 53.8% routed |
 | Core aspect | about 2.5:1 | 3,576 x 1,428.84 um, 2.50:1; die 9,257,880 um2 against at most 9,700,000 | the same as release 1.4 | the same | 3,300 x 1,319.22 um, 2.50:1; die 8,220,900 um2 |
 | Scan | four chains within 5% | 3,359 to 3,362 flops, each chain through one segment of every lane, 0.09% apart; flushed at gate level | release 1.4's chains | 2,824, 2,829, 2,828 and 2,827 flops, 0.18% apart; flushed at gate level; the two new registers in chain 1 | 2,824, 2,827, 2,828 and 2,827 flops, lane segments included, 0.14% apart; flushed at gate level (`make own-scan-shift-chip`); every clock gate's test input on the scan enable (`make own-clock-tree`) |
 | Bottom pad edge | inherited order, 28 pads | inherited order at exactly 120 um, centred on the wider die (`make check-floorplan-chip3`) | the same (`make own-checks-eco2`) | the same (`make own-checks-eco1`) | in order at a 120 um pitch (`make own-pad-ring`) |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 on the derivative's RTL; the survivors answered by the proofs, which pass on its sources | 28 of 30, 18 of 20 on the patched RTL | 28 of 30, 18 of 20 on the patched RTL; 14 of 16 hand mutants of the changed lines caught, and one of the two survivors answered by a better test, the other unobservable (`runs/eco1.rst`) | chip 28 of 30, 18 of 20; lane 29 of 30, 18 of 20; the survivors change nothing at the pads, which `make bank-proof` proves |
 | Coverage | 90% lines and branches | 99.3% lines, 99.0% branches | 99.3% lines, 98.8% branches | 99.0% lines, 98.4% branches | 99.0% lines, 98.4% branches |
-| Power, `func` workload at the typical corner | at most 100 mW | 79.14 mW | 65.04 mW | 65.04 mW | 65.03 mW (lane 12.05 mW) |
+| Power, `func` workload at the typical corner | at most 100 mW | 79.12 mW | 65.04 mW | 65.04 mW | 65.03 mW (lane 12.05 mW) |
 | Static IR drop | 2.5% (top), 0.5% (lane) | 0.476% (worst rail) | 0.478% (worst rail) | 0.478% (VDD) and 0.234% (VSS) | chip 0.478% (VDD) and 0.234% (VSS) with the supply pads as sources, lane 0.059% |
-| Port register skew | within the period's share | worst 0.596 ns; every clock and mode met (T7) | `clk` in `shift` 1.102 ns against 1.2, worst of every clock and mode | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2 | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2, at the slow corner; every clock and mode met |
-| SRAM clock lead | 0.5 ns before the register mean (release 1.3's aim) | least 0.687 ns at `u_bank1` (T7) | least 0.590 ns at `u_bank1` | least 0.590 ns at `u_bank1` | least 0.590 ns at `u_bank1` (`make own-clock-tree`, slow, final extracted database) |
+| Port register skew | within the period's share | `rx_clk` 0.541 ns against 0.6, `clk` in `shift` 0.464 ns against 1.2, worst of every clock and mode (T9) | `clk` in `shift` 1.102 ns against 1.2, worst of every clock and mode | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2 | `rx_clk` 0.476 ns against 0.6, `clk` in `shift` 1.102 ns against 1.2, at the slow corner; every clock and mode met |
+| SRAM clock lead | 0.5 ns before the register mean (release 1.3's aim) | least 0.687 ns at `u_bank1` (T9) | least 0.590 ns at `u_bank1` | least 0.590 ns at `u_bank1` | least 0.590 ns at `u_bank1` (`make own-clock-tree`, slow, final extracted database) |
 | Clock slew | 150 ps (typical corner) | at most 112 ps | at most 109 ps | at most 109 ps | at most 109 ps |
 | Signal layers | Metal1 to Metal5, TopMetal1 and TopMetal2 for the ring and core grid | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2 | 0 um of signal wire on TopMetal1 and TopMetal2; every routing setting of the flow tops out at Metal5 |
-| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (7,490 s) | seal ring and fill in, LVS matches, and the kit deck finds nothing outside the lanes (3,876 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (4,688 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run |
+| DRC, LVS, seal ring and fill | clean | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (4,835 s) | seal ring and fill in, LVS matches, and the kit deck finds nothing outside the lanes (3,876 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes (4,688 s) | seal ring and fill in, LVS matches, and the kit deck (main and extra rules, density) finds nothing outside the lanes, which sign-off takes as checked in their own run |
 | Frame loss flag and `REVISION` | revision 1 of the interface | release 1.4's | release 1.4's | bench run `frameloss` and every header of every run; release 1.3 fails `overload`, `spi` and `frameloss` | revision 0 |
 | ECO size | at most 100 cells added and 500 nets rerouted |  | no cell added, removed, resized or moved, 93 nets rerouted, the base layers frozen (against the ECO chip) | 17 cells added, none removed, resized or moved, 181 nets rerouted | |
 | Frame end | `frame_ready` for every complete frame | the mend in the copy; bench sweep of `pipe_reset` and BIST start over the frame end | the mend as the second ECO; the same sweep, which fails on release 1.4 | **missed**: a frame that a reset meets 1 to 3 cycles before its end leaves complete with no `frame_ready` (the sweep fails) | the same |
@@ -160,37 +158,18 @@ figures and the same routed picture).
 
 The RTL is frozen. A later change needs a reason from a report, a review
 finding or a failing test, and reaches the layout as an ECO, as releases 1.4
-and 1.5 do on the two-lane part. `signoff/pending` holds the derivative's
-two own-check misses below, and was empty when releases 1.2, 1.3 and 1.4
-were signed off.
+and 1.5 do on the two-lane part. `signoff/pending` is empty, as it was when
+releases 1.2, 1.3 and 1.4 were signed off.
 
-Release 1.5 is not signed off. Its runs (L23, C31, E4, F1, L24 and T7,
+Release 1.5 is not signed off. Its runs (L23, C31, E4, F1, L24, T7 and T9,
 Release 1.5) were built by make from an empty build folder, on stage inputs
 that are committed, but in the development checkout rather than in a clean
-one. Sign-off gave SIGNOFF PASS on the lane and on the second ECO chip, and
-the release bars passed on both chip levels. On the derivative the first
-sign-off run (`--record`) failed three checks: an unlisted scan path into
-lane 0's chain, since listed with its reason, and the lane's LVS and level
-checks, because the lane's own sign-off had not yet run in that build
-folder.
-
-Every own check passed on the second ECO chip. On the derivative (T7) 12 of
-14 passed, the floorplan check among them (55.3% routed, against 56.6% on
-T6), and two failed, which `signoff/pending` lists:
-
-- Lane views: at lane 0's `scan_in[2]` the view reads 7.567 ns of setup
-  slack in `func` and `bist` at the slow corner where flat timing reads
-  6.292 ns (+1.275 ns, bound +0.020 ns), and +0.524 ns at the fast corner.
-  The pin is driven by `u_core.u_spi.hold_command[1]` on `spi_sclk`, which
-  the scan stitch put ahead of the lane's segment. Every other lane pin lies
-  within -0.021 and +0.007 ns.
-- Clock tree: the OCV pessimism between the registers of bank 2's read gate
-  (`u_core.u_bank2.u_read_gate.u_icg`) and the free registers of the upper
-  left region is 0.305 ns, over the bound of 0.300 ns (2 of 225 gates of the
-  region over it). T6 had 0.286 ns at worst, T4 0.316 ns.
-
-Both follow from T7's placement, and no layout was made after it to mend
-them.
+one. T9 is T7's layout with the ECO stage and the GDS made again, after the
+derivative's ECO wrapper gained two steps (implementation flow document,
+Three-lane derivative). Sign-off gave SIGNOFF PASS on the lane, on the
+second ECO chip and on the derivative (T9), and the release bars passed on
+both chip levels. Every own check passed on the second ECO chip and on the
+derivative (T9).
 
 Sign-off runs of release 1.4, from one clean checkout of `c7d4426`
 (`runs/clean_rebuild.rst`):
@@ -388,32 +367,36 @@ Runs of release 1.5 (`runs/eco2.rst`, `runs/chip3.rst`, `runs/runs.rst`):
 | T7 | `signoff run --release` | SIGNOFF PASS, 31 passed, record 19 of 19 (about 1,990 s, `-j 8`, beside the own checks and CI) |
 | T7 | `make own-checks-chip3`, `make stream-chip3`, `make handoff` and `make handoff-check` with the derivative's level | own checks 12 of 14: failed the lane views (+1.275 ns at lane 0's `scan_in[2]`) and the clock tree (gated-to-free pessimism 0.305 ns against 0.300); passed the floorplan check (55.3% routed), flat timing, scan shift through 13,445 flops, port skew, SRAM lead 0.687 ns at least and the rest; stream setup +3.456 ns, hold +5.350 ns (slow); hand-off check PASS; `make own-faults-chip3` not run |
 | | `bash .ci/run` in fresh clones of `015c703` and `3335af3`, empty home folder | 15 passed, 0 failed (about 1,030 s) and 15 passed, 0 failed (about 1,450 s, beside the release run) |
+| T8 | `make gds-chip3` with two new steps in the derivative's ECO wrapper, lane 0's segment of chain 2 moved one place earlier | ECO three rounds, +0.335 ns setup and +0.051 ns hold; own lane views failed at the segment's other end (-1.468 ns at lane 0's `scan_out[2]`), clock tree passed (0.298 ns); its sign-off run was stopped |
+| T9 | `make gds-chip3` with the registers off `clk` moved behind the register after the segment | ECO stage from T7's routed database, three rounds, +0.346 ns setup and +0.051 ns hold |
+| T9 | `signoff run --record` | SIGNOFF PASS, 30 passed (DRC 4,835 s, crossings 14 of 14 without the old entry, `power_mw` 79.12); the derivative's rows of `runs/signoff.csv` renewed |
+| T9 | `signoff run --release` | SIGNOFF PASS, 31 passed, record 19 of 19 (about 2,100 s, `-j 6`, DRC 1,245 s) |
+| T9 | `make own-checks-chip3`, `make own-faults-chip3`, `make stream-chip3`, `make handoff` and `make handoff-check` with the derivative's level | own checks 0 of 14 failed (lane views -0.025 to +0.007 ns, gated-to-free pessimism 0.297 ns, routed utilization 55.3%, SRAM lead 0.687 ns at least); 17 of 17 bad inputs rejected (454 s); stream setup +3.447 ns, hold +5.345 ns (slow); hand-off check PASS |
 
 Open:
 
 - The clean-checkout run: `make -j2 signoff SIGNOFF_LEVELS="vtx_lane
   vtx_chip_eco2 vtx_chip3"` in a fresh clone of the commit that records these
   runs, with an empty build folder, followed by the release runs, the
-  hand-off checks and the own faults of both parts. L23 to T7 were made on
+  hand-off checks and the own faults of both parts. L23 to T9 were made on
   the same stage inputs but in the development checkout.
 - The derivative's ECO wrapper buffers a logic cell output that slews more
   than 1.0 ns with less than 0.3 ns of setup slack, because a `nand3_1`, a
   cell with one size, held T6's worst path on a long wire through four
   rounds. The two-lane chip's ECO has no such step, and the placement that
   left that gate on 112 fF of wire was not changed.
-- The derivative's two own-check misses on T7 (Status). Neither a new
-  placement nor an ECO that stitches lane 0's segment of chain 2 behind a
-  register on `clk`, or that moves bank 2's read gate on the tree, was tried.
+- The derivative's clock tree passes with little margin: the worst
+  gated-to-free OCV pessimism on T9 is 0.297 ns against 0.300, at gates of
+  synthesis's clock gating in the lower left region, which the wrapper's
+  read-gate step does not move.
+- The wrapper's scan step moves the registers off `clk` ahead of a lane
+  segment and stops the stage where the register after the segment is off
+  `clk` too, or is another lane. T9 had one such segment.
 - In T7 one clock net that the chip's ECO split under the SPI shift clock's
   root came out of the round's detailed routing with neither wires nor
   guides. The wrapper's new step routes such a net again after a global
   route of the whole design. Why the incremental global route left that net
   out was not traced, and the two-lane chip's ECO has no such step.
-- The derivative's sign-off lists the scan path from
-  `u_core.u_spi.hold_command[1]` into lane 0's `scan_in[2]`, which the
-  stitch makes from placement. Another placement can put another register
-  of a second clock ahead of a lane segment, which sign-off then reports
-  again.
 - The frame-end sweep labels each point by the write latency measured at
   the pins and sweeps at one phase of `spi_sclk` against `clk`. It sends no
   clusters, runs at `test_mode` 0 and 120 MHz only, and does not check that
@@ -434,7 +417,7 @@ Open:
   takes its mean over each clock's port registers and does not stand in for
   sign-off's item. The T5 wrapper's RSZ-0074 skip can leave a round's
   shift-mode slew unrepaired, which sign-off's electrical check judges (it
-  passed on T6 and T7).
+  passed on T6, T7 and T9).
 
 ## Release 1.4
 
